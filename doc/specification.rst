@@ -1,0 +1,353 @@
+Specification
+=============
+
+TRAMMEL-SRCH is the idle-mode quick-paging wake searcher of a cdma2000 handset modem. At every slot wake it stores a 2,048-chip snapshot of antenna 0 from the receive sample bus and searches up to 32 pilots in it, to measure how far the sleep clock has drifted before paging demodulation starts. The sleep controller receives a timing correction in 1/8 chip and a frequency bin, the paging demodulator up to four finger assignments, and the DSP a search report. The block also carries the sample bus from its west edge to its east edge through exactly two register stages.
+
+The block is one flat module, ``trammel_srch``, in IHP SG13G2. It runs on one clock of 117.96 MHz (96 times the chip rate of 1.2288 Mcps, a period of 8.477 ns) and contains about 32,000 standard cells and 10 single-port SRAM macros. The behaviour at the ports is specified in Interface and every number that the block computes in Search arithmetic. This chapter describes how the block is built.
+
+Normal operation
+----------------
+
+Idle
+~~~~
+
+Between wakes the DSP sends configuration packets on its link. They fill the offset list (the pilots, each with its PN-state index, window start and search flag), the PN-state table (short-PN register states at every 64-chip offset) and the registers. The correlator array, the combiner, the peak tracker and the drift estimator have their clocks stopped.
+
+Wake and capture
+~~~~~~~~~~~~~~~~
+
+The sleep controller raises ``slp_wake_req``. After its synchronizer the block raises ``slp_wake_ack`` and captures the next 4,096 words of the sample bus from register stage 1. A word holds four chip x8 samples per antenna, so 4,096 words are 2,048 chips. The four antenna-0 samples of a word are summed and requantized to one 4-bit I and Q sample at chip x2, and four such samples are written as one 32-bit snapshot word. A snapshot therefore takes 1,024 writes, 256 to each of the four banks. At the nominal rate of one word every 48 cycles a capture lasts 196,608 cycles, but the block takes a word in any cycle.
+
+The capture unit counts the cycles from the accepted wake to the first captured word (the wake count, 0 to 47 at the nominal rate). The drift estimator subtracts this count before it rounds the correction, so that the correction refers to the wake and not to the word grid of the bus.
+
+Search
+~~~~~~
+
+The search starts on the cycle after the last snapshot write. The search sequencer takes the flagged entries of the offset list in list order, at most 32 of them. For each pilot it reads one PN-state entry, seeds the PN generator and runs four rounds of 16 lanes. Lane ``l`` of round ``r`` correlates position ``16r + l`` of the pilot's 64 half-chip positions over 1,024 chips at 8 chips a cycle, so a round takes 128 cycles plus 2 cycles of fill.
+
+The snapshot words of a round are read once, 128 bits at a time from one address of all four banks, and shared by all lanes through a 256-bit sample window. All lanes use one PN sequence and differ only in the samples of the window that they take. A window starts on an 8-chip boundary, so each lane's slice of the window is fixed wiring. Every lane delivers a 64-chip segment sum (I and Q) every 8 cycles.
+
+Combining
+~~~~~~~~~
+
+The frequency combiner rotates each segment sum for bins -1, 0 and +1, adds 8 segments coherently in each half of the 1,024 chips, squares, and adds the two halves. It writes one 16-bit energy per position and bin into the energy memory of that bin. It also streams the energies to the peak tracker, two per cycle, and marks an energy as a candidate only where it is a local maximum over its position and bin neighbours. The last position of a round is held until the first position of the next round is known.
+
+Peaks
+~~~~~
+
+The peak tracker keeps the four strongest candidates (energy, position, bin) of the current pilot in a sorted list. It inserts two energies per cycle, and each insert completes in one cycle. At the end of a pilot the four entries are written to the peak list. Alternate searches use alternate halves of the peak list, so that a report can still read one search's half while the next search writes the other.
+
+Drift
+~~~~~
+
+After the last pilot, the drift estimator takes the strongest path at or above ``THRESHOLD`` and reads its early and late energies (one half-chip either side, same bin, same pilot) from the energy memory. It interpolates the path's position, subtracts the wake count and rounds the correction to 1/8 chip. A path at position 0 or 63 is reported at the edge position without interpolation, and the result says so. The correction and bin are presented on the south pins with ``slp_corr_req``, and up to four finger assignments are sent on ``fa_data``.
+
+Report
+~~~~~~
+
+The search report is read from the peak list alone and sent to the DSP on ``dsp_out_data``. It does not wait on ``fa_ready``. Nothing between capture end and ``slp_corr_req`` waits on the DSP link, on ``fa_ready`` or on a table-write packet.
+
+Changes from the design review
+------------------------------
+
+Four rules were added after the plan was reviewed (Design review, C1 to C4). Their exact outcomes are given in the chapters named below.
+
+- A wake accepted during a search aborts the search on the same edge and starts the new capture at once (Interface, Wake during capture or search).
+- An accepted wake cancels a result that the drift estimator is still computing, which then raises neither ``slp_corr_req`` nor ``fa_valid`` (Interface, Wake).
+- A report that a later search overtakes keeps its full length, and the entries it could not read are sent as lost entries (Interface, Packets to the DSP).
+- A candidate must lie strictly above its earlier position neighbour and the lower-numbered bins, and not below its later neighbour and the higher-numbered bins (Search arithmetic, Candidates).
+
+Units
+-----
+
+The cell counts below are planned estimates of logic cells, without buffers and ties. They will be replaced by the count of the first synthesis, which includes every unit at full size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 48 14
+
+   * - unit
+     - module
+     - function
+     - planned cells
+   * - sample-bus pass-through
+     - ``rx_pass``
+     - two register stages from west to east, and the antenna-0 tap from stage 1
+     - 400
+   * - snapshot capture
+     - ``snap_capture``
+     - wake count, decimation to chip x2, 4-bit requantization, snapshot writes
+     - 900
+   * - search sequencer
+     - ``search_ctrl``
+     - pilot, round, half and segment order, memory addresses, phases of every unit
+     - 1,500
+   * - PN generator
+     - ``pn_gen``
+     - I and Q short-PN generators at 8 chips per cycle, seeded from the PN-state table
+     - 700
+   * - correlator array
+     - ``corr_array``, ``corr_lane``
+     - the 256-bit sample window and ``LANES`` lanes, each with 8 complex despreaders and an accumulator
+     - 12,500
+   * - frequency combiner
+     - ``freq_comb``
+     - rotation per bin, coherent half sums, energies, candidates
+     - 7,000
+   * - peak tracker
+     - ``peak_track``
+     - sorted four-entry list per pilot with two inserts per cycle
+     - 1,500
+   * - drift estimator
+     - ``drift_est``
+     - strongest path, early and late interpolation with a divider, fingers
+     - 1,800
+   * - DSP link
+     - ``dsp_link``
+     - packet receive and send, configuration decode, report, registers
+     - 2,500
+   * - sleep interface
+     - ``slp_if``
+     - wake and result four-phase handshakes, result registers
+     - 200
+   * - wrappers
+     - ``sram_sp``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - SRAMs, clock gates (``sg13g2_slgcp_1``), synchronizers
+     - 300
+   * - total
+     -
+     -
+     - about 29,300
+
+Memories
+--------
+
+All ten memories are single-port macros of the PDK, each behind an ``sram_sp`` wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 12 22 20
+
+   * - instance
+     - macro (width x height, um)
+     - use
+     - contents
+     - access
+   * - ``u_snap0`` to ``u_snap3``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (416.64 x 118.78)
+     - snapshot
+     - bank ``b`` holds samples ``16a + 4b`` to ``16a + 4b + 3`` at address ``a``
+     - one 32-bit write per four captured words. During a search all four banks are read together (128 bits)
+   * - ``u_energy0`` to ``u_energy2``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34)
+     - energies of bins -1, 0 and +1
+     - four 16-bit energies a word
+     - combiner writes, drift estimator reads
+   * - ``u_pnstate``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (416.64 x 191.34)
+     - PN-state table
+     - I and Q generator states at every 64-chip offset
+     - configuration writes, one read per pilot
+   * - ``u_offsets``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (784.48 x 64.36)
+     - offset list
+     - PN-state index, window start and flag of every pilot
+     - configuration writes, one read per pilot
+   * - ``u_peaks``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (416.64 x 118.78)
+     - peak list
+     - four paths per pilot, in two halves of 32 pilots used by alternate searches
+     - peak tracker writes, drift estimator and report read
+
+Every memory has one owner in each phase of operation. The peak list is the one memory with several users at once. There the peak tracker's writes come first, then the drift estimator's reads, then the report's. No transfer on the DSP link or the finger interface can hold a capture or a search.
+
+The ``sram_sp`` wrapper follows these rules:
+
+- the BIST port is tied off, and ``A_DLY`` is tied high;
+- ``A_BM`` is all ones where no bit mask is used;
+- ``A_MEN`` is held low while ``scan_en`` is high, so that scan shift never accesses a macro;
+- ``A_DOUT`` is registered in a flop placed at the macro's pins, with no logic before it, and a read requested in cycle ``t`` is in that register in cycle ``t + 2``.
+
+Clock to output at the slow corner is 5.3 ns for the 256- and 64-word macros and 6.6 ns for the 512-word macros. The 512-word read leaves only 1.30 ns, less setup, for wire and skew (see `Timing budgets`_). The inputs need up to 1.03 ns of hold at the slow corner (``A_DIN`` of the 512x64 and 64x64 macros, 0.85 ns for ``A_ADDR``) and about 0.4 ns at the fast corner. A write-data register at ``u_energy0`` that launches 0.30 ns after its clock would have 0.30 - 1.03 - 0.05 = -0.78 ns of hold slack at the slow corner, and about 750 switching SRAM inputs would each need one or two delay cells.
+
+The SRAM clock pins are therefore driven from their own branch of the clock tree, about 0.7 ns (slow corner) ahead of the registers. The same register then has 0.30 + 0.7 - 1.03 - 0.05 = -0.08 ns of hold slack, and the 512-word read path gains 0.7 ns. The address and write-data paths into a macro lose the same 0.7 ns, which leaves them 8.477 - 0.25 - 0.7 = 7.53 ns less the macro's setup. The remaining hold is repaired at both corners, and room is left along every macro pin edge for delay cells.
+
+Clocks, resets and test
+-----------------------
+
+The block has one clock domain, ``clk``. The sleep controller runs on an asynchronous 32.768 kHz clock, and its two inputs (``slp_wake_req``, ``slp_corr_ack``) enter only through ``sync_2ff`` two-flop synchronizers. The outputs to the sleep controller are registers, and the result registers are held stable while ``slp_corr_req`` is high.
+
+``rst_n`` resets the whole block. It is asserted asynchronously and released through ``reset_sync``, a two-flop reset synchronizer. The port behaviour during and after reset is given in Interface, Reset. The memories keep their contents through reset.
+
+Full scan uses the scan flops of the PDK. They are swapped in after the floorplan and stitched by location after the first global placement into 8 chains of about equal length, from ``scan_in[7:0]`` to ``scan_out[7:0]``. ``scan_en`` selects shift. ``test_mode`` bypasses the reset synchronizer, so that reset is controlled from ``rst_n`` during test, and opens the test enable of every clock gate.
+
+Three sets of units sit behind their own clock gates (``clock_gate`` around ``sg13g2_slgcp_1``): the snapshot capture, the correlator array with the frequency combiner, and the peak tracker with the drift estimator. Each enable is a flop output on the free-running clock. The array is stopped during the 196,608 capture cycles, and the capture unit outside a capture.
+
+The block is timed in two modes, each with its own constraint set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 20 48
+
+   * - mode
+     - period
+     - case analysis
+     - ports
+   * - ``func``
+     - 8.477 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - budgets of `Timing budgets`_
+   * - ``shift``
+     - 40 ns (25 MHz)
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - input and output delay 16 ns on every port
+
+The setup uncertainty is 0.25 ns and the hold uncertainty 50 ps in both modes. Setup and hold are checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner.
+
+Floorplan
+---------
+
+The SRAMs block Metal1 to Metal4, so a signal can cross a macro only on Metal5 and only east-west. Every macro is therefore placed with its pin edge toward the logic that uses it. The macros are never rotated, because their supply pins run north-south on Metal4 and are joined by Metal5 stripes. They are placed in three rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 24 20
+
+   * - row
+     - macros, west to east
+     - orientation
+     - place
+   * - north row
+     - ``u_snap0`` to ``u_snap3``, a gap of about 300 um for the DSP pins, ``u_pnstate``
+     - R0, pins south
+     - along the north edge
+   * - south row
+     - ``u_energy0``, ``u_energy1``
+     - MX, pins north
+     - along the south edge, from the core's west edge to about x = 1,590 um
+   * - second tier
+     - ``u_energy2``, a gap of 170 um, ``u_peaks``, a gap of 170 um, ``u_offsets``
+     - ``u_energy2`` and ``u_peaks`` R0 (pins south), ``u_offsets`` MX (pins north)
+     - 160 um above the south row
+
+The rows are 2,383 um (north), 1,569 um (south) and 2,326 um (second tier) wide against a core width of about 2,432 um. They leave three logic regions:
+
+- The main band lies between the second tier and the north row and is about 1,206 - 191 - 160 - 191 - 119 = 545 um tall. It holds the capture unit at its west end, the snapshot read registers and the sample window under the snapshot banks, the lanes, the combiner above the gap next to ``u_energy2``, the sequencer and the PN generator in the east, and the DSP link under the north gap.
+- The energy channel (160 um, between the south row and the second tier) holds the energy and peak-list interfaces and the peak tracker.
+- The south-east region, east of the south row and below the second tier, holds the drift estimator, the sleep interface, the finger output and pass-through stage 2.
+
+The gaps in the second tier carry the combiner's writes and the report traffic between the regions.
+
+The sample bus enters at the middle of the west edge into stage 1. It runs east along the bottom of the main band, above the pinless edges of ``u_energy2`` and ``u_peaks``, stays above the read registers of ``u_offsets`` (whose pins face north), and drops to stage 2 in the south-east corner, east of ``u_offsets``. The route is about 2.8 mm long and is made in one cycle on buffered Metal3 and Metal5. It never crosses the snapshot fanout, which runs from the north row down into the lanes.
+
+The ports are placed as follows:
+
+- west edge, middle: ``rx_in_data``, ``rx_in_valid``;
+- east edge: ``rx_out_data`` and ``rx_out_valid`` on the lower third (revision A), and the finger interface;
+- north edge, in the gap between ``u_snap3`` and ``u_pnstate``: the DSP link;
+- south edge: the clock, reset, sleep-controller and test pins, at the west end of the eastern third.
+
+The eastern third of the south edge is kept free of macros, and the other south pins sit at its west end, so that revision B can place ``rx_out_data`` and ``rx_out_valid`` there in the same order, beside the frozen stage 2 registers. The pin order of every edge is a committed file.
+
+The block grid has Metal1 rails, Metal5 stripes (over the macros too, crossing their Metal4 supply pins) and TopMetal1 stripes, which are the block's supply pins. Signals are routed on Metal1 to Metal5. Nothing is drawn on TopMetal2, which belongs to the top. Static IR drop is at most 3% per rail.
+
+Timing budgets
+--------------
+
+All budgets are for ``func`` at the slow corner. The period is 8.477 ns and the setup uncertainty 0.25 ns, and the SRAM clock to output is derated by the 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - path
+     - budget
+     - plan
+   * - 512-word SRAM read to its register
+     - 8.477 - 0.25 - 6.6 x 1.05 = 1.30 ns, less setup
+     - register at the macro pins, SRAM clock 0.7 ns early
+   * - 256- and 64-word SRAM read to its register
+     - 8.477 - 0.25 - 5.3 x 1.05 = 2.66 ns, less setup
+     - register at the macro pins, SRAM clock 0.7 ns early
+   * - register to SRAM input, hold
+     - 1.03 ns at slow and about 0.4 ns at fast, plus 0.05 ns
+     - SRAM clock branch early, then delay cells
+   * - ``rx_in`` to stage 1, stage 2 to ``rx_out``, finger ports
+     - 8.477 - 3.8 - 0.25 = 4.43 ns
+     - stage 2 under 0.5 mm from its pins in revision A and under 1.0 mm in revision B
+   * - stage 1 to stage 2
+     - 8.477 - 0.25 = 8.23 ns over about 2.8 mm
+     - buffered Metal3 and Metal5
+   * - DSP input and output, revision A
+     - 8.477 - 3.4 - 0.25 = 4.83 ns
+     - one register or ready multiplexer at the pins
+   * - DSP input, revision B
+     - 8.477 - 4.4 - 0.25 = 3.83 ns
+     - as revision A
+   * - DSP output, revision B
+     - 8.477 - 4.2 - 0.25 = 4.03 ns
+     - as revision A
+   * - peak tracker insert
+     - one cycle, 8.23 ns
+     - nine comparators in parallel, then a select
+
+Every data input goes straight to a flop and every output comes straight from a flop. Every valid/ready interface has a skid buffer, so that a ready output is a flop and a ready input drives only the multiplexer of its output stage. Every port path is then far inside the budgets of revision B from revision A on.
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty, must be within about 5% of the period (0.42 ns) before routing starts. Longer paths are fixed in the RTL.
+
+Sizes and margins
+-----------------
+
+Core area
+~~~~~~~~~
+
+The ten macros cover 5 x 49,489 + 3 x 150,102 + 79,720 + 50,489 = 827,958 um2, taken as 828,000 um2. The cells are planned at about 725,000 um2 after scan, clock tree, hold repair and timing repair. At 53% utilization the core area is
+
+.. code-block:: text
+
+   A = (828,000 + 725,000) / 0.53 = 2,930,189 um2
+
+The outline is a 2:1 rectangle with the long side east-west and the core inset 10 um on every side. For a die height ``H`` the core is ``(2H - 20) x (H - 20)``, so
+
+.. code-block:: text
+
+   (2H - 20)(H - 20) = A   gives   H = 15 + sqrt(25 + A / 2) = 1,225.4 um
+
+Rounded up, the planned die is 2,452 x 1,226 um with a core of 2,432 x 1,206 um. The outline is fixed from the measured cell area at RTL freeze and joins the specification's limits then.
+
+Drift deadline
+~~~~~~~~~~~~~~
+
+The correction must reach the south pins within 22,000 cycles of capture end, because the paging indicators follow. Capture end and the count are defined in Interface, Search timing. At 16 lanes a search of 32 pilots takes
+
+.. code-block:: text
+
+   32 pilots x 4 rounds x 130 cycles + about 200 cycles = 16,840 cycles
+
+where the 200 cycles cover the end of the last round and the drift result. This leaves 5,160 cycles (23%) of margin, from which the few cycles between the last captured word at the pins and the last snapshot write are also taken. The testbench counts every completed search from capture end to the rising edge of ``slp_corr_req``, and each run prints ``FIGURE drift_cycles N`` once, with its largest count.
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` is a parameter of ``trammel_srch``, and the RTL accepts 14 to 20. Round ``r`` of a pilot starts at position ``LANES x r``, the sample window shifts by that start modulo 16 samples, and lanes past position 63 are masked. A pilot thus takes 64 / ``LANES`` rounds, rounded up, and the results at the ports are the same for every value.
+
+With 14 or 15 lanes a pilot takes five rounds, and a search about 32 x 5 x 130 + 200 = 21,000 cycles, which is 95% of the deadline. With 16 to 20 lanes it takes four rounds. Only 16 lanes fill four rounds on 8-chip boundaries with no window shift, and each lane beyond 16 adds about 750 cells that buy no search time. ``LANES`` therefore stays 16, which is the value at which the deadline is measured. A first synthesis count away from 32,000 cells corrects the planned size and not the lane count. The other values are built and run once by a short testbench run outside sign-off.
+
+Sign-off level
+--------------
+
+The block is flat and is signed off as one level. Revision A signs off from make. The 3% IR-drop limit applies to the block's own grid, measured from its TopMetal1 supply pins.
+
+The specification's sign-off limits set ``cells = 64000``, whereas the TRAMMEL-SRCH implementation requirements ask for about 32,000 standard cells, and this difference is an open item.
+
+Revision B
+----------
+
+Revision B serves the second stepping, in which the finger demodulators move below the block and the DSP route grows longer. Revision A ships on the first stepping, and both revisions are delivered. Revision B changes two things at the edges:
+
+- the DSP link input delay becomes 4.4 ns and the output delay 4.2 ns;
+- ``rx_out_data`` and ``rx_out_valid`` move, in the same order, to the eastern third of the south edge, with the output delay of 3.8 ns unchanged.
+
+Revision B is an ECO script on the routed database of revision A, proved equivalent to the unchanged RTL. The RTL, the SRAMs, the flops, the clock gates and the clock buffers are frozen, and at most 1,500 standard-cell instances may be added, resized or moved. The pin move is planned at about 300 of them. The ECO's own scripts count the instances touched, check that no clock-network cell is changed, and check that the clock arrival of every flop at the slow corner is within 15 ps of revision A. Revision B has its own sign-off configuration with the same limits and a table of frozen objects.
+
+Revision A is closed against the DSP budgets of revision B as well. Stage 2 is placed in the south-east corner and the eastern third of the south edge is kept free, so that the moved pins can be reached from the frozen stage 2 registers within the budget.
