@@ -22,8 +22,8 @@ module peak_track (
   logic [5:0]  list_pos [4];
   logic [1:0]  list_bin [4];
 
-  logic [22:0] key_list [4];
-  logic [22:0] key_new [2];
+  logic [21:0] key_list [4];
+  logic [21:0] key_new [2];
   logic        new_above [2][4];
   logic        a_over_b;
   logic [2:0]  rank_list [4];
@@ -35,17 +35,19 @@ module peak_track (
   logic [5:0]  out_index;
 
   // nine comparisons
+  // the valid bits decide before the keys, so that the unreset key of an empty entry or
+  // candidate (x in a four-state simulation) never reaches a rank.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      key_list[i] = {list_valid[i], list_energy[i], ~list_pos[i]};
+      key_list[i] = {list_energy[i], ~list_pos[i]};
     end
     for (int j = 0; j < 2; j++) begin
-      key_new[j] = {cand_valid[j], cand_energy[16*j +: 16], ~cand_pos[6*j +: 6]};
+      key_new[j] = {cand_energy[16*j +: 16], ~cand_pos[6*j +: 6]};
       for (int i = 0; i < 4; i++) begin
-        new_above[j][i] = key_new[j] > key_list[i];
+        new_above[j][i] = cand_valid[j] & (~list_valid[i] | (key_new[j] > key_list[i]));
       end
     end
-    a_over_b = key_new[0] >= key_new[1];
+    a_over_b = ~cand_valid[1] | (cand_valid[0] & (key_new[0] >= key_new[1]));
   end
 
   // rank of every entry among the six, then a select per place
