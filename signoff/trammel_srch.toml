@@ -1,0 +1,45 @@
+include = "signoff/trammel_srch.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/trammel_srch.v"
+def = "build/final/trammel_srch.def"
+gds = "build/final/trammel_srch.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# wake request and result acknowledge come from the 32.768 kHz sleep controller
+[[crossing]]
+scheme = "synchroniser"
+from = ["slp_wake_req", "slp_corr_ack"]
+reason = "sleep-controller handshake inputs, asynchronous to clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into 8 chains after global placement"
