@@ -175,7 +175,7 @@ A reset of the sleep controller returns both of its outputs to zero at any point
 Wake during capture or search
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A wake accepted while a capture is running restarts the capture: the words already stored are overwritten, and the wake count is measured again from the new wake. A wake accepted while a search is running aborts the search on the same edge and starts the new capture at once. The aborted search's correction and finger assignments are discarded, and its report is sent with the aborted flag and the number of pilots it completed. A wake accepted while the drift estimator is computing discards its result in the same way, and the report of that search is not marked aborted, since its peak list is complete.
+A wake accepted while a capture is running restarts the capture: the words already stored are overwritten, and the wake count is measured again from the new wake. A wake accepted while a search is running aborts the search on the same edge and starts the new capture at once. The aborted search's correction and finger assignments are discarded, and its report is sent with the aborted flag and the number of pilots it completed. A wake accepted while the drift estimator is computing discards its result in the same way, and the report of that search is not marked aborted, since its peak list is complete. This includes a wake accepted on the edge that would have raised ``slp_corr_req``: the result is discarded, no finger is sent, and the report's found flag is clear.
 
 Search timing
 -------------

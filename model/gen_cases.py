@@ -27,6 +27,7 @@ REPORT_LOSSY = 2
 REPORT_MUST_LOSE = 4
 REPORT_FOUND_FREE = 8
 REPORT_TABLES_FREE = 16
+REPORT_ABORT_FREE = 32
 
 WAKE_NORMAL = 0
 WAKE_SHORT = 1
@@ -150,8 +151,11 @@ class Scenario:
         if result.fingers:
             self.command("expect_fa", len(result.fingers), *("%012x" % w for w in result.fingers))
 
-    def expect_report(self, number, result, mode=REPORT_EXACT, aborted=False, tables_open=False):
+    def expect_report(self, number, result, mode=REPORT_EXACT, aborted=False, tables_open=False,
+                      cancelled=False):
         words = tm.report_packet(number, result, aborted=aborted, tables_open=tables_open)
+        if cancelled:
+            words[0] &= ~(1 << 3)
         self.command("expect_report", mode, *("%08x" % w for w in words))
 
     def search(self, base, count, rate=RATE_EVERY_CYCLE, style=WAKE_NORMAL, timed=1,
@@ -454,6 +458,12 @@ def run_rxbus():
     s.search(base, count, RATE_EVERY_CYCLE)
     s.command("idle", 500)
     s.finish()
+
+    # every clock gate held open by test_mode
+    s.command("test_mode", 1)
+    s.search(base, count, RATE_GAPS)
+    s.finish()
+    s.command("test_mode", 0)
     return s
 
 
@@ -686,6 +696,16 @@ def run_dsp():
     s.register_write(tm.REG_STATUS, 0)
     s.register_read(tm.REG_STATUS)
 
+    # a full send queue when a reply or the next report is due
+    s.finish()
+    s.command("out_ready", 0)
+    s.search(base, count)
+    s.register_read(tm.REG_ID)
+    s.search(base, count)
+    s.command("out_ready", 3)
+    s.finish()
+    s.command("out_ready", 1)
+
     # counters stop at 255
     for _ in range(3):
         s.packet([0x12345678] * 100)
@@ -757,7 +777,7 @@ def run_resets():
 
 def run_handshake():
     s = Scenario("handshake", 808)
-    s.command("limit", 300000)
+    s.command("limit", 800000)
     count = 21
     pilots, paths = few_pilots(s, count)
     standard_setup(s, pilots)
@@ -836,7 +856,53 @@ def run_handshake():
     s.search(base, count)
     s.command("fa_ready", 1)
     s.finish()
+
+    result_edge_wakes(s)
+    s.finish()
     return s
+
+
+def result_edge_wakes(s):
+    """Wakes on every edge from 36 before to 4 after the result edge of an identical search."""
+    count = 9
+    s.write_offsets(offsets_for([(6, 260, 40, 1), (19, 410, 70, 1)]))
+    s.command("dsp_wait")
+
+    # strongest path half-way between positions 27 and 28, so that its early energy is
+    # nearly its peak and comes from another energy word than its late one
+    paths = [tm.Path(260, pilot_delay(27.5, count), 4.0, 0.3, 0.0),
+             tm.Path(410, pilot_delay(18.2, count), 3.5, 0.6, 8.0),
+             tm.Path(410, pilot_delay(44.0, count), 3.0, 0.1, 0.0)]
+    base = s.capture(paths, 2.0, count)
+    result = s.search(base, count)
+    strongest = tm.decode_entry(result.entries[0])
+    assert result.found and strongest["position"] % 4 == 0 and len(result.fingers) >= 3
+
+    # early and late wakes alternate, so that every search that an early wake starts
+    # shows its own result
+    offsets = []
+    for step, early in enumerate(range(-36, 1)):
+        offsets += [early, 1 + step % 4]
+    s.wake(base, count)
+    for offset in offsets:
+        number = s.next_search()
+        if offset > 0:
+            s.expect_result(result)
+            s.expect_fingers(result)
+            s.expect_report(number, result)
+        else:
+            s.expect_report(number, result, REPORT_ABORT_FREE, cancelled=True)
+        s.command("wait_capture")
+        s.command("wake_late", -offset, count, base, RATE_EVERY_CYCLE)
+    number = s.next_search()
+    s.expect_result(result)
+    s.expect_fingers(result)
+    s.expect_report(number, result)
+    s.last_result = result
+    s.command("wait_capture")
+    s.command("wait_corr")
+    s.register_read(tm.REG_RESULT)
+    s.register_read(tm.REG_STATUS)
 
 
 def replaced(s, base, count):

@@ -40,6 +40,7 @@ module trammel_srch_bench (
   localparam int REPORT_MUST_LOSE = 4;
   localparam int REPORT_FOUND_FREE = 8;
   localparam int REPORT_TABLES_FREE = 16;
+  localparam int REPORT_ABORT_FREE = 32;
 
   real period;
   logic running = 1'b1;
@@ -198,6 +199,8 @@ module trammel_srch_bench (
       return 1'b0;
     if (mode == 1)
       return 1'b1;
+    if (mode == 3)
+      return ($urandom() % 4) == 0;
     return ($urandom() % 3) != 0;
   endfunction
 
@@ -279,7 +282,12 @@ module trammel_srch_bench (
   task automatic check_report_header(input logic [31:0] word);
     logic [31:0] mask;
     mask = 32'hFFFFFFFF;
-    if ((out_mode & REPORT_ABORTED) != 0) begin
+    // a wake near the end of the search may abort it or cancel its result
+    if ((out_mode & REPORT_ABORT_FREE) != 0 && word[5]) begin
+      mask[11:5] = 7'd0;
+      if (out_pilots > out_expected_pilots)
+        fail($sformatf("aborted report says %0d pilots of %0d", out_pilots, out_expected_pilots));
+    end else if ((out_mode & REPORT_ABORTED) != 0) begin
       mask[11:6] = 6'd0;
       if (out_pilots >= out_expected_pilots && out_expected_pilots != 0)
         fail($sformatf("aborted report says %0d pilots of %0d", out_pilots, out_expected_pilots));
@@ -554,6 +562,8 @@ module trammel_srch_bench (
     dsp_in_valid <= dsp_driving;
     if (dsp_driving)
       dsp_in_data <= dsp_queue_word[0];
+    else
+      dsp_in_data <= $urandom();
     if (replies_outstanding > 1)
       dsp_wait_cycles = 0;
     if (dsp_driving && in_rst) begin
@@ -856,6 +866,10 @@ module trammel_srch_bench (
         "corr_ack": code = $fscanf(script, "%d %d", corr_ack_mode, corr_ack_delay);
         "fa_ready": code = $fscanf(script, "%d", fa_ready_mode);
         "out_ready": code = $fscanf(script, "%d", out_ready_mode);
+        "test_mode": begin
+          code = $fscanf(script, "%d", a);
+          test_mode = a[0];
+        end
         "end": return;
         default: begin
           fail({"unknown script command ", command});
