@@ -5,7 +5,7 @@ The plan of TRAMMEL-SRCH was reviewed against TRAMMEL-SRCH implementation requir
 
 The review also recomputed the following and found them sound: the bus format and word rate, the capture length, the bank layout and 128-bit read, the fixed lane taps at 16 lanes, 130 cycles a round and 16,840 cycles a search, the PN-state table, the energy and peak-list sizes, SRAM clock to output and the read budget, the port budgets of both revisions, the row widths against the core, the pin counts of every edge, the one-cycle 2.8 mm hop, the clock fanout, IR drop with a TopMetal1 feed, the reset values of every port, and about 300 of the 1,500 ECO instances for the pin move.
 
-In the last column, "planned" marks a testbench run or a flow run that is not yet in place.
+The last column names the testbench run that covers a finding (see Verification). "Planned" marks a flow run that is not yet in place.
 
 .. list-table::
    :header-rows: 1
@@ -20,22 +20,22 @@ In the last column, "planned" marks a testbench run or a flow run that is not ye
      - The plan let search n+1 wait for report n. With ``dsp_out_ready`` low for 30,000 cycles and the bus at full rate, ``slp_corr_req`` rose about 43,000 cycles after capture end. A 512-entry PN-state packet paced at one word per 50 cycles and open at capture end delayed the search by about 25,600 cycles.
      - high
      - The search always starts on the cycle after capture end. The report reads only the peak list, whose halves serve alternate searches, and does not wait on ``fa_ready``. Table writes after a wake or open at capture end are held by ``dsp_in_ready`` until the search ends.
-     - Planned: testbench runs with ``dsp_out_ready`` held low across two searches, with ``fa_ready`` held low, and with a slow table packet open at capture end, each checking ``drift_cycles`` against 22,000.
+     - Bench run ``backpressure``.
    * - R2
      - At about 750 cells a lane, reaching 32,000 cells from the planned 29,300 led to 19 or 20 lanes. With round positions ``16r + l``, lanes 16 to 19 repeated positions and the last round ran past 63. At 14 lanes, positions 14, 15, 30, 31 and so on were never searched. The deadline could then not be measured at 16 lanes.
      - high
      - The RTL accepts 14 to 20 lanes (round start ``LANES x r``, window shift, masked lanes, rounds rounded up). ``LANES`` stays 16, since 17 to 20 buy no search time. A cell count away from 32,000 corrects the planned size.
-     - Planned: the first synthesis cell count in the run table, and short testbench runs at 14 and 20 lanes outside sign-off.
+     - Bench runs ``rxbus`` and ``paths`` at 14 and 20 lanes by ``scripts/run_lanes.sh``, outside sign-off. Planned: the first synthesis cell count in the run records.
    * - R3
      - One strong path at half-chip 20 in bin 0 also gives large energies at 19 and 21 and at 20 in bins -1 and +1. The four strongest entries were one path four times, and a second real path 6 dB weaker was lost.
      - high
      - Only local maxima over position and bin are candidates for the peak tracker. The one-cycle insert of two energies is kept.
-     - Planned: testbench case with two paths 6 dB apart and a path between two positions, checked against the reference model.
+     - Bench run ``paths``.
    * - R4
      - Capture starts at the next bus word after the synchronized wake, and words come every 48 cycles. Two wakes with the same drift, synchronized one cycle either side of a word boundary, started 47 cycles (0.49 chip) apart, so their corrections differed by 4 units of 1/8 chip.
      - high
      - The capture unit counts the cycles from the wake to the first captured word, and the drift estimator subtracts this count before rounding.
-     - Planned: testbench cases with the wake at every phase of the word grid, expecting one correction.
+     - Bench run ``phase``.
    * - R5
      - Hold into the SRAMs was planned for the fast corner only. At the slow corner ``A_DIN`` of the 512x64 and 64x64 macros needs 1.03 ns. A write-data register at ``u_energy0`` launching 0.30 ns after its clock has 0.30 - 1.03 - 0.05 = -0.78 ns of slack, and about 750 SRAM inputs needed delay cells.
      - medium
@@ -45,12 +45,12 @@ In the last column, "planned" marks a testbench run or a flow run that is not ye
      - The block holds ``slp_corr_req`` high and the sleep controller resets before acknowledging. At the next slot the controller found ``slp_corr_req`` already high and took the previous slot's correction, about 196,608 cycles before the new capture ended.
      - medium
      - A wake accepted while ``slp_corr_req`` is high drops it and clears the result as ``slp_wake_ack`` rises. Interface gives the outcome in every handshake state.
-     - Planned: testbench run that resets the sleep side in each handshake state.
+     - Bench run ``handshake``.
    * - R7
      - The energy memory holds the pilots one after another, so position -1 of pilot p is position 63 of pilot p - 1. A peak at position 0 or 63, the case of largest drift, was interpolated from another pilot's energy.
      - medium
      - Early and late reads stay inside the pilot. A peak at an edge gives the edge position without interpolation, and the result is flagged.
-     - Planned: testbench cases with the peak at positions 0 and 63.
+     - Bench run ``paths``.
    * - R8
      - The planned die gave 53.5% and not 53% utilization: (828,000 + 725,000) / (2,420 x 1,200) = 0.535.
      - low
@@ -65,24 +65,24 @@ In the last column, "planned" marks a testbench run or a flow run that is not ye
      - The plan gave one snapshot write per captured bus word. Four decimated samples make one 32-bit word, so a snapshot is 1,024 writes, one per four bus words.
      - low
      - Corrected in the plan.
-     - Planned: testbench check of the snapshot contents against the reference model.
+     - Bench run ``paths``, through the search results.
    * - C1
      - A wake during a search was acknowledged, and its capture started, only after the search's last snapshot read. The capture then began up to about 163 chips after the wake, which is outside a 32-chip search window and beyond the range of the 10-bit correction.
      - high
      - The wake aborts the search and starts the capture at once. The aborted search's correction and fingers are discarded, and its report is marked aborted.
-     - Planned: testbench run with wakes at several points of a search, checking the aborted report, the new wake count and the deadline of the new search.
+     - Bench run ``handshake``, with one abort point in the search.
    * - C2
      - The drift estimator could finish search A after wake B had been accepted, and then presented A's correction with ``slp_corr_req`` during B's capture.
      - medium
      - Accepting a wake cancels any earlier result still being computed, which then raises neither ``slp_corr_req`` nor ``fa_valid``.
-     - Planned: testbench run with a wake accepted while the drift result is computed, checking that neither ``slp_corr_req`` nor ``fa_valid`` rises for the old search.
+     - Bench run ``handshake``.
    * - C3
      - A report cut short broke the packet framing on the DSP link. The link has no start or last signal and the DSP counts words, so it took the next packet as the rest of the report.
      - high
      - A report always has its full length. After an overwrite the remaining entries are sent as lost entries (``0x0000FFFF``), a word already offered stays unchanged, and the next packet follows.
-     - Planned: testbench run with ``dsp_out_ready`` held low across two searches, checking the report length, the lost entries and the next header.
+     - Bench run ``backpressure``.
    * - C4
      - Equal energies at two neighbouring positions or bins (two saturated energies of 65535, for example) were both candidates. One path then took two peak-list entries and pushed out a real path.
      - medium
      - A candidate must lie strictly above its earlier position neighbour and the lower-numbered bins, and not below its later neighbour and the higher-numbered bins.
-     - Planned: testbench cases with equal energies over two positions and over two bins, checked against the reference model.
+     - Bench run ``paths``.

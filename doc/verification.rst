@@ -1,0 +1,323 @@
+Verification
+============
+
+The RTL of TRAMMEL-SRCH is checked at its ports in simulation. A reference model of Search arithmetic comes first and computes every result bit for bit. A case generator turns the model's results into command scripts with the expected port traffic, and a self-checking top-level testbench, written from the Specification and Interface chapters, drives ``trammel_srch`` from those scripts and checks its outputs in every cycle. The testbench never reads a signal inside the block, so the snapshot, the energy memories and the peak list are checked only through the correction, the finger words and the reports that they produce.
+
+The sign-off command builds the testbench named in the design description (``design.json``, top ``trammel_srch_tb``) in Verilator with the default parameters, and runs its nine runs:
+
+.. code-block:: text
+
+   signoff run signoff/trammel_srch.toml --only lock,design,bench
+
+In the sign-off run at commit 36372de this passes, with all nine runs reporting ``BENCH PASS``. The same run also confirms that the testbench overrides no parameter of the design, reaches nowhere inside it, calls nothing outside SystemVerilog and writes no file.
+
+Reference model and cases
+-------------------------
+
+``model/trammel_model.py`` follows Search arithmetic bit for bit. It also holds the bus, packet, register and report formats of Interface, and a signal generator that places paths (PN index, delay, amplitude, phase and frequency) with noise into the two antennas of the sample bus.
+
+``model/gen_cases.py`` writes the cases into ``tests/cases``. Each run has a command script (``NAME.txt``) and a sample store (``NAME.hex``, 24-bit sample pairs read with ``$readmemh``). Both files start with a line that names the generator. Every run has its own fixed seed, so the generator writes the same files each time, and the cases are committed with it. The generator also asserts the properties a run depends on, for example that the two paths of the R3 case land at positions 20 and 41 and that the tie case has exactly one candidate.
+
+The commands of a script are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - command
+     - action
+   * - ``samples``, ``limit``
+     - load the sample store, and set the run's cycle limit (the watchdog)
+   * - ``rx``
+     - traffic on the sample bus outside captures: one word every 48 cycles, every cycle, random gaps, or random gaps with random data while ``rx_in_valid`` is low
+   * - ``wake``
+     - raise ``slp_wake_req`` and stream a capture from the store, with the first word the given wake count of edges after the acknowledge edge, in one of three request styles (normal, dropped before the acknowledge, dropped at the acknowledge)
+   * - ``wake_late``
+     - a wake whose accepting edge lies a given number of edges before or after the result edge of the previous search
+   * - ``glitch``, ``sleep_reset``, ``corr_ack``
+     - a request pulse that no edge samples, a reset of the sleep controller, and the acknowledge behaviour (never, after a delay, or raised and left high)
+   * - ``dsp``, ``dsp_wait``
+     - queue a packet with a pause before each word, and wait until every queued word is taken
+   * - ``fa_ready``, ``out_ready``
+     - ready held low, held high, high two cycles in three, or high one cycle in four
+   * - ``reset``, ``test_mode``
+     - ``rst_n`` low for a number of cycles, and the level of ``test_mode``
+   * - ``expect_corr``, ``expect_fa``, ``expect_report``, ``expect_reply``
+     - queue an expected correction, finger words, report (with a check mode) or register reply
+   * - ``idle``, ``wait_capture``, ``wait_corr``, ``wait_idle``, ``end``
+     - pacing of the script
+
+Testbench
+---------
+
+The testbench is ``trammel_srch_bench`` (all drivers, a model of the sleep controller, and every check). ``trammel_srch_tb`` instantiates it with ``trammel_srch`` as ``dut``. The testbench samples every port half a cycle after each edge and drives the synchronous inputs at 0.6 of the cycle. ``slp_wake_req``, ``slp_corr_ack`` and ``rst_n`` change at a random point between 0.62 and 0.92 of the cycle, away from the edge, so that the two-flop synchronizers have one correct outcome and the testbench can predict it to the cycle. The stimulus after a wake is placed relative to the observed edge of ``slp_wake_ack``, so the wake count of every capture is exactly the one the model used. A wake count of 0 is made by holding the first word on the bus until the acknowledge.
+
+The following are checked in every run and every cycle:
+
+- ``rx_out_data`` and ``rx_out_valid`` equal ``rx_in_data`` and ``rx_in_valid`` two edges earlier, from the third edge after reset release;
+- ``slp_wake_ack`` matches a two-flop synchronizer model exactly;
+- ``slp_corr_req`` rises only when a result is expected and the synchronized acknowledge is low, and falls exactly on the synchronized acknowledge or an accepted wake;
+- ``slp_corr_timing``, ``slp_corr_bin`` and ``slp_corr_found`` do not change while ``slp_corr_req`` is high, and an accepted wake clears them;
+- ``dsp_out_data`` and ``fa_data`` stay unchanged, with their valid high, until the word is taken;
+- the six outputs named in Interface, Reset are low in reset and until the second edge after release;
+- every packet header and register-write data word is taken within 16 cycles of being offered, except behind a register read that waits for an earlier reply;
+- no word after a register read header is taken while an earlier reply is unsent, and no table word is taken while its packet is held;
+- every register reply, report entry, finger word and correction equals the model's, and a wake finds no expected result still unraised;
+- every counted result meets the drift deadline.
+
+The random data on ``dsp_in_data`` while ``dsp_in_valid`` is low also shows in every run that the block ignores the link when no word is offered. A run stops after 20 errors by default and ends with ``FIGURE drift_cycles N`` and ``BENCH PASS`` or ``BENCH FAIL``. The plusargs ``+cases=DIR``, ``+verbose`` (every transfer is printed) and ``+max_errors=N`` are for debugging.
+
+``scripts/run_bench.sh`` builds the same testbench in Verilator with the PDK's SRAM and standard-cell models and runs all nine runs, or those named on its command line. It prints one line per run and ends with the numbers passed and failed.
+
+A copy of the ``paths`` case with one correction, one finger word and one report entry altered failed with exactly those three errors, and the mutants below show the checks failing on faulty RTL.
+
+Runs
+----
+
+The drift counts are the largest of each run in the sign-off run at commit 36372de.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 8 16
+
+   * - run
+     - content
+     - wakes
+     - largest drift count
+   * - ``workload``
+     - One search of 32 flagged pilots with one to three paths each and noise, bus at one word every 48 cycles, wake count 29. Correction, four fingers, report, ``STATE`` in capture (1) and search (2), ``RESULT`` and ``STATUS``.
+     - 1
+     - 16,724
+   * - ``phase``
+     - One pilot with two paths at a fixed delay from the wake, wake counts 0 to 47 (words every cycle after the first), and a count of 300 that ``RESULT`` holds at 255. The model's correction is 6 or 7 at every count.
+     - 49
+     - 603
+   * - ``paths``
+     - Two paths 6 dB apart (ranks 0 and 1 at positions 20 and 41), a path between two positions, exact ties over two positions and two bins, peaks at positions 0 and 63 next to another pilot's strong edge, ``THRESHOLD`` at the third and at the strongest energy and one above it, noise only, and a snapshot case with saturated and rounding-edge samples, windows in every bank and a window start of 127.
+     - 9
+     - 2,158
+   * - ``resets``
+     - ``rst_n`` in capture, in search, in a report with fingers waiting, with a result presented and not acknowledged, and inside a 512-word PN-state packet that is sent again afterwards. Each reset is followed at once by a register read or a wake. Idle outputs, search number back to 1, registers at their reset values.
+     - 10
+     - 2,169
+   * - ``handshake``
+     - A sleep-controller reset in every state of the handshake table in Interface, and a request glitch. A wake during a 32-pilot search (aborted report, pilots completed, and the new capture's result). A wake 6 edges before the result. A wake that drops fingers not yet presented. Wakes on every edge from 36 before to 4 after the result edge of an identical search.
+     - 89
+     - 16,728
+   * - ``backpressure``
+     - ``fa_ready`` low across two searches. ``dsp_out_ready`` low across three searches (first report overtaken with lost entries, second replaced, ``lost_reports`` 2). A report cut after about 30 entries. A 512-word PN-state packet at one word per 100 cycles open at capture end (``tables_open``).
+     - 9
+     - 16,721
+   * - ``pilots``
+     - An empty offset list, all 64 entries flagged (the first 32 searched), window starts 125 to 127, PN-state entries that wrap past 511, energies saturated at 65535 (``ENERGY_SHIFT`` 3, ``PHASE_STEP`` 0x13), register writes during a capture and during a search, PN-state words of any content including zero, and table packets arriving during capture and search.
+     - 10
+     - 16,723
+   * - ``dsp``
+     - Reset values of every register and unused address, write masks, writes to read-only and unused addresses, 14 malformed headers and a surplus data word, pauses of exactly ``PKT_TIMEOUT`` (20) and one cycle more, a truncated register write, table packets cut inside an entry, a second read waiting for the first reply, a ``STATUS`` write, counters stopping at 255, and two reports and a reply released at one cycle in four.
+     - 3
+     - 2,167
+   * - ``rxbus``
+     - Random gaps and random data while ``rx_in_valid`` is low, captures with gaps and with a word every cycle, and a last search with ``test_mode`` at 1, so every clock gate is open (switched only while ``rst_n`` is high).
+     - 4
+     - 2,169
+
+Drift deadline
+--------------
+
+The testbench measures the deadline as Interface, Search timing defines it. Capture end is the edge that samples the 4,096th captured word, and the count ends at the edge at which ``slp_corr_req`` is first seen high. Every counted result is checked against 22,000 cycles, and the run prints its largest count. The one result that waits for an acknowledge left high by the sleep controller (``handshake``) is not counted, because the deadline assumes that acknowledge has fallen.
+
+In the sign-off run at commit 36372de the ``workload`` run, a 32-pilot search at the nominal bus rate, gives 16,724 cycles. The largest count of any run is 16,728 cycles, in ``handshake``. This leaves 5,272 cycles of the 22,000. Specification, Sizes and margins plans 16,840 cycles for a 32-pilot search.
+
+Review cases
+------------
+
+The findings of Design review are covered as follows. R5, R8 and R9 concern the layout and will be covered by flow runs that have not yet been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - id
+     - run
+     - case
+   * - R1
+     - ``backpressure``
+     - ``fa_ready`` and ``dsp_out_ready`` held low across searches, and a slow PN-state packet open at capture end, each result within 22,000 cycles
+   * - R2
+     - ``scripts/run_lanes.sh``
+     - ``rxbus`` and ``paths`` at 14 and 20 lanes (see `Lane counts`_). The first synthesis cell count is not yet recorded
+   * - R3
+     - ``paths``
+     - two paths 6 dB apart at ranks 0 and 1, and a path between two positions
+   * - R4
+     - ``phase``
+     - every wake count from 0 to 47 with one expected correction each
+   * - R6
+     - ``handshake``
+     - sleep-controller reset in every handshake state
+   * - R7
+     - ``paths``
+     - peaks at positions 0 and 63 beside another pilot's strong edge, with the edge flag
+   * - R10
+     - ``paths``
+     - snapshot case, checked through the search results
+   * - C1
+     - ``handshake``
+     - wake during a 32-pilot search, with the aborted report, the pilots completed, the new wake count and the new search's deadline
+   * - C2
+     - ``handshake``
+     - wakes during result computation, on the result edge and after it, with no ``slp_corr_req`` or finger word for a discarded result
+   * - C3
+     - ``backpressure``
+     - overtaken and replaced reports, full report length, lost entries and the next header
+   * - C4
+     - ``paths``
+     - equal energies over two positions and over two bins, one candidate
+
+Lane counts
+-----------
+
+``scripts/run_lanes.sh`` builds ``trammel_srch_lanes_tb``, which sets ``LANES`` from the define of the same name, at 14 and at 20 lanes, and runs ``rxbus`` and ``paths`` on each against the same expected results. It is not part of sign-off, and ``trammel_srch_lanes_tb.sv`` stays out of the bench file list of the design description, because it overrides a parameter. All four runs pass with results identical to 16 lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``LANES``
+     - largest drift count, ``rxbus``
+     - result
+   * - 14
+     - 2,701
+     - pass
+   * - 16 (sign-off)
+     - 2,169
+     - pass
+   * - 20
+     - 2,705
+     - pass
+
+At 20 lanes these searches take as long as at 14, whereas Specification, Lane count gives four rounds a pilot at 20 lanes and five at 14. The specification fixes only the results for these values, so this is not a failure, but the deadline is measured at 16 lanes only.
+
+Findings
+--------
+
+The peak list came out empty in a four-state simulation of the whole block, while Verilator gave valid entries. The peak tracker ranked entries on the whole key {valid, energy, inverted position}, and the energy and position fields of an empty entry are not reset. In four-state simulation their x made every rank x, so no entry was ever stored. ``peak_track`` now tests the valid bits ahead of the keys. Silicon behaviour is unchanged, and the four-state simulation then gives the same entries as Verilator. The testbench runs in Verilator, which is two-state, and cannot show a fault of this kind.
+
+Four of the nine runs failed at first, because the block took the header of a register read while the reply of the previous read was still unsent. The block registers every input word before it decodes it, so it cannot refuse a header it has not yet seen. Interface, Table writes and searches now lets that header be taken and holds ``dsp_in_ready`` low after it until the earlier reply has been sent, and the testbench checks this rule.
+
+Mutants
+-------
+
+The sign-off command draws single mutants of the RTL and runs the testbench against each (``--only mutants``). A mutant counts as caught when some run fails on it. Mutants proved equivalent to the design are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 28 28
+
+   * - draw
+     - proved equivalent
+     - caught
+     - limit
+   * - all modules
+     - 4
+     - 28 of 30 (93.3%)
+     - at least 85%
+   * - control logic
+     - 1
+     - 19 of 20 (95%)
+     - at least 70%
+
+Both figures are from the sign-off run at commit 36372de. Three mutants survive, 7 and 9 of the draw over all modules and 102 of the control-logic draw. They change internal state that never reaches a port, and the testbench, which sees only ports, cannot catch them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 27 65
+
+   * - number
+     - mutant
+     - reason it survives
+   * - 7
+     - test enable (``SCE``) of the capture clock gate stuck at 1
+     - The capture clock then runs on every edge. On an edge that the real gate blocks, ``wake_accept`` and the clock hold were low in the cycle before, so the capture unit loads nothing and its wake count holds. No register of ``snap_capture`` can change on such an edge. A k-induction proof on a copy of ``snap_capture``, kept outside the project, confirms this. With ``test_mode`` at 1 the real gate is already open.
+   * - 9
+     - read enable of the PN-state macro stuck at 1
+     - The macro ignores the read enable while it is not selected, so the mutant differs only during PN-state table writes, where the output register takes the written word. ``pn_gen`` samples the read data only two cycles after one of its own reads, a cycle that no write can share, and a write in the cycle after arrives too late to be sampled. Table writes are also held from capture end until the block is idle. The reason rests on the RTL and on simulation.
+   * - 102
+     - load condition of the DSP input data register (``take``) stuck at 1
+     - The register is used only while its word is valid. A word could wait in it only when a completed table entry meets a table write still pending, which needs a refused write grant. The grant is refused only while the search or the drift estimator reads the tables, and table words are held then. Coverage shows that this stall branch is never reached.
+
+Two more mutants, the energy step of the drift estimator (all modules) and the condition that keeps a result from loading on the edge of an accepted wake (control logic), survived until the ``handshake`` run gained its wakes around the result edge. Both are now caught by that run.
+
+Coverage
+--------
+
+The sign-off command measures line and branch coverage of the RTL over the nine runs (``--only coverage``). In the sign-off run at commit 36372de:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - measure
+     - covered
+     - limit
+   * - lines
+     - 98.9% (1,214 of 1,227)
+     - at least 90%
+   * - branches
+     - 98.4% (442 of 449)
+     - at least 90%
+
+Seven branches are never taken:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - module
+     - branch
+     - reason
+   * - ``drift_est``
+     - ``denominator_zero`` guard
+     - a candidate always gives a positive denominator (Search arithmetic, Drift result)
+   * - ``drift_est``
+     - ``default`` arm of the state case
+     - the state encoding is fully decoded
+   * - ``dsp_link``
+     - ``default`` arm of the receive state case
+     - the state encoding is fully decoded
+   * - ``dsp_link``
+     - ``default`` arm of the send state case
+     - the state encoding is fully decoded
+   * - ``dsp_link``
+     - stall of a completed table entry behind a pending write
+     - unreachable, as given for mutant 102
+   * - ``freq_comb``
+     - lane pair with one lane
+     - only an odd lane count gives it, and 14, 16 and 20 fill their pairs
+   * - ``search_ctrl``
+     - idle cycles between segments
+     - ``GAP`` is 0 at 16 lanes, the only lane count at which coverage is measured
+
+The 13 lines not reached are the bodies of these branches. None of these points is excluded in the sign-off configuration, so all of them count against the figures.
+
+Not yet run
+-----------
+
+Gate-level simulation of the synthesized and routed netlists has not been run, and neither has a simulation of scan shift. Mutants and coverage are measured at 16 lanes only.
+
+Known weaknesses
+----------------
+
+- The order of a register reply and a report that become ready together is not checked. Replies and reports are each checked in their own order.
+- A held table packet is checked directly only for a header taken during capture (no data word before capture end plus 64 cycles) and for a packet open at capture end (no data word from 8 to 64 cycles after capture end). A hold during the search is checked only through the results, and the exact end of a hold is not checked.
+- The 16-cycle bound within which a register packet word must be taken is the testbench's own reading of "never held". Interface gives no figure.
+- The wake 6 edges before the result, and the wakes around the result edge, are placed from the result edge of an identical earlier search. They rely on the block taking the same number of cycles for the same search. If the result came earlier, the single wake would land in the search and the run would fail on the aborted flag. The length of the result computation (about 45 cycles for the two-pilot search of the result-edge wakes) is not specified.
+- The report check for an aborted search fails a report that claims all pilots. A wake after the last pilot's peaks are written and before the search ends may legally give such a report. No current case reaches that edge.
+- The found flag of the report of the single wake 6 edges before the result is not checked. The wakes around the result edge do check it. ``tables_open`` is not checked for a packet held since its header, only for a packet open at capture end.
+- The synchronizer model assumes that both synchronizers are cleared by reset. No case holds ``slp_wake_req`` high across ``rst_n``, so neither behaviour is exercised.
+- The asynchronous inputs never change near an edge, so the uncertainty of two or three edges through a synchronizer is not exercised.
+- ``fa_data`` and ``dsp_out_data`` are not checked while their valid is low, and ``scan_out`` is not checked.
+- A search is aborted at one point only (``handshake``).
+- The testbench runs in Verilator only, which is two-state.
+- Mutants 9 and 102 survive on reasons that rest on the RTL and on simulation, without a proof.
+- Gate-level simulation and scan shift simulation have not been run.
