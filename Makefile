@@ -1,0 +1,92 @@
+DESIGN := trammel_srch
+BUILD ?= build
+THREADS ?= 8
+SDC ?= constraints/func.sdc
+RTL_LIST ?= $(BUILD)/rtl.f
+PYTHON ?= python3
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+COMMON_INPUTS := flow/load.tcl flow/settings.tcl $(wildcard constraints/*.sdc) tools/tools.mk
+
+.PHONY: all synth synth-units floorplan scan_swap pdn global_place scan_stitch place timing-revb ci-flow check-floorplan test-floorplan-check clean FORCE
+all: place
+
+# A stage runs again only when the hash of its inputs changes. The hash file
+# is rewritten only then, so file dates alone never start a stage.
+define update_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define timed_run
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); $(2) > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/time.txt
+endef
+
+# RTL file list from rtl/, unless one is given
+$(BUILD)/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@ls rtl/*.sv > $@.new 2>/dev/null || { echo "no RTL in rtl/"; rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+$(BUILD)/synth/inputs.sha256: $(RTL_LIST) FORCE
+	$(call update_hash,$(RTL_LIST) $$(grep -v '^ *#' $(RTL_LIST)) tools/synth.tcl $(COMMON_INPUTS))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
+	@rm -f $@
+	$(call timed_run,synth,$(SYNTH_RUN) $(RTL_LIST) $(SDC) $(BUILD)/synth $(THREADS))
+
+synth: $(BUILD)/synth/$(DESIGN).v
+
+# cell counts by unit, from a build that keeps the hierarchy
+synth-units: $(RTL_LIST)
+	@mkdir -p $(BUILD)/synth_units
+	$(call timed_run,synth_units,$(SYNTH_RUN) $(RTL_LIST) $(SDC) $(BUILD)/synth_units $(THREADS) units)
+	@cat $(BUILD)/synth_units/cells_by_module.rpt | grep -E '^===|cells$$'
+
+# layout stages, each from the database of the one before
+define layout_stage
+$(BUILD)/$(1)/inputs.sha256: $(2) FORCE
+	$$(call update_hash,$(2) flow/$(1).tcl $(COMMON_INPUTS) $(3))
+
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
+	@rm -f $$@
+	$$(call timed_run,$(1),env THREADS=$(THREADS) SDC=$(SDC) STAGE_INPUT=$(2) STAGE_DIR=$(BUILD)/$(1) $(PNR_RUN) flow/$(1).tcl)
+
+$(1): $(BUILD)/$(1)/$(DESIGN).odb
+endef
+
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(DESIGN).v,$(wildcard flow/pins/*.txt)))
+$(eval $(call layout_stage,scan_swap,$(BUILD)/floorplan/$(DESIGN).odb))
+$(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/$(DESIGN).odb))
+$(eval $(call layout_stage,global_place,$(BUILD)/pdn/$(DESIGN).odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/$(DESIGN).odb))
+$(eval $(call layout_stage,place,$(BUILD)/scan_stitch/$(DESIGN).odb))
+
+$(BUILD)/%/$(DESIGN).def: $(BUILD)/%/$(DESIGN).odb ;
+$(BUILD)/scan_stitch/$(DESIGN).v: $(BUILD)/scan_stitch/$(DESIGN).odb ;
+
+# floorplan and scan targets on a layout
+CHECK_DEF ?= $(BUILD)/scan_stitch/$(DESIGN).def
+check-floorplan: $(CHECK_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_DEF)
+
+test-floorplan-check: $(BUILD)/scan_stitch/$(DESIGN).def
+	tests/floorplan_bad_input.sh $(BUILD)/scan_stitch/$(DESIGN).def
+
+# placed timing against the revision B DSP budgets
+timing-revb: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/timing_revb
+	$(call timed_run,timing_revb,env THREADS=$(THREADS) SDC=constraints/func_revb_dsp.sdc STAGE_INPUT=$< STAGE_DIR=$(BUILD)/timing_revb $(PNR_RUN) flow/timing.tcl)
+	@cat $(BUILD)/timing_revb/slack.rpt
+
+ci-flow: scan_stitch check-floorplan test-floorplan-check
+
+clean:
+	rm -rf $(BUILD)/rtl.f $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/timing_revb $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn \
+	    $(BUILD)/global_place $(BUILD)/scan_stitch $(BUILD)/place $(EQUIVALENCE_DIR)
