@@ -1,0 +1,23 @@
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQUIVALENCE_TOOL := eqcheck
+SIMULATOR_TOOL := poppy
+
+# synthesis: file list, SDC, output folder, threads
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# place and route: one script, the stage's variables in the environment
+PNR_RUN = $(PNR_TOOL) -exit
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIVALENCE_TOOL) --version; $(SIMULATOR_TOOL) --version
+
+# equivalence of the stitched netlist against the RTL
+EQUIVALENCE_DIR = $(abspath $(BUILD))/equivalence
+
+.PHONY: equivalence
+equivalence: $(BUILD)/scan_stitch/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
+	tools/equivalence.sh $(EQUIVALENCE_DIR) $(RTL_LIST) $(BUILD)/scan_stitch/$(DESIGN).v $(BUILD)/synth/stages $(THREADS)
+
+.PHONY: tool-versions
+tool-versions:
+	@$(TOOL_VERSIONS)
