@@ -1,7 +1,7 @@
 set clock_period 40.0
 source constraints/common.sdc
 
-# scan shift
+# scan enable and test mode held on while shifting
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 source /opt/signoff/sdc.tcl

@@ -5,10 +5,20 @@ set_thread_count $::env(THREADS)
 if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
     read_db $::env(STAGE_INPUT)
 } else {
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    # Sign-off reads the flow platform's LEF of a view where it has one, and
+    # the kit's otherwise. The layout is made with the same views, because the
+    # platform's technology LEF names its via rules differently.
+    set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+    set views {sg13g2_tech sg13g2_stdcell sg13g2_stdcell sg13g2_stdcell}
     foreach master $macro_masters {
-        read_lef $kit/sg13g2_sram/lef/$master.lef
+        lappend views $master sg13g2_sram
+    }
+    foreach {name folder} $views {
+        if {[file exists $platform/$name.lef]} {
+            read_lef $platform/$name.lef
+        } else {
+            read_lef $kit/$folder/lef/$name.lef
+        }
     }
 }
 
