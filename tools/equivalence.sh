@@ -45,9 +45,15 @@ if 'scan_out' in text:
 open(sys.argv[2], 'w').write(text)
 PYTHON
 
+# golden_x free: the netlist must agree for every value that an x of the
+# reference may take, so an x that the RTL lets escape fails the check
+golden_x=free
+grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$work/in/reference.found" || true
+
 cp -r "$stages" "$work/in/stages"
 liberty=$(printf "'%s', " "${libraries[@]}")
-sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$threads|" tools/equivalence.yaml.in > "$work/job.yaml"
+sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$threads|" -e "s|@GOLDEN_X@|$golden_x|" \
+    tools/equivalence.yaml.in > "$work/job.yaml"
 
 cd "$work"
 status=0
