@@ -43,3 +43,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into 8 chains after global placement"
+
+# the scan ends carry no traffic in functional operation, and the constraints
+# give them the sample bus budget so that every endpoint stays timed
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
