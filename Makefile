@@ -90,3 +90,40 @@ ci-flow: scan_stitch check-floorplan test-floorplan-check
 clean:
 	rm -rf $(BUILD)/rtl.f $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/timing_revb $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn \
 	    $(BUILD)/global_place $(BUILD)/scan_stitch $(BUILD)/place $(EQUIVALENCE_DIR)
+
+# checks of the project's own on netlists
+SCAN_NETLIST ?= $(BUILD)/scan_stitch/$(DESIGN).v
+scan-check: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_shift_check.py $(SCAN_NETLIST)
+
+test-scan-check: $(SCAN_NETLIST)
+	tests/scan/bad_input.sh $(SCAN_NETLIST)
+
+RESET_TARGET ?= rtl
+reset-check:
+	tools/reset_x_check.sh $(RESET_TARGET)
+
+test-reset-check:
+	tests/reset_x/bad_input.sh
+
+# sign-off runs of CI, each in its own folder
+SIGNOFF_CONFIG := signoff/trammel_srch.toml
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_function -j $(THREADS)
+
+ci-early: $(BUILD)/scan_stitch/$(DESIGN).def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/ci_early -j $(THREADS)
+
+# the test command of the README: every step runs, and the last line counts them
+CI_STEPS := ci-function ci-flow equivalence ci-early scan-check reset-check
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: scan-check test-scan-check reset-check test-reset-check ci-function ci-early ci
