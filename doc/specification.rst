@@ -3,7 +3,7 @@ Specification
 
 TRAMMEL-SRCH is the idle-mode quick-paging wake searcher of a cdma2000 handset modem. At every slot wake it stores a 2,048-chip snapshot of antenna 0 from the receive sample bus and searches up to 32 pilots in it, to measure how far the sleep clock has drifted before paging demodulation starts. The sleep controller receives a timing correction in 1/8 chip and a frequency bin, the paging demodulator up to four finger assignments, and the DSP a search report. The block also carries the sample bus from its west edge to its east edge through exactly two register stages.
 
-The block is one flat module, ``trammel_srch``, in IHP SG13G2. It runs on one clock of 117.96 MHz (96 times the chip rate of 1.2288 Mcps, a period of 8.477 ns) and contains about 32,000 standard cells and 10 single-port SRAM macros. The behaviour at the ports is specified in Interface and every number that the block computes in Search arithmetic. This chapter describes how the block is built.
+The block is one flat module, ``trammel_srch``, in IHP SG13G2. It runs on one clock of 117.96 MHz (96 times the chip rate of 1.2288 Mcps, a period of 8.477 ns) and contains about 47,000 standard cells after synthesis (the requirements estimated 32,000, see Units) and 10 single-port SRAM macros. The behaviour at the ports is specified in Interface and every number that the block computes in Search arithmetic. This chapter describes how the block is built.
 
 Normal operation
 ----------------
@@ -60,64 +60,82 @@ Four rules were added after the plan was reviewed (Design review, C1 to C4). The
 Units
 -----
 
-The cell counts below are planned estimates of logic cells, without buffers and ties. They will be replaced by the count of the first synthesis, which includes every unit at full size.
+The block has the units below. The planned counts are the estimates of the plan. The measured counts are the logic cells (without buffers and ties) of the first synthesis at full size with 16 lanes (run r01), and they replace the plan's figure as the block's size: about 45,000 logic cells, 40% above the 32,000 of the requirements. Most of the difference lies in the frequency combiner, whose running half sums and first-half energies take 3,072 register bits and whose 12 squarers and 8 multipliers make most of the rest, and in the correlator array at about 960 cells a lane. No cell was added or removed to move the count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 48 14
+   :widths: 16 20 40 12 12
 
    * - unit
      - module
      - function
      - planned cells
+     - first synthesis
    * - sample-bus pass-through
      - ``rx_pass``
      - two register stages from west to east, and the antenna-0 tap from stage 1
      - 400
+     - 194
    * - snapshot capture
      - ``snap_capture``
      - wake count, decimation to chip x2, 4-bit requantization, snapshot writes
      - 900
+     - 586
    * - search sequencer
      - ``search_ctrl``
      - pilot, round, half and segment order, memory addresses, phases of every unit
      - 1,500
+     - 672
    * - PN generator
      - ``pn_gen``
      - I and Q short-PN generators at 8 chips per cycle, seeded from the PN-state table
      - 700
+     - 488
    * - correlator array
      - ``corr_array``, ``corr_lane``
      - the 256-bit sample window and ``LANES`` lanes, each with 8 complex despreaders and an accumulator
      - 12,500
+     - 15,408
    * - frequency combiner
      - ``freq_comb``
      - rotation per bin, coherent half sums, energies, candidates
      - 7,000
+     - 20,025
    * - peak tracker
      - ``peak_track``
      - sorted four-entry list per pilot with two inserts per cycle
      - 1,500
+     - 1,142
    * - drift estimator
      - ``drift_est``
      - strongest path, early and late interpolation with a divider, fingers
      - 1,800
+     - 2,796
    * - DSP link
      - ``dsp_link``
      - packet receive and send, configuration decode, report, registers
      - 2,500
+     - 2,557
    * - sleep interface
      - ``slp_if``
      - wake and result four-phase handshakes, result registers
      - 200
+     - 113
    * - wrappers
      - ``sram_sp``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
      - SRAMs, clock gates (``sg13g2_slgcp_1``), synchronizers
      - 300
+     - 429
+   * - top-level glue
+     - ``trammel_srch``
+     - memory arbitration and wiring
+     -
+     - 305
    * - total
      -
      -
-     - about 29,300
+     - 29,300
+     - 44,715
 
 Memories
 --------
@@ -314,6 +332,8 @@ The outline is a 2:1 rectangle with the long side east-west and the core inset 1
    (2H - 20)(H - 20) = A   gives   H = 15 + sqrt(25 + A / 2) = 1,225.4 um
 
 Rounded up, the planned die is 2,452 x 1,226 um with a core of 2,432 x 1,206 um. The outline is fixed from the measured cell area at RTL freeze and joins the specification's limits then.
+
+The first placement (run r02) measured 966,699 um2 of cells before the clock tree and hold repair, 33% above the plan's 725,000 um2, because the netlist is larger than planned (see Units). The same formula with that area gives a die of about 2,634 x 1,317 um, and the final outline follows from the area measured after routing.
 
 Drift deadline
 ~~~~~~~~~~~~~~

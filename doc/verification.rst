@@ -227,7 +227,7 @@ The sign-off command draws single mutants of the RTL and runs the testbench agai
      - 19 of 20 (95%)
      - at least 70%
 
-Both figures are from the sign-off run at commit 36372de. Three mutants survive, 7 and 9 of the draw over all modules and 102 of the control-logic draw. They change internal state that never reaches a port, and the testbench, which sees only ports, cannot catch them:
+Both figures are from the sign-off run at commit 36372de. Three mutants survived there, 7 and 9 of the draw over all modules and 102 of the control-logic draw. The CI run at commit cd9eeaa drew mutant 22 as well (27 of 30 caught, 90%, and 19 of 20 in control logic), so four survive now. They change internal state that never reaches a port, and the testbench, which sees only ports, cannot catch them:
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +242,9 @@ Both figures are from the sign-off run at commit 36372de. Three mutants survive,
    * - 9
      - read enable of the PN-state macro stuck at 1
      - The macro ignores the read enable while it is not selected, so the mutant differs only during PN-state table writes, where the output register takes the written word. ``pn_gen`` samples the read data only two cycles after one of its own reads, a cycle that no write can share, and a write in the cycle after arrives too late to be sampled. Table writes are also held from capture end until the block is idle. The reason rests on the RTL and on simulation.
+   * - 22
+     - the held value of ``rank_out`` in ``peak_track`` with bit 0 stuck at 0
+     - ``rank_out`` counts the four writes of a pilot's peaks and holds only after the fourth, when it has wrapped to 0, or after a flush, which also clears it. Bit 0 is therefore 0 whenever the held value is selected, and the mutant changes nothing. This mutant entered the draw at commit cd9eeaa, after the change to the rank comparators of ``peak_track``. The reason rests on the RTL and was not proved.
    * - 102
      - load condition of the DSP input data register (``take``) stuck at 1
      - The register is used only while its word is valid. A word could wait in it only when a completed table entry meets a table write still pending, which needs a refused write grant. The grant is refused only while the search or the drift estimator reads the tables, and table words are held then. Coverage shows that this stall branch is never reached.

@@ -1,0 +1,39 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty (0.05 ns for hold), scan flops and clock gates in. Area is the standard-cell area without the macros (827,959 um2). A dash means that the stage reached does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 10 8 14 8 8 12 8
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - cd9eeaa
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 799,212
+     - `r01 <r01_synthesis.rst>`_
+   * - r02
+     - cd9eeaa
+     - placement with repair
+     - 0.00 (worst +1.13)
+     - 0.00
+     - -0.71 (ideal clocks)
+     - \-
+     - \-
+     - 966,699
+     - `r02 <r02_placement.rst>`_
