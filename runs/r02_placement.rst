@@ -23,6 +23,8 @@ Commit cd9eeaa, ``make place`` at 6 threads, on the plan's die of 2,452 x 1,226 
      - 966,699 um2
    * - utilization
      - 61.3% (plan 53%)
+   * - DSP ports at revision B's budgets (input 4.4 ns, output 4.2 ns), ``make timing-revb``
+     - WNS 0.00 ns, worst slack +0.71 ns (``dsp_out_ready`` to the output register's enable)
 
 The worst path is the read of a 512-word macro::
 

@@ -16,6 +16,7 @@ Figures below come from commit cd9eeaa (runs r01 and r02) unless a row names ano
 |---|---|---|
 | clock 8.477 ns at the slow corner, 5% OCV, 0.25 ns uncertainty | placed with ideal clocks: WNS 0.00 ns, worst slack +1.13 ns (SRAM reads) | r02 |
 | placed WNS no worse than -0.42 ns (5% of the period) before routing | met, with scan flops and clock gates in | r02 |
+| DSP ports at revision B's budgets (4.4 ns in, 4.2 ns out) | placed: worst slack +0.71 ns | r02, `make timing-revb` |
 | drift correction within 22,000 cycles of capture end | largest 16,728 cycles (16,724 in the 32-pilot workload) | bench, `signoff run --only bench` |
 | about 32,000 standard cells | 47,286 after synthesis, 44,715 logic cells without buffers and ties (40% over, see runs/r01) | r01 |
 | outline 2:1, long side east-west, 53% utilization | plan's die 2,452 x 1,226 um at 61.3%; 53% needs about 2,634 x 1,317 um at the placed area | r02 |
