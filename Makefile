@@ -8,9 +8,9 @@ PYTHON ?= python3
 
 include tools/tools.mk
 
-COMMON_INPUTS := flow/load.tcl flow/settings.tcl $(wildcard constraints/*.sdc) tools/tools.mk
+COMMON_INPUTS := flow/load.tcl flow/settings.tcl $(wildcard constraints/*.sdc) tools/tools.mk $(PNR_OPTIONS)
 
-.PHONY: all synth synth-units floorplan scan_swap pdn global_place scan_stitch place timing-revb ci-flow check-floorplan test-floorplan-check clean FORCE
+.PHONY: all synth synth-units floorplan scan_swap pdn global_place scan_stitch place cts global_route route final layout pictures timing-revb ci-flow check-floorplan test-floorplan-check clean FORCE
 all: place
 
 # A stage runs again only when the hash of its inputs changes. The hash file
@@ -67,8 +67,33 @@ $(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/$(DESIGN).odb))
 $(eval $(call layout_stage,global_place,$(BUILD)/pdn/$(DESIGN).odb))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/$(DESIGN).odb))
 $(eval $(call layout_stage,place,$(BUILD)/scan_stitch/$(DESIGN).odb))
+$(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb))
+$(eval $(call layout_stage,global_route,$(BUILD)/cts/$(DESIGN).odb))
+$(eval $(call layout_stage,route,$(BUILD)/global_route/$(DESIGN).odb))
+$(eval $(call layout_stage,final,$(BUILD)/route/$(DESIGN).odb))
 
 $(BUILD)/%/$(DESIGN).def: $(BUILD)/%/$(DESIGN).odb ;
+
+# GDS of the final DEF, with the drawn cells and SRAMs
+$(BUILD)/final/gds.sha256: $(BUILD)/final/$(DESIGN).def FORCE
+	$(call update_hash,$(BUILD)/final/$(DESIGN).def flow/merge_gds.py)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha256
+	@rm -f $@
+	@echo "gds: $(PYTHON) flow/merge_gds.py"
+	@$(PYTHON) flow/merge_gds.py $(BUILD)/final/$(DESIGN).def $@ > $(BUILD)/final/gds.log 2>&1 || { tail -5 $(BUILD)/final/gds.log; exit 1; }
+
+final: $(BUILD)/final/$(DESIGN).gds
+layout: final
+
+# pictures of the global routes and of the final layout
+pictures: $(BUILD)/global_route/$(DESIGN).def $(BUILD)/final/$(DESIGN).def
+	@for stage in global_route final; do \
+	    env QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$$stage/$(DESIGN).def STAGE_DIR=$(BUILD)/$$stage \
+	        openroad -exit flow/picture.tcl > $(BUILD)/$$stage/picture.log 2>&1 || { tail -5 $(BUILD)/$$stage/picture.log; exit 1; }; \
+	    echo "$(BUILD)/$$stage/layout.png $(BUILD)/$$stage/congestion.png"; \
+	done
+
 $(BUILD)/scan_stitch/$(DESIGN).v: $(BUILD)/scan_stitch/$(DESIGN).odb ;
 
 # floorplan and scan targets on a layout
@@ -89,7 +114,8 @@ ci-flow: scan_stitch check-floorplan test-floorplan-check
 
 clean:
 	rm -rf $(BUILD)/rtl.f $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/timing_revb $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn \
-	    $(BUILD)/global_place $(BUILD)/scan_stitch $(BUILD)/place $(EQUIVALENCE_DIR)
+	    $(BUILD)/global_place $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/route \
+	    $(BUILD)/final $(EQUIVALENCE_DIR)
 
 # checks of the project's own on netlists
 SCAN_NETLIST ?= $(BUILD)/scan_stitch/$(DESIGN).v

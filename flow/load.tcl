@@ -2,6 +2,18 @@ source flow/settings.tcl
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(THREADS)
 
+# options that the tool adds to OpenROAD's commands
+array set tool_options {}
+if {[info exists ::env(PNR_OPTIONS)]} {
+    source $::env(PNR_OPTIONS)
+}
+proc options_of {command} {
+    if {[info exists ::tool_options($command)]} {
+        return $::tool_options($command)
+    }
+    return {}
+}
+
 if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
     read_db $::env(STAGE_INPUT)
 } else {
@@ -22,9 +34,13 @@ if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
     }
 }
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master $macro_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+define_corners {*}[dict keys $corners]
+dict for {corner views} $corners {
+    lassign $views cell_view macro_view
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+    foreach master $macro_masters {
+        read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$macro_view.lib
+    }
 }
 
 if {[file extension $::env(STAGE_INPUT)] ne ".odb"} {
@@ -33,20 +49,41 @@ if {[file extension $::env(STAGE_INPUT)] ne ".odb"} {
 }
 
 # A query in the constraints that finds nothing is an error, not a warning.
-foreach query {get_ports get_pins get_cells get_nets get_clocks} {
-    rename $query loose_$query
-    proc $query {args} [string map [list QUERY $query] {
-        set found [loose_QUERY {*}$args]
-        if {![llength $found] && "-quiet" ni $args} {
-            error "QUERY $args matches nothing in [info script]"
+proc read_constraints {} {
+    foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+        rename $query loose_$query
+        proc $query {args} [string map [list QUERY $query] {
+            set found [loose_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "QUERY $args matches nothing in [info script]"
+            }
+            return $found
+        }]
+    }
+    catch {
+        read_sdc -mode [file rootname [file tail $::env(SDC)]] $::env(SDC)
+        dict for {mode file} $::other_modes {
+            read_sdc -mode $mode $file
         }
-        return $found
-    }]
+    } message options
+    foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+        rename $query {}
+        rename loose_$query $query
+    }
+    return -options $options $message
 }
-read_sdc $::env(SDC)
-foreach query {get_ports get_pins get_cells get_nets get_clocks} {
-    rename $query {}
-    rename loose_$query $query
+read_constraints
+
+# scenes of the other modes, at every corner
+dict for {mode file} $other_modes {
+    dict for {corner views} $corners {
+        lassign $views cell_view macro_view
+        set libraries [list sg13g2_stdcell_$cell_view]
+        foreach master $macro_masters {
+            lappend libraries ${master}_$macro_view
+        }
+        define_scene ${mode}_$corner -mode $mode -liberty $libraries
+    }
 }
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
@@ -64,4 +101,45 @@ proc check_constraints {report} {
     if {$findings ne ""} {
         error "check_setup reports findings, see $report"
     }
+}
+
+# worst and total negative slack of setup and hold in each scene
+proc report_corners {file} {
+    set handle [open $file w]
+    foreach scene [sta::scenes] {
+        foreach {check side} {setup max hold min} {
+            set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            puts $handle [format "%-10s %-6s worst %7.3f  tns %9.3f" [$scene name] $check $worst $total]
+        }
+    }
+    close $handle
+}
+
+# lead of the SRAM clock pins over the registers' mean arrival, by corner
+proc clock_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clk edge reaches [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+proc report_sram_lead {file} {
+    set leads {}
+    set handle [open $file w]
+    foreach corner [dict keys $::corners] {
+        set mean [mean_clock_arrival clk $corner]
+        set values {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                lappend values [expr {$mean - [clock_arrival [get_pins [$inst getName]/A_CLK] $corner]}]
+            }
+        }
+        set average [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts $handle [format "%-5s registers %.3f  SRAM lead %.3f (%.3f to %.3f)" $corner $mean $average \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        dict set leads $corner $average
+    }
+    close $handle
+    return $leads
 }

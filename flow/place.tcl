@@ -1,8 +1,12 @@
 source flow/load.tcl
 
+# Every switching port meets a buffer of its own, as sign-off asks. The clock
+# gets its root buffer from the tree.
+buffer_ports
+
 # legal start and electrical repair
 estimate_parasitics -placement
-repair_design
+repair_design {*}[options_of repair_design]
 detailed_placement
 
 # setup repair with ideal clocks

@@ -3,8 +3,13 @@ set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bi
                    RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 
 # floorplan
-set die_width 2452.0
-set die_height 1226.0
+# The core holds the macros (827,958 um2) and the cells after scan, tree, hold
+# and repair at 53%. The cells are taken as the placed 969,000 um2 plus 5% for
+# the tree and hold cells, so A = (828,000 + 1,017,000) / 0.53 = 3,482,000 um2.
+# A 2:1 die with a 10 um inset has a core of (2H - 20)(H - 20) = A, which gives
+# H = 15 + sqrt(25 + A / 2) = 1,334.5 um, rounded up to 1,335 um.
+set die_height 1335.0
+set die_width 2670.0
 set core_inset 10.0
 set north_row {u_snap0 u_snap1 u_snap2 u_snap3}
 set north_row_gap 300.0
@@ -15,12 +20,29 @@ set second_tier {u_energy2 u_peaks u_offsets}
 set second_tier_flipped {u_offsets}
 set energy_channel 160.0
 set second_tier_gap 170.0
-set south_free_x 1627.0
+# eastern third of the south edge, kept free of macros for revision B's pins
+set south_free_x 1780.0
 set macro_halo 5.0
 set narrow_channel 40.0
 
+# timing corners, with the views of the cells and of the SRAMs
+set corners {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# Shift is timed beside the mode of the SDC at every corner, so that hold
+# repair sees the scan chains and the ports that func leaves unchecked.
+set other_modes {shift constraints/shift.sdc}
+
 # routing
+# Metal1 serves pin access only. The share of each layer held back from global
+# routing leaves the detailed router room for pin access on Metal2 and Metal3.
 set signal_layers {Metal1 Metal5}
+set routing_layers {Metal2 Metal5}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # pins
 set pin_pitch_tracks 5
@@ -28,8 +50,20 @@ set east_pins_start 40.0
 set south_pins_offset 20.0
 
 # placement
-set place_density 0.62
+set place_density 0.55
 set utilization_band {45.0 60.0}
+
+# clock tree
+# The SRAM clock pins lead the registers' mean arrival at the slow corner by
+# sram_clock_lead, which serves the read paths and the hold into the macros.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_delay_buffer sg13g2_buf_8
+set clock_leaf_fanout 8
+set clock_skew_limit 0.1
+set sram_clock_lead 0.7
+set sram_clock_tolerance 0.1
+set hold_margin 0.1
 
 # scan
 set scan_chains 8

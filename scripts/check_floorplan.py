@@ -183,6 +183,10 @@ class Checker:
                 found[owner] = name
         return found
 
+    def eastern_third(self):
+        die = [self.um(value) for value in self.layout.die]
+        return die[0] + 2.0 * (die[2] - die[0]) / 3.0
+
     def check_utilization(self, macros):
         die = [self.um(value) for value in self.layout.die]
         inset = self.settings["core_inset"]
@@ -230,11 +234,12 @@ class Checker:
             if owner in macros and self.box(macros[owner])[1] - die[1] > tolerance:
                 self.fail(f"{owner} is not at the bottom edge")
 
+        free_x = min(s["south_free_x"], self.eastern_third())
         tier_bottom = min(self.box(macros[owner])[1] for owner in s["second_tier"] if owner in macros)
         for owner, name in macros.items():
             box = self.box(name)
-            if box[2] > s["south_free_x"] and box[1] < tier_bottom:
-                self.fail(f"{owner} lies in the free south-east region (x above {s['south_free_x']:g}, y below {tier_bottom:.1f})")
+            if box[2] > free_x and box[1] < tier_bottom:
+                self.fail(f"{owner} lies in the free south-east region (x above {free_x:g}, y below {tier_bottom:.1f})")
 
         for owner, name in macros.items():
             box = self.box(name)
@@ -305,9 +310,11 @@ class Checker:
                 if low < row_end or high > next_start:
                     self.fail(f"the north pins ({low:.0f} to {high:.0f}) leave the gap {row_end:.0f} to {next_start:.0f}")
             if edge == "south":
-                third = (width - s["south_free_x"]) / 2
-                if low < s["south_free_x"] or high > s["south_free_x"] + third:
-                    self.fail(f"the south pins ({low:.0f} to {high:.0f}) are not at the west end of the eastern third")
+                start = self.eastern_third()
+                middle = (start + die[2]) / 2
+                if low < start or high > middle:
+                    self.fail(f"the south pins ({low:.0f} to {high:.0f}) are not at the west end of the eastern third "
+                              f"({start:.0f} to {die[2]:.0f})")
         for name, pin in self.layout.pins.items():
             if pin["use"] in ("POWER", "GROUND"):
                 if set(pin["layers"]) != {SUPPLY_PIN_LAYER}:

@@ -46,6 +46,10 @@ expect_failure south_east "u_energy1 lies in the free south-east region" "$work/
 awk '/^ *- rx_in_valid / {pin = 1} pin && /PLACED/ {sub(/\( [0-9-]+ [0-9-]+ \)/, "( 1800000 1225500 )"); pin = 0} {print}' "$good" > "$work/wrong_edge.def"
 expect_failure wrong_edge "rx_in_valid lies at .* not on the west edge" "$work/wrong_edge.def"
 
+# scan_in[0], the first south pin, moved west out of the eastern third
+awk '/^ *- scan_in\[0\] / {pin = 1} pin && /PLACED/ {sub(/\( [0-9-]+ [0-9-]+ \)/, "( 1000000 500 )"); pin = 0} {print}' "$good" > "$work/south_pins.def"
+expect_failure south_pins "the south pins .* are not at the west end of the eastern third" "$work/south_pins.def"
+
 # the first flop of chain 0 loses its scan input
 net=$(awk '/^ *- scan_in\[0\] /,/;/' "$good" | grep -o 'NET [^ ]*' | head -1 | cut -d' ' -f2)
 awk -v net="$net" '$1 == "-" && $2 == net {cut = 1} cut {gsub(/\( [^ ]+ SCD \)/, "")} /;/ {cut = 0} {print}' "$good" > "$work/broken_chain.def"

@@ -1,0 +1,89 @@
+source flow/load.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# The SRAM clock pins leave the clock before the tree is built and get their
+# own branch from the root after it. That branch has far fewer levels than the
+# register tree, so the SRAMs are clocked about sram_clock_lead ahead.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm A_CLK]
+    lappend sram_clock_pins $pin
+    $pin disconnect
+}
+
+# register tree
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_leaf_fanout {*}[options_of clock_tree_synthesis]
+
+# SRAM branch from the output of the root buffer
+set port_net [[$block findBTerm clk] getNet]
+set roots [lmap iterm [$port_net getITerms] { $iterm getInst }]
+if {[llength $roots] != 1 || [[[lindex $roots 0] getMaster] getName] ne $clock_root_buffer} {
+    error "clk drives [llength $roots] cells, not the one root buffer of the tree"
+}
+set root [lindex $roots 0]
+set root_net [[$root findITerm X] getNet]
+set branch_net [odb::dbNet_create $block sram_clock]
+$branch_net setSigType CLOCK
+set branch [odb::dbInst_create $block [$db findMaster $clock_root_buffer] sram_clock_root]
+[$branch findITerm A] connect $root_net
+[$branch findITerm X] connect $branch_net
+$branch setLocation {*}[$root getLocation]
+$branch setPlacementStatus PLACED
+foreach pin $sram_clock_pins {
+    $pin connect $branch_net
+}
+detailed_placement
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_leaf_fanout -clk_nets [$branch_net getName] {*}[options_of clock_tree_synthesis]
+
+# port budgets from the built tree
+set clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# A branch that leads by too much gets buffers in front of its root, each
+# about 0.1 ns at the slow corner.
+set slow [lindex [dict keys $corners] 0]
+set delays 0
+while 1 {
+    set lead [dict get [report_sram_lead $::env(STAGE_DIR)/sram_lead.rpt] $slow]
+    if {$lead <= $sram_clock_lead + $sram_clock_tolerance / 2 || $delays == 4} break
+    incr delays
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$branch getName]/A] \
+        -buffer_name sram_clock_delay_$delays -net_name sram_clock_delay_$delays
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts [format "SRAM branch: lead %.3f ns with %d delay buffers" $lead $delays]
+if {abs($lead - $sram_clock_lead) > $sram_clock_tolerance} {
+    error [format "the SRAM branch leads the registers by %.3f ns, not %.3f" $lead $sram_clock_lead]
+}
+
+# setup, then hold in every scene
+repair_design {*}[options_of repair_design]
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+check_constraints $::env(STAGE_DIR)/check_setup.rpt
+
+report_sram_lead $::env(STAGE_DIR)/sram_lead.rpt
+report_corners $::env(STAGE_DIR)/corners.rpt
+report_clock_latency > $::env(STAGE_DIR)/clock.rpt
+report_clock_skew >> $::env(STAGE_DIR)/clock.rpt
+report_clock_skew -hold >> $::env(STAGE_DIR)/clock.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $::env(STAGE_DIR)/setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $::env(STAGE_DIR)/hold.rpt
+report_design_area > $::env(STAGE_DIR)/area.rpt
+report_cell_usage > $::env(STAGE_DIR)/cells.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/electrical.rpt
+
+write_db $::env(STAGE_DIR)/$design.odb
+write_def $::env(STAGE_DIR)/$design.def
