@@ -6,8 +6,10 @@ SIMULATOR_TOOL := poppy
 # synthesis: file list, SDC, output folder, threads
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 
-# place and route: one script, the stage's variables in the environment
-PNR_RUN = $(PNR_TOOL) -exit
+# place and route: one script, the stage's variables in the environment, and
+# the tool's own options to OpenROAD's commands
+PNR_OPTIONS = tools/pnr_options.tcl
+PNR_RUN = env PNR_OPTIONS=$(PNR_OPTIONS) $(PNR_TOOL) -exit
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIVALENCE_TOOL) --version; $(SIMULATOR_TOOL) --version
 
