@@ -153,3 +153,23 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: scan-check test-scan-check reset-check test-reset-check ci-function ci-early ci
+
+# figures that the sign-off command does not measure, on the final layout
+FINAL_DEF := $(BUILD)/final/$(DESIGN).def
+measure: $(FINAL_DEF)
+	$(PYTHON) scripts/measure/utilization.py $(FINAL_DEF) --band 50 56
+	$(PYTHON) scripts/measure/clock_skew.py $(FINAL_DEF) --parasitics extract --work $(BUILD)/measure/clock
+	$(PYTHON) scripts/measure/sram_clock_offset.py --arrivals $(BUILD)/measure/clock/arrivals.tsv --min-lead 0.5
+	$(PYTHON) scripts/measure/dsp_timing.py $(FINAL_DEF)
+
+test-measure:
+	@for test in tests/measure/*.sh; do $$test || exit 1; done
+
+# the whole sign-off: layout from a clean checkout, the command, and the own checks
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory measure
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
+	$(MAKE) --no-print-directory reset-check RESET_TARGET=$(BUILD)/final/$(DESIGN).v
+
+.PHONY: measure test-measure signoff

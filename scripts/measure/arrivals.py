@@ -1,0 +1,74 @@
+import re
+from pathlib import Path
+
+from openroad import Unmeasured, run
+
+GATES = ("u_gate_capture", "u_gate_array", "u_gate_peak")
+
+
+def add_arguments(parser):
+    parser.add_argument("layout", nargs="?", help="DEF after the clock tree")
+    parser.add_argument("--sdc", default="constraints/func.sdc")
+    parser.add_argument("--parasitics", default="placement",
+                        help="placement (estimates), extract (routed layouts only) or a slow-corner SPEF")
+    parser.add_argument("--arrivals", help="an arrival table already written by clock_arrivals.tcl")
+    parser.add_argument("--work", default="/var/cache/trammel/measure/clock")
+    parser.add_argument("--timeout", type=int, default=1200, help="seconds")
+    parser.add_argument("--threads", type=int, default=4)
+
+
+def measure(args):
+    """Returns {kind: {pin: (branch, early, late)}} from a table, or from a fresh openroad run."""
+    if args.arrivals:
+        table = Path(args.arrivals)
+    else:
+        if not args.layout:
+            raise Unmeasured("name a layout or an arrival table")
+        parasitics = args.parasitics
+        if parasitics not in ("placement", "extract"):
+            if not Path(parasitics).is_file():
+                raise Unmeasured(f"no SPEF {parasitics}")
+            parasitics = Path(parasitics).resolve()
+        for path in (args.layout, args.sdc):
+            if not Path(path).is_file():
+                raise Unmeasured(f"no file {path}")
+        table = Path(args.work) / "arrivals.tsv"
+        table.unlink(missing_ok=True)
+        variables = {"LAYOUT": Path(args.layout).resolve(), "SDC": args.sdc, "OUTPUT": table,
+                     "PARASITICS": parasitics}
+        run("clock_arrivals.tcl", args.work, variables, args.timeout, args.threads)
+    return read(table)
+
+
+def read(table):
+    if not table.is_file():
+        raise Unmeasured(f"no arrival table {table}")
+    found = {"register": {}, "sram": {}, "gate": {}}
+    end = None
+    for number, line in enumerate(table.read_text().splitlines(), 1):
+        if line.startswith("# end "):
+            end = re.fullmatch(r"# end (\d+) registers (\d+) srams", line)
+            if not end:
+                raise Unmeasured(f"{table}:{number}: unparsed end line {line!r}")
+            continue
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 5 or fields[0] not in found:
+            raise Unmeasured(f"{table}:{number}: unparsed line {line!r}")
+        try:
+            found[fields[0]][fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
+        except ValueError:
+            raise Unmeasured(f"{table}:{number}: unparsed arrival {line!r}")
+    if end is None:
+        raise Unmeasured(f"{table} has no end line, so the run broke off")
+    if int(end[1]) != len(found["register"]) or int(end[2]) != len(found["sram"]):
+        raise Unmeasured(f"{table} announces {end[1]} registers and {end[2]} SRAMs, holds "
+                         f"{len(found['register'])} and {len(found['sram'])}")
+    if not found["register"]:
+        raise Unmeasured(f"{table} holds no register")
+    return found
+
+
+def middle(entry):
+    return (entry[1] + entry[2]) / 2
