@@ -3,13 +3,13 @@ set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bi
                    RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 
 # floorplan
-# The core holds the macros (827,958 um2) and the cells after scan, tree, hold
-# and repair at 53%. The cells are taken as the placed 969,000 um2 plus 5% for
-# the tree and hold cells, so A = (828,000 + 1,017,000) / 0.53 = 3,482,000 um2.
+# The core holds the macros (827,959 um2) and the cells after scan, tree, hold
+# and repair at 53%. The cells measured 1,001,519 um2 in the routed layout of
+# the first full pass, so A = (827,959 + 1,001,519) / 0.53 = 3,451,845 um2.
 # A 2:1 die with a 10 um inset has a core of (2H - 20)(H - 20) = A, which gives
-# H = 15 + sqrt(25 + A / 2) = 1,334.5 um, rounded up to 1,335 um.
-set die_height 1335.0
-set die_width 2670.0
+# H = 15 + sqrt(25 + A / 2) = 1,328.8 um, rounded up to 1,329 um.
+set die_height 1329.0
+set die_width 2658.0
 set core_inset 10.0
 set north_row {u_snap0 u_snap1 u_snap2 u_snap3}
 set north_row_gap 300.0
