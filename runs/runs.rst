@@ -37,3 +37,33 @@ Each row is a run that decided something. Slack is at the slow corner (1.08 V, 1
      - \-
      - 966,699
      - `r02 <r02_placement.rst>`_
+   * - r03.1
+     - before c274bc8
+     - global route (density 0.62)
+     - +0.12 (cts)
+     - 0.00
+     - \-
+     - 22 tracks, 20 edges
+     - \-
+     - \-
+     - `r03 <r03_layout.rst>`_
+   * - r03.2
+     - before c274bc8
+     - GDS (func mode only)
+     - +0.720
+     - 0.00
+     - +0.082 (fast); shift -0.027
+     - none
+     - 0
+     - \-
+     - `r03 <r03_layout.rst>`_
+   * - r03.3
+     - c274bc8
+     - GDS
+     - +0.320 (sign-off +0.202)
+     - 0.00
+     - +0.089 (fast; sign-off +0.094)
+     - 5 edges, 1 track each
+     - 0
+     - 1,001,519
+     - `r03 <r03_layout.rst>`_

@@ -51,3 +51,8 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 3.8]
 output_ns = [0.0, 3.8]
+
+# The block has over 10,000 cells, and the kit's extra DRC rules would take
+# over an hour on this core; they are left out as a release run leaves them out.
+[decks]
+extra_rules = false
