@@ -5,7 +5,7 @@ The plan of TRAMMEL-SRCH was reviewed against TRAMMEL-SRCH implementation requir
 
 The review also recomputed the following and found them sound: the bus format and word rate, the capture length, the bank layout and 128-bit read, the fixed lane taps at 16 lanes, 130 cycles a round and 16,840 cycles a search, the PN-state table, the energy and peak-list sizes, SRAM clock to output and the read budget, the port budgets of both revisions, the row widths against the core, the pin counts of every edge, the one-cycle 2.8 mm hop, the clock fanout, IR drop with a TopMetal1 feed, the reset values of every port, and about 300 of the 1,500 ECO instances for the pin move.
 
-The last column names the testbench run that covers a finding (see Verification). "Planned" marks a flow run that is not yet in place.
+The last column names the testbench run or the layout run that covers a finding (see Verification and the run records).
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ The last column names the testbench run that covers a finding (see Verification)
      - At about 750 cells a lane, reaching 32,000 cells from the planned 29,300 led to 19 or 20 lanes. With round positions ``16r + l``, lanes 16 to 19 repeated positions and the last round ran past 63. At 14 lanes, positions 14, 15, 30, 31 and so on were never searched. The deadline could then not be measured at 16 lanes.
      - high
      - The RTL accepts 14 to 20 lanes (round start ``LANES x r``, window shift, masked lanes, rounds rounded up). ``LANES`` stays 16, since 17 to 20 buy no search time. A cell count away from 32,000 corrects the planned size.
-     - Bench runs ``rxbus`` and ``paths`` at 14 and 20 lanes by ``scripts/run_lanes.sh``, outside sign-off. Planned: the first synthesis cell count in the run records.
+     - Bench runs ``rxbus`` and ``paths`` at 14 and 20 lanes by ``scripts/run_lanes.sh``, outside sign-off, and the first synthesis cell count by unit in run r01.
    * - R3
      - One strong path at half-chip 20 in bin 0 also gives large energies at 19 and 21 and at 20 in bins -1 and +1. The four strongest entries were one path four times, and a second real path 6 dB weaker was lost.
      - high
@@ -40,7 +40,7 @@ The last column names the testbench run that covers a finding (see Verification)
      - Hold into the SRAMs was planned for the fast corner only. At the slow corner ``A_DIN`` of the 512x64 and 64x64 macros needs 1.03 ns. A write-data register at ``u_energy0`` launching 0.30 ns after its clock has 0.30 - 1.03 - 0.05 = -0.78 ns of slack, and about 750 SRAM inputs needed delay cells.
      - medium
      - The SRAM clock pins take a branch of the tree about 0.7 ns (slow corner) ahead of the registers. The rest is repaired at both corners, with room for delay cells at every macro pin edge.
-     - Planned: sign-off timing at the slow and fast corners, and the run record of hold repair.
+     - Run r03: the SRAM branch leads the registers by 0.68 ns at the slow corner, and hold repair at both corners left +0.094 ns at the fast corner in the sign-off run. ``scripts/measure/sram_clock_offset.py`` measures the lead.
    * - R6
      - The block holds ``slp_corr_req`` high and the sleep controller resets before acknowledging. At the next slot the controller found ``slp_corr_req`` already high and took the previous slot's correction, about 196,608 cycles before the new capture ended.
      - medium
@@ -55,12 +55,12 @@ The last column names the testbench run that covers a finding (see Verification)
      - The planned die gave 53.5% and not 53% utilization: (828,000 + 725,000) / (2,420 x 1,200) = 0.535.
      - low
      - The core is sized from the measured area at RTL freeze. The planned die is about 2,452 x 1,226 um.
-     - Planned: the outline goal added to the limits at RTL freeze, and the project's utilization check.
+     - Run r04: the outline 2,658 x 1,329 um comes from the routed cell area of r03 at 53%, and ``scripts/measure/utilization.py`` reads 53.2%. The outline joins the specification's limits at RTL freeze.
    * - R9
      - ``u_offsets`` is mirrored with its pins north, so the bottom of the main band from x = 1,551 to 2,336 um holds its read registers, where the plan ran the sample bus. The route is also 2.8 mm and not 2.6 mm long.
      - low
      - The bus stays above the read registers of ``u_offsets`` and drops to stage 2 east of it.
-     - Planned: placement and global-route congestion map in the run records.
+     - Run r03: global route of the routed layout with its congestion map, no overflow beyond single tracks where real tracks are free, and no router violation.
    * - R10
      - The plan gave one snapshot write per captured bus word. Four decimated samples make one 32-bit word, so a snapshot is 1,024 writes, one per four bus words.
      - low

@@ -3,7 +3,7 @@ Integration
 
 TRAMMEL-SRCH is delivered as one flat hard block, ``trammel_srch``, in two revisions. Revision A ships on the first stepping. Revision B serves the second stepping, in which the finger demodulators sit below the block and the DSP route is longer. Both revisions have the same outline, the same ports and the same clock tree, and differ only at the edges described under `Revision B`_.
 
-The outline is a 2:1 rectangle with the long side east-west. It is planned at about 2,452 x 1,226 um and is fixed from the measured area at RTL freeze (see Specification, Sizes and margins).
+The outline is a 2:1 rectangle of 2,658 x 1,329 um with the long side east-west, fixed from the measured cell area at RTL freeze (see Specification, Sizes and margins). The core is inset 10 um.
 
 Edges and pins
 --------------
@@ -37,7 +37,7 @@ Every data input goes straight to a flop and every output comes straight from a 
    * - south
      - ``clk``, ``rst_n``, ``slp_wake_req``, ``slp_wake_ack``, ``slp_corr_req``, ``slp_corr_ack``, ``slp_corr_timing[9:0]``, ``slp_corr_bin[1:0]``, ``slp_corr_found``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 37
-     - west end of the eastern third of the edge
+     - west end of the eastern third of the edge (x 1,800 to 1,886 um)
 
 The block has 349 signal pins in either revision. They are on Metal3 on the west and east edges and on Metal2 on the north and south edges. The order of the pins on every edge is given by the committed pin-order files in ``flow/pins/``. The eastern third of the south edge is kept free for the sample-bus outputs of revision B.
 

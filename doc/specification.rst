@@ -331,9 +331,16 @@ The outline is a 2:1 rectangle with the long side east-west and the core inset 1
 
    (2H - 20)(H - 20) = A   gives   H = 15 + sqrt(25 + A / 2) = 1,225.4 um
 
-Rounded up, the planned die is 2,452 x 1,226 um with a core of 2,432 x 1,206 um. The outline is fixed from the measured cell area at RTL freeze and joins the specification's limits then.
+Rounded up, the plan's die was 2,452 x 1,226 um with a core of 2,432 x 1,206 um, and the outline was to be fixed from the measured cell area at RTL freeze.
 
-The first placement (run r02) measured 966,699 um2 of cells before the clock tree and hold repair, 33% above the plan's 725,000 um2, because the netlist is larger than planned (see Units). The same formula with that area gives a die of about 2,634 x 1,317 um, and the final outline follows from the area measured after routing.
+The first placement (run r02) measured 966,699 um2 of cells before the clock tree and hold repair, 33% above the plan's 725,000 um2, because the netlist is larger than planned (see Units). The routed layout of the first full pass (run r03) measured 1,001,519 um2 after scan, tree, hold and timing repair, and the same formula then gives
+
+.. code-block:: text
+
+   A = (827,959 + 1,001,519) / 0.53 = 3,451,845 um2
+   H = 15 + sqrt(25 + A / 2) = 1,328.8 um
+
+The die is therefore 2,658 x 1,329 um, fixed at RTL freeze. The rows of its core hold 3,439,694 um2, of which cells and macros fill 53.2% in the rebuilt layout (run r04). The south-edge pins other than ``rx_out`` lie at x 1,800 to 1,886 um, at the west end of the eastern third (x above 1,772 um).
 
 Drift deadline
 ~~~~~~~~~~~~~~
@@ -359,6 +366,11 @@ Sign-off level
 The block is flat and is signed off as one level. Revision A signs off from make. The 3% IR-drop limit applies to the block's own grid, measured from its TopMetal1 supply pins.
 
 The specification's sign-off limits set ``cells = 64000``, whereas the TRAMMEL-SRCH implementation requirements ask for about 32,000 standard cells, and this difference is an open item.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit a52032a: ``rtl/`` has not changed since, and the whole sign-off run on the layout built from it (run r04) found nothing that calls for an RTL change. The die outline was fixed from that layout's cell area at the same point. A later change to the RTL needs its reason from a report, a review finding or a failing test, and brings another review of the plan if it changes the architecture.
 
 Revision B
 ----------

@@ -67,3 +67,13 @@ Each row is a run that decided something. Slack is at the slow corner (1.08 V, 1
      - 0
      - 1,001,519
      - `r03 <r03_layout.rst>`_
+   * - r04
+     - d3d2524
+     - sign-off (SIGNOFF PASS)
+     - +0.123 (sign-off)
+     - 0.00
+     - +0.060 (fast, sign-off)
+     - 2 edges, 1 track each
+     - 0
+     - 1,001,444
+     - `r04 <r04_signoff.rst>`_
