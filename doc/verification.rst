@@ -303,10 +303,14 @@ Seven branches are never taken:
 
 The 13 lines not reached are the bodies of these branches. None of these points is excluded in the sign-off configuration, so all of them count against the figures.
 
-Not yet run
------------
+Netlists
+--------
 
-Gate-level simulation of the synthesized and routed netlists has not been run, and neither has a simulation of scan shift. Mutants and coverage are measured at 16 lanes only.
+The sign-off command runs every bench run on the synthesized netlist and on the final routed netlist, from three random start states and from all ones (gatesim). All 18 items passed in the whole sign-off run r04. The same run compares the final netlist with the RTL (rtl), by proof for 27,803 of its 28,480 points and over 20,000 random cycles for the 677 points of the correlator lanes' sums.
+
+Two checks of the project's own run on netlists. ``scripts/scan_shift_check.py`` traces the 8 scan chains from ``scan_in`` to ``scan_out``, checks that none ends on a synchronizer's first stage, and flushes a pattern through every chain in simulation with cell models generated from the kit's Liberty. On the final netlist of r04 the chains hold 1,093 and 1,094 flops and no bit differs. ``tests/scan/bad_input.sh`` shows it failing on a cut chain, two swapped scan inputs, a chain ending on a synchronizer and a flop with its clock tied low. The four-state reset check (``tests/reset_x/reset_x_tb.sv``) starts from all X, applies ``rst_n`` for 5 cycles and requires the seven control outputs to be known in each of the 500 idle cycles that follow. It passes on the RTL, the synthesized netlist and the final netlist, and ``tests/reset_x/bad_input.sh`` shows it failing on a flop without reset. Capture cycles in test mode and shift timing are not simulated.
+
+Mutants and coverage are measured at 16 lanes only.
 
 Known weaknesses
 ----------------
@@ -321,6 +325,5 @@ Known weaknesses
 - The asynchronous inputs never change near an edge, so the uncertainty of two or three edges through a synchronizer is not exercised.
 - ``fa_data`` and ``dsp_out_data`` are not checked while their valid is low, and ``scan_out`` is not checked.
 - A search is aborted at one point only (``handshake``).
-- The testbench runs in Verilator only, which is two-state.
-- Mutants 9 and 102 survive on reasons that rest on the RTL and on simulation, without a proof.
-- Gate-level simulation and scan shift simulation have not been run.
+- The testbench runs in Verilator only, which is two-state. Only the reset check runs in four states.
+- Mutants 9, 22 and 102 survive on reasons that rest on the RTL and on simulation, without a proof.
