@@ -7,6 +7,7 @@ PYTHON ?= python3
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include flow/handoff.mk
 
 COMMON_INPUTS := flow/load.tcl flow/settings.tcl $(wildcard constraints/*.sdc) tools/tools.mk $(PNR_OPTIONS)
 
@@ -115,7 +116,7 @@ ci-flow: scan_stitch check-floorplan test-floorplan-check
 clean:
 	rm -rf $(BUILD)/rtl.f $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/timing_revb $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn \
 	    $(BUILD)/global_place $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/route \
-	    $(BUILD)/final $(EQUIVALENCE_DIR)
+	    $(BUILD)/final $(BUILD)/handoff $(BUILD)/handoff_work $(EQUIVALENCE_DIR)
 
 # checks of the project's own on netlists
 SCAN_NETLIST ?= $(BUILD)/scan_stitch/$(DESIGN).v

@@ -112,7 +112,7 @@ The block has full scan in 8 chains of about equal length, from ``scan_in[7:0]``
 Hand-off views
 --------------
 
-The views of each revision are built from the repository by make (``make handoff``):
+The views of revision A are built from the repository into ``build/handoff/`` by ``make handoff``, which then checks them with ``scripts/check_handoff.py`` (pins against the netlist, a clock pin and every port in each Liberty view, the fast view's clock-to-output below the slow view's):
 
 .. list-table::
    :header-rows: 1
@@ -125,13 +125,13 @@ The views of each revision are built from the repository by make (``make handoff
    * - LEF
      - abstract with the outline, the pins, the TopMetal1 supply pins and the blockages
    * - Liberty
-     - timing model of the block's ports
+     - timing model of the block's ports in ``func`` for the slow, typical and fast corners, each written in a session with that corner alone and without a driving cell on the clock port
    * - netlist
      - the routed gate-level netlist, with scan chains
    * - SPEF
-     - parasitics extracted from the routed block
+     - parasitics extracted from the routed block, for the slow, typical and fast corners (capacitance scaled by 1.12, 1.00 and 0.88, since the extraction rules have one corner)
    * - SDC
-     - the constraints of ``func`` and ``shift``
+     - the constraints of ``func`` and ``shift``, resolved to stand alone. The port budgets count from one register's clock pin, the one nearest the mean arrival over the three corners, where sign-off takes a register at the mean arrival of each corner, so fast-corner hold at the ports reads up to 0.04 ns tighter with them
 
 The pin-order files are delivered with the views.
 

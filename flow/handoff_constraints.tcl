@@ -1,0 +1,61 @@
+source flow/handoff_load.tcl
+
+define_corners {*}[dict keys $handoff_corners]
+dict for {corner views} $handoff_corners {
+    read_corner_liberty $corner $corner
+}
+read_def $::env(HANDOFF_DEF)
+dict for {corner views} $handoff_corners {
+    read_spef -corner $corner $::env(HANDOFF_DIR)/${design}_[corner_view $corner].spef
+}
+
+set clock_tree_built 1
+set mode $::env(HANDOFF_MODE)
+read_sdc constraints/$mode.sdc
+
+# The words of at_mean_arrival, with the reference pin by name. With every
+# corner loaded it names the register nearest the mean arrival at all three.
+proc arrival_words {clock} {
+    set words {}
+    foreach {option value} [at_mean_arrival $clock] {
+        if {$option eq "-reference_pin"} {
+            set value "\[get_pins {[get_full_name $value]}\]"
+        }
+        lappend words $option $value
+    }
+    return "\[list [join $words]\]"
+}
+
+# Project files that a constraint file sources are written in its place. Any
+# other sourced file is sign-off's port budget helper, which propagates the
+# clocks of a routed layout and gives at_mean_arrival, so it is replaced by
+# set_propagated_clock and each call by its value on this layout.
+proc resolve {file} {
+    set handle [open $file]
+    set lines [split [string trimright [read $handle]] \n]
+    close $handle
+    set text ""
+    foreach line $lines {
+        if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced]} {
+            if {[file pathtype $sourced] eq "relative"} {
+                append text [resolve $sourced]
+            } else {
+                append text "set_propagated_clock \[all_clocks\]\n"
+            }
+            continue
+        }
+        while {[regexp {\[at_mean_arrival (\S+)\]} $line call clock]} {
+            set line [string map [list $call [arrival_words $clock]] $line]
+        }
+        append text $line\n
+    }
+    return $text
+}
+
+set text [resolve constraints/$mode.sdc]
+if {[regexp {mean_clock_arrival|at_mean_arrival|clock_arrival::} $text found]} {
+    error "$found is left in the resolved constraints of $mode"
+}
+set handle [open $::env(HANDOFF_DIR)/${design}_$mode.sdc w]
+puts -nonewline $handle $text
+close $handle

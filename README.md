@@ -35,7 +35,7 @@ Figures come from run r04 at commit d3d2524 unless a row names another run.
 - Revision B, the ECO on this routed database, and its own sign-off configuration.
 - The kit's extra DRC rules and density rules were not run (`extra_rules = false`, as a release run of this size leaves them), nor the strict antenna deck for the SRAM inputs.
 - The locked planned size (`cells = 64000`) differs from the requirements' 32,000 cells (listed in `signoff/pending`), and the design is 40% above the requirements' estimate.
-- Hand-off views (LEF, Liberty of the block) are not yet built by make.
+- The hand-off views (`make handoff`) cover revision A in `func` only: no shift-mode timing view, and no resistance corners in the SPEF.
 
 ## Building and testing
 
@@ -43,4 +43,4 @@ The project needs the installed `signoff` command for sign-off: only its verdict
 
 The test command is `make ci` (run by `.ci/run` on a clean checkout). It runs the sign-off command's function checks (lock, design, bench, mutants, coverage), the flow through scan stitching with the floorplan check and its bad-input test, equivalence of the stitched netlist against the RTL, the early sign-off run on the stitched layout, the scan shift check and the four-state reset check, and ends with a line counting passed and failed steps. It takes about 6 minutes. `make signoff` rebuilds the layout from a clean checkout, runs the whole sign-off (about 16 minutes at 12 cores) and the project's own checks on the final layout.
 
-Other targets: `make layout` (flow to the final DEF, netlist and GDS), `make measure` (utilization, clock skew, SRAM clock lead, revision B's DSP paths), `make place`, `make timing-revb` (placed timing against revision B's DSP budgets), `make synth-units` (cell counts by unit), `scripts/run_bench.sh` and `scripts/run_lanes.sh` (bench runs at 16, 14 and 20 lanes), `python3 model/gen_cases.py` (regenerates tests/cases). `build/` holds every generated file and may be a link to a cache folder.
+Other targets: `make layout` (flow to the final DEF, netlist and GDS), `make handoff` (GDS, LEF, Liberty and SPEF for three corners, netlist, SDC and pin orders, checked), `make measure` (utilization, clock skew, SRAM clock lead, revision B's DSP paths), `make place`, `make timing-revb` (placed timing against revision B's DSP budgets), `make synth-units` (cell counts by unit), `scripts/run_bench.sh` and `scripts/run_lanes.sh` (bench runs at 16, 14 and 20 lanes), `python3 model/gen_cases.py` (regenerates tests/cases). `build/` holds every generated file and may be a link to a cache folder.
