@@ -67,3 +67,10 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.995
 max = 2.005
+
+# outline at 53% utilization of the core, from the routed cell area at RTL freeze
+# (2,658 x 1,329 um), within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 3496000
+max = 3567000
