@@ -11,7 +11,7 @@ include flow/handoff.mk
 
 COMMON_INPUTS := flow/load.tcl flow/settings.tcl $(wildcard constraints/*.sdc) tools/tools.mk $(PNR_OPTIONS)
 
-.PHONY: all synth synth-units floorplan scan_swap pdn global_place scan_stitch place cts global_route route final layout pictures timing-revb ci-flow check-floorplan test-floorplan-check clean FORCE
+.PHONY: all synth synth-units floorplan scan_swap pdn global_place scan_stitch place cts global_route route final layout layout-revb pictures timing-revb ci-flow check-floorplan test-floorplan-check clean FORCE
 all: place
 
 # A stage runs again only when the hash of its inputs changes. The hash file
@@ -86,6 +86,40 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha256
 
 final: $(BUILD)/final/$(DESIGN).gds
 layout: final
+
+# revision B: the ECO on revision A's routed database, in stages of its own
+REVB := $(BUILD)/revb
+REVB_SDC := constraints/func_revb_dsp.sdc
+REVB_INPUTS := eco/settings.tcl $(wildcard flow/pins/revb/*.txt) $(COMMON_INPUTS)
+
+define eco_stage
+$(REVB)/$(1)/inputs.sha256: $(2) FORCE
+	$$(call update_hash,$(2) $(3) $(REVB_INPUTS))
+
+$(REVB)/$(1)/$(DESIGN).odb: $(REVB)/$(1)/inputs.sha256
+	@rm -f $$@
+	@echo "revb $(1): $(3)"
+	@start=$$$$(date +%s); env THREADS=$(THREADS) SDC=$(REVB_SDC) STAGE_INPUT=$(2) STAGE_DIR=$(REVB)/$(1) \
+	    $(PNR_RUN) $(3) > $(REVB)/$(1)/$(1).log 2>&1 || { tail -30 $(REVB)/$(1)/$(1).log; exit 1; }; \
+	echo "revb $(1) $$$$(( $$$$(date +%s) - start )) s" > $(REVB)/$(1)/time.txt
+endef
+
+$(eval $(call eco_stage,edit,$(BUILD)/final/$(DESIGN).odb,eco/revb_edit.tcl))
+$(eval $(call eco_stage,route,$(REVB)/edit/$(DESIGN).odb,eco/revb_route.tcl))
+$(eval $(call eco_stage,final,$(REVB)/route/$(DESIGN).odb,flow/final.tcl))
+
+$(REVB)/%/$(DESIGN).def: $(REVB)/%/$(DESIGN).odb ;
+$(REVB)/final/$(DESIGN).v: $(REVB)/final/$(DESIGN).odb ;
+
+$(REVB)/final/gds.sha256: $(REVB)/final/$(DESIGN).def FORCE
+	$(call update_hash,$(REVB)/final/$(DESIGN).def flow/merge_gds.py)
+
+$(REVB)/final/$(DESIGN).gds: $(REVB)/final/gds.sha256
+	@rm -f $@
+	@echo "revb gds: $(PYTHON) flow/merge_gds.py"
+	@$(PYTHON) flow/merge_gds.py $(REVB)/final/$(DESIGN).def $@ > $(REVB)/final/gds.log 2>&1 || { tail -5 $(REVB)/final/gds.log; exit 1; }
+
+layout-revb: $(REVB)/final/$(DESIGN).gds
 
 # pictures of the global routes and of the final layout
 pictures: $(BUILD)/global_route/$(DESIGN).def $(BUILD)/final/$(DESIGN).def

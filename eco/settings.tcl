@@ -1,0 +1,7 @@
+# revision B pin orders, for the edges that change
+set revb_pin_orders {south flow/pins/revb/south.txt east flow/pins/revb/east.txt}
+
+# Each moved port keeps its output buffer, placed in the first row above its
+# new pin. Only the fill under the moved cells is taken out.
+set port_buffer_row_offset 0.0
+set eco_fill_prefix ECO_FILL_
