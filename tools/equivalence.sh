@@ -32,7 +32,7 @@ gatesyn ref --top trammel_srch $(printf -- '--lib %s ' "${libraries[@]}") \
     --remove-port scan_out --findings "$work/in/reference.found" \
     -o "$work/in/reference.v" "${sources[@]}"
 
-# netlist copy without the scan outputs
+# netlist copy without the scan outputs, from assignments or port buffers
 python3 - "$netlist" "$work/in/netlist.v" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
@@ -40,6 +40,7 @@ text = re.sub(r'\n\s*scan_out,', '', text)
 text = re.sub(r',\s*\n\s*scan_out\)', ')', text)
 text = re.sub(r'\n\s*output \[7:0\] scan_out;', '', text)
 text = re.sub(r'\n\s*assign scan_out\[\d+\] = [^;]*;', '', text)
+text = re.sub(r'\.(\w+)\(scan_out\[\d+\]\)', r'.\1()', text)
 if 'scan_out' in text:
     sys.exit('scan_out is still in the netlist copy')
 open(sys.argv[2], 'w').write(text)

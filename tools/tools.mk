@@ -23,3 +23,8 @@ equivalence: $(BUILD)/scan_stitch/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
 .PHONY: tool-versions
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+# equivalence of revision B's last netlist against the unchanged RTL
+.PHONY: equivalence-revb
+equivalence-revb: $(BUILD)/revb/final/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
+	tools/equivalence.sh $(EQUIVALENCE_DIR)_revb $(RTL_LIST) $(BUILD)/revb/final/$(DESIGN).v $(BUILD)/synth/stages $(THREADS)
