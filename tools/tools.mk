@@ -28,3 +28,6 @@ tool-versions:
 .PHONY: equivalence-revb
 equivalence-revb: $(BUILD)/revb/final/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
 	tools/equivalence.sh $(EQUIVALENCE_DIR)_revb $(RTL_LIST) $(BUILD)/revb/final/$(DESIGN).v $(BUILD)/synth/stages $(THREADS)
+
+# the router's own commands that the ECO stages call
+ECO_HOOKS = tools/eco_hooks.tcl
