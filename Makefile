@@ -11,7 +11,7 @@ include flow/handoff.mk
 
 COMMON_INPUTS := flow/load.tcl flow/settings.tcl $(wildcard constraints/*.sdc) tools/tools.mk $(PNR_OPTIONS)
 
-.PHONY: all synth synth-units floorplan scan_swap pdn global_place scan_stitch place cts global_route route final layout layout-revb pictures timing-revb ci-flow check-floorplan test-floorplan-check clean FORCE
+.PHONY: all synth synth-units floorplan scan_swap pdn global_place scan_stitch place cts global_route route final layout layout-revb pictures pictures-revb timing-revb ci-flow check-floorplan test-floorplan-check clean FORCE
 all: place
 
 # A stage runs again only when the hash of its inputs changes. The hash file
@@ -90,7 +90,7 @@ layout: final
 # revision B: the ECO on revision A's routed database, in stages of its own
 REVB := $(BUILD)/revb
 REVB_SDC := constraints/func_revb_dsp.sdc
-REVB_INPUTS := eco/settings.tcl $(wildcard flow/pins/revb/*.txt) $(COMMON_INPUTS)
+REVB_INPUTS := eco/settings.tcl $(ECO_HOOKS) $(wildcard flow/pins/revb/*.txt) $(COMMON_INPUTS)
 
 define eco_stage
 $(REVB)/$(1)/inputs.sha256: $(2) FORCE
@@ -99,7 +99,7 @@ $(REVB)/$(1)/inputs.sha256: $(2) FORCE
 $(REVB)/$(1)/$(DESIGN).odb: $(REVB)/$(1)/inputs.sha256
 	@rm -f $$@
 	@echo "revb $(1): $(3)"
-	@start=$$$$(date +%s); env THREADS=$(THREADS) SDC=$(REVB_SDC) STAGE_INPUT=$(2) STAGE_DIR=$(REVB)/$(1) \
+	@start=$$$$(date +%s); env THREADS=$(THREADS) ECO_HOOKS=$(ECO_HOOKS) SDC=$(REVB_SDC) STAGE_INPUT=$(2) STAGE_DIR=$(REVB)/$(1) \
 	    $(PNR_RUN) $(3) > $(REVB)/$(1)/$(1).log 2>&1 || { tail -30 $(REVB)/$(1)/$(1).log; exit 1; }; \
 	echo "revb $(1) $$$$(( $$$$(date +%s) - start )) s" > $(REVB)/$(1)/time.txt
 endef
@@ -127,6 +127,13 @@ pictures: $(BUILD)/global_route/$(DESIGN).def $(BUILD)/final/$(DESIGN).def
 	    env QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$$stage/$(DESIGN).def STAGE_DIR=$(BUILD)/$$stage \
 	        openroad -exit flow/picture.tcl > $(BUILD)/$$stage/picture.log 2>&1 || { tail -5 $(BUILD)/$$stage/picture.log; exit 1; }; \
 	    echo "$(BUILD)/$$stage/layout.png $(BUILD)/$$stage/congestion.png"; \
+	done
+
+pictures-revb: $(REVB)/edit/$(DESIGN).def $(REVB)/final/$(DESIGN).def
+	@for stage in edit final; do \
+	    env QT_QPA_PLATFORM=offscreen DEF=$(REVB)/$$stage/$(DESIGN).def STAGE_DIR=$(REVB)/$$stage \
+	        openroad -exit flow/picture.tcl > $(REVB)/$$stage/picture.log 2>&1 || { tail -5 $(REVB)/$$stage/picture.log; exit 1; }; \
+	    echo "$(REVB)/$$stage/layout.png $(REVB)/$$stage/congestion.png"; \
 	done
 
 $(BUILD)/scan_stitch/$(DESIGN).v: $(BUILD)/scan_stitch/$(DESIGN).odb ;

@@ -1,6 +1,7 @@
 set clock_tree_built 1
 source flow/load.tcl
 source eco/settings.tcl
+source $::env(ECO_HOOKS)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -180,6 +181,15 @@ foreach inst $moved_cells {
         }
     }
 }
+# New wires keep off the clock trunks, which run on Metal4 and Metal5, and
+# keep twice the spacing from their neighbours, because coupling onto the
+# fixed clock wires would move the clock arrival of their registers.
+create_ndr -name eco_spaced -spacing *$eco_spacing_factor
+foreach name [dict keys $touched_nets] {
+    assign_ndr -ndr eco_spaced -net $name
+}
+keep_nets_on_layers [dict keys $touched_nets] $eco_signal_layers
+
 dict for {name net} $touched_nets {
     if {[$net isDoNotTouch]} {
         error "eco: $name would be routed again, but the clock network is held"

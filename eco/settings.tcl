@@ -5,3 +5,7 @@ set revb_pin_orders {south flow/pins/revb/south.txt east flow/pins/revb/east.txt
 # new pin. Only the fill under the moved cells is taken out.
 set port_buffer_row_offset 0.0
 set eco_fill_prefix ECO_FILL_
+
+# layers and spacing of the nets that the ECO routes again
+set eco_signal_layers Metal2-Metal3
+set eco_spacing_factor 2
