@@ -196,22 +196,70 @@ ci:
 
 .PHONY: scan-check test-scan-check reset-check test-reset-check ci-function ci-early ci
 
-# figures that the sign-off command does not measure, on the final layout
+# figures that the sign-off command does not measure, on a final layout
 FINAL_DEF := $(BUILD)/final/$(DESIGN).def
-measure: $(FINAL_DEF)
-	$(PYTHON) scripts/measure/utilization.py $(FINAL_DEF) --band 50 56
-	$(PYTHON) scripts/measure/clock_skew.py $(FINAL_DEF) --parasitics extract --work $(BUILD)/measure/clock
-	$(PYTHON) scripts/measure/sram_clock_offset.py --arrivals $(BUILD)/measure/clock/arrivals.tsv --min-lead 0.5
-	$(PYTHON) scripts/measure/dsp_timing.py $(FINAL_DEF)
+REVB_DEF := $(REVB)/final/$(DESIGN).def
+MEASURE_DEF ?= $(FINAL_DEF)
+MEASURE_WORK ?= $(BUILD)/measure
+measure: $(MEASURE_DEF)
+	$(PYTHON) scripts/measure/utilization.py $(MEASURE_DEF) --band 50 56
+	$(PYTHON) scripts/measure/clock_skew.py $(MEASURE_DEF) --parasitics extract --work $(MEASURE_WORK)/clock
+	$(PYTHON) scripts/measure/sram_clock_offset.py --arrivals $(MEASURE_WORK)/clock/arrivals.tsv --min-lead 0.5
+	$(PYTHON) scripts/measure/dsp_timing.py $(MEASURE_DEF)
+
+measure-revb:
+	$(MAKE) --no-print-directory measure MEASURE_DEF=$(REVB_DEF) MEASURE_WORK=$(REVB)/measure
+
+# instances touched, clock network and clock arrivals of the ECO against revision A;
+# make signoff gives it the slow-corner parasitics of both sign-off runs
+ECO_PARASITICS ?= --parasitics extract
+eco-check: $(FINAL_DEF) $(REVB_DEF)
+	@mkdir -p $(REVB)/measure
+	$(PYTHON) scripts/measure/eco_changes.py $(FINAL_DEF) $(REVB_DEF) --limit 1500 --list $(REVB)/measure/changes.tsv
+	$(PYTHON) scripts/measure/clock_arrival_diff.py $(FINAL_DEF) $(REVB_DEF) $(ECO_PARASITICS) --limit 0.015 \
+	    --work $(REVB)/measure/clock_diff
 
 test-measure:
 	@for test in tests/measure/*.sh; do $$test || exit 1; done
 
-# the whole sign-off: layout from a clean checkout, the command, and the own checks
-signoff: layout
+# The whole sign-off: both revisions from a clean checkout, the command on
+# each, and the own checks on each layout. Every step runs, and the last line
+# counts them.
+SIGNOFF_CONFIG_REVB := signoff/trammel_srch_revb.toml
+SIGNOFF_SPEF = $(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef
+SIGNOFF_STEPS := signoff-a signoff-b measure measure-revb eco-check-signoff equivalence-revb \
+    scan-check-a scan-check-b reset-check-a reset-check-b
+signoff: layout layout-revb
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "sign-off step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-a:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) --no-print-directory measure
+
+signoff-b:
+	signoff run $(SIGNOFF_CONFIG_REVB) -j $(THREADS)
+
+eco-check-signoff:
+	$(MAKE) --no-print-directory eco-check ECO_PARASITICS="--spef-start $(call SIGNOFF_SPEF,trammel_srch) \
+	    --spef-final $(call SIGNOFF_SPEF,trammel_srch_revb)"
+
+scan-check-a:
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
+
+scan-check-b:
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(REVB)/final/$(DESIGN).v
+
+reset-check-a:
 	$(MAKE) --no-print-directory reset-check RESET_TARGET=$(BUILD)/final/$(DESIGN).v
 
-.PHONY: measure test-measure signoff
+reset-check-b:
+	$(MAKE) --no-print-directory reset-check RESET_TARGET=$(REVB)/final/$(DESIGN).v
+
+.PHONY: measure measure-revb eco-check eco-check-signoff test-measure signoff signoff-a signoff-b \
+    scan-check-a scan-check-b reset-check-a reset-check-b
