@@ -261,9 +261,9 @@ The sample bus enters at the middle of the west edge into stage 1. It runs east 
 The ports are placed as follows:
 
 - west edge, middle: ``rx_in_data``, ``rx_in_valid``;
-- east edge: ``rx_out_data`` and ``rx_out_valid`` on the lower third (revision A), and the finger interface;
+- east edge: ``rx_out_data`` and ``rx_out_valid`` on the lower third (revision A only), and the finger interface;
 - north edge, in the gap between ``u_snap3`` and ``u_pnstate``: the DSP link;
-- south edge: the clock, reset, sleep-controller and test pins, at the west end of the eastern third.
+- south edge: the clock, reset, sleep-controller and test pins, at the west end of the eastern third, and in revision B ``rx_out_data`` and ``rx_out_valid`` east of them.
 
 The eastern third of the south edge is kept free of macros, and the other south pins sit at its west end, so that revision B can place ``rx_out_data`` and ``rx_out_valid`` there in the same order, beside the frozen stage 2 registers. The pin order of every edge is a committed file.
 
@@ -380,6 +380,54 @@ Revision B serves the second stepping, in which the finger demodulators move bel
 - the DSP link input delay becomes 4.4 ns and the output delay 4.2 ns;
 - ``rx_out_data`` and ``rx_out_valid`` move, in the same order, to the eastern third of the south edge, with the output delay of 3.8 ns unchanged.
 
-Revision B is an ECO script on the routed database of revision A, proved equivalent to the unchanged RTL. The RTL, the SRAMs, the flops, the clock gates and the clock buffers are frozen, and at most 1,500 standard-cell instances may be added, resized or moved. The pin move is planned at about 300 of them. The ECO's own scripts count the instances touched, check that no clock-network cell is changed, and check that the clock arrival of every flop at the slow corner is within 15 ps of revision A. Revision B has its own sign-off configuration with the same limits and a table of frozen objects.
+Revision B is an ECO script on the routed database of revision A, proved equivalent to the unchanged RTL. The RTL, the SRAMs, the flops, the clock gates and the clock buffers are frozen, and at most 1,500 standard-cell instances may be added, resized or moved. The ECO's own scripts count the instances touched, check that no clock-network cell is changed and no clock net is routed again, and check that the clock arrival of every flop at the slow corner is within 15 ps of revision A. Revision B has its own sign-off configuration with the same limits, its DSP budgets and a table of frozen objects.
 
 Revision A is closed against the DSP budgets of revision B as well. Stage 2 is placed in the south-east corner and the eastern third of the south edge is kept free, so that the moved pins can be reached from the frozen stage 2 registers within the budget.
+
+Pin places
+~~~~~~~~~~
+
+Both revisions use the same layers and pitches: Metal3 at 2.1 um (five tracks) on the west and east edges and Metal2 at 2.4 um on the north and south edges. Places are pin centres in um from the lower left corner of the die. Revision B's orders for the two edges that change are committed beside those of revision A, under ``flow/pins/revb/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge and layer
+     - Revision A
+     - Revision B
+   * - ``rx_in_data[0:95]``, ``rx_in_valid``
+     - west, Metal3
+     - y 563.64 to 765.24
+     - unchanged
+   * - ``dsp_in_data``, ``dsp_in_valid``, ``dsp_in_ready``, ``dsp_out_ready``, ``dsp_out_valid``, ``dsp_out_data``
+     - north, Metal2
+     - x 1,746.24 to 1,907.04
+     - unchanged
+   * - ``scan_in`` to ``scan_out`` (37 pins)
+     - south, Metal2
+     - x 1,800.00 to 1,886.40
+     - unchanged
+   * - ``rx_out_data[0:95]``, ``rx_out_valid``
+     - east, Metal3 in A, south, Metal2 in B
+     - y 144.90 to 346.50
+     - x 1,888.80 to 2,119.20
+   * - ``fa_ready``, ``fa_valid``, ``fa_data[0:47]``
+     - east, Metal3
+     - y 39.90 to 142.80
+     - unchanged
+
+The order runs west to east on the south and north edges and south to north on the west and east edges, so the sample bus keeps its order around the south-east corner. Revision B's ``rx_out`` pins lie above x 1,772 um, the start of the eastern third.
+
+The ECO
+~~~~~~~
+
+``make layout-revb`` runs the ECO in three stages on a copy of revision A's final database, each saving its own database under ``build/revb``:
+
+- Edit. The sample-bus pins are moved to the places of revision B's order. A pin that keeps its edge must already stand exactly where the order puts it, or the stage stops. Each moved pin's port buffer follows it into the first row above the pin, the fill cells under the moved buffers are removed, and the moved cells are legalised with every other cell locked. The nets of the moved pins and cells lose their wires and are routed again globally, in an incremental session opened before the first edit.
+- Route. The clock nets take the wire type FIXED, which the router never moves, and the touched nets are routed in detail. The router's antenna repair adds metal bridges and diodes. The decap cells that it puts beside its diodes are replaced by fill cells, because the kit's decap cells break rule M1.b. Fill takes the gaps under the prefix ``ECO_FILL_``, so that no name of revision A's fill is reused. The stage ends with extraction and the timing reports.
+- Final. The netlist and DEF are written as for revision A, and the GDS is merged from the DEF.
+
+Nothing is repaired unless revision B's budgets break it. The DSP ports already meet the budgets of revision B in revision A's layout, and the moved pins are driven by their port buffers, so the ECO adds no logic.
+
+Instances touched are counted by class between revision A's final DEF and revision B's. Every standard cell that is added, removed, resized or moved counts, antenna diodes included. Fill cells (``sg13g2_fill_*``) are not counted against the 1,500. They carry no signal and are taken out only where a moved or new cell needs room, and the gaps are filled again. The run record reports the fill cells removed and added on a line of their own. The sign-off command's own figures of the frozen check count the cells of the netlist and leave fill and diodes out.

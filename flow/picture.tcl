@@ -13,6 +13,7 @@ foreach master $macro_masters {
 }
 read_def $::env(DEF)
 file mkdir $::env(STAGE_DIR)
+gui::set_display_controls "Misc/Pin Markers" visible true
 save_image -width 1600 $::env(STAGE_DIR)/layout.png
 
 # The heat map is the router's demand against the same held-back capacity,

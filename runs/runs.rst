@@ -77,3 +77,33 @@ Each row is a run that decided something. Slack is at the slow corner (1.08 V, 1
      - 0
      - 1,001,444
      - `r04 <r04_signoff.rst>`_
+   * - r05.0
+     - before 96240d9
+     - revision B, detailed route (trial)
+     - \-
+     - \-
+     - \-
+     - none
+     - 0
+     - \-
+     - `r05 <r05_eco.rst>`_
+   * - r05.1
+     - 96240d9
+     - revision B, sign-off (record only failed; clock arrival +55.6 ps)
+     - +0.115 (sign-off)
+     - 0.00
+     - +0.044 (fast, sign-off)
+     - none
+     - 0
+     - 1,001,460
+     - `r05 <r05_eco.rst>`_
+   * - r05.2
+     - cffce5b
+     - revision B, sign-off (SIGNOFF PASS)
+     - +0.121 (sign-off)
+     - 0.00
+     - +0.060 (fast, sign-off)
+     - none (1,217 edges over the held-back capacity, free tracks)
+     - 0
+     - 1,001,444
+     - `r05 <r05_eco.rst>`_
