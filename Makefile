@@ -219,6 +219,21 @@ eco-check: $(FINAL_DEF) $(REVB_DEF)
 	$(PYTHON) scripts/measure/clock_arrival_diff.py $(FINAL_DEF) $(REVB_DEF) $(ECO_PARASITICS) --limit 0.015 \
 	    --work $(REVB)/measure/clock_diff
 
+# worst setup and hold paths by class, on the parasitics of a sign-off run
+PATHS_DEF ?= $(FINAL_DEF)
+PATHS_SDC ?= constraints/func.sdc
+PATHS_RUN ?= trammel_srch
+PATHS_WORK ?= $(BUILD)/measure/paths
+paths:
+	$(PYTHON) scripts/measure/path_classes.py $(PATHS_DEF) --sdc $(PATHS_SDC) \
+	    --spef-slow $(BUILD)/signoff/$(PATHS_RUN)/parasitics/slow_1p08V_125C.spef \
+	    --spef-fast $(BUILD)/signoff/$(PATHS_RUN)/parasitics/fast_1p32V_m40C.spef \
+	    --output $(PATHS_WORK)/classes.tsv --work $(PATHS_WORK) --threads 4
+
+paths-revb:
+	$(MAKE) --no-print-directory paths PATHS_DEF=$(REVB_DEF) PATHS_SDC=$(REVB_SDC) PATHS_RUN=trammel_srch_revb \
+	    PATHS_WORK=$(REVB)/measure/paths
+
 test-measure:
 	@for test in tests/measure/*.sh; do $$test || exit 1; done
 
@@ -227,7 +242,7 @@ test-measure:
 # counts them.
 SIGNOFF_CONFIG_REVB := signoff/trammel_srch_revb.toml
 SIGNOFF_SPEF = $(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef
-SIGNOFF_STEPS := signoff-a signoff-b measure measure-revb eco-check-signoff equivalence-revb \
+SIGNOFF_STEPS := signoff-a signoff-b measure measure-revb paths paths-revb eco-check-signoff equivalence-revb \
     scan-check-a scan-check-b reset-check-a reset-check-b
 signoff: layout layout-revb
 	@passed=0; failed=0; \
@@ -261,5 +276,5 @@ reset-check-a:
 reset-check-b:
 	$(MAKE) --no-print-directory reset-check RESET_TARGET=$(REVB)/final/$(DESIGN).v
 
-.PHONY: measure measure-revb eco-check eco-check-signoff test-measure signoff signoff-a signoff-b \
+.PHONY: measure measure-revb paths paths-revb eco-check eco-check-signoff test-measure signoff signoff-a signoff-b \
     scan-check-a scan-check-b reset-check-a reset-check-b
