@@ -1,55 +1,54 @@
 Integration
 ===========
 
-TRAMMEL-SRCH is delivered as one flat hard block, ``trammel_srch``, in two revisions. Revision A ships on the first stepping. Revision B serves the second stepping, in which the finger demodulators sit below the block and the DSP route is longer. Both revisions have the same outline, the same ports and the same clock tree, and differ only at the edges described under `Revision B`_.
+TRAMMEL-SRCH is delivered as one flat hard block, ``trammel_srch``, in two revisions. Revision A ships on the first stepping. Revision B serves the second stepping, in which the finger demodulators sit below the block and the DSP route is longer. Both revisions have the same outline, the same ports, the same cells and the same clock tree. They differ only in the place of the sample-bus outputs and in the DSP link budgets (see `Revision B`_).
 
 The outline is a 2:1 rectangle of 2,658 x 1,329 um with the long side east-west, fixed from the measured cell area at RTL freeze (see Specification, Sizes and margins). The core is inset 10 um.
 
 Edges and pins
 --------------
 
-Every data input goes straight to a flop and every output comes straight from a flop. The ready inputs drive only the multiplexer of an output stage.
+Every data input goes straight to a flop and every output comes straight from a flop through a port buffer. The ready inputs drive only the multiplexer of an output stage.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 10 30
+   :widths: 12 44 8 36
 
    * - edge
      - ports
      - pins
-     - place
+     - place (pin centres, um from the lower left corner)
    * - west
      - ``rx_in_data[95:0]``, ``rx_in_valid``
      - 97
-     - middle of the edge
+     - y 563.64 to 765.24, middle of the edge
    * - east
-     - ``rx_out_data[95:0]``, ``rx_out_valid`` (revision A only)
-     - 97
-     - lower third of the edge
-   * - east
-     - ``fa_data[47:0]``, ``fa_valid``, ``fa_ready``
+     - ``fa_ready``, ``fa_valid``, ``fa_data[47:0]``
      - 50
-     - lower third of the edge, below the sample bus
+     - y 39.90 to 142.80
+   * - east (revision A)
+     - ``rx_out_data[95:0]``, ``rx_out_valid``
+     - 97
+     - y 144.90 to 346.50, above the finger interface
+   * - south (revision B)
+     - ``rx_out_data[95:0]``, ``rx_out_valid``
+     - 97
+     - x 1,888.80 to 2,119.20, east of the sleep and test pins
    * - north
-     - ``dsp_in_data[31:0]``, ``dsp_in_valid``, ``dsp_in_ready``, ``dsp_out_data[31:0]``, ``dsp_out_valid``, ``dsp_out_ready``
+     - ``dsp_in_data[31:0]``, ``dsp_in_valid``, ``dsp_in_ready``, ``dsp_out_ready``, ``dsp_out_valid``, ``dsp_out_data[31:0]``
      - 68
-     - gap between ``u_snap3`` and ``u_pnstate``
+     - x 1,746.24 to 1,907.04, in the gap between ``u_snap3`` and ``u_pnstate``
    * - south
-     - ``clk``, ``rst_n``, ``slp_wake_req``, ``slp_wake_ack``, ``slp_corr_req``, ``slp_corr_ack``, ``slp_corr_timing[9:0]``, ``slp_corr_bin[1:0]``, ``slp_corr_found``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``scan_in[7:0]``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``slp_wake_req``, ``slp_wake_ack``, ``slp_corr_ack``, ``slp_corr_req``, ``slp_corr_found``, ``slp_corr_bin[1:0]``, ``slp_corr_timing[9:0]``, ``scan_out[7:0]``
      - 37
-     - west end of the eastern third of the edge (x 1,800 to 1,886 um)
+     - x 1,800.00 to 1,886.40, at the west end of the eastern third
 
-The block has 349 signal pins in either revision. They are on Metal3 on the west and east edges and on Metal2 on the north and south edges. The order of the pins on every edge is given by the committed pin-order files in ``flow/pins/``. The eastern third of the south edge is kept free for the sample-bus outputs of revision B.
-
-Supply and layers
------------------
-
-The block's supply pins are its TopMetal1 stripes. The block grid also uses Metal1 rails and Metal5 stripes, and signals are routed on Metal1 to Metal5. Nothing is drawn on TopMetal2, which is left to the top for its own grid and routing. The block's static IR drop is at most 3% per rail, measured from its TopMetal1 pins, so the drop of the top grid down to those pins must be budgeted by the top.
+The block has 349 signal pins in either revision: 147 on the east edge and 37 on the south edge in revision A, 50 and 134 in revision B. They are on Metal3 at a pitch of 2.1 um on the west and east edges and on Metal2 at 2.4 um on the north and south edges, 0.3 um wide and 1.0 um deep. The order of the pins on every edge is given by the pin-order files, which are delivered with the views: ``flow/pins/`` for revision A, and ``flow/pins/revb/`` for the two edges that revision B changes. The orders run west to east on the north and south edges and south to north on the west and east edges, so the sample bus keeps its bit order around the south-east corner.
 
 Port budgets
 ------------
 
-The budgets are input and output delays at the slow corner, in ``func`` (8.477 ns). Timing is closed with a ``sg13g2_buf_2`` driving every input and a 20 fF load on every output.
+The budgets are input and output delays at the slow corner in ``func`` (8.477 ns), counted from the mean clock arrival at the block's registers. Timing is closed with a ``sg13g2_buf_2`` driving every input and a 20 fF load on every output.
 
 .. list-table::
    :header-rows: 1
@@ -92,27 +91,79 @@ The budgets are input and output delays at the slow corner, in ``func`` (8.477 n
      - 16 ns
      - input and output
 
-The scan chain ends carry no traffic in ``func`` and take the sample-bus budget only so that they stay constrained. ``scan_en`` and ``test_mode`` are held at 0 by case analysis in ``func``. The sleep-controller ports and ``rst_n`` have no budget against ``clk``, because they are asynchronous. Their wires inside the block are kept under 3 ns (inputs to the first flop, outputs from the clock pin of their flop), and hold is not checked on them.
+Every minimum delay is 0 ns, so the top must give each input at least the hold that the fast view asks for. The scan chain ends carry no traffic in ``func`` and take the sample-bus budget only so that they stay constrained. ``scan_en`` and ``test_mode`` are held at 0 by case analysis in ``func``. The sleep-controller ports and ``rst_n`` have no budget against ``clk``, because they are asynchronous. Their wires inside the block are kept under 3 ns (inputs to the first flop, outputs from the clock pin of their flop), and hold is not checked on them.
 
-Sleep-controller inputs
------------------------
+Clock
+-----
+
+``clk`` is the only clock, at 117.96 MHz in ``func`` and 25 MHz in ``shift``. The block's clock tree is built and routed, so the top drives ``clk`` as a leaf pin and must allow for the block's insertion delay when it balances the block against its own registers. The mean arrival at the block's registers, from the ``clk`` pin, is the same in both revisions (runs r04 and r05.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean insertion delay
+   * - slow (1.08 V, 125 C)
+     - 1.723 ns
+   * - typical (1.20 V, 25 C)
+     - 1.123 ns
+   * - fast (1.32 V, -40 C)
+     - 0.775 ns
+
+The registers at the ports lie within 0.074 ns of the mean, and the skew over all registers is 0.138 ns at the slow corner. The SRAM clock pins are on a branch of their own that reaches them 0.758 ns before the registers' mean arrival at the slow corner, which serves the SRAM read paths and the hold into the SRAMs. This branch is inside the block and needs nothing from the top. The Liberty views give every port's timing against the ``clk`` pin with the insertion delay included.
+
+Supply
+------
+
+The block has one supply, VDD and VSS at 1.2 V nominal. Its supply pins are TopMetal1 stripes, 3.0 um wide, running north-south at a pitch of 60 um and alternating between VDD and VSS, 44 for each net. Inside, they reach Metal1 rails in every row, and Metal5 stripes over the SRAMs that join the SRAMs' Metal4 supply pins. Signals are routed on Metal2 to Metal5, and nothing is drawn on TopMetal2.
+
+The top joins the block from TopMetal2: its horizontal stripes cross the block's TopMetal1 pins and connect to them by TopVia2 at the crossings (in OpenROAD, a macro grid over the block with ``add_pdn_connect -layers {TopMetal1 TopMetal2}`` and no stripes of its own on TopMetal1). Every TopMetal1 pin shape should be reached, because the block's own drop figure assumes that each is fed.
+
+The static IR drop inside the block, from its TopMetal1 pins at the workload's power (19.5 mW), is 0.40 mV (0.03%) on each rail in both revisions. Of the requirements' 3% per rail, the rest (2.97%) is left to the top's grid down to the block's pins.
+
+Antennas
+--------
+
+The abstract carries, on each signal pin, the antenna gate area and the antenna diffusion area that the pin reaches inside the block, computed from the routed nets and the cells' LEF figures. Inputs reach between 0.109 and 0.315 um2 of gate (one port buffer or delay cell), and ``clk`` 1.451 um2. Outputs reach no gate and 0.709 um2 of diffusion (the port buffer's output). Of the 146 inputs, 32 also carry an ``sg13g2_antennanp`` diode inside the block (11 ``dsp_in_data`` bits, 18 of the sample bus and ``scan_in[3:4]``), which adds its diffusion to the pin's figure. The other inputs have no diode inside the block, so the top's antenna check must count the metal that it routes to them against the gate area given. The partial metal areas of the block's own wires from each pin to its buffer are not in the abstract. Those wires were checked inside the block (antenna check of sign-off, no violation).
+
+Reset and the sleep handshake
+-----------------------------
+
+``rst_n`` is active low. It is asserted asynchronously and released inside the block through a two-flop reset synchronizer, so the release needs no timing at the top. While the block is in reset, and until the second edge after ``rst_n`` rises, no port accepts or offers a transfer. The memories keep their contents through reset, but their contents after power-up are unknown. The offset list and the PN-state table must therefore be written by the DSP before the first wake (see Interface, Reset).
 
 ``slp_wake_req`` and ``slp_corr_ack`` come from the 32.768 kHz sleep clock domain and are asynchronous to ``clk``. Inside the block each goes only to the first flop of its own two-flop synchronizer, so the block sees a change two or three edges after it occurs. Both handshakes are four-phase. ``slp_wake_ack``, ``slp_corr_req``, ``slp_corr_timing``, ``slp_corr_bin`` and ``slp_corr_found`` are flop outputs, and the result outputs do not change while ``slp_corr_req`` is high. The sleep controller must synchronize ``slp_wake_ack`` and ``slp_corr_req`` before it uses them. The outcome in every handshake state, a reset of the sleep controller included, is given in Interface, Sleep-controller handshakes.
-
-Reset and clock
----------------
-
-``clk`` is the only clock, at 117.96 MHz in ``func`` and 25 MHz in ``shift``. ``rst_n`` is active low. It is asserted asynchronously and released inside the block through a two-flop reset synchronizer, so the release needs no timing at the top. While the block is in reset, and until the second edge after ``rst_n`` rises, no port accepts or offers a transfer. The memories keep their contents through reset, but their contents after power-up are unknown. The offset list and the PN-state table must therefore be written by the DSP before the first wake (see Interface, Reset).
 
 Test
 ----
 
-The block has full scan in 8 chains of about equal length, from ``scan_in[7:0]`` to ``scan_out[7:0]``. The chains are stitched by location after placement, so their order is given by the hand-off netlist. ``scan_en`` selects shift. ``test_mode`` bypasses the reset synchronizer and opens every clock gate of the block. In shift both are 1, and in functional operation both must be tied or driven to 0. The SRAMs are disabled while ``scan_en`` is high and keep their contents.
+The block has full scan in 8 chains of 1,093 or 1,094 flops, from ``scan_in[7:0]`` to ``scan_out[7:0]``. The chains are stitched by location after placement, so their order is given by the hand-off netlist, and it is the same in both revisions. The test-mode protocol is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+   * - functional operation
+     - 0
+     - 0
+     - 117.96 MHz
+   * - shift (load and unload)
+     - 1
+     - 1
+     - up to 25 MHz
+   * - capture
+     - 1
+     - 0
+     - one or more pulses
+
+``test_mode`` bypasses the reset synchronizer, so that ``rst_n`` acts directly, and opens every clock gate of the block. The SRAMs are disabled while ``scan_en`` is high and keep their contents. Every chain was shifted through on the routed netlist of each revision, with no mismatch (``make scan-check``, runs r04 and r05.2).
 
 Hand-off views
 --------------
 
-The views of revision A are built from the repository into ``build/handoff/`` by ``make handoff``, which then checks them with ``scripts/check_handoff.py`` (pins against the netlist, a clock pin and every port in each Liberty view, the fast view's clock-to-output below the slow view's):
+``make handoff`` builds the views of both revisions into ``build/handoff/revA`` and ``build/handoff/revB``, and then checks them with ``scripts/check_handoff.py``. ``make handoff-a`` and ``make handoff-b`` build one revision. Each revision has:
 
 .. list-table::
    :header-rows: 1
@@ -121,28 +172,30 @@ The views of revision A are built from the repository into ``build/handoff/`` by
    * - view
      - contents
    * - GDS
-     - layout of the block, with the macros merged
+     - layout of the block, with the cells and SRAMs merged
    * - LEF
-     - abstract with the outline, the pins, the TopMetal1 supply pins and the blockages
+     - abstract with the outline, the pins with their antenna areas, the TopMetal1 supply pins and the blockages
    * - Liberty
      - timing model of the block's ports in ``func`` for the slow, typical and fast corners, each written in a session with that corner alone and without a driving cell on the clock port
    * - netlist
-     - the routed gate-level netlist, with scan chains
+     - the routed gate-level netlist with scan chains, and a copy with the supply pins of every cell and SRAM for LVS at the top (``trammel_srch_pg.v``)
    * - SPEF
      - parasitics extracted from the routed block, for the slow, typical and fast corners (capacitance scaled by 1.12, 1.00 and 0.88, since the extraction rules have one corner)
    * - SDC
-     - the constraints of ``func`` and ``shift``, resolved to stand alone. The port budgets count from one register's clock pin, the one nearest the mean arrival over the three corners, where sign-off takes a register at the mean arrival of each corner, so fast-corner hold at the ports reads up to 0.04 ns tighter with them
+     - the constraints of ``func`` (revision A or B) and ``shift``, resolved to stand alone. The port budgets count from one register's clock pin, the one nearest the mean arrival over the three corners, where sign-off takes a register at the mean arrival of each corner, so fast-corner hold at the ports reads up to 0.04 ns tighter with them
+   * - pin orders
+     - the order of every edge of that revision
 
-The pin-order files are delivered with the views.
+The check compares, for each revision, the pins of the LEF, the netlist, the GDS labels and the pin orders, the edge of the sample-bus outputs, the antenna figures against a count of their own from the final DEF, every port and a clock pin in each Liberty view (the fast view's clock-to-output below the slow view's), the port budgets read back from each SDC, and the supply pins of the second netlist. Its test (``make test-handoff-check``) feeds it broken views of both revisions, each of which it must reject.
+
+Not checked in the hand-off: the Liberty views' timing against a flat timing run of the block inside a top, the abstract's blockages against the GDS, and partial metal areas on the pins. The Liberty views are written from the sign-off layout with the flow's extraction, and their figures rest on the SRAMs' own Liberty views.
 
 Revision B
 ----------
 
 Revision B is made by an ECO on the routed database of revision A, with the RTL, the SRAMs, the flops, the clock gates and the clock buffers unchanged. At the edges it changes only the following:
 
-- ``rx_out_data`` and ``rx_out_valid`` move from the lower third of the east edge to the eastern third of the south edge, in the same order;
+- ``rx_out_data`` and ``rx_out_valid`` move from the east edge to the eastern third of the south edge, in the same order, with the output delay of 3.8 ns unchanged;
 - the DSP link budgets become 4.4 ns for inputs and 4.2 ns for outputs.
 
-The east edge then holds only the finger interface (50 pins), and the south edge holds 134 pins.
-
-The outline, every other pin, the supply pins and the output delay of ``rx_out`` stay as in revision A. The clock arrival of every flop at the slow corner stays within 15 ps of revision A.
+Each moved pin keeps its port buffer, which moved with it into the row above the pin. The outline, every other pin, the supply pins and the clock tree stay as in revision A, and the clock arrival of every flop at the slow corner is within 8.1 ps of revision A (run r05.2). A top that integrates revision B uses revision B's views alone. Its Liberty views differ from revision A's only in the timing of the moved outputs and in the DSP budgets of its SDC.

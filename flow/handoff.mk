@@ -1,74 +1,123 @@
-# hand-off views of the final layout
+# hand-off views of both revisions
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
-FINAL := $(BUILD)/final/$(DESIGN)
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_MODES := func shift
-HANDOFF_COMMON := flow/handoff_load.tcl flow/settings.tcl $(FINAL).def
-HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
-HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) $(HANDOFF_SPEF) \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
-    $(patsubst flow/pins/%,$(HANDOFF)/pins/%,$(wildcard flow/pins/*.txt))
+HANDOFF_SCRIPTS := flow/handoff_load.tcl flow/settings.tcl
 
-.PHONY: handoff check-handoff test-handoff-check
+# revision A, from the signed-off layout
+HANDOFF_A := $(HANDOFF)/revA
+HANDOFF_A_WORK := $(HANDOFF_WORK)/revA
+LAYOUT_A := $(BUILD)/final
+FUNC_SDC_A := constraints/func.sdc
+PIN_ORDERS_A := $(addprefix flow/pins/,west.txt east.txt north.txt south.txt)
 
-# each session's log and run time, in the work folder
+# Revision B is the ECO on revision A's routed database. Its layout is made by
+# the ECO's own rules, so only the files are named here.
+HANDOFF_B ?= $(HANDOFF)/revB
+HANDOFF_B_WORK ?= $(HANDOFF_WORK)/revB
+LAYOUT_B ?= $(BUILD)/revb/final
+REVB_PINS ?= flow/pins/revb
+FUNC_SDC_B := constraints/func_revb_dsp.sdc
+PIN_ORDERS_B := flow/pins/west.txt $(REVB_PINS)/east.txt flow/pins/north.txt $(REVB_PINS)/south.txt
+
+.PHONY: handoff handoff-a handoff-b check-handoff check-handoff-a check-handoff-b test-handoff-check
+
+# one openroad session at a time, since each reads the whole routed block
+.NOTPARALLEL: handoff handoff-a handoff-b
+
+# one openroad session: name, environment, script, revision
 define handoff_run
-	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	@echo "handoff $(1): openroad $(3)"
+	@mkdir -p $(HANDOFF_$(4)) $(HANDOFF_$(4)_WORK)
+	@echo "handoff $(4) $(1): openroad $(3)"
 	@start=$$(date +%s); \
-	env THREADS=$(THREADS) HANDOFF_DEF=$(FINAL).def HANDOFF_DIR=$(HANDOFF) $(2) \
-	    openroad -no_init -exit $(3) > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -30 $(HANDOFF_WORK)/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" > $(HANDOFF_WORK)/$(1).time
+	env THREADS=$(THREADS) HANDOFF_DEF=$(LAYOUT_$(4))/$(DESIGN).def HANDOFF_DIR=$(HANDOFF_$(4)) HANDOFF_WORK=$(HANDOFF_$(4)_WORK) $(2) \
+	    openroad -no_init -exit $(3) > $(HANDOFF_$(4)_WORK)/$(1).log 2>&1 || { tail -30 $(HANDOFF_$(4)_WORK)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(HANDOFF_$(4)_WORK)/$(1).time
 endef
 
-$(FINAL).v: $(FINAL).odb ;
+define handoff_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
 
-$(HANDOFF)/$(DESIGN).gds: $(FINAL).gds
-	@mkdir -p $(@D)
-	cp $< $@
+define handoff_revision
+HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF_$(1))/$(DESIGN),.gds .v _pg.v .lef _func.sdc _shift.sdc) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_$(1))/$(DESIGN)_$(corner).lib $(HANDOFF_$(1))/$(DESIGN)_$(corner).spef) \
+    $(addprefix $(HANDOFF_$(1))/pins/,$(notdir $(PIN_ORDERS_$(1))))
+HANDOFF_SPEF_$(1) := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_$(1))/$(DESIGN)_$(corner).spef)
+HANDOFF_COMMON_$(1) := $(HANDOFF_SCRIPTS) $(LAYOUT_$(1))/$(DESIGN).def
 
-$(HANDOFF)/$(DESIGN).v: $(FINAL).v
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_$(1))/$(DESIGN)_pg.v: flow/handoff_netlist.tcl $$(HANDOFF_COMMON_$(1))
+	$$(call handoff_run,netlist,,flow/handoff_netlist.tcl,$(1))
 
-$(HANDOFF)/pins/%.txt: flow/pins/%.txt
-	@mkdir -p $(@D)
-	cp $< $@
+# The router's abstract has no antenna areas on its pins, so they are added
+# from the routed nets before the abstract is delivered.
+$(HANDOFF_$(1)_WORK)/$(DESIGN)_abstract.lef: flow/handoff_abstract.tcl $$(HANDOFF_COMMON_$(1))
+	$$(call handoff_run,abstract,,flow/handoff_abstract.tcl,$(1))
 
-$(HANDOFF)/$(DESIGN).lef: flow/handoff_abstract.tcl $(HANDOFF_COMMON)
-	$(call handoff_run,abstract,,flow/handoff_abstract.tcl)
+$(HANDOFF_$(1))/$(DESIGN).lef: $(HANDOFF_$(1)_WORK)/$(DESIGN)_abstract.lef scripts/lef_antenna.py $(LAYOUT_$(1))/$(DESIGN).def
+	@echo "handoff $(1) antenna: $(PYTHON) scripts/lef_antenna.py"
+	@$(PYTHON) scripts/lef_antenna.py $$< --def $(LAYOUT_$(1))/$(DESIGN).def --output $$@ \
+	    --report $(HANDOFF_$(1)_WORK)/antenna.tsv > $(HANDOFF_$(1)_WORK)/antenna.log 2>&1 || { cat $(HANDOFF_$(1)_WORK)/antenna.log; exit 1; }
+	@grep -v '^  ' $(HANDOFF_$(1)_WORK)/antenna.log
 
-$(HANDOFF_SPEF) &: flow/handoff_parasitics.tcl $(HANDOFF_COMMON)
-	$(call handoff_run,parasitics,,flow/handoff_parasitics.tcl)
+$$(HANDOFF_SPEF_$(1)) &: flow/handoff_parasitics.tcl $$(HANDOFF_COMMON_$(1))
+	$$(call handoff_run,parasitics,,flow/handoff_parasitics.tcl,$(1))
 
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/common.sdc flow/handoff_constraints.tcl $(HANDOFF_SPEF) $(HANDOFF_COMMON)
-	$(call handoff_run,constraints_$*,HANDOFF_MODE=$*,flow/handoff_constraints.tcl)
+$(HANDOFF_$(1))/$(DESIGN)_func.sdc: $(wildcard constraints/*.sdc) flow/handoff_constraints.tcl $$(HANDOFF_SPEF_$(1)) $$(HANDOFF_COMMON_$(1))
+	$$(call handoff_run,constraints_func,HANDOFF_MODE=func HANDOFF_SOURCE=$(FUNC_SDC_$(1)),flow/handoff_constraints.tcl,$(1))
+
+$(HANDOFF_$(1))/$(DESIGN)_shift.sdc: $(wildcard constraints/*.sdc) flow/handoff_constraints.tcl $$(HANDOFF_SPEF_$(1)) $$(HANDOFF_COMMON_$(1))
+	$$(call handoff_run,constraints_shift,HANDOFF_MODE=shift HANDOFF_SOURCE=constraints/shift.sdc,flow/handoff_constraints.tcl,$(1))
 
 # The timing views are written from func without set_driving_cell, because
 # write_timing_model would add the port driver's delay to every arc from clk.
-$(HANDOFF_WORK)/views.sdc: $(HANDOFF)/$(DESIGN)_func.sdc
-	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
+$(HANDOFF_$(1)_WORK)/views.sdc: $(HANDOFF_$(1))/$(DESIGN)_func.sdc
+	@mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' $$< > $$@
+
+HANDOFF_CHECK_$(1) = $(PYTHON) scripts/check_handoff.py $(HANDOFF_$(1)) --revision $(1) --final $(LAYOUT_$(1)) \
+    --pins $(PIN_ORDERS_$(1))
+endef
 
 # Each corner has a session of its own. With several corners loaded, every
 # view would get the slow corner's clock-to-output.
 define handoff_view
-$(HANDOFF)/$(DESIGN)_$(2).lib: $(HANDOFF_WORK)/views.sdc $(HANDOFF)/$(DESIGN)_$(2).spef flow/handoff_timing.tcl $(HANDOFF_COMMON)
-	$$(call handoff_run,timing_$(1),HANDOFF_CORNER=$(1) HANDOFF_SDC=$$<,flow/handoff_timing.tcl)
+$(HANDOFF_$(1))/$(DESIGN)_$(3).lib: $(HANDOFF_$(1)_WORK)/views.sdc $(HANDOFF_$(1))/$(DESIGN)_$(3).spef flow/handoff_timing.tcl $$(HANDOFF_COMMON_$(1))
+	$$(call handoff_run,timing_$(2),HANDOFF_CORNER=$(2) HANDOFF_SDC=$$<,flow/handoff_timing.tcl,$(1))
 endef
-$(eval $(call handoff_view,slow,slow_1p08V_125C))
-$(eval $(call handoff_view,typ,typ_1p20V_25C))
-$(eval $(call handoff_view,fast,fast_1p32V_m40C))
 
-HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py $(HANDOFF) --final $(BUILD)/final
+$(foreach revision,A B,\
+    $(eval $(call handoff_revision,$(revision)))\
+    $(eval $(call handoff_copy,$(HANDOFF_$(revision))/$(DESIGN).gds,$(LAYOUT_$(revision))/$(DESIGN).gds))\
+    $(eval $(call handoff_copy,$(HANDOFF_$(revision))/$(DESIGN).v,$(LAYOUT_$(revision))/$(DESIGN).v))\
+    $(foreach order,$(PIN_ORDERS_$(revision)),\
+        $(eval $(call handoff_copy,$(HANDOFF_$(revision))/pins/$(notdir $(order)),$(order)))))
+$(foreach revision,A B,\
+    $(eval $(call handoff_view,$(revision),slow,slow_1p08V_125C))\
+    $(eval $(call handoff_view,$(revision),typ,typ_1p20V_25C))\
+    $(eval $(call handoff_view,$(revision),fast,fast_1p32V_m40C)))
 
-handoff: $(HANDOFF_VIEWS)
-	$(HANDOFF_CHECK)
+$(LAYOUT_A)/$(DESIGN).v: $(LAYOUT_A)/$(DESIGN).odb ;
 
-check-handoff:
-	$(HANDOFF_CHECK)
+handoff-a: $(HANDOFF_VIEWS_A)
+	$(HANDOFF_CHECK_A)
+
+handoff-b: $(HANDOFF_VIEWS_B)
+	$(HANDOFF_CHECK_B)
+
+handoff: handoff-a handoff-b
+
+check-handoff-a:
+	$(HANDOFF_CHECK_A)
+
+check-handoff-b:
+	$(HANDOFF_CHECK_B)
+
+check-handoff: check-handoff-a check-handoff-b
 
 test-handoff-check:
-	tests/handoff_bad_input.sh $(HANDOFF)
+	tests/lef_antenna_bad_input.sh $(HANDOFF_A_WORK)/$(DESIGN)_abstract.lef $(LAYOUT_A)/$(DESIGN).def
+	tests/handoff_bad_input.sh A $(HANDOFF_A) $(LAYOUT_A) $(PIN_ORDERS_A)
+	tests/handoff_bad_input.sh B $(HANDOFF_B) $(LAYOUT_B) $(PIN_ORDERS_B)

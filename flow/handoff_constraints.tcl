@@ -11,7 +11,8 @@ dict for {corner views} $handoff_corners {
 
 set clock_tree_built 1
 set mode $::env(HANDOFF_MODE)
-read_sdc constraints/$mode.sdc
+set source $::env(HANDOFF_SOURCE)
+read_sdc $source
 
 # The words of at_mean_arrival, with the reference pin by name. With every
 # corner loaded it names the register nearest the mean arrival at all three.
@@ -27,7 +28,7 @@ proc arrival_words {clock} {
 }
 
 # Project files that a constraint file sources are written in its place. Any
-# other sourced file is sign-off's port budget helper, which propagates the
+# other sourced file is sign-off's port budget script, which propagates the
 # clocks of a routed layout and gives at_mean_arrival, so it is replaced by
 # set_propagated_clock and each call by its value on this layout.
 proc resolve {file} {
@@ -52,9 +53,30 @@ proc resolve {file} {
     return $text
 }
 
-set text [resolve constraints/$mode.sdc]
+set text [resolve $source]
+
+# A default that a constraint file gives a variable is written out as a plain
+# value, so that a variable of the same name in the reader's session does not
+# change the budget.
+set defaults {}
+set resolved ""
+foreach line [split [string trimright $text] \n] {
+    if {[regexp {^\s*set\s+(\w+)\s+\S+\s*$} $line -> name]} {
+        dict set defaults $name 1
+    } elseif {[regexp {^\s*if\s+\{!\[info exists (\w+)\]\}\s+\{\s*set\s+(\w+)\s+(\S+)\s*\}\s*$} $line -> name target value]
+              && $name eq $target} {
+        if {[dict exists $defaults $name]} continue
+        dict set defaults $name 1
+        set line "set $name $value"
+    }
+    append resolved $line\n
+}
+set text $resolved
+if {[regexp {info exists} $text]} {
+    error "a conditional default is left in the resolved constraints of $source"
+}
 if {[regexp {mean_clock_arrival|at_mean_arrival|clock_arrival::} $text found]} {
-    error "$found is left in the resolved constraints of $mode"
+    error "$found is left in the resolved constraints of $source"
 }
 set handle [open $::env(HANDOFF_DIR)/${design}_$mode.sdc w]
 puts -nonewline $handle $text

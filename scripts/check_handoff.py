@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check the hand-off views of trammel_srch in one folder.
+"""Check the hand-off views of one revision of trammel_srch in one folder.
 
 Exits with 1 when a view is missing or wrong, and with 2 when the check
 cannot run.
@@ -13,6 +13,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import traceback
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -23,6 +24,23 @@ OBSTRUCTED_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal
 FREE_LAYERS = {"TopMetal2", "TopVia2"}
 CORNERS = {"slow_1p08V_125C": 1.12, "typ_1p20V_25C": 1.00, "fast_1p32V_m40C": 0.88}
 MODES = ("func", "shift")
+EDGES = ("west", "east", "north", "south")
+EDGE_DISTANCE = 2.0
+DIODE = "sg13g2_antennanp"
+AREA_TOLERANCE = 1e-5
+
+# pins on each edge, the edge of the sample-bus outputs and the DSP link budgets (in, out)
+REVISIONS = {
+    "A": {"edges": {"west": 97, "east": 147, "north": 68, "south": 37}, "sample_bus_out": "east", "dsp": (3.4, 3.4)},
+    "B": {"edges": {"west": 97, "east": 50, "north": 68, "south": 134}, "sample_bus_out": "south", "dsp": (4.4, 4.2)},
+}
+SAMPLE_BUS_OUT = re.compile(r"rx_out_(data\[\d+\]|valid)$")
+DSP_PORTS = re.compile(r"dsp_(in|out)_(data\[\d+\]|valid|ready)$")
+SLEEP_PORTS = re.compile(r"(slp_\w+(\[\d+\])?|rst_n)$")
+UNTIMED_PORTS = {"clk", "scan_en", "test_mode"}
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\\\S+|\w+)\s*\(\s*([^)]*?)\s*\)")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
 
 
 class Unreadable(Exception):
@@ -44,6 +62,24 @@ def read_settings(path):
     return settings
 
 
+def read_pin_order(path):
+    names = []
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", line)
+        if match:
+            bus, first, last = match.group(1), int(match.group(2)), int(match.group(3))
+            step = 1 if last >= first else -1
+            names += [f"{bus}[{bit}]" for bit in range(first, last + step, step)]
+        elif re.fullmatch(r"\w+(\[\d+\])?", line):
+            names.append(line)
+        else:
+            raise Unreadable(f"{path}: unparsed line {line!r}")
+    return names
+
+
 def netlist_ports(path):
     ports = {}
     for line in path.read_text().splitlines():
@@ -61,61 +97,209 @@ def netlist_ports(path):
     return ports
 
 
+def netlist_instances(path):
+    """Master and connections of every instance, by instance name."""
+    instances = {}
+    for master, name, body in INSTANCE.findall(path.read_text()):
+        if master in KEYWORDS:
+            continue
+        instances[name.strip()] = (master, {pin: net.strip() for pin, net in CONNECTION.findall(body)})
+    return instances
+
+
 def read_lef(path):
     macro = {"name": None, "class": None, "size": None, "pins": {}, "obstructions": set()}
     pin = None
+    layer = None
     in_obstruction = False
-    for line in path.read_text().splitlines():
+    for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.replace(";", " ").split()
         if not words:
             continue
-        if words[0] == "MACRO":
-            macro["name"] = words[1]
-        elif words[0] == "CLASS" and pin is None:
-            macro["class"] = words[1]
-        elif words[0] == "SIZE":
-            macro["size"] = (float(words[1]), float(words[3]))
-        elif words[0] == "PIN":
-            pin = {"direction": None, "use": "SIGNAL", "layers": set()}
-            macro["pins"][words[1]] = pin
-        elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] in macro["pins"]:
-            pin = None
-        elif words[0] == "OBS":
-            in_obstruction = True
-        elif words[0] == "END" and in_obstruction and len(words) == 1:
-            in_obstruction = False
-        elif words[0] == "DIRECTION" and pin is not None:
-            pin["direction"] = words[1]
-        elif words[0] == "USE" and pin is not None:
-            pin["use"] = words[1]
-        elif words[0] == "LAYER":
-            if in_obstruction:
-                macro["obstructions"].add(words[1])
-            elif pin is not None:
-                pin["layers"].add(words[1])
+        try:
+            if words[0] == "MACRO":
+                macro["name"] = words[1]
+            elif words[0] == "CLASS" and pin is None:
+                macro["class"] = words[1]
+            elif words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = {"direction": None, "use": "SIGNAL", "layers": set(), "rects": [], "gate": [], "diff": []}
+                macro["pins"][words[1]] = pin
+            elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] in macro["pins"]:
+                pin = None
+            elif words[0] == "OBS":
+                in_obstruction = True
+            elif words[0] == "END" and in_obstruction and len(words) == 1:
+                in_obstruction = False
+            elif words[0] == "DIRECTION" and pin is not None:
+                pin["direction"] = words[1]
+            elif words[0] == "USE" and pin is not None:
+                pin["use"] = words[1]
+            elif words[0] == "ANTENNAGATEAREA" and pin is not None:
+                pin["gate"].append(float(words[1]))
+            elif words[0] == "ANTENNADIFFAREA" and pin is not None:
+                pin["diff"].append(float(words[1]))
+            elif words[0] == "LAYER":
+                layer = words[1]
+                if in_obstruction:
+                    macro["obstructions"].add(words[1])
+                elif pin is not None:
+                    pin["layers"].add(words[1])
+            elif words[0] == "RECT" and pin is not None:
+                pin["rects"].append((layer, *(round(float(word), 3) for word in words[1:5])))
+        except (ValueError, IndexError):
+            raise Unreadable(f"{path.name} line {number} unparsed: {line.strip()[:60]!r}")
     return macro
 
 
-def def_pin_layers(path):
-    layers = {}
-    name = None
+def def_pins(path):
+    """Layers and shapes of the DEF's pins, in microns."""
+    pins = {}
+    units = None
+    statement = []
     with open(path) as handle:
         in_pins = False
         for line in handle:
             words = line.split()
             if not words:
                 continue
-            if words[0] == "PINS":
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[0] == "PINS":
                 in_pins = True
             elif in_pins and words[:2] == ["END", "PINS"]:
                 break
             elif in_pins:
-                if words[0] == "-":
-                    name = words[1]
-                    layers.setdefault(name, set())
-                for at, word in enumerate(words):
-                    if word == "LAYER" and name:
-                        layers[name].add(words[at + 1])
+                statement += words
+                if statement[-1] == ";":
+                    pins[statement[1]] = def_pin_shapes(statement, units)
+                    statement = []
+    if units is None or not pins:
+        raise Unreadable(f"{path} has no UNITS or PINS")
+    return pins
+
+
+def def_pin_shapes(words, units):
+    pin = {"layers": set(), "rects": []}
+    boxes = []
+    at = 0
+    while at < len(words):
+        if words[at] == "LAYER":
+            numbers = [float(word) for word in words[at + 2:at + 10] if re.fullmatch(r"-?\d+", word)]
+            boxes.append((words[at + 1], numbers[:4]))
+            pin["layers"].add(words[at + 1])
+        elif words[at] in ("PLACED", "FIXED", "COVER"):
+            x, y, orientation = float(words[at + 2]), float(words[at + 3]), words[at + 5]
+            for layer, (x0, y0, x1, y1) in boxes:
+                if orientation != "N":
+                    pin["rects"].append((layer, "orientation", orientation))
+                    continue
+                pin["rects"].append((layer, *(round(value / units, 3) for value in (x + x0, y + y0, x + x1, y + y1))))
+            boxes = []
+        at += 1
+    return pin
+
+
+def kit_antenna_figures(masters):
+    """Gate and diffusion area of every pin of the kit's cells and of the given SRAMs."""
+    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+    views = [kit / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef"]
+    views += [kit / "sg13g2_sram" / "lef" / f"{master}.lef" for master in sorted(masters) if master.startswith("RM_IHPSG13_")]
+    figures = {}
+    for view in views:
+        if not view.is_file():
+            raise Unreadable(f"no LEF view {view}")
+        for macro in re.finditer(r"^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1\s*$", view.read_text(), re.M | re.S):
+            pins = figures.setdefault(macro.group(1), {})
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", macro.group(2), re.M | re.S):
+                body = pin.group(2)
+                if set(re.findall(r"ANTENNAMODEL\s+(\w+)", body)) - {"OXIDE1"}:
+                    raise Unreadable(f"{view.name}: {macro.group(1)}/{pin.group(1)} has an oxide model other than OXIDE1")
+                gates = [float(value) for value in re.findall(r"ANTENNAGATEAREA\s+(\S+)", body)]
+                diffs = [float(value) for value in re.findall(r"ANTENNADIFFAREA\s+(\S+)", body)]
+                pins[pin.group(1)] = (max(gates) if gates else None, max(diffs) if diffs else None)
+    return figures
+
+
+def def_port_connections(path):
+    """Masters of the components and the connections of every net that reaches a pin."""
+    text = Path(path).read_text()
+
+    def section(name):
+        match = re.search(rf"^{name} (\d+) ;\s*\n(.*?)^END {name}\s*$", text, re.M | re.S)
+        if not match:
+            raise Unreadable(f"{path} has no complete {name} section")
+        return int(match.group(1)), match.group(2)
+
+    count, body = section("COMPONENTS")
+    components = {name.replace("\\", ""): master for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", body, re.M)}
+    if len(components) != count:
+        raise Unreadable(f"{path}: {len(components)} of {count} components read")
+    count, body = section("NETS")
+    statements = [statement for statement in re.split(r";[ \t]*\n", body) if statement.strip()]
+    if len(statements) != count:
+        raise Unreadable(f"{path}: {len(statements)} of {count} nets read")
+    nets = {}
+    for statement in statements:
+        head = statement.split("+", 1)[0]
+        words = head.split()
+        if words[:1] != ["-"] or len(words) < 2:
+            raise Unreadable(f"{path}: unparsed net {head.strip()[:60]!r}")
+        connections = [(inst.replace("\\", ""), pin.replace("\\", ""))
+                       for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        if any(inst == "PIN" for inst, _ in connections):
+            nets[words[1].replace("\\", "")] = connections
+    return components, nets
+
+
+def lef_edge(rects, width, height):
+    shapes = [rect for rect in rects if len(rect) == 5]
+    if not shapes:
+        return None, None
+    x = sum((rect[1] + rect[3]) / 2 for rect in shapes) / len(shapes)
+    y = sum((rect[2] + rect[4]) / 2 for rect in shapes) / len(shapes)
+    if x < EDGE_DISTANCE:
+        return "west", y
+    if x > width - EDGE_DISTANCE:
+        return "east", y
+    if y < EDGE_DISTANCE:
+        return "south", x
+    if y > height - EDGE_DISTANCE:
+        return "north", x
+    return None, None
+
+
+def gds_labels(path, layer_map):
+    try:
+        import klayout.db as db
+    except ImportError as error:
+        raise Unreadable(f"the klayout module is missing: {error}")
+    layout = db.Layout()
+    layout.read(str(path))
+    tops = layout.top_cells()
+    if len(tops) != 1 or tops[0].name != DESIGN:
+        raise Unreadable(f"{path.name} has top cells {' '.join(cell.name for cell in tops)}")
+    labels = {}
+    for layer, (number, datatype) in layer_map.items():
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        for shape in tops[0].shapes(index).each(db.Shapes.STexts):
+            labels.setdefault(shape.text_string, []).append(
+                (layer, shape.text_pos.x * layout.dbu, shape.text_pos.y * layout.dbu))
+    return labels
+
+
+def label_layers():
+    path = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "sg13g2.map"
+    layers = {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if len(words) == 4 and words[0] == "NAME" and words[1].endswith("/PIN"):
+            layers[words[1][:-4]] = (int(words[2]), int(words[3]))
+    if not layers:
+        raise Unreadable(f"{path} maps no pin names")
     return layers
 
 
@@ -221,10 +405,37 @@ def run_sta(script, work):
     return result.returncode, result.stdout + result.stderr
 
 
+def port_budget(name, direction, mode, revision):
+    """Largest input or output delay that the constraints give a port, or None."""
+    if name in UNTIMED_PORTS:
+        return None
+    if mode == "shift":
+        return 16.0
+    if SLEEP_PORTS.match(name):
+        return 0.0
+    if DSP_PORTS.match(name):
+        return REVISIONS[revision]["dsp"][0 if direction == "input" else 1]
+    return 3.8
+
+
+def written_budgets(path):
+    """Largest delay of every port in a file written by write_sdc."""
+    budgets = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"set_(input|output)_delay\s+(\S+)\s.*\[get_ports \{(.+?)\}\]\s*$", line)
+        if not match or re.search(r"\s-min\b", line) and not re.search(r"\s-max\b", line):
+            continue
+        for name in match.group(3).split():
+            budgets[name] = max(budgets.get(name, float("-inf")), float(match.group(2)))
+    return budgets
+
+
 class Checker:
-    def __init__(self, folder, final, settings):
+    def __init__(self, folder, revision, final, orders, settings):
         self.folder = folder
+        self.revision = revision
         self.final = final
+        self.orders = orders
         self.settings = settings
         self.failures = 0
 
@@ -241,34 +452,59 @@ class Checker:
         return path
 
     def run(self):
+        print(f"revision {self.revision}: {self.folder}")
         netlist = self.view(f"{DESIGN}.v")
         ports = netlist_ports(netlist) if netlist else {}
         if netlist:
             self.result(len(ports) == SIGNAL_PINS, f"netlist has {len(ports)} signal ports, {SIGNAL_PINS} expected")
         self.copies()
-        self.lef(ports)
+        self.supply_netlist(netlist, ports)
+        macro = self.lef(ports)
+        if macro:
+            self.edges(macro)
+            self.antennas(macro)
+            self.labels(macro)
         self.liberty(ports)
         self.parasitics()
-        self.constraints(netlist)
+        self.constraints(netlist, ports)
         print(f"{self.failures} failed")
         return 1 if self.failures else 0
 
     def copies(self):
         gds = self.view(f"{DESIGN}.gds")
-        if gds and self.final:
+        if gds:
             self.result(sha256(gds) == sha256(self.final / f"{DESIGN}.gds"), "GDS equals the final layout's")
         netlist = self.folder / f"{DESIGN}.v"
-        if netlist.is_file() and self.final:
+        if netlist.is_file():
             self.result(sha256(netlist) == sha256(self.final / f"{DESIGN}.v"), "netlist equals the final netlist")
-        for source in sorted((ROOT / "flow" / "pins").glob("*.txt")):
-            copy = self.view(f"pins/{source.name}")
+        for edge, source in self.orders.items():
+            copy = self.view(f"pins/{edge}.txt")
             if copy:
-                self.result(copy.read_bytes() == source.read_bytes(), f"pins/{source.name} equals flow/pins/{source.name}")
+                self.result(copy.read_bytes() == source.read_bytes(), f"pins/{edge}.txt equals {source}")
+
+    def supply_netlist(self, netlist, ports):
+        path = self.view(f"{DESIGN}_pg.v")
+        if not path or not netlist:
+            return
+        supplied = netlist_ports(path)
+        expected = dict(ports, VDD="inout", VSS="inout")
+        self.result(supplied == expected, f"{path.name} has the netlist's ports and VDD and VSS"
+                    + "".join(f", {name} {supplied.get(name)}" for name in sorted(set(supplied) ^ set(expected))[:5]))
+        plain = netlist_instances(netlist)
+        powered = netlist_instances(path)
+        missing = sorted(name for name in plain if powered.get(name, ("",))[0] != plain[name][0])
+        self.result(plain and not missing, f"{path.name} holds the {len(plain)} instances of the netlist"
+                    + (f", not {' '.join(missing[:5])}" if missing else ""))
+        unsupplied = sorted(name for name, (master, pins) in powered.items()
+                            if not {"VDD", "VSS"} <= set(pins.values()))
+        self.result(powered and not unsupplied, f"{path.name}: each of {len(powered)} instances "
+                    f"({len(powered) - len(plain)} physical only) connects VDD and VSS"
+                    + (f", not {' '.join(unsupplied[:5])}" if unsupplied else ""))
 
     def lef(self, ports):
         path = self.view(f"{DESIGN}.lef")
         if not path:
-            return
+            return None
         macro = read_lef(path)
         self.result(macro["name"] == DESIGN and macro["class"] == "BLOCK",
                     f"LEF macro {macro['name']} of class {macro['class']}")
@@ -289,15 +525,121 @@ class Checker:
         directions = {"input": "INPUT", "output": "OUTPUT", "inout": "INOUT"}
         wrong = [name for name in signals & set(ports) if pins[name]["direction"] != directions[ports[name]]]
         self.result(not wrong, "LEF pin directions match the netlist" + (f", not {' '.join(sorted(wrong)[:10])}" if wrong else ""))
-        if self.final:
-            layers = def_pin_layers(self.final / f"{DESIGN}.def")
-            moved = [name for name in pins if layers.get(name) != pins[name]["layers"]]
-            self.result(layers and not moved, "LEF pins on the layers of the final layout"
-                        + (f", not {' '.join(sorted(moved)[:10])}" if moved else ""))
+        layout = def_pins(self.final / f"{DESIGN}.def")
+        moved = [name for name in pins if layout.get(name, {}).get("layers") != pins[name]["layers"]]
+        self.result(not moved, "LEF pins on the layers of the final layout"
+                    + (f", not {' '.join(sorted(moved)[:10])}" if moved else ""))
+        moved = [name for name in signals if sorted(layout.get(name, {}).get("rects", [])) != sorted(pins[name]["rects"])]
+        self.result(not moved, "LEF signal pins at the shapes of the final layout's pins"
+                    + (f", not {' '.join(sorted(moved)[:10])}" if moved else ""))
         used = set(macro["obstructions"]).union(*(pin["layers"] for pin in pins.values()))
         self.result(macro["obstructions"] == OBSTRUCTED_LAYERS,
                     f"LEF obstructions on {' '.join(sorted(macro['obstructions']))}")
         self.result(not used & FREE_LAYERS, f"LEF leaves {' '.join(sorted(FREE_LAYERS))} free")
+        return macro
+
+    def edges(self, macro):
+        width, height = self.settings["die_width"], self.settings["die_height"]
+        placed = {}
+        for name, pin in macro["pins"].items():
+            if pin["use"] not in ("POWER", "GROUND"):
+                placed[name] = lef_edge(pin["rects"], width, height)
+        listed = {}
+        for edge in EDGES:
+            order = read_pin_order(self.orders[edge])
+            doubled = [name for name in order if name in listed]
+            listed.update((name, edge) for name in order)
+            away = [name for name in order if placed.get(name, (None,))[0] != edge]
+            positions = [placed[name][1] for name in order if name not in away]
+            unordered = [order[at + 1] for at in range(len(positions) - 1) if positions[at + 1] <= positions[at]]
+            self.result(order and not doubled and not away and not unordered,
+                        f"LEF pins on the {edge} edge in the order of {self.orders[edge]} ({len(order)} pins)"
+                        + (f", listed twice {' '.join(doubled[:5])}" if doubled else "")
+                        + (f", not on the {edge} edge {' '.join(away[:5])}" if away else "")
+                        + (f", out of order at {' '.join(unordered[:5])}" if unordered else ""))
+        unlisted = sorted(set(placed) - set(listed))
+        self.result(not unlisted, "every LEF signal pin is in a pin order" + (f", not {' '.join(unlisted[:10])}" if unlisted else ""))
+
+        counts = {edge: sum(1 for where, _ in placed.values() if where == edge) for edge in EDGES}
+        expected = REVISIONS[self.revision]["edges"]
+        self.result(counts == expected, f"LEF pins per edge {counts}, revision {self.revision} has {expected}")
+        edge = REVISIONS[self.revision]["sample_bus_out"]
+        bus = sorted(name for name in placed if SAMPLE_BUS_OUT.match(name))
+        away = [f"{name} ({placed[name][0]})" for name in bus if placed[name][0] != edge]
+        self.result(len(bus) == 97 and not away,
+                    f"revision {self.revision}: rx_out_data[95:0] and rx_out_valid on the {edge} edge ({len(bus)} pins)"
+                    + (f", not {' '.join(away[:5])}" + (f" and {len(away) - 5} more" if len(away) > 5 else "") if away else ""))
+
+    def antennas(self, macro):
+        signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+        bare = sorted(name for name, pin in signals.items() if len(pin["gate"]) != 1 or len(pin["diff"]) != 1)
+        self.result(not bare, f"LEF antenna figures, one ANTENNAGATEAREA and one ANTENNADIFFAREA, on every signal pin"
+                    + "".join(f", {name} has {len(signals[name]['gate'])} and {len(signals[name]['diff'])}" for name in bare[:5]))
+        try:
+            components, nets = def_port_connections(self.final / f"{DESIGN}.def")
+            figures = kit_antenna_figures(set(components.values()))
+        except (OSError, Unreadable) as error:
+            self.result(False, f"antenna figures recomputed from the final DEF: {error}")
+            return
+        net_of = {}
+        for net, connections in nets.items():
+            for inst, pin in connections:
+                if inst == "PIN":
+                    net_of.setdefault(pin, []).append(net)
+        wrong = []
+        unresolved = []
+        recomputed = {}
+        for name, pin in signals.items():
+            if len(net_of.get(name, [])) != 1:
+                unresolved.append(f"{name} (on {len(net_of.get(name, []))} nets)")
+                continue
+            gate = diff = 0.0
+            diodes = []
+            for inst, term in nets[net_of[name][0]]:
+                if inst == "PIN":
+                    continue
+                gate_area, diff_area = figures.get(components.get(inst), {}).get(term, (None, None))
+                if gate_area is None and diff_area is None:
+                    unresolved.append(f"{name} ({components.get(inst)} {inst}/{term} without figures)")
+                    break
+                gate += gate_area or 0.0
+                diff += diff_area or 0.0
+                if components[inst] == DIODE:
+                    diodes.append(inst)
+            else:
+                recomputed[name] = (gate, diff, diodes)
+                if name not in bare and (abs(pin["gate"][0] - gate) > AREA_TOLERANCE or abs(pin["diff"][0] - diff) > AREA_TOLERANCE):
+                    wrong.append(f"{name} {pin['gate'][0]}/{pin['diff'][0]} against {gate:.5f}/{diff:.5f}")
+        largest = max(recomputed, key=lambda name: recomputed[name][0], default=None)
+        self.result(not unresolved and not wrong and recomputed,
+                    f"LEF antenna figures equal the routed nets on {len(recomputed) - len(wrong)} of {len(signals)} pins"
+                    + (f" (largest gate area {recomputed[largest][0]:.4f} um2 on {largest})" if largest else "")
+                    + (f", unresolved {' '.join(unresolved[:5])}" if unresolved else "")
+                    + (f", differ (gate/diffusion um2) {'; '.join(wrong[:5])}" if wrong else ""))
+        inputs = [name for name, pin in signals.items() if pin["direction"] == "INPUT" and name in recomputed]
+        guarded = sorted(name for name in inputs if recomputed[name][2])
+        print(f"note  input pins with a {DIODE} on their net: {len(guarded)} of {len(inputs)}"
+              + (f" ({' '.join(guarded)})" if guarded else ""))
+
+    def labels(self, macro):
+        path = self.folder / f"{DESIGN}.gds"
+        if not path.is_file():
+            return
+        try:
+            labels = gds_labels(path, label_layers())
+        except (OSError, RuntimeError, Unreadable) as error:
+            self.result(False, f"GDS pin labels readable: {error}")
+            return
+        misplaced = []
+        signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+        for name, pin in signals.items():
+            inside = any(layer == rect[0] and rect[1] - 1e-3 <= x <= rect[3] + 1e-3 and rect[2] - 1e-3 <= y <= rect[4] + 1e-3
+                         for layer, x, y in labels.get(name, []) for rect in pin["rects"] if len(rect) == 5)
+            if not inside:
+                misplaced.append(name)
+        self.result(not misplaced, f"GDS labels of the {len(signals)} signal pins lie on the LEF pins"
+                    + (f", not {' '.join(misplaced[:5])}" + (f" and {len(misplaced) - 5} more" if len(misplaced) > 5 else "")
+                       if misplaced else ""))
 
     def liberty(self, ports):
         views = {}
@@ -376,7 +718,7 @@ class Checker:
                 self.result(other == net and abs(scale - CORNERS[corner]) < 0.002,
                             f"{DESIGN}_{corner}.spef capacitance {scale:.3f} of typical, {CORNERS[corner]:.2f} expected")
 
-    def constraints(self, netlist):
+    def constraints(self, netlist, ports):
         paths = {}
         for mode in MODES:
             path = self.view(f"{DESIGN}_{mode}.sdc")
@@ -393,13 +735,15 @@ class Checker:
         libraries = [kit / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib"]
         libraries += [kit / "sg13g2_sram" / "lib" / f"{master}_slow_1p08V_125C.lib" for master in self.settings["macro_masters"]]
         for mode, path in paths.items():
-            script = "".join(f"read_liberty {{{library}}}\n" for library in libraries)
-            script += f"read_verilog {{{netlist}}}\nlink_design {DESIGN}\nputs constraints-start\n"
-            script += (f"if {{[catch {{read_sdc {{{path}}}}} message]}} {{puts \"sdc error: $message\"; exit 1}}\n"
-                       "puts constraints-read\n")
             with tempfile.TemporaryDirectory() as work:
+                written = Path(work) / "written.sdc"
+                script = "".join(f"read_liberty {{{library}}}\n" for library in libraries)
+                script += f"read_verilog {{{netlist}}}\nlink_design {DESIGN}\nputs constraints-start\n"
+                script += (f"if {{[catch {{read_sdc {{{path}}}}} message]}} {{puts \"sdc error: $message\"; exit 1}}\n"
+                           f"puts constraints-read\nwrite_sdc -no_timestamp {{{written}}}\n")
                 try:
                     status, output = run_sta(script, Path(work))
+                    budgets = written_budgets(written) if written.is_file() else None
                 except (Unreadable, OSError, subprocess.TimeoutExpired) as error:
                     self.result(False, f"OpenSTA reads {path.name}: {error}")
                     continue
@@ -409,21 +753,50 @@ class Checker:
             self.result(status == 0 and "constraints-read" in lines and not complaints,
                         f"OpenSTA reads {path.name} alone on the netlist"
                         + (f": {complaints[0]}" if complaints else "" if status == 0 else f": exit {status}"))
+            if budgets is None:
+                self.result(False, f"port budgets of {path.name}: OpenSTA wrote no constraints")
+                continue
+            wrong = []
+            for name, direction in sorted(ports.items()):
+                expected = port_budget(name, direction, mode, self.revision)
+                found = budgets.get(name)
+                if (expected is None) != (found is None) or expected is not None and abs(found - expected) > 1e-6:
+                    wrong.append(f"{name} {found} ({expected} expected)")
+            dsp_in, dsp_out = REVISIONS[self.revision]["dsp"]
+            self.result(not wrong, f"port budgets of {path.name} are revision {self.revision}'s"
+                        + (f" (DSP link {dsp_in} ns in, {dsp_out} ns out)" if mode == "func" else "")
+                        + (f", not {'; '.join(wrong[:5])}" + (f" and {len(wrong) - 5} more" if len(wrong) > 5 else "")
+                           if wrong else ""))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path)
-    parser.add_argument("--final", type=Path, help="folder of the final layout that the views were made from")
+    parser.add_argument("--revision", required=True, choices=sorted(REVISIONS))
+    parser.add_argument("--final", required=True, type=Path, help="folder of the final layout that the views were made from")
+    parser.add_argument("--pins", required=True, nargs="+", type=Path, help="pin order of each edge, named EDGE.txt")
     parser.add_argument("--settings", default=ROOT / "flow" / "settings.tcl", type=Path)
     arguments = parser.parse_args()
     try:
         if not arguments.folder.is_dir():
             raise Unreadable(f"{arguments.folder} is not a folder")
+        for name in (f"{DESIGN}.def", f"{DESIGN}.v", f"{DESIGN}.gds"):
+            if not (arguments.final / name).is_file():
+                raise Unreadable(f"the final layout has no {arguments.final / name}")
+        orders = {path.stem: path for path in arguments.pins}
+        if sorted(orders) != sorted(EDGES) or len(arguments.pins) != len(EDGES):
+            raise Unreadable(f"pin orders {' '.join(str(path) for path in arguments.pins)} do not name each edge once")
+        for path in orders.values():
+            if not path.is_file():
+                raise Unreadable(f"no pin order {path}")
         settings = read_settings(arguments.settings)
-        return Checker(arguments.folder, arguments.final, settings).run()
+        return Checker(arguments.folder, arguments.revision, arguments.final, orders, settings).run()
     except (OSError, Unreadable) as error:
         print(f"hand-off check cannot run: {error}")
+        return 2
+    except Exception:
+        traceback.print_exc()
+        print("hand-off check cannot run: it stopped on the error above")
         return 2
 
 
