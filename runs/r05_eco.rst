@@ -47,6 +47,11 @@ r05.2: commit cffce5b
 
 The nets that the ECO routes again now keep to Metal2 and Metal3, below the clock trunks, through a routing-layer setting for those nets alone, and they get a non-default rule of twice the spacing. At global route 1,217 gcell edges on Metal2 and Metal3 exceeded the held-back capacity, all with free tracks, and the estimated slack was +0.104 ns setup (slow) and +0.099 ns hold (fast). The detailed route ended with 2 antenna violations, cured by 2 metal bridges, and no diode or decap cell. The clock-arrival figure can only be judged after detailed routing, because the coupling comes from the new wires. It fell to 7.2 ps.
 
+.. image:: r05_edit_congestion.png
+   :width: 100%
+
+The congestion picture is a global route of the edit stage's layout, with the same held-back capacity. The south-east quarter, where the moved nets run, stays below the crowded band under the PN-state table and the second tier.
+
 .. list-table::
    :header-rows: 1
 
@@ -138,8 +143,91 @@ The whole run gave SIGNOFF PASS, 30 checks passed, and record wrote revision B's
      - \-
      - 97, 97
 
-The worst setup path of both revisions is the bounded asynchronous reset release (recovery into ``u_freq_comb.f6_valid``). Setup at the DSP ports, at revision B's budgets, is +0.570 ns and hold +0.744 ns (``make measure-revb``, own extraction). With the sign-off's slow-corner parasitics of both runs, the largest clock-arrival difference is 8.1 ps, and none is above 15 ps (``make eco-check-signoff``).
+With the sign-off's slow-corner parasitics of both runs, the largest clock-arrival difference is 8.1 ps, and none is above 15 ps (``make eco-check-signoff``).
 
-The own checks on the layout of r05.2: utilization 53.19%, register clock skew 0.129 ns with 1.673 ns mean insertion and the SRAM clock lead 0.758 ns (unchanged from revision A), DSP paths at revision B's budgets +0.570 ns setup and +0.744 ns hold, scan shift through all 8 chains (1,093 and 1,094 flops, no mismatch), no control output unknown after reset, and the routed netlist proved equal to the RTL (``make equivalence-revb``, 53 s).
+Worst paths by class
+~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path of the sign-off run is the sleep input ``slp_wake_req`` under its 3 ns bound, and its report lists the reset recovery paths first, so neither shows the margin of the logic. ``make paths`` and ``make paths-revb`` time every class of path on the parasitics of each sign-off run (setup at the slow corner, hold at the fast corner, ``func``), and their worst over all classes equals the sign-off's to 0.1 ps. Revision A is timed against its own budgets and revision B against its own (DSP link 4.4 ns in, 4.2 ns out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup A (ns)
+     - setup B (ns)
+     - hold A (ns)
+     - hold B (ns)
+     - worst path of B (setup)
+   * - register to register
+     - +0.657
+     - +0.657
+     - +0.088
+     - +0.087
+     - ``u_pn_gen.run_i[6]`` to ``u_corr_array.g_lane[2].u_lane.sum_q_q[7]``
+   * - SRAM read
+     - +1.726
+     - +1.725
+     - +1.343
+     - +1.342
+     - ``u_energy2`` ``A_DOUT[6]`` to ``u_energy2.dout[6]``
+   * - SRAM write
+     - +1.669
+     - +1.676
+     - +0.108
+     - +0.108
+     - ``u_drift_est.entry_bin[0][1]`` to ``u_energy0`` ``A_REN``
+   * - reset recovery and removal
+     - +0.199
+     - +0.196
+     - +0.311
+     - +0.312
+     - ``rst_n`` to ``u_reset_sync.stages[0]``
+   * - ``rx_in`` inputs
+     - +1.643
+     - +1.641
+     - +0.060
+     - +0.060
+     - ``rx_in_data[87]`` to ``u_rx_pass.stage1_data[87]``
+   * - ``rx_out`` outputs (moved in B)
+     - +3.016
+     - +2.927
+     - +0.259
+     - +0.235
+     - ``u_rx_pass.rx_out_valid`` to ``rx_out_valid``
+   * - finger ports
+     - +1.688
+     - +1.724
+     - +0.173
+     - +0.171
+     - ``fa_ready`` to ``u_drift_est.fa_data[6]``
+   * - DSP inputs
+     - +1.665
+     - +0.663
+     - +0.209
+     - +0.208
+     - ``dsp_in_valid`` to ``u_dsp_link.truncated_packets[4]``
+   * - DSP outputs
+     - +3.264
+     - +2.464
+     - +0.322
+     - +0.322
+     - ``u_dsp_link.dsp_in_ready`` to ``dsp_in_ready``
+   * - sleep ports (3 ns bound, no hold check)
+     - +0.123
+     - +0.121
+     - \-
+     - \-
+     - ``slp_wake_req`` to ``u_slp_if.u_wake_sync.meta``
+   * - scan ports
+     - +1.735
+     - +1.730
+     - +0.194
+     - +0.194
+     - ``u_freq_comb.half_sum[3][17]`` to ``scan_out[5]``
+
+The DSP inputs lose exactly the 1.0 ns that their budget grows, and the DSP outputs 0.8 ns, so the ports met revision B's budgets without repair. The moved sample-bus outputs keep 2.9 ns of setup. The DSP figures of ``make measure-revb`` (+0.570 ns setup, +0.744 ns hold) are lower than these, because that script reads the kit's Liberty with its capacitance ranges and its own extraction, where sign-off reads the flow platform's views.
+
+The own checks on the layout of r05.2: utilization 53.19%, register clock skew 0.129 ns with 1.673 ns mean insertion and the SRAM clock lead 0.758 ns (unchanged from revision A), DSP paths at revision B's budgets +0.570 ns setup and +0.744 ns hold on the script's own timing basis, scan shift through all 8 chains (1,093 and 1,094 flops, no mismatch), no control output unknown after reset, and the routed netlist proved equal to the RTL (``make equivalence-revb``, 53 s).
 
 Not run on revision B: the kit's extra DRC and density rules, and the strict antenna deck.
