@@ -312,6 +312,13 @@ Two checks of the project's own run on netlists. ``scripts/scan_shift_check.py``
 
 Mutants and coverage are measured at 16 lanes only.
 
+Revision B
+----------
+
+Revision B changes no RTL and no test, so the bench, the mutants and the coverage of its sign-off run (r05.2) are those of revision A, and they passed again there. Its routed netlist is checked as revision A's is: gatesim (18 items), rtl (by proof for 27,802 of 28,480 points and over 20,000 random cycles for 678), and equiv against the synthesized netlist, all in run r05.2, and ``make equivalence-revb`` proves it equal to the RTL with the equivalence tool. The scan shift check (1,093 and 1,094 flops, no mismatch) and the four-state reset check pass on it too.
+
+The ECO's own checks compare revision B's final layout with revision A's. ``scripts/measure/eco_changes.py`` counts the standard cells added, removed, resized and moved by class, with fill on a line of its own, and fails when the count is above 1,500 or when any cell or net of the clock network, any flop, clock gate or SRAM changed. ``scripts/measure/clock_arrival_diff.py`` times both layouts at the slow corner and fails when any register, SRAM or clock-gate clock pin arrives more than 15 ps away from revision A. Their tests (``tests/measure/eco_changes_bad_input.sh``, ``tests/measure/clock_arrival_diff_bad_input.sh``) show each failing on broken inputs: a moved clock buffer, a resized flop, a clock wire shifted, a count over the limit, a missing or cut file, a register 20 ps late, a pin missing from one layout and an unparsed line. ``eco_changes.py`` does not see a logic cell that is rewired in place, a change of placement status alone, or signal nets that are routed again.
+
 Known weaknesses
 ----------------
 
