@@ -65,8 +65,9 @@ set x $core_lx
 foreach owner $north_row {
     lassign [macro_size $macro($owner)] width height
     put_macro $macro($owner) [snap_x $x] [snap_y [expr {$core_uy - $height}]] R0
-    set x [expr {[snap_x $x] + $width}]
+    set x [expr {[snap_x $x] + $width + $macro_spacing}]
 }
+set x [expr {$x - $macro_spacing}]
 set north_gap_lx $x
 set x [snap_x [expr {$x + $north_row_gap}]]
 set north_gap_ux $x

@@ -23,6 +23,9 @@ set second_tier_gap 170.0
 # eastern third of the south edge, kept free of macros for revision B's pins
 set south_free_x 1780.0
 set macro_halo 5.0
+# Abutted SRAMs break rule M1.b, because their edge Metal1 shapes stand
+# 0.12 um apart across the shared boundary.
+set macro_spacing 9.6
 set narrow_channel 40.0
 
 # timing corners, with the views of the cells and of the SRAMs

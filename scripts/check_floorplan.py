@@ -249,6 +249,16 @@ class Checker:
                 other_box = self.box(other_name)
                 if box[0] < other_box[2] and other_box[0] < box[2] and box[1] < other_box[3] and other_box[1] < box[3]:
                     self.fail(f"{owner} overlaps {other}")
+                    continue
+                # facing edges, side by side or one above the other
+                if box[1] < other_box[3] and other_box[1] < box[3]:
+                    gap = max(other_box[0] - box[2], box[0] - other_box[2])
+                elif box[0] < other_box[2] and other_box[0] < box[2]:
+                    gap = max(other_box[1] - box[3], box[1] - other_box[3])
+                else:
+                    continue
+                if gap < self.settings["macro_spacing"] - 1e-3:
+                    self.fail(f"{owner} and {other} stand {gap:.2f} um apart, under {self.settings['macro_spacing']:g} um")
 
     def check_keepouts(self, macros):
         halo = self.settings["macro_halo"]

@@ -62,6 +62,12 @@ cell=$(grep -E '^ *- [^ ]+ sg13g2_(inv|nand2)_1 \+ PLACED' "$good" | head -1 | a
 awk -v cell="$cell" -v x="$x" -v y="$y" '$1 == "-" && $2 == cell {sub(/\( [0-9-]+ [0-9-]+ \)/, "( " x - 2000 " " y " )")} {print}' "$good" > "$work/halo.def"
 expect_failure halo "cells inside macro halos" "$work/halo.def"
 
+# u_snap1 moved west until it abuts u_snap0
+snap0=$(grep -E '^ *- u_snap0[./][^ ]* RM_IHPSG13_' "$good" | grep -o '( [0-9-]* [0-9-]* )' | head -1 | tr -d '()')
+read -r x0 y0 <<< "$snap0"
+sed -E "s/^( *- u_snap1[./][^ ]* RM_IHPSG13_[^ ]* \+ [A-Z]+ \() [0-9-]+ ([0-9-]+ \))/\1 $((x0 + 416640)) \2/" "$good" > "$work/abutted.def"
+expect_failure abutted "u_snap0 and u_snap1 stand 0.00 um apart" "$work/abutted.def"
+
 # a signal wire on TopMetal2
 sed -E '0,/^( *- [^ ]+ \( PIN rx_in_data\[0\] \).*)$/s//\1\n      + ROUTED TopMetal2 ( 0 0 ) ( 100 * )/' "$good" > "$work/top_metal.def"
 expect_failure top_metal "signal wires on .*TopMetal2" "$work/top_metal.def"
