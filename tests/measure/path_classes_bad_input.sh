@@ -7,8 +7,8 @@ set -uo pipefail
 
 cd "$(dirname "$0")/../.."
 layout=$(realpath "${1:-build/final/trammel_srch.def}")
-slow=$(realpath "${2:-build/signoff/full2/parasitics/slow_1p08V_125C.spef}")
-fast=$(realpath "${3:-build/signoff/full2/parasitics/fast_1p32V_m40C.spef}")
+slow=$(realpath "${2:-build/signoff/trammel_srch/parasitics/slow_1p08V_125C.spef}")
+fast=$(realpath "${3:-build/signoff/trammel_srch/parasitics/fast_1p32V_m40C.spef}")
 check="${PYTHON:-python3} scripts/measure/path_classes.py"
 work=${MEASURE_TEST_DIR:-/var/cache/trammel/measure/tests}/path_classes
 mkdir -p "$work"
@@ -56,8 +56,8 @@ expect unparsed 2 "unparsed line" --table "$work/unparsed.tsv"
 awk -F '\t' -v OFS='\t' '$1 == "all paths" {$2 = "-1.0000"} {print}' "$table" > "$work/outside.tsv"
 expect outside 2 "the worst setup path, .* is in no class" --table "$work/outside.tsv"
 
-# a limit above the rx_in hold slack
-expect min_slack 1 "^FAIL hold slack .* of rx_in inputs is below 0.07 ns" --table "$table" --min-slack 0.07
+# a limit above the worst slack of every class
+expect min_slack 1 "^FAIL (setup|hold) slack .* is below 0.5 ns" --table "$table" --min-slack 0.5
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
