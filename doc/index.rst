@@ -12,3 +12,4 @@ TRAMMEL-SRCH is the idle-mode quick-paging wake searcher of a cdma2000 handset m
    integration
    verification
    design_review
+   release

@@ -37,7 +37,7 @@ Every data input goes straight to a flop and every output comes straight from a 
    * - north
      - ``dsp_in_data[31:0]``, ``dsp_in_valid``, ``dsp_in_ready``, ``dsp_out_ready``, ``dsp_out_valid``, ``dsp_out_data[31:0]``
      - 68
-     - x 1,746.24 to 1,907.04, in the gap between ``u_snap3`` and ``u_pnstate``
+     - x 1,775.04 to 1,935.84, in the gap between ``u_snap3`` and ``u_pnstate``
    * - south
      - ``scan_in[7:0]``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``slp_wake_req``, ``slp_wake_ack``, ``slp_corr_ack``, ``slp_corr_req``, ``slp_corr_found``, ``slp_corr_bin[1:0]``, ``slp_corr_timing[9:0]``, ``scan_out[7:0]``
      - 37
@@ -96,7 +96,7 @@ Every minimum delay is 0 ns, so the top must give each input at least the hold t
 Clock
 -----
 
-``clk`` is the only clock, at 117.96 MHz in ``func`` and 25 MHz in ``shift``. The block's clock tree is built and routed, so the top drives ``clk`` as a leaf pin and must allow for the block's insertion delay when it balances the block against its own registers. The mean arrival at the block's registers, from the ``clk`` pin, is the same in both revisions (runs r04 and r05.2):
+``clk`` is the only clock, at 117.96 MHz in ``func`` and 25 MHz in ``shift``. The block's clock tree is built and routed, so the top drives ``clk`` as a leaf pin and must allow for the block's insertion delay when it balances the block against its own registers. The mean arrival at the block's registers, from the ``clk`` pin, is, within 2 ps, the same in both revisions (run r06):
 
 .. list-table::
    :header-rows: 1
@@ -104,13 +104,13 @@ Clock
    * - corner
      - mean insertion delay
    * - slow (1.08 V, 125 C)
-     - 1.723 ns
+     - 1.860 ns
    * - typical (1.20 V, 25 C)
-     - 1.123 ns
+     - 1.191 ns
    * - fast (1.32 V, -40 C)
-     - 0.775 ns
+     - 0.800 ns
 
-The registers at the ports lie within 0.074 ns of the mean, and the skew over all registers is 0.138 ns at the slow corner. The SRAM clock pins are on a branch of their own that reaches them 0.758 ns before the registers' mean arrival at the slow corner, which serves the SRAM read paths and the hold into the SRAMs. This branch is inside the block and needs nothing from the top. The Liberty views give every port's timing against the ``clk`` pin with the insertion delay included.
+The registers at the ports lie within 0.074 ns of the mean, and the skew over all registers is 0.146 ns at the slow corner. The SRAM clock pins are on a branch of their own that reaches them 0.692 ns before the registers' mean arrival at the slow corner, which serves the SRAM read paths and the hold into the SRAMs. This branch is inside the block and needs nothing from the top. The Liberty views give every port's timing against the ``clk`` pin with the insertion delay included.
 
 Supply
 ------
@@ -119,12 +119,12 @@ The block has one supply, VDD and VSS at 1.2 V nominal. Its supply pins are TopM
 
 The top joins the block from TopMetal2: its horizontal stripes cross the block's TopMetal1 pins and connect to them by TopVia2 at the crossings (in OpenROAD, a macro grid over the block with ``add_pdn_connect -layers {TopMetal1 TopMetal2}`` and no stripes of its own on TopMetal1). Every TopMetal1 pin shape should be reached, because the block's own drop figure assumes that each is fed.
 
-The static IR drop inside the block, from its TopMetal1 pins at the workload's power (19.5 mW), is 0.40 mV (0.03%) on each rail in both revisions. Of the requirements' 3% per rail, the rest (2.97%) is left to the top's grid down to the block's pins.
+The static IR drop inside the block, from its TopMetal1 pins at the workload's power (19.6 mW), is 0.43 mV (0.036%) on each rail in both revisions (run r06). Of the requirements' 3% per rail, the rest (2.96%) is left to the top's grid down to the block's pins.
 
 Antennas
 --------
 
-The abstract carries, on each signal pin, the antenna gate area and the antenna diffusion area that the pin reaches inside the block, computed from the routed nets and the cells' LEF figures. Inputs reach between 0.109 and 0.315 um2 of gate (one port buffer or delay cell), and ``clk`` 1.451 um2. Outputs reach no gate and 0.709 um2 of diffusion (the port buffer's output). Of the 146 inputs, 32 also carry an ``sg13g2_antennanp`` diode inside the block (11 ``dsp_in_data`` bits, 18 of the sample bus and ``scan_in[3:4]``), which adds its diffusion to the pin's figure. The other inputs have no diode inside the block, so the top's antenna check must count the metal that it routes to them against the gate area given. The partial metal areas of the block's own wires from each pin to its buffer are not in the abstract. Those wires were checked inside the block (antenna check of sign-off, no violation).
+The abstract carries, on each signal pin, the antenna gate area and the antenna diffusion area that the pin reaches inside the block, computed from the routed nets and the cells' LEF figures. Inputs reach between 0.109 and 0.315 um2 of gate (one port buffer or delay cell), and ``clk`` 1.451 um2. Outputs reach no gate and 0.709 um2 of diffusion (the port buffer's output). Of the 146 inputs, 34 also carry an ``sg13g2_antennanp`` diode inside the block (16 ``dsp_in_data`` bits and ``dsp_in_valid``, 16 bits of the sample bus and ``scan_in[7]``, in run r06), which adds its diffusion to the pin's figure. The router placed these diodes where its own wires needed them, so the set can change with any new layout. The other inputs have no diode inside the block, so the top's antenna check must count the metal that it routes to them against the gate area given. The partial metal areas of the block's own wires from each pin to its buffer are not in the abstract. Those wires were checked inside the block (antenna check of sign-off, no violation).
 
 Reset and the sleep handshake
 -----------------------------
@@ -158,7 +158,7 @@ The block has full scan in 8 chains of 1,093 or 1,094 flops, from ``scan_in[7:0]
      - 0
      - one or more pulses
 
-``test_mode`` bypasses the reset synchronizer, so that ``rst_n`` acts directly, and opens every clock gate of the block. The SRAMs are disabled while ``scan_en`` is high and keep their contents. Every chain was shifted through on the routed netlist of each revision, with no mismatch (``make scan-check``, runs r04 and r05.2).
+``test_mode`` bypasses the reset synchronizer, so that ``rst_n`` acts directly, and opens every clock gate of the block. The SRAMs are disabled while ``scan_en`` is high and keep their contents. Every chain was shifted through on the routed netlist of each revision, with no mismatch (``make scan-check``, run r06).
 
 Hand-off views
 --------------
@@ -198,4 +198,4 @@ Revision B is made by an ECO on the routed database of revision A, with the RTL,
 - ``rx_out_data`` and ``rx_out_valid`` move from the east edge to the eastern third of the south edge, in the same order, with the output delay of 3.8 ns unchanged;
 - the DSP link budgets become 4.4 ns for inputs and 4.2 ns for outputs.
 
-Each moved pin keeps its port buffer, which moved with it into the row above the pin. The outline, every other pin, the supply pins and the clock tree stay as in revision A, and the clock arrival of every flop at the slow corner is within 8.1 ps of revision A (run r05.2). A top that integrates revision B uses revision B's views alone. Its Liberty views differ from revision A's only in the timing of the moved outputs and in the DSP budgets of its SDC.
+Each moved pin keeps its port buffer, which moved with it into the row above the pin. The outline, every other pin, the supply pins and the clock tree stay as in revision A, and the clock arrival of every flop at the slow corner is within 6.4 ps of revision A (run r06). A top that integrates revision B uses revision B's views alone. Its Liberty views differ from revision A's only in the timing of the moved outputs and in the DSP budgets of its SDC.

@@ -236,7 +236,7 @@ The SRAMs block Metal1 to Metal4, so a signal can cross a macro only on Metal5 a
      - orientation
      - place
    * - north row
-     - ``u_snap0`` to ``u_snap3``, a gap of about 300 um for the DSP pins, ``u_pnstate``
+     - ``u_snap0`` to ``u_snap3``, 9.6 um apart, a gap of about 300 um for the DSP pins, ``u_pnstate``
      - R0, pins south
      - along the north edge
    * - south row
@@ -255,6 +255,8 @@ The rows are 2,383 um (north), 1,569 um (south) and 2,326 um (second tier) wide 
 - The south-east region, east of the south row and below the second tier, holds the drift estimator, the sleep interface, the finger output and pass-through stage 2.
 
 The gaps in the second tier carry the combiner's writes and the report traffic between the regions.
+
+No two macros abut. The kit's SRAMs carry Metal1 up to their boundary, and abutted snapshot banks broke rule M1.b at 303 places along their shared edges (run r07), so every pair of facing macros stands at least 9.6 um (20 sites) apart. The sign-off DRC treats the macros as black boxes and does not see such faults, so the floorplan check holds the spacing.
 
 The sample bus enters at the middle of the west edge into stage 1. It runs east along the bottom of the main band, above the pinless edges of ``u_energy2`` and ``u_peaks``, stays above the read registers of ``u_offsets`` (whose pins face north), and drops to stage 2 in the south-east corner, east of ``u_offsets``. The route is about 2.8 mm long and is made in one cycle on buffered Metal3 and Metal5. It never crosses the snapshot fanout, which runs from the north row down into the lanes.
 
@@ -340,7 +342,7 @@ The first placement (run r02) measured 966,699 um2 of cells before the clock tre
    A = (827,959 + 1,001,519) / 0.53 = 3,451,845 um2
    H = 15 + sqrt(25 + A / 2) = 1,328.8 um
 
-The die is therefore 2,658 x 1,329 um, fixed at RTL freeze. The rows of its core hold 3,439,694 um2, of which cells and macros fill 53.2% in the rebuilt layout (run r04). The south-edge pins other than ``rx_out`` lie at x 1,800 to 1,886 um, at the west end of the eastern third (x above 1,772 um).
+The die is therefore 2,658 x 1,329 um, fixed at RTL freeze. The rows of its core hold 3,439,694 um2, of which cells and macros fill 53.2% in the rebuilt layout (run r04) and 53.25% in the release layout with spaced SRAMs (run r06). The south-edge pins other than ``rx_out`` lie at x 1,800 to 1,886 um, at the west end of the eastern third (x above 1,772 um).
 
 Drift deadline
 ~~~~~~~~~~~~~~
@@ -402,7 +404,7 @@ Both revisions use the same layers and pitches: Metal3 at 2.1 um (five tracks) o
      - unchanged
    * - ``dsp_in_data``, ``dsp_in_valid``, ``dsp_in_ready``, ``dsp_out_ready``, ``dsp_out_valid``, ``dsp_out_data``
      - north, Metal2
-     - x 1,746.24 to 1,907.04
+     - x 1,775.04 to 1,935.84
      - unchanged
    * - ``scan_in`` to ``scan_out`` (37 pins)
      - south, Metal2

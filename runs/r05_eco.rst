@@ -231,3 +231,5 @@ The DSP inputs lose exactly the 1.0 ns that their budget grows, and the DSP outp
 The own checks on the layout of r05.2: utilization 53.19%, register clock skew 0.129 ns with 1.673 ns mean insertion and the SRAM clock lead 0.758 ns (unchanged from revision A), DSP paths at revision B's budgets +0.570 ns setup and +0.744 ns hold on the script's own timing basis, scan shift through all 8 chains (1,093 and 1,094 flops, no mismatch), no control output unknown after reset, and the routed netlist proved equal to the RTL (``make equivalence-revb``, 53 s).
 
 Not run on revision B: the kit's extra DRC and density rules, and the strict antenna deck.
+
+Revision A was later rebuilt with the snapshot SRAMs spaced apart (run r07), and the same ECO scripts ran again on that routed database for release 1.0 (run r06): 97 cells moved, none added, removed or resized, no clock cell or wire changed, and the largest clock arrival difference 6.4 ps.

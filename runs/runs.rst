@@ -107,3 +107,43 @@ Each row is a run that decided something. Slack is at the slow corner (1.08 V, 1
      - 0
      - 1,001,444
      - `r05 <r05_eco.rst>`_
+   * - r06 A
+     - ed4d445
+     - revision A, release sign-off from a clean checkout (SIGNOFF PASS)
+     - +0.084 (sign-off)
+     - 0.00
+     - +0.086 (fast, sign-off)
+     - none
+     - 0
+     - 1,003,762
+     - `r06 <r06_release.rst>`_
+   * - r06 B
+     - ed4d445
+     - revision B, release sign-off from a clean checkout (SIGNOFF PASS)
+     - +0.082 (sign-off)
+     - 0.00
+     - +0.086 (fast, sign-off)
+     - none
+     - 0
+     - 1,003,762
+     - `r06 <r06_release.rst>`_
+   * - r07.1
+     - d3d2524
+     - revision A, the kit's full DRC deck
+     - \-
+     - \-
+     - \-
+     - \-
+     - 303 M1.b at abutted SRAMs, density
+     - \-
+     - `r07 <r07_full_drc.rst>`_
+   * - r07.2
+     - ed4d445
+     - both revisions, the kit's full DRC deck
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 but density (no fill) and the SRAMs' own pin shapes
+     - \-
+     - `r07 <r07_full_drc.rst>`_
