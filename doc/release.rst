@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is commit ed4d445. From a clean checkout of that commit, ``make signoff`` rebuilt revision A from the RTL and revision B by the ECO on revision A's routed database, ran the sign-off command on both configurations and the project's own checks on both layouts, and ``make handoff`` built and checked the hand-off views of both revisions. ``signoff run --release`` then passed on both configurations (run r06). The commits after ed4d445 add the run records and documentation only.
+Release 1.0 is commit ed4d445. From a clean checkout of that commit, ``make signoff`` rebuilt revision A from the RTL and revision B by the ECO on revision A's routed database, ran the sign-off command on both configurations and the project's own checks on both layouts, and ``make handoff`` built and checked the hand-off views of both revisions. ``signoff run --release`` then passed on both configurations (run r06). The commits after ed4d445 add the run records and documentation, and give one test of the project's own scripts (``tests/measure/path_classes_bad_input.sh``) inputs that match the release layout. None of them changes the design, the flow or the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
