@@ -3,6 +3,7 @@ module corr_array #(
 ) (
   input  logic         clk,
   input  logic         rst_sync_n,
+  input  logic         scan_en,
   input  logic         flush,
   input  logic [127:0] snap_rd_data,
   input  logic         line_valid,
@@ -43,7 +44,10 @@ module corr_array #(
   logic [20:0] tag_hold;
   logic [3:0]  neg_i;
   logic [3:0]  neg_q;
-  logic [23:0] seg [LANES + 2];
+  logic [23:0] seg [LANES + 1];
+  logic        clk_window;
+  logic        clk_acc;
+  logic        clk_seg;
 
   // samples as I+Q and Q-I
   always_comb begin
@@ -65,11 +69,9 @@ module corr_array #(
     // a round that starts off a line boundary takes each line from two reads
     assign shift = line_tag[14:11];
 
-    always_ff @(posedge clk) begin
-      if (line_valid) begin
-        prev_a <= line_a;
-        prev_b <= line_b;
-      end
+    always_ff @(posedge clk_window) begin
+      prev_a <= line_a;
+      prev_b <= line_b;
     end
 
     always_comb begin
@@ -85,16 +87,37 @@ module corr_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_valid) begin
-      for (int j = 0; j < WSAMPLES - 16; j++) begin
-        win_a[j] <= win_a[j + 16];
-        win_b[j] <= win_b[j + 16];
-      end
-      for (int j = 0; j < 16; j++) begin
-        win_a[WSAMPLES - 16 + j] <= fill_a[j];
-        win_b[WSAMPLES - 16 + j] <= fill_b[j];
-      end
+  // Each of these gates stands for a register enable, so its test enable is scan_en:
+  // in capture the enables still hold the registers.
+  clock_gate u_gate_window (
+    .clk_in      (clk),
+    .enable      (line_valid),
+    .test_enable (scan_en),
+    .clk_out     (clk_window)
+  );
+
+  clock_gate u_gate_acc (
+    .clk_in      (clk),
+    .enable      (s_valid),
+    .test_enable (scan_en),
+    .clk_out     (clk_acc)
+  );
+
+  clock_gate u_gate_seg (
+    .clk_in      (clk),
+    .enable      (dump_next | out_active),
+    .test_enable (scan_en),
+    .clk_out     (clk_seg)
+  );
+
+  always_ff @(posedge clk_window) begin
+    for (int j = 0; j < WSAMPLES - 16; j++) begin
+      win_a[j] <= win_a[j + 16];
+      win_b[j] <= win_b[j + 16];
+    end
+    for (int j = 0; j < 16; j++) begin
+      win_a[WSAMPLES - 16 + j] <= fill_a[j];
+      win_b[WSAMPLES - 16 + j] <= fill_b[j];
     end
   end
 
@@ -151,7 +174,7 @@ module corr_array #(
     end
   end
 
-  // lanes
+  // lanes, in two chains: lanes 0 to PAIRS - 1 and the rest leave one each a cycle
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [39:0] lane_a;
     logic [39:0] lane_b;
@@ -163,25 +186,24 @@ module corr_array #(
 
     corr_lane u_lane (
       .clk       (clk),
+      .clk_acc   (clk_acc),
+      .clk_seg   (clk_seg),
       .sum_iq    (lane_a),
       .diff_qi   (lane_b),
       .chip_i    (chip_i),
       .chip_q    (chip_q),
       .neg_i     (neg_i),
       .neg_q     (neg_q),
-      .acc_en    (s_valid),
       .acc_first (s_first),
       .dump      (dump_next),
-      .shift     (out_active),
-      .seg_in    (seg[l + 2]),
+      .seg_in    (seg[(l + 1 == PAIRS) ? LANES : l + 1]),
       .seg_out   (seg[l])
     );
   end
 
   assign seg[LANES] = '0;
-  assign seg[LANES + 1] = '0;
   assign pair_valid = out_active;
   assign pair_index = out_cnt;
-  assign pair_data = {seg[1], seg[0]};
+  assign pair_data = {seg[PAIRS], seg[0]};
 
 endmodule

@@ -1,15 +1,15 @@
 module corr_lane (
   input  logic        clk,
+  input  logic        clk_acc,
+  input  logic        clk_seg,
   input  logic [39:0] sum_iq,
   input  logic [39:0] diff_qi,
   input  logic [7:0]  chip_i,
   input  logic [7:0]  chip_q,
   input  logic [3:0]  neg_i,
   input  logic [3:0]  neg_q,
-  input  logic        acc_en,
   input  logic        acc_first,
   input  logic        dump,
-  input  logic        shift,
   input  logic [23:0] seg_in,
   output logic [23:0] seg_out
 );
@@ -52,20 +52,14 @@ module corr_lane (
   assign next_i = acc_first ? 12'(sum_i_q) : acc_i + 12'(sum_i_q);
   assign next_q = acc_first ? 12'(sum_q_q) : acc_q + 12'(sum_q_q);
 
-  always_ff @(posedge clk) begin
-    if (acc_en) begin
-      acc_i <= next_i;
-      acc_q <= next_q;
-    end
+  always_ff @(posedge clk_acc) begin
+    acc_i <= next_i;
+    acc_q <= next_q;
   end
 
-  // finished sums leave two lanes a cycle along the chain
-  always_ff @(posedge clk) begin
-    if (dump) begin
-      seg_out <= {next_q, next_i};
-    end else if (shift) begin
-      seg_out <= seg_in;
-    end
+  // finished sums leave along the chain
+  always_ff @(posedge clk_seg) begin
+    seg_out <= dump ? {next_q, next_i} : seg_in;
   end
 
 endmodule

@@ -3,10 +3,10 @@ module peak_track (
   input  logic        rst_sync_n,
   input  logic        flush,
   input  logic        search_half,
-  input  logic [1:0]  cand_valid,
-  input  logic [31:0] cand_energy,
-  input  logic [11:0] cand_pos,
-  input  logic [3:0]  cand_bin,
+  input  logic        cand_valid,
+  input  logic [15:0] cand_energy,
+  input  logic [5:0]  cand_pos,
+  input  logic [1:0]  cand_bin,
   input  logic        cand_end,
   input  logic [4:0]  cand_slot,
   input  logic [5:0]  cand_index,
@@ -23,43 +23,33 @@ module peak_track (
   logic [1:0]  list_bin [4];
 
   logic [21:0] key_list [4];
-  logic [21:0] key_new [2];
-  logic        new_above [2][4];
-  logic        a_over_b;
+  logic [21:0] key_new;
+  logic        new_above [4];
   logic [2:0]  rank_list [4];
-  logic [2:0]  rank_new [2];
+  logic [2:0]  rank_new;
 
   logic        writing;
   logic [1:0]  rank_out;
   logic [4:0]  out_slot;
   logic [5:0]  out_index;
 
-  // nine comparisons
+  // four comparisons
   // the valid bits decide before the keys, so that the unreset key of an empty entry or
   // candidate (x in a four-state simulation) never reaches a rank.
   always_comb begin
+    key_new = {cand_energy, ~cand_pos};
     for (int i = 0; i < 4; i++) begin
       key_list[i] = {list_energy[i], ~list_pos[i]};
+      new_above[i] = cand_valid & (~list_valid[i] | (key_new > key_list[i]));
     end
-    for (int j = 0; j < 2; j++) begin
-      key_new[j] = {cand_energy[16*j +: 16], ~cand_pos[6*j +: 6]};
-      for (int i = 0; i < 4; i++) begin
-        new_above[j][i] = cand_valid[j] & (~list_valid[i] | (key_new[j] > key_list[i]));
-      end
-    end
-    a_over_b = ~cand_valid[1] | (cand_valid[0] & (key_new[0] >= key_new[1]));
   end
 
-  // rank of every entry among the six, then a select per place
+  // rank of every entry among the five, then a select per place
   always_comb begin
+    rank_new = '0;
     for (int i = 0; i < 4; i++) begin
-      rank_list[i] = 3'(i) + {2'd0, new_above[0][i]} + {2'd0, new_above[1][i]};
-    end
-    rank_new[0] = {2'd0, ~a_over_b};
-    rank_new[1] = {2'd0, a_over_b};
-    for (int i = 0; i < 4; i++) begin
-      rank_new[0] = rank_new[0] + {2'd0, ~new_above[0][i]};
-      rank_new[1] = rank_new[1] + {2'd0, ~new_above[1][i]};
+      rank_list[i] = 3'(i) + {2'd0, new_above[i]};
+      rank_new = rank_new + {2'd0, ~new_above[i]};
     end
   end
 
@@ -85,10 +75,8 @@ module peak_track (
             list_valid[r] <= list_valid[i];
           end
         end
-        for (int j = 0; j < 2; j++) begin
-          if (rank_new[j] == 3'(r)) begin
-            list_valid[r] <= cand_valid[j];
-          end
+        if (rank_new == 3'(r)) begin
+          list_valid[r] <= cand_valid;
         end
       end
     end
@@ -110,12 +98,10 @@ module peak_track (
             list_bin[r] <= list_bin[i];
           end
         end
-        for (int j = 0; j < 2; j++) begin
-          if (rank_new[j] == 3'(r)) begin
-            list_energy[r] <= cand_energy[16*j +: 16];
-            list_pos[r] <= cand_pos[6*j +: 6];
-            list_bin[r] <= cand_bin[2*j +: 2];
-          end
+        if (rank_new == 3'(r)) begin
+          list_energy[r] <= cand_energy;
+          list_pos[r] <= cand_pos;
+          list_bin[r] <= cand_bin;
         end
       end
     end

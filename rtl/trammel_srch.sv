@@ -227,10 +227,10 @@ module trammel_srch #(
   logic [3:0]   pair_index;
   logic [20:0]  pair_tag;
   logic [47:0]  pair_data;
-  logic [1:0]   cand_valid;
-  logic [31:0]  cand_energy;
-  logic [11:0]  cand_pos;
-  logic [3:0]   cand_bin;
+  logic         cand_valid;
+  logic [15:0]  cand_energy;
+  logic [5:0]   cand_pos;
+  logic [1:0]   cand_bin;
   logic         cand_end;
   logic [4:0]   cand_slot;
   logic [5:0]   cand_index;
@@ -291,6 +291,7 @@ module trammel_srch #(
   ) u_corr_array (
     .clk          (clk_array),
     .rst_sync_n   (rst_sync_n),
+    .scan_en      (scan_en),
     .flush        (engine_flush),
     .snap_rd_data (snap_rd_data),
     .line_valid   (line_valid),
@@ -313,6 +314,7 @@ module trammel_srch #(
   ) u_freq_comb (
     .clk            (clk_array),
     .rst_sync_n     (rst_sync_n),
+    .scan_en        (scan_en),
     .flush          (engine_flush),
     .phase_step     (search_phase_step),
     .energy_shift   (search_energy_shift),

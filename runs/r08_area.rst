@@ -600,3 +600,26 @@ Of the 6,472 a22oi cells of synthesis, 1,188 (18%) are hold multiplexers, one fo
 A trial synthesis with clock gating turned on (not repeated here) found only about 420 register bits whose enable it could gate: 32 bits under 6 clock gates, and 388 whose enable arrives late or is untimed. Even if every hold multiplexer were removed, the a22oi area would fall by 12,888 um2 (1,188 x 10.849 um2), 1.3% of the routed standard-cell area.
 
 Not measured here: the stand-alone synthesis of the frequency combiner and the clock-gating trial, whose figures are quoted as given. The units of anonymous cells in the flat netlists are attributed by connection, which is an estimate, and they were not compared against a hierarchical netlist.
+
+Changes for release 1.1
+-----------------------
+
+Each change below takes its cause from the tables above. The figures after each change are those of the synthesis runs that follow (flat, and with the hierarchy kept for the unit count); the run record of the layout gives the routed figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause in this record
+     - change
+   * - The combiner's 12 squarers make 5,569 of its cells, and they work only in the 8 cycles of every 64 in which a coherent half ends.
+     - Six squarers serve both lanes of a pair. The first lane of a pair is squared as its half ends; the second one lap of the running-sum ring later, when its finished sums come round to the head of the ring while the next half starts from zero. The combiner then carries one position a cycle (three bins) from the squarers on, so the half sums, totals and barrel shifters halve as well (3 each in place of 6).
+   * - The second lane's pass needs the pair's lanes to be k and k + 8 for positions to leave in order.
+     - The correlator array shifts its segment sums out along two chains (lanes 0 to 7 and 8 to 15), so pair k holds lanes k and k + 8 in place of 2k and 2k + 1.
+   * - The first-half energies (1,536 bits) circulated every cycle through a multiplexer on each bit (keep or load).
+     - They wait in a queue of 16 positions that a clock gate shifts only when a position leaves the squarers; each half pushes the same order, so the second half finds its partners at the head. No multiplexer is left on them.
+   * - Pipeline registers of the products (160 bits), squares (372), totals (198) and of the second lane of each stage were kept for timing that the stand-alone synthesis showed met with room.
+     - The products and their sums share one stage, the squares and their half sums one, the totals and the shift one, and the energy memory's write data come straight from the held positions and the newest energy.
+   * - The peak tracker ranked two candidates a cycle.
+     - It ranks one, as the combiner now sends one position a cycle.
+   * - The correlator array holds 607 flops through a22oi multiplexers (sample window 320 bits, lane sums 384, segment chain 384, by the hold count above).
+     - Three clock gates stand for these enables (sample window on each line, lane sums on each group, segment chain on a dump or shift), with scan_en as their test enable so that the enables still act in capture.
