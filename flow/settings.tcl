@@ -4,12 +4,13 @@ set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bi
 
 # floorplan
 # The core holds the macros (827,959 um2) and the cells after scan, tree, hold
-# and repair at 53%. The cells measured 1,001,519 um2 in the routed layout of
-# the first full pass, so A = (827,959 + 1,001,519) / 0.53 = 3,451,845 um2.
-# A 2:1 die with a 10 um inset has a core of (2H - 20)(H - 20) = A, which gives
-# H = 15 + sqrt(25 + A / 2) = 1,328.8 um, rounded up to 1,329 um.
-set die_height 1329.0
-set die_width 2658.0
+# and repair at 53%. The cells measured 847,550 um2 in the routed layout of
+# release 1.1's RTL on the earlier outline (run r09.0), so
+# A = (827,959 + 847,550) / 0.53 = 3,161,338 um2. A 2:1 die with a 10 um inset
+# has a core of (2H - 20)(H - 20) = A, which gives H = 15 + sqrt(25 + A / 2)
+# = 1,272.3 um, rounded up to 1,273 um.
+set die_height 1273.0
+set die_width 2546.0
 set core_inset 10.0
 set north_row {u_snap0 u_snap1 u_snap2 u_snap3}
 set north_row_gap 300.0
@@ -21,7 +22,7 @@ set second_tier_flipped {u_offsets}
 set energy_channel 160.0
 set second_tier_gap 170.0
 # eastern third of the south edge, kept free of macros for revision B's pins
-set south_free_x 1780.0
+set south_free_x 1700.0
 set macro_halo 5.0
 # Abutted SRAMs break rule M1.b, because their edge Metal1 shapes stand
 # 0.12 um apart across the shared boundary.
