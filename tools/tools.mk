@@ -31,3 +31,19 @@ equivalence-revb: $(BUILD)/revb/final/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
 
 # the router's own commands that the ECO stages call
 ECO_HOOKS = tools/eco_hooks.tcl
+
+# the bench runs in the simulator, with the RTL's assertions checked
+.PHONY: bench-sim test-bench-sim
+bench-sim:
+	tools/bench_sim.sh rtl
+
+test-bench-sim:
+	tests/bench_sim_bad_input.sh
+
+# the changed units against those of release 1.0
+.PHONY: equivalence-units test-equivalence-units
+equivalence-units:
+	UNIT_EQUIVALENCE_DIR=$(abspath $(BUILD))/equivalence_units THREADS=$(THREADS) tools/unit_equivalence.sh rtl
+
+test-equivalence-units:
+	tests/equivalence/bad_input.sh
