@@ -1,0 +1,25 @@
+#!/bin/bash
+# The unit check must fail on a copy of the RTL in which a new candidate
+# also passes an entry of equal key, since 1.0 keeps the older entry above it.
+set -uo pipefail
+
+cd "$(dirname "$0")/../.."
+work=${UNIT_EQUIVALENCE_BAD_DIR:-$PWD/build/tests/equivalence_units}
+rm -rf "$work"
+mkdir -p "$work"
+cp -r rtl "$work/rtl"
+sed -i -e 's/(key_new > key_list\[i\])/(key_new >= key_list[i])/' "$work/rtl/peak_track.sv"
+if cmp -s rtl/peak_track.sv "$work/rtl/peak_track.sv"; then
+    echo "unit equivalence bad input: FAIL: the comparison edit did not apply"
+    exit 1
+fi
+
+UNIT_EQUIVALENCE_DIR=$work/run tools/unit_equivalence.sh "$work/rtl" peak_track > "$work/out.log" 2>&1
+status=$?
+cat "$work/out.log"
+if [[ $status -ne 0 ]] && grep -q "^peak_track  *not equivalent (exit 1" "$work/out.log"; then
+    echo "unit equivalence bad input: PASS (the broken comparison was found)"
+else
+    echo "unit equivalence bad input: FAIL: the broken comparison was not found"
+    exit 1
+fi
