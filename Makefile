@@ -205,7 +205,7 @@ measure: $(MEASURE_DEF)
 	$(PYTHON) scripts/measure/utilization.py $(MEASURE_DEF) --band 50 56
 	$(PYTHON) scripts/measure/clock_skew.py $(MEASURE_DEF) --parasitics extract --work $(MEASURE_WORK)/clock
 	$(PYTHON) scripts/measure/sram_clock_offset.py --arrivals $(MEASURE_WORK)/clock/arrivals.tsv --min-lead 0.5
-	$(PYTHON) scripts/measure/dsp_timing.py $(MEASURE_DEF)
+	$(PYTHON) scripts/measure/dsp_timing.py $(MEASURE_DEF) --work $(MEASURE_WORK)/dsp
 
 measure-revb:
 	$(MAKE) --no-print-directory measure MEASURE_DEF=$(REVB_DEF) MEASURE_WORK=$(REVB)/measure

@@ -4,7 +4,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BENCH_BUILD:-/var/cache/trammel/bench}
+build=${BENCH_BUILD:-$root/build/bench}
 tests=${*:-workload phase paths resets handshake backpressure pilots dsp rxbus}
 period=8.477
 

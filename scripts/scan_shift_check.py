@@ -275,7 +275,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('netlist', nargs='?', default=os.path.join(ROOT, 'build', 'scan_stitch', 'trammel_srch.v'))
     parser.add_argument('--top', default='trammel_srch')
-    parser.add_argument('--work', help='build folder (default /var/cache/trammel/scan/NAME)')
+    parser.add_argument('--work', help='build folder (default build/scan/NAME)')
     parser.add_argument('--liberty', default=CELL_LIBERTY)
     parser.add_argument('--rtl', default=os.path.join(ROOT, 'rtl'))
     parser.add_argument('--scan-cells', default=r'sg13g2_sdf\w+')
@@ -290,7 +290,7 @@ def main():
     if not os.path.isfile(netlist_path):
         raise CheckError(f'no netlist {netlist_path}')
     digest = hashlib.sha256(netlist_path.encode()).hexdigest()[:8]
-    work = args.work or os.path.join('/var/cache/trammel/scan', f'{os.path.basename(os.path.dirname(netlist_path))}_{digest}')
+    work = args.work or os.path.join(ROOT, 'build', 'scan', f'{os.path.basename(os.path.dirname(netlist_path))}_{digest}')
     os.makedirs(work, exist_ok=True)
     print(f'netlist {netlist_path}')
     print(f'work folder {work}')

@@ -1,7 +1,7 @@
 import re
 from pathlib import Path
 
-from openroad import Unmeasured, run
+from openroad import ROOT, Unmeasured, run
 
 GATES = ("u_gate_capture", "u_gate_array", "u_gate_peak")
 
@@ -12,7 +12,7 @@ def add_arguments(parser):
     parser.add_argument("--parasitics", default="placement",
                         help="placement (estimates), extract (routed layouts only) or a slow-corner SPEF")
     parser.add_argument("--arrivals", help="an arrival table already written by clock_arrivals.tcl")
-    parser.add_argument("--work", default="/var/cache/trammel/measure/clock")
+    parser.add_argument("--work", default=str(ROOT / "build/measure/clock"))
     parser.add_argument("--timeout", type=int, default=1200, help="seconds")
     parser.add_argument("--threads", type=int, default=4)
 

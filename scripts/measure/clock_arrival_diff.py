@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 import arrivals
-from openroad import Unmeasured
+from openroad import ROOT, Unmeasured
 
 KINDS = ("register", "sram", "gate")
 
@@ -25,7 +25,7 @@ def main():
     parser.add_argument("--arrivals-final", help="an arrival table of the final layout")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--limit", type=float, default=0.015, help="ns, early and late arrival of every pin")
-    parser.add_argument("--work", default="/var/cache/trammel/measure/clock_diff")
+    parser.add_argument("--work", default=str(ROOT / "build/measure/clock_diff"))
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each layout")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()

@@ -8,7 +8,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from openroad import Unmeasured, run
+from openroad import ROOT, Unmeasured, run
 
 
 def main():
@@ -17,7 +17,7 @@ def main():
     parser.add_argument("--sdc", default="constraints/func_revb_dsp.sdc")
     parser.add_argument("--parasitics", default="extract",
                         help="extract (from the routed wires), placement, or a slow-corner SPEF")
-    parser.add_argument("--work", default="/var/cache/trammel/measure/dsp")
+    parser.add_argument("--work", default=str(ROOT / "build/measure/dsp"))
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()

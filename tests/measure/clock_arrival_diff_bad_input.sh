@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 good=$(realpath "${1:-build/final/trammel_srch.def}")
 check="${PYTHON:-python3} scripts/measure/clock_arrival_diff.py"
-work=${MEASURE_TEST_DIR:-/var/cache/trammel/measure/tests}/clock_arrival_diff
+work=${MEASURE_TEST_DIR:-$PWD/build/tests/measure}/clock_arrival_diff
 mkdir -p "$work"
 passed=0
 failed=0

@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 good=$(realpath "${1:-build/cts/trammel_srch.def}")
 check="${PYTHON:-python3} scripts/measure/clock_skew.py"
-work=${MEASURE_TEST_DIR:-/var/cache/trammel/measure/tests}/clock_skew
+work=${MEASURE_TEST_DIR:-$PWD/build/tests/measure}/clock_skew
 mkdir -p "$work"
 passed=0
 failed=0

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/../.."
 routed=$(realpath "${1:-build/final/trammel_srch.def}")
 unrouted=$(realpath "${2:-build/cts/trammel_srch.def}")
 check="${PYTHON:-python3} scripts/measure/dsp_timing.py"
-work=${MEASURE_TEST_DIR:-/var/cache/trammel/measure/tests}/dsp_timing
+work=${MEASURE_TEST_DIR:-$PWD/build/tests/measure}/dsp_timing
 mkdir -p "$work"
 passed=0
 failed=0

@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 good=$(realpath "${1:-build/final/trammel_srch.def}")
 check="${PYTHON:-python3} scripts/measure/eco_changes.py"
-work=${MEASURE_TEST_DIR:-/var/cache/trammel/measure/tests}/eco_changes
+work=${MEASURE_TEST_DIR:-$PWD/build/tests/measure}/eco_changes
 mkdir -p "$work"
 passed=0
 failed=0

@@ -10,7 +10,7 @@ layout=$(realpath "${1:-build/final/trammel_srch.def}")
 slow=$(realpath "${2:-build/signoff/trammel_srch/parasitics/slow_1p08V_125C.spef}")
 fast=$(realpath "${3:-build/signoff/trammel_srch/parasitics/fast_1p32V_m40C.spef}")
 check="${PYTHON:-python3} scripts/measure/path_classes.py"
-work=${MEASURE_TEST_DIR:-/var/cache/trammel/measure/tests}/path_classes
+work=${MEASURE_TEST_DIR:-$PWD/build/tests/measure}/path_classes
 mkdir -p "$work"
 passed=0
 failed=0

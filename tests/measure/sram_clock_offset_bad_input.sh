@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 good=$(realpath "${1:-build/cts/trammel_srch.def}")
 check="${PYTHON:-python3} scripts/measure/sram_clock_offset.py"
-work=${MEASURE_TEST_DIR:-/var/cache/trammel/measure/tests}/sram_clock_offset
+work=${MEASURE_TEST_DIR:-$PWD/build/tests/measure}/sram_clock_offset
 mkdir -p "$work"
 passed=0
 failed=0

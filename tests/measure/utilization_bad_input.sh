@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 good=$(realpath "${1:-build/place/trammel_srch.def}")
 check="${PYTHON:-python3} scripts/measure/utilization.py"
-work=${MEASURE_TEST_DIR:-/var/cache/trammel/measure/tests}/utilization
+work=${MEASURE_TEST_DIR:-$PWD/build/tests/measure}/utilization
 mkdir -p "$work"
 passed=0
 failed=0

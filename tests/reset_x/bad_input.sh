@@ -6,7 +6,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/../.."
 netlist=$(realpath "${1:-build/synth/trammel_srch.v}")
-work=${RESET_X_DIR:-/var/cache/trammel/resetx}/bad_input
+work=${RESET_X_DIR:-$PWD/build/resetx}/bad_input
 copy=$work/rtl_no_reset
 rm -rf "$copy"
 mkdir -p "$copy"

@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 good=$(realpath "${1:-build/scan_stitch/trammel_srch.v}")
 check="${PYTHON:-python3} scripts/scan_shift_check.py"
-work=${SCAN_BAD_INPUT_DIR:-/var/cache/trammel/scan/bad_input}
+work=${SCAN_BAD_INPUT_DIR:-$PWD/build/scan/bad_input}
 mkdir -p "$work"
 passed=0
 failed=0
