@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 design=${1:-rtl}
 seed=${2:-1}
 limit=${RESET_X_TIMEOUT:-1800}
-work=${RESET_X_DIR:-/var/cache/trammel/resetx}
+work=${RESET_X_DIR:-$PWD/build/resetx}
 
 fail() {
     echo "reset x: FAIL: $*"
