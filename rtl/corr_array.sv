@@ -2,6 +2,8 @@ module corr_array #(
   parameter int LANES = 16
 ) (
   input  logic         clk,
+  input  logic         clk_free,
+  input  logic         clk_on,
   input  logic         rst_sync_n,
   input  logic         scan_en,
   input  logic         flush,
@@ -88,24 +90,25 @@ module corr_array #(
   end
 
   // Each of these gates stands for a register enable, so its test enable is scan_en:
-  // in capture the enables still hold the registers.
+  // in capture the enables still hold the registers. They take the free clock and the
+  // array's own enable, which keeps them one gate from the root of the clock tree.
   clock_gate u_gate_window (
-    .clk_in      (clk),
-    .enable      (line_valid),
+    .clk_in      (clk_free),
+    .enable      (clk_on & line_valid),
     .test_enable (scan_en),
     .clk_out     (clk_window)
   );
 
   clock_gate u_gate_acc (
-    .clk_in      (clk),
-    .enable      (s_valid),
+    .clk_in      (clk_free),
+    .enable      (clk_on & s_valid),
     .test_enable (scan_en),
     .clk_out     (clk_acc)
   );
 
   clock_gate u_gate_seg (
-    .clk_in      (clk),
-    .enable      (dump_next | out_active),
+    .clk_in      (clk_free),
+    .enable      (clk_on & (dump_next | out_active)),
     .test_enable (scan_en),
     .clk_out     (clk_seg)
   );

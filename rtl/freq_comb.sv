@@ -2,6 +2,8 @@ module freq_comb #(
   parameter int LANES = 16
 ) (
   input  logic         clk,
+  input  logic         clk_free,
+  input  logic         clk_on,
   input  logic         rst_sync_n,
   input  logic         scan_en,
   input  logic         flush,
@@ -249,9 +251,11 @@ module freq_comb #(
 
   // First-half energies wait in a queue of one window. Each half end pushes SPAN
   // positions in the same order, so the second half finds its partners at the head.
+  // Like the gate of the held positions below, this gate stands for an enable: its
+  // test enable is scan_en, and it takes the free clock with the array's enable.
   clock_gate u_gate_part (
-    .clk_in      (clk),
-    .enable      (q_valid),
+    .clk_in      (clk_free),
+    .enable      (clk_on & q_valid),
     .test_enable (scan_en),
     .clk_out     (clk_part)
   );
@@ -280,8 +284,8 @@ module freq_comb #(
   logic [15:0] held [3][3];
 
   clock_gate u_gate_word (
-    .clk_in      (clk),
-    .enable      (e_valid),
+    .clk_in      (clk_free),
+    .enable      (clk_on & e_valid),
     .test_enable (scan_en),
     .clk_out     (clk_word)
   );

@@ -290,6 +290,8 @@ module trammel_srch #(
     .LANES (LANES)
   ) u_corr_array (
     .clk          (clk_array),
+    .clk_free     (clk),
+    .clk_on       (array_clk_en),
     .rst_sync_n   (rst_sync_n),
     .scan_en      (scan_en),
     .flush        (engine_flush),
@@ -313,6 +315,8 @@ module trammel_srch #(
     .LANES (LANES)
   ) u_freq_comb (
     .clk            (clk_array),
+    .clk_free       (clk),
+    .clk_on         (array_clk_en),
     .rst_sync_n     (rst_sync_n),
     .scan_en        (scan_en),
     .flush          (engine_flush),
