@@ -3,7 +3,9 @@ from pathlib import Path
 
 from openroad import ROOT, Unmeasured, run
 
-GATES = ("u_gate_capture", "u_gate_array", "u_gate_peak")
+GATES = ("u_gate_capture", "u_gate_array", "u_gate_peak", "u_corr_array.u_gate_window",
+         "u_corr_array.u_gate_acc", "u_corr_array.u_gate_seg", "u_freq_comb.u_gate_part",
+         "u_freq_comb.u_gate_word")
 
 
 def add_arguments(parser):
@@ -35,7 +37,7 @@ def measure(args):
         table = Path(args.work) / "arrivals.tsv"
         table.unlink(missing_ok=True)
         variables = {"LAYOUT": Path(args.layout).resolve(), "SDC": args.sdc, "OUTPUT": table,
-                     "PARASITICS": parasitics}
+                     "PARASITICS": parasitics, "CLOCK_GATES": " ".join(GATES)}
         run("clock_arrivals.tcl", args.work, variables, args.timeout, args.threads)
     return read(table)
 

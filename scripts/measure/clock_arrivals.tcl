@@ -1,7 +1,12 @@
 source scripts/measure/load_layout.tcl
 
 set block [ord::get_db_block]
-set clock_gates {u_gate_capture u_gate_array u_gate_peak}
+set clock_gates $::env(CLOCK_GATES)
+foreach inst [$block getInsts] {
+    if {[string match *lgcp* [[$inst getMaster] getName]] && [regsub {\.u_cell$} [$inst getName] {}] ni $clock_gates} {
+        error "measure: clock gate [$inst getName] is on no branch list"
+    }
+}
 
 # rising clk edge at a pin, early and late
 proc clock_arrival {pin} {
@@ -15,7 +20,8 @@ proc clock_arrival {pin} {
     list $early $late
 }
 
-# registers behind each gate, through the buffers and inverters of its branch
+# registers behind each gate, through the buffers and inverters of its branch;
+# a gate behind another one starts a branch of its own
 set branch_of {}
 foreach gate $clock_gates {
     set inst [$block findInst $gate.u_cell]
@@ -32,6 +38,7 @@ foreach gate $clock_gates {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set sink [$iterm getInst]
+            if {[string match *lgcp* [[$sink getMaster] getName]]} continue
             if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$sink getMaster] getName]]} {
                 foreach output [$sink getITerms] {
                     if {[$output isOutputSignal]} { lappend nets [$output getNet] }
