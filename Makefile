@@ -57,7 +57,7 @@ $(BUILD)/$(1)/inputs.sha256: $(2) FORCE
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
 	@rm -f $$@
-	$$(call timed_run,$(1),env THREADS=$(THREADS) SDC=$(SDC) STAGE_INPUT=$(2) STAGE_DIR=$(BUILD)/$(1) $(PNR_RUN) flow/$(1).tcl)
+	$$(call timed_run,$(1),env THREADS=$(THREADS) SDC=$(SDC) STAGE_INPUT=$(2) STAGE_DIR=$(BUILD)/$(1) ECO_HOOKS=$(ECO_HOOKS) $(PNR_RUN) flow/$(1).tcl)
 
 $(1): $(BUILD)/$(1)/$(DESIGN).odb
 endef
@@ -69,7 +69,7 @@ $(eval $(call layout_stage,global_place,$(BUILD)/pdn/$(DESIGN).odb))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/$(DESIGN).odb))
 $(eval $(call layout_stage,place,$(BUILD)/scan_stitch/$(DESIGN).odb))
 $(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb))
-$(eval $(call layout_stage,global_route,$(BUILD)/cts/$(DESIGN).odb))
+$(eval $(call layout_stage,global_route,$(BUILD)/cts/$(DESIGN).odb,eco/settings.tcl $(ECO_HOOKS) $(wildcard flow/pins/revb/*.txt)))
 $(eval $(call layout_stage,route,$(BUILD)/global_route/$(DESIGN).odb))
 $(eval $(call layout_stage,final,$(BUILD)/route/$(DESIGN).odb))
 

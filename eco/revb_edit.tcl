@@ -25,24 +25,6 @@ if {![llength $clock_nets]} {
 }
 puts "eco: [llength $clock_nets] clock nets held"
 
-proc read_pin_order {file} {
-    set names {}
-    set handle [open $file]
-    foreach line [split [read $handle] \n] {
-        set line [string trim $line]
-        if {$line eq "" || [string index $line 0] eq "#"} continue
-        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $line -> bus first last]} {
-            set step [expr {$last >= $first ? 1 : -1}]
-            for {set bit $first} {$bit != $last + $step} {incr bit $step} {
-                lappend names "$bus\[$bit\]"
-            }
-        } else {
-            lappend names $line
-        }
-    }
-    close $handle
-    return $names
-}
 proc on_track {value pitch} { expr {round($value / $pitch) * $pitch} }
 
 # pin places of each changed edge, by the rules of revision A's floorplan

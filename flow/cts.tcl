@@ -65,6 +65,18 @@ if {abs($lead - $sram_clock_lead) > $sram_clock_tolerance} {
     error [format "the SRAM branch leads the registers by %.3f ns, not %.3f" $lead $sram_clock_lead]
 }
 
+# The clock nets above the leaves keep wider spacing, so that signal wires
+# that an ECO takes away or routes beside them change their load little.
+create_ndr -name clock_trunk -spacing *$clock_trunk_spacing
+set trunks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match clknet_leaf_* [$net getName]]} continue
+    if {[$net getNonDefaultRule] ne "NULL"} continue
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunks
+}
+puts "clock trunk nets with wider spacing: $trunks"
+
 # setup, then hold in every scene
 repair_design {*}[options_of repair_design]
 repair_timing -setup

@@ -149,28 +149,10 @@ foreach inst $macros {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins from the committed orders
-proc read_pin_order {edge} {
-    set names {}
-    set handle [open flow/pins/$edge.txt]
-    foreach line [split [read $handle] \n] {
-        set line [string trim $line]
-        if {$line eq "" || [string index $line 0] eq "#"} continue
-        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $line -> bus first last]} {
-            set step [expr {$last >= $first ? 1 : -1}]
-            for {set bit $first} {$bit != $last + $step} {incr bit $step} {
-                lappend names "$bus\[$bit\]"
-            }
-        } else {
-            lappend names $line
-        }
-    }
-    close $handle
-    return $names
-}
 proc place_edge {edge layer start pitch} {
     upvar #0 die_width width die_height height
     set position $start
-    foreach name [read_pin_order $edge] {
+    foreach name [read_pin_order flow/pins/$edge.txt] {
         if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
             error "pin $name of $edge.txt is no port of the design"
         }
@@ -188,10 +170,10 @@ set vertical_pitch [expr {$pin_pitch_tracks * 0.42}]
 set horizontal_pitch [expr {$pin_pitch_tracks * 0.48}]
 proc on_track {value pitch} { expr {round($value / $pitch) * $pitch} }
 
-set count [llength [read_pin_order west]]
+set count [llength [read_pin_order flow/pins/west.txt]]
 place_edge west Metal3 [on_track [expr {($die_height - ($count - 1) * $vertical_pitch) / 2}] 0.42] $vertical_pitch
 place_edge east Metal3 [on_track $east_pins_start 0.42] $vertical_pitch
-set count [llength [read_pin_order north]]
+set count [llength [read_pin_order flow/pins/north.txt]]
 set middle [expr {($north_gap_lx + $north_gap_ux) / 2}]
 place_edge north Metal2 [on_track [expr {$middle - ($count - 1) * $horizontal_pitch / 2}] 0.48] $horizontal_pitch
 place_edge south Metal2 [on_track [expr {$south_free_x + $south_pins_offset}] 0.48] $horizontal_pitch

@@ -5,6 +5,45 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# The nets that revision B routes again (the output ports that change edge,
+# with their port buffers) get its rule here too. The ECO then takes no more
+# coupling away from the clock trunks than it puts back.
+source eco/settings.tcl
+source $::env(ECO_HOOKS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set revb_nets {}
+dict for {edge file} $revb_pin_orders {
+    foreach name [read_pin_order $file] {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "$name of $file is no port of the design"
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set old_edge [expr {$x >= $die_width - 1.0 ? "east" : $y <= 1.0 ? "south" : $x <= 1.0 ? "west" : "north"}]
+        if {$old_edge eq $edge} continue
+        set net [$bterm getNet]
+        dict set revb_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            foreach other [[$iterm getInst] getITerms] {
+                set other_net [$other getNet]
+                if {$other_net ne "NULL" && [$other_net getSigType] ni {POWER GROUND CLOCK}} {
+                    dict set revb_nets [$other_net getName] 1
+                }
+            }
+        }
+    }
+}
+create_ndr -name revb_spaced -spacing *$eco_spacing_factor
+foreach name [dict keys $revb_nets] {
+    assign_ndr -ndr revb_spaced -net $name
+}
+keep_nets_on_layers [dict keys $revb_nets] $eco_signal_layers
+puts "nets held to revision B's rule: [dict size $revb_nets]"
+
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners $::env(STAGE_DIR)/corners_first.rpt

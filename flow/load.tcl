@@ -14,6 +14,26 @@ proc options_of {command} {
     return {}
 }
 
+# port names of a pin order file, buses written out bit by bit
+proc read_pin_order {file} {
+    set names {}
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $line -> bus first last]} {
+            set step [expr {$last >= $first ? 1 : -1}]
+            for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+                lappend names "$bus\[$bit\]"
+            }
+        } else {
+            lappend names $line
+        }
+    }
+    close $handle
+    return $names
+}
+
 if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
     read_db $::env(STAGE_INPUT)
 } else {

@@ -60,12 +60,15 @@ set utilization_band {45.0 60.0}
 # clock tree
 # The SRAM clock pins lead the registers' mean arrival at the slow corner by
 # sram_clock_lead, which serves the read paths and the hold into the macros.
+# The SRAM branch can only be slowed, by buffers at its root, so the lead
+# follows the depth of the register tree (about 1.8 ns in release 1.1).
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_delay_buffer sg13g2_buf_8
 set clock_leaf_fanout 8
 set clock_skew_limit 0.1
-set sram_clock_lead 0.7
+set clock_trunk_spacing 2
+set sram_clock_lead 0.65
 set sram_clock_tolerance 0.1
 set hold_margin 0.1
 
