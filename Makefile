@@ -183,7 +183,8 @@ ci-early: $(BUILD)/scan_stitch/$(DESIGN).def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/ci_early -j $(THREADS)
 
 # the test command of the README: every step runs, and the last line counts them
-CI_STEPS := ci-function ci-flow equivalence ci-early scan-check reset-check
+CI_STEPS := ci-function bench-sim test-bench-sim equivalence-units test-equivalence-units ci-flow equivalence \
+    ci-early scan-check reset-check
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
