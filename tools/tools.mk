@@ -24,10 +24,15 @@ equivalence: $(BUILD)/scan_stitch/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-# equivalence of revision B's last netlist against the unchanged RTL
-.PHONY: equivalence-revb
-equivalence-revb: $(BUILD)/revb/final/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
-	tools/equivalence.sh $(EQUIVALENCE_DIR)_revb $(RTL_LIST) $(BUILD)/revb/final/$(DESIGN).v $(BUILD)/synth/stages $(THREADS)
+# The routed netlists are proved register by register against the stitched
+# netlist, which equivalence proves against the RTL. A proof of a routed
+# netlist straight against the RTL did not end within 35 minutes in release 1.1.
+.PHONY: equivalence-final equivalence-revb
+equivalence-final: equivalence $(BUILD)/final/$(DESIGN).v
+	tools/equivalence_paired.sh $(EQUIVALENCE_DIR)_final $(BUILD)/scan_stitch/$(DESIGN).v $(BUILD)/final/$(DESIGN).v $(THREADS)
+
+equivalence-revb: equivalence $(BUILD)/revb/final/$(DESIGN).v
+	tools/equivalence_paired.sh $(EQUIVALENCE_DIR)_revb $(BUILD)/scan_stitch/$(DESIGN).v $(BUILD)/revb/final/$(DESIGN).v $(THREADS)
 
 # the router's own commands that the ECO stages call
 ECO_HOOKS = tools/eco_hooks.tcl
