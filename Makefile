@@ -184,7 +184,7 @@ ci-early: $(BUILD)/scan_stitch/$(DESIGN).def
 
 # the test command of the README: every step runs, and the last line counts them
 CI_STEPS := ci-function bench-sim test-bench-sim equivalence-units test-equivalence-units ci-flow equivalence \
-    ci-early scan-check reset-check
+    test-equivalence-paired ci-early scan-check reset-check
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -235,6 +235,11 @@ paths-revb:
 	$(MAKE) --no-print-directory paths PATHS_DEF=$(REVB_DEF) PATHS_SDC=$(REVB_SDC) PATHS_RUN=trammel_srch_revb \
 	    PATHS_WORK=$(REVB)/measure/paths
 
+# the register-by-register proof on a netlist with one gate changed
+.PHONY: test-equivalence-paired
+test-equivalence-paired: $(BUILD)/scan_stitch/$(DESIGN).v
+	tests/equivalence_paired_bad_input.sh
+
 test-measure:
 	@for test in tests/measure/*.sh; do $$test || exit 1; done
 
@@ -243,7 +248,7 @@ test-measure:
 # counts them.
 SIGNOFF_CONFIG_REVB := signoff/trammel_srch_revb.toml
 SIGNOFF_SPEF = $(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef
-SIGNOFF_STEPS := signoff-a signoff-b measure measure-revb paths paths-revb eco-check-signoff equivalence-revb \
+SIGNOFF_STEPS := signoff-a signoff-b measure measure-revb paths paths-revb eco-check-signoff equivalence-final equivalence-revb \
     scan-check-a scan-check-b reset-check-a reset-check-b
 signoff: layout layout-revb
 	@passed=0; failed=0; \

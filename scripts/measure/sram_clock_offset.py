@@ -19,7 +19,7 @@ SRAMS = ("u_snap0", "u_snap1", "u_snap2", "u_snap3", "u_energy0", "u_energy1", "
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     arrivals.add_arguments(parser)
-    parser.add_argument("--target", type=float, default=0.7, help="ns")
+    parser.add_argument("--target", type=float, default=0.65, help="ns")
     parser.add_argument("--min-lead", type=float, default=0.5, help="ns")
     args = parser.parse_args()
 
