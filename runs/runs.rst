@@ -147,3 +147,63 @@ Each row is a run that decided something. Slack is at the slow corner (1.08 V, 1
      - 0 but density (no fill) and the SRAMs' own pin shapes
      - \-
      - `r07 <r07_full_drc.rst>`_
+   * - r08
+     - ed4d445
+     - area of release 1.0 by unit and cell class, read from r06's files
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,003,762
+     - `r08 <r08_area.rst>`_
+   * - r09.0
+     - 0e82a25
+     - release 1.1's RTL routed on 1.0's outline (flow figures)
+     - +0.169
+     - 0.00
+     - +0.067 (fast)
+     - none
+     - 0
+     - 847,550
+     - `r09 <r09_release11.rst>`_
+   * - r09.1
+     - 1eab525
+     - revision A on the new outline, whole sign-off (FAIL: record; die area open); ECO clock arrival 15.9 ps
+     - +0.030 (sign-off)
+     - 0.00
+     - +0.085 (fast, sign-off)
+     - none
+     - 0
+     - 849,050
+     - `r09 <r09_release11.rst>`_
+   * - r09.2
+     - \-
+     - trials: spaced clock trunks, B's rule in A, enable gates on the free clock (ECO clock check)
+     - \-
+     - \-
+     - \-
+     - none
+     - 0
+     - \-
+     - `r09 <r09_release11.rst>`_
+   * - r09.3 A
+     - 11a9fba
+     - revision A, whole sign-off with --record (SIGNOFF OPEN, die area only)
+     - +0.261 (sign-off)
+     - 0.00
+     - +0.097 (fast, sign-off)
+     - none
+     - 0
+     - 844,119
+     - `r09 <r09_release11.rst>`_
+   * - r09.3 B
+     - 11a9fba
+     - revision B, whole sign-off with --record (SIGNOFF OPEN, die area only)
+     - +0.192 (sign-off)
+     - 0.00
+     - +0.097 (fast, sign-off)
+     - none
+     - 0
+     - 844,119
+     - `r09 <r09_release11.rst>`_
