@@ -3,7 +3,7 @@ Integration
 
 TRAMMEL-SRCH is delivered as one flat hard block, ``trammel_srch``, in two revisions. Revision A ships on the first stepping. Revision B serves the second stepping, in which the finger demodulators sit below the block and the DSP route is longer. Both revisions have the same outline, the same ports, the same cells and the same clock tree. They differ only in the place of the sample-bus outputs and in the DSP link budgets (see `Revision B`_).
 
-The outline is a 2:1 rectangle of 2,658 x 1,329 um with the long side east-west, fixed from the measured cell area at RTL freeze (see Specification, Sizes and margins). The core is inset 10 um.
+The outline of release 1.1 is a 2:1 rectangle of 2,546 x 1,273 um with the long side east-west, derived at 53% utilization from the routed cell area of release 1.1's RTL (see Specification, Sizes and margins). The core is inset 10 um. Release 1.0 had 2,658 x 1,329 um.
 
 Edges and pins
 --------------
@@ -21,7 +21,7 @@ Every data input goes straight to a flop and every output comes straight from a 
    * - west
      - ``rx_in_data[95:0]``, ``rx_in_valid``
      - 97
-     - y 563.64 to 765.24, middle of the edge
+     - y 535.50 to 737.10, middle of the edge
    * - east
      - ``fa_ready``, ``fa_valid``, ``fa_data[47:0]``
      - 50
@@ -33,7 +33,7 @@ Every data input goes straight to a flop and every output comes straight from a 
    * - south (revision B)
      - ``rx_out_data[95:0]``, ``rx_out_valid``
      - 97
-     - x 1,888.80 to 2,119.20, east of the sleep and test pins
+     - x 1,808.64 to 2,039.04, east of the sleep and test pins
    * - north
      - ``dsp_in_data[31:0]``, ``dsp_in_valid``, ``dsp_in_ready``, ``dsp_out_ready``, ``dsp_out_valid``, ``dsp_out_data[31:0]``
      - 68
@@ -41,7 +41,7 @@ Every data input goes straight to a flop and every output comes straight from a 
    * - south
      - ``scan_in[7:0]``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``slp_wake_req``, ``slp_wake_ack``, ``slp_corr_ack``, ``slp_corr_req``, ``slp_corr_found``, ``slp_corr_bin[1:0]``, ``slp_corr_timing[9:0]``, ``scan_out[7:0]``
      - 37
-     - x 1,800.00 to 1,886.40, at the west end of the eastern third
+     - x 1,719.84 to 1,806.24, at the west end of the eastern third
 
 The block has 349 signal pins in either revision: 147 on the east edge and 37 on the south edge in revision A, 50 and 134 in revision B. They are on Metal3 at a pitch of 2.1 um on the west and east edges and on Metal2 at 2.4 um on the north and south edges, 0.3 um wide and 1.0 um deep. The order of the pins on every edge is given by the pin-order files, which are delivered with the views: ``flow/pins/`` for revision A, and ``flow/pins/revb/`` for the two edges that revision B changes. The orders run west to east on the north and south edges and south to north on the west and east edges, so the sample bus keeps its bit order around the south-east corner.
 
@@ -96,7 +96,7 @@ Every minimum delay is 0 ns, so the top must give each input at least the hold t
 Clock
 -----
 
-``clk`` is the only clock, at 117.96 MHz in ``func`` and 25 MHz in ``shift``. The block's clock tree is built and routed, so the top drives ``clk`` as a leaf pin and must allow for the block's insertion delay when it balances the block against its own registers. The mean arrival at the block's registers, from the ``clk`` pin, is, within 2 ps, the same in both revisions (run r06):
+``clk`` is the only clock, at 117.96 MHz in ``func`` and 25 MHz in ``shift``. The block's clock tree is built and routed, so the top drives ``clk`` as a leaf pin and must allow for the block's insertion delay when it balances the block against its own registers. The mean arrival at the block's registers, from the ``clk`` pin, is, within 3 ps, the same in both revisions (run r09.3):
 
 .. list-table::
    :header-rows: 1
@@ -104,27 +104,27 @@ Clock
    * - corner
      - mean insertion delay
    * - slow (1.08 V, 125 C)
-     - 1.860 ns
+     - 1.686 ns
    * - typical (1.20 V, 25 C)
-     - 1.191 ns
+     - 1.090 ns
    * - fast (1.32 V, -40 C)
-     - 0.800 ns
+     - 0.743 ns
 
-The registers at the ports lie within 0.074 ns of the mean, and the skew over all registers is 0.146 ns at the slow corner. The SRAM clock pins are on a branch of their own that reaches them 0.692 ns before the registers' mean arrival at the slow corner, which serves the SRAM read paths and the hold into the SRAMs. This branch is inside the block and needs nothing from the top. The Liberty views give every port's timing against the ``clk`` pin with the insertion delay included.
+The registers at the ports lie within 0.122 ns of the mean, and the skew over all registers is 0.214 ns at the slow corner (sign-off). Eight clock gates sit one gate from the root: three for sets of units and five for register enables inside the correlator array and the frequency combiner. The SRAM clock pins are on a branch of their own that reaches them 0.572 ns (0.535 to 0.622) before the registers' mean arrival at the slow corner with the flow's extraction, which serves the SRAM read paths and the hold into the SRAMs. This branch is inside the block and needs nothing from the top. The Liberty views give every port's timing against the ``clk`` pin with the insertion delay included.
 
 Supply
 ------
 
-The block has one supply, VDD and VSS at 1.2 V nominal. Its supply pins are TopMetal1 stripes, 3.0 um wide, running north-south at a pitch of 60 um and alternating between VDD and VSS, 44 for each net. Inside, they reach Metal1 rails in every row, and Metal5 stripes over the SRAMs that join the SRAMs' Metal4 supply pins. Signals are routed on Metal2 to Metal5, and nothing is drawn on TopMetal2.
+The block has one supply, VDD and VSS at 1.2 V nominal. Its supply pins are TopMetal1 stripes, 3.0 um wide, running north-south at a pitch of 60 um and alternating between VDD and VSS, 42 for each net. Inside, they reach Metal1 rails in every row, and Metal5 stripes over the SRAMs that join the SRAMs' Metal4 supply pins. Signals are routed on Metal2 to Metal5, and nothing is drawn on TopMetal2.
 
 The top joins the block from TopMetal2: its horizontal stripes cross the block's TopMetal1 pins and connect to them by TopVia2 at the crossings (in OpenROAD, a macro grid over the block with ``add_pdn_connect -layers {TopMetal1 TopMetal2}`` and no stripes of its own on TopMetal1). Every TopMetal1 pin shape should be reached, because the block's own drop figure assumes that each is fed.
 
-The static IR drop inside the block, from its TopMetal1 pins at the workload's power (19.6 mW), is 0.43 mV (0.036%) on each rail in both revisions (run r06). Of the requirements' 3% per rail, the rest (2.96%) is left to the top's grid down to the block's pins.
+The static IR drop inside the block, from its TopMetal1 pins at the workload's power (17.8 mW), is 0.43 mV (0.036%) on each rail in both revisions (run r09.3). Of the requirements' 3% per rail, the rest (2.96%) is left to the top's grid down to the block's pins.
 
 Antennas
 --------
 
-The abstract carries, on each signal pin, the antenna gate area and the antenna diffusion area that the pin reaches inside the block, computed from the routed nets and the cells' LEF figures. Inputs reach between 0.109 and 0.315 um2 of gate (one port buffer or delay cell), and ``clk`` 1.451 um2. Outputs reach no gate and 0.709 um2 of diffusion (the port buffer's output). Of the 146 inputs, 34 also carry an ``sg13g2_antennanp`` diode inside the block (16 ``dsp_in_data`` bits and ``dsp_in_valid``, 16 bits of the sample bus and ``scan_in[7]``, in run r06), which adds its diffusion to the pin's figure. The router placed these diodes where its own wires needed them, so the set can change with any new layout. The other inputs have no diode inside the block, so the top's antenna check must count the metal that it routes to them against the gate area given. The partial metal areas of the block's own wires from each pin to its buffer are not in the abstract. Those wires were checked inside the block (antenna check of sign-off, no violation).
+The abstract carries, on each signal pin, the antenna gate area and the antenna diffusion area that the pin reaches inside the block, computed from the routed nets and the cells' LEF figures. Inputs reach between 0.109 and 0.315 um2 of gate (one port buffer or delay cell), and ``clk`` 1.451 um2. Outputs reach no gate and 0.709 um2 of diffusion (the port buffer's output). Of the 146 inputs, 31 also carry an ``sg13g2_antennanp`` diode inside the block (12 ``dsp_in_data`` bits, ``fa_ready``, 16 bits of the sample bus, ``rx_in_valid`` and ``scan_in[6]``, in both revisions of release 1.1), which adds its diffusion to the pin's figure. The router placed these diodes where its own wires needed them, so the set can change with any new layout. The other inputs have no diode inside the block, so the top's antenna check must count the metal that it routes to them against the gate area given. The partial metal areas of the block's own wires from each pin to its buffer are not in the abstract. Those wires were checked inside the block (antenna check of sign-off, no violation).
 
 Reset and the sleep handshake
 -----------------------------
@@ -136,7 +136,7 @@ Reset and the sleep handshake
 Test
 ----
 
-The block has full scan in 8 chains of 1,093 or 1,094 flops, from ``scan_in[7:0]`` to ``scan_out[7:0]``. The chains are stitched by location after placement, so their order is given by the hand-off netlist, and it is the same in both revisions. The test-mode protocol is:
+The block has full scan in 8 chains of 942 flops, from ``scan_in[7:0]`` to ``scan_out[7:0]``. The chains are stitched by location after placement, so their order is given by the hand-off netlist, and it is the same in both revisions. The test-mode protocol is:
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +158,7 @@ The block has full scan in 8 chains of 1,093 or 1,094 flops, from ``scan_in[7:0]
      - 0
      - one or more pulses
 
-``test_mode`` bypasses the reset synchronizer, so that ``rst_n`` acts directly, and opens every clock gate of the block. The SRAMs are disabled while ``scan_en`` is high and keep their contents. Every chain was shifted through on the routed netlist of each revision, with no mismatch (``make scan-check``, run r06).
+``test_mode`` bypasses the reset synchronizer, so that ``rst_n`` acts directly, and opens the three clock gates of the units. The five gates that stand for register enables open with ``scan_en``, so they pass every shift clock, and in capture their enables act as in functional operation. The SRAMs are disabled while ``scan_en`` is high and keep their contents. Every chain was shifted through on the routed netlist of each revision, with no mismatch (``make scan-check``, run r09.3).
 
 Hand-off views
 --------------
@@ -198,4 +198,4 @@ Revision B is made by an ECO on the routed database of revision A, with the RTL,
 - ``rx_out_data`` and ``rx_out_valid`` move from the east edge to the eastern third of the south edge, in the same order, with the output delay of 3.8 ns unchanged;
 - the DSP link budgets become 4.4 ns for inputs and 4.2 ns for outputs.
 
-Each moved pin keeps its port buffer, which moved with it into the row above the pin. The outline, every other pin, the supply pins and the clock tree stay as in revision A, and the clock arrival of every flop at the slow corner is within 6.4 ps of revision A (run r06). A top that integrates revision B uses revision B's views alone. Its Liberty views differ from revision A's only in the timing of the moved outputs and in the DSP budgets of its SDC.
+Each moved pin keeps its port buffer, which moved with it into the row above the pin. The outline, every other pin, the supply pins and the clock tree stay as in revision A, and the clock arrival of every flop at the slow corner is within 7.3 ps of revision A (run r09.3). A top that integrates revision B uses revision B's views alone. Its Liberty views differ from revision A's only in the timing of the moved outputs and in the DSP budgets of its SDC.

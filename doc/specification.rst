@@ -30,12 +30,12 @@ The snapshot words of a round are read once, 128 bits at a time from one address
 Combining
 ~~~~~~~~~
 
-The frequency combiner rotates each segment sum for bins -1, 0 and +1, adds 8 segments coherently in each half of the 1,024 chips, squares, and adds the two halves. It writes one 16-bit energy per position and bin into the energy memory of that bin. It also streams the energies to the peak tracker, two per cycle, and marks an energy as a candidate only where it is a local maximum over its position and bin neighbours. The last position of a round is held until the first position of the next round is known.
+The frequency combiner rotates each segment sum for bins -1, 0 and +1, adds 8 segments coherently in each half of the 1,024 chips, squares, and adds the two halves. The correlator array hands over lanes ``k`` and ``k + 8`` together, and the running half sums circulate in a ring one segment long. Six squarers serve both lanes: the first lane of a pair is squared as its half ends, and the second one lap later, when its finished sums come round to the head of the ring while the next half starts from zero. From the squarers on, the combiner carries one position a cycle in position order. The first-half energies wait in a queue of one round's positions until the second half ends. The combiner writes one 16-bit energy per position and bin into the energy memory of that bin, a whole word of four positions at a time. It also streams the energies to the peak tracker, one position per cycle, and marks an energy as a candidate only where it is a local maximum over its position and bin neighbours. The last position of a round is held until the first position of the next round is known.
 
 Peaks
 ~~~~~
 
-The peak tracker keeps the four strongest candidates (energy, position, bin) of the current pilot in a sorted list. It inserts two energies per cycle, and each insert completes in one cycle. At the end of a pilot the four entries are written to the peak list. Alternate searches use alternate halves of the peak list, so that a report can still read one search's half while the next search writes the other.
+The peak tracker keeps the four strongest candidates (energy, position, bin) of the current pilot in a sorted list. It inserts one candidate per cycle, and each insert completes in one cycle. At the end of a pilot the four entries are written to the peak list. Alternate searches use alternate halves of the peak list, so that a report can still read one search's half while the next search writes the other.
 
 Drift
 ~~~~~
@@ -60,82 +60,96 @@ Four rules were added after the plan was reviewed (Design review, C1 to C4). The
 Units
 -----
 
-The block has the units below. The planned counts are the estimates of the plan. The measured counts are the logic cells (without buffers and ties) of the first synthesis at full size with 16 lanes (run r01), and they replace the plan's figure as the block's size: about 45,000 logic cells, 40% above the 32,000 of the requirements. Most of the difference lies in the frequency combiner, whose running half sums and first-half energies take 3,072 register bits and whose 12 squarers and 8 multipliers make most of the rest, and in the correlator array at about 960 cells a lane. No cell was added or removed to move the count.
+The block has the units below. The planned counts are the estimates of the plan. The measured counts are the logic cells (without buffers and ties) of the first synthesis at full size with 16 lanes (run r01), and they replace the plan's figure as the block's size: about 45,000 logic cells, 40% above the 32,000 of the requirements. Most of the difference lies in the frequency combiner, whose running half sums and first-half energies take 3,072 register bits and whose 12 squarers and 8 multipliers make most of the rest, and in the correlator array at about 960 cells a lane. No cell was added or removed to move the count. Release 1.1 recovered area at the same function, with the correction 4 cycles later (run records r08 and r09): six squarers over two passes in place of twelve, one position a cycle from the squarers on, the first-half energies in a gated queue, and clock gates in place of the correlator array's hold multiplexers. Its counts are in the last column, by the same method.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 40 12 12
+   :widths: 16 18 38 10 9 9
 
    * - unit
      - module
      - function
      - planned cells
      - first synthesis
+     - release 1.1
    * - sample-bus pass-through
      - ``rx_pass``
      - two register stages from west to east, and the antenna-0 tap from stage 1
      - 400
+     - 194
      - 194
    * - snapshot capture
      - ``snap_capture``
      - wake count, decimation to chip x2, 4-bit requantization, snapshot writes
      - 900
      - 586
+     - 569
    * - search sequencer
      - ``search_ctrl``
      - pilot, round, half and segment order, memory addresses, phases of every unit
      - 1,500
      - 672
+     - 664
    * - PN generator
      - ``pn_gen``
      - I and Q short-PN generators at 8 chips per cycle, seeded from the PN-state table
      - 700
      - 488
+     - 486
    * - correlator array
      - ``corr_array``, ``corr_lane``
      - the 256-bit sample window and ``LANES`` lanes, each with 8 complex despreaders and an accumulator
      - 12,500
      - 15,408
+     - 13,426
    * - frequency combiner
      - ``freq_comb``
      - rotation per bin, coherent half sums, energies, candidates
      - 7,000
      - 20,025
+     - 13,658
    * - peak tracker
      - ``peak_track``
-     - sorted four-entry list per pilot with two inserts per cycle
+     - sorted four-entry list per pilot with one insert per cycle
      - 1,500
      - 1,142
+     - 861
    * - drift estimator
      - ``drift_est``
      - strongest path, early and late interpolation with a divider, fingers
      - 1,800
      - 2,796
+     - 2,863
    * - DSP link
      - ``dsp_link``
      - packet receive and send, configuration decode, report, registers
      - 2,500
      - 2,557
+     - 2,554
    * - sleep interface
      - ``slp_if``
      - wake and result four-phase handshakes, result registers
      - 200
      - 113
+     - 115
    * - wrappers
      - ``sram_sp``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
      - SRAMs, clock gates (``sg13g2_slgcp_1``), synchronizers
      - 300
      - 429
+     - 434
    * - top-level glue
      - ``trammel_srch``
      - memory arbitration and wiring
      -
      - 305
+     - 217
    * - total
      -
      -
      - 29,300
      - 44,715
+     - 36,041
 
 Memories
 --------
@@ -188,7 +202,7 @@ The ``sram_sp`` wrapper follows these rules:
 
 Clock to output at the slow corner is 5.3 ns for the 256- and 64-word macros and 6.6 ns for the 512-word macros. The 512-word read leaves only 1.30 ns, less setup, for wire and skew (see `Timing budgets`_). The inputs need up to 1.03 ns of hold at the slow corner (``A_DIN`` of the 512x64 and 64x64 macros, 0.85 ns for ``A_ADDR``) and about 0.4 ns at the fast corner. A write-data register at ``u_energy0`` that launches 0.30 ns after its clock would have 0.30 - 1.03 - 0.05 = -0.78 ns of hold slack at the slow corner, and about 750 switching SRAM inputs would each need one or two delay cells.
 
-The SRAM clock pins are therefore driven from their own branch of the clock tree, about 0.7 ns (slow corner) ahead of the registers. The same register then has 0.30 + 0.7 - 1.03 - 0.05 = -0.08 ns of hold slack, and the 512-word read path gains 0.7 ns. The address and write-data paths into a macro lose the same 0.7 ns, which leaves them 8.477 - 0.25 - 0.7 = 7.53 ns less the macro's setup. The remaining hold is repaired at both corners, and room is left along every macro pin edge for delay cells.
+The SRAM clock pins are therefore driven from their own branch of the clock tree, about 0.65 ns (slow corner) ahead of the registers. The same register then has 0.30 + 0.65 - 1.03 - 0.05 = -0.13 ns of hold slack, and the 512-word read path gains 0.65 ns. The address and write-data paths into a macro lose the same 0.65 ns, which leaves them 8.477 - 0.25 - 0.65 = 7.58 ns less the macro's setup. The SRAM branch can only be slowed, by buffers at its root, so the lead follows the depth of the register tree: 0.7 ns in release 1.0 and 0.6 ns in release 1.1, whose tree is about 0.1 ns shallower. The remaining hold is repaired at both corners, and room is left along every macro pin edge for delay cells.
 
 Clocks, resets and test
 -----------------------
@@ -197,9 +211,11 @@ The block has one clock domain, ``clk``. The sleep controller runs on an asynchr
 
 ``rst_n`` resets the whole block. It is asserted asynchronously and released through ``reset_sync``, a two-flop reset synchronizer. The port behaviour during and after reset is given in Interface, Reset. The memories keep their contents through reset.
 
-Full scan uses the scan flops of the PDK. They are swapped in after the floorplan and stitched by location after the first global placement into 8 chains of about equal length, from ``scan_in[7:0]`` to ``scan_out[7:0]``. ``scan_en`` selects shift. ``test_mode`` bypasses the reset synchronizer, so that reset is controlled from ``rst_n`` during test, and opens the test enable of every clock gate.
+Full scan uses the scan flops of the PDK. They are swapped in after the floorplan and stitched by location after the first global placement into 8 chains of about equal length, from ``scan_in[7:0]`` to ``scan_out[7:0]``. ``scan_en`` selects shift. ``test_mode`` bypasses the reset synchronizer, so that reset is controlled from ``rst_n`` during test, and opens the test enable of the three unit clock gates.
 
 Three sets of units sit behind their own clock gates (``clock_gate`` around ``sg13g2_slgcp_1``): the snapshot capture, the correlator array with the frequency combiner, and the peak tracker with the drift estimator. Each enable is a flop output on the free-running clock. The array is stopped during the 196,608 capture cycles, and the capture unit outside a capture.
+
+Five more gates stand for register enables: the sample window (on each line read), the lane sums (on each group), the segment chain (on a dump or a shift), the combiner's first-half queue (on each position that leaves the squarers) and its held positions (on each energy of the second half). Each gates the free-running clock with the array's enable and its own, so that it lies one gate from the root of the clock tree like the others. Their test enable is ``scan_en`` rather than ``test_mode``, so that in capture the enables still hold their registers and scan shift clocks them all.
 
 The block is timed in two modes, each with its own constraint set:
 
@@ -248,9 +264,9 @@ The SRAMs block Metal1 to Metal4, so a signal can cross a macro only on Metal5 a
      - ``u_energy2`` and ``u_peaks`` R0 (pins south), ``u_offsets`` MX (pins north)
      - 160 um above the south row
 
-The rows are 2,383 um (north), 1,569 um (south) and 2,326 um (second tier) wide against a core width of about 2,432 um. They leave three logic regions:
+The rows are 2,412 um (north), 1,580 um (south) and 2,325 um (second tier) wide against a core width of 2,526 um in release 1.1. They leave three logic regions:
 
-- The main band lies between the second tier and the north row and is about 1,206 - 191 - 160 - 191 - 119 = 545 um tall. It holds the capture unit at its west end, the snapshot read registers and the sample window under the snapshot banks, the lanes, the combiner above the gap next to ``u_energy2``, the sequencer and the PN generator in the east, and the DSP link under the north gap.
+- The main band lies between the second tier and the north row and is about 1,142 - 554 = 587 um tall (the snapshot row's lower edge less the second tier's upper edge). It holds the capture unit at its west end, the snapshot read registers and the sample window under the snapshot banks, the lanes, the combiner above the gap next to ``u_energy2``, the sequencer and the PN generator in the east, and the DSP link under the north gap.
 - The energy channel (160 um, between the south row and the second tier) holds the energy and peak-list interfaces and the peak tracker.
 - The south-east region, east of the south row and below the second tier, holds the drift estimator, the sleep interface, the finger output and pass-through stage 2.
 
@@ -258,7 +274,7 @@ The gaps in the second tier carry the combiner's writes and the report traffic b
 
 No two macros abut. The kit's SRAMs carry Metal1 up to their boundary, and abutted snapshot banks broke rule M1.b at 303 places along their shared edges (run r07), so every pair of facing macros stands at least 9.6 um (20 sites) apart. The sign-off DRC treats the macros as black boxes and does not see such faults, so the floorplan check holds the spacing.
 
-The sample bus enters at the middle of the west edge into stage 1. It runs east along the bottom of the main band, above the pinless edges of ``u_energy2`` and ``u_peaks``, stays above the read registers of ``u_offsets`` (whose pins face north), and drops to stage 2 in the south-east corner, east of ``u_offsets``. The route is about 2.8 mm long and is made in one cycle on buffered Metal3 and Metal5. It never crosses the snapshot fanout, which runs from the north row down into the lanes.
+The sample bus enters at the middle of the west edge into stage 1. It runs east along the bottom of the main band, above the pinless edges of ``u_energy2`` and ``u_peaks``, stays above the read registers of ``u_offsets`` (whose pins face north), and drops to stage 2 in the south-east corner, east of ``u_offsets``. The route is about 2.7 mm long and is made in one cycle on buffered Metal3 and Metal5. It never crosses the snapshot fanout, which runs from the north row down into the lanes.
 
 The ports are placed as follows:
 
@@ -285,10 +301,10 @@ All budgets are for ``func`` at the slow corner. The period is 8.477 ns and the 
      - plan
    * - 512-word SRAM read to its register
      - 8.477 - 0.25 - 6.6 x 1.05 = 1.30 ns, less setup
-     - register at the macro pins, SRAM clock 0.7 ns early
+     - register at the macro pins, SRAM clock 0.65 ns early
    * - 256- and 64-word SRAM read to its register
      - 8.477 - 0.25 - 5.3 x 1.05 = 2.66 ns, less setup
-     - register at the macro pins, SRAM clock 0.7 ns early
+     - register at the macro pins, SRAM clock 0.65 ns early
    * - register to SRAM input, hold
      - 1.03 ns at slow and about 0.4 ns at fast, plus 0.05 ns
      - SRAM clock branch early, then delay cells
@@ -296,7 +312,7 @@ All budgets are for ``func`` at the slow corner. The period is 8.477 ns and the 
      - 8.477 - 3.8 - 0.25 = 4.43 ns
      - stage 2 under 0.5 mm from its pins in revision A and under 1.0 mm in revision B
    * - stage 1 to stage 2
-     - 8.477 - 0.25 = 8.23 ns over about 2.8 mm
+     - 8.477 - 0.25 = 8.23 ns over about 2.7 mm
      - buffered Metal3 and Metal5
    * - DSP input and output, revision A
      - 8.477 - 3.4 - 0.25 = 4.83 ns
@@ -309,7 +325,7 @@ All budgets are for ``func`` at the slow corner. The period is 8.477 ns and the 
      - as revision A
    * - peak tracker insert
      - one cycle, 8.23 ns
-     - nine comparators in parallel, then a select
+     - four comparators in parallel, then a select
 
 Every data input goes straight to a flop and every output comes straight from a flop. Every valid/ready interface has a skid buffer, so that a ready output is a flop and a ready input drives only the multiplexer of its output stage. Every port path is then far inside the budgets of revision B from revision A on.
 
@@ -342,7 +358,16 @@ The first placement (run r02) measured 966,699 um2 of cells before the clock tre
    A = (827,959 + 1,001,519) / 0.53 = 3,451,845 um2
    H = 15 + sqrt(25 + A / 2) = 1,328.8 um
 
-The die is therefore 2,658 x 1,329 um, fixed at RTL freeze. The rows of its core hold 3,439,694 um2, of which cells and macros fill 53.2% in the rebuilt layout (run r04) and 53.25% in the release layout with spaced SRAMs (run r06). The south-edge pins other than ``rx_out`` lie at x 1,800 to 1,886 um, at the west end of the eastern third (x above 1,772 um).
+The die was therefore 2,658 x 1,329 um, fixed at RTL freeze, and release 1.0 was built on it. The rows of its core hold 3,439,694 um2, of which cells and macros fill 53.2% in the rebuilt layout (run r04) and 53.25% in the release layout with spaced SRAMs (run r06).
+
+Release 1.1 needs less area. Its cells measured 847,550 um2 routed on release 1.0's outline (run r09.0), and the same derivation gives
+
+.. code-block:: text
+
+   A = (827,959 + 847,550) / 0.53 = 3,161,338 um2
+   H = 15 + sqrt(25 + A / 2) = 1,272.3 um
+
+so the die of release 1.1 is 2,546 x 1,273 um (3,241,058 um2), with a core of 2,526 x 1,253 um. The eastern third of the south edge starts at x = 1,697 um, and the south-edge pins other than ``rx_out`` lie from x = 1,720 um on. The locked die-area goal of the sign-off limits still names release 1.0's outline, so its minimum is listed as open until the limits follow.
 
 Drift deadline
 ~~~~~~~~~~~~~~
@@ -372,7 +397,9 @@ The specification's sign-off limits set ``cells = 64000``, whereas the TRAMMEL-S
 RTL freeze
 ----------
 
-The RTL is frozen as of commit a52032a: ``rtl/`` has not changed since, and the whole sign-off run on the layout built from it (run r04) found nothing that calls for an RTL change. The die outline was fixed from that layout's cell area at the same point. A later change to the RTL needs its reason from a report, a review finding or a failing test, and brings another review of the plan if it changes the architecture.
+The RTL was frozen as of commit a52032a for release 1.0, and the whole sign-off run on the layout built from it (run r04) found nothing that called for an RTL change. The die outline was fixed from that layout's cell area at the same point. A later change to the RTL needs its reason from a report, a review finding or a failing test.
+
+Release 1.1 changed the RTL for area. Each change takes its reason from the area record of release 1.0 (run record r08), keeps every port's values and their order, and passes the unchanged testbench. The units whose cycle behaviour did not change are proved equal to those of release 1.0 (peak tracker, correlator lane), and the combiner's shared squarers are held to their schedule by an assertion. The outline was derived again from the new routed cell area, as at RTL freeze.
 
 Revision B
 ----------
@@ -389,7 +416,7 @@ Revision A is closed against the DSP budgets of revision B as well. Stage 2 is p
 Pin places
 ~~~~~~~~~~
 
-Both revisions use the same layers and pitches: Metal3 at 2.1 um (five tracks) on the west and east edges and Metal2 at 2.4 um on the north and south edges. Places are pin centres in um from the lower left corner of the die. Revision B's orders for the two edges that change are committed beside those of revision A, under ``flow/pins/revb/``.
+Both revisions use the same layers and pitches: Metal3 at 2.1 um (five tracks) on the west and east edges and Metal2 at 2.4 um on the north and south edges. Places are pin centres in um from the lower left corner of the die of release 1.1 (2,546 x 1,273 um). Revision B's orders for the two edges that change are committed beside those of revision A, under ``flow/pins/revb/``.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +427,7 @@ Both revisions use the same layers and pitches: Metal3 at 2.1 um (five tracks) o
      - Revision B
    * - ``rx_in_data[0:95]``, ``rx_in_valid``
      - west, Metal3
-     - y 563.64 to 765.24
+     - y 535.50 to 737.10
      - unchanged
    * - ``dsp_in_data``, ``dsp_in_valid``, ``dsp_in_ready``, ``dsp_out_ready``, ``dsp_out_valid``, ``dsp_out_data``
      - north, Metal2
@@ -408,18 +435,18 @@ Both revisions use the same layers and pitches: Metal3 at 2.1 um (five tracks) o
      - unchanged
    * - ``scan_in`` to ``scan_out`` (37 pins)
      - south, Metal2
-     - x 1,800.00 to 1,886.40
+     - x 1,719.84 to 1,806.24
      - unchanged
    * - ``rx_out_data[0:95]``, ``rx_out_valid``
      - east, Metal3 in A, south, Metal2 in B
      - y 144.90 to 346.50
-     - x 1,888.80 to 2,119.20
+     - x 1,808.64 to 2,039.04
    * - ``fa_ready``, ``fa_valid``, ``fa_data[0:47]``
      - east, Metal3
      - y 39.90 to 142.80
      - unchanged
 
-The order runs west to east on the south and north edges and south to north on the west and east edges, so the sample bus keeps its order around the south-east corner. Revision B's ``rx_out`` pins lie above x 1,772 um, the start of the eastern third.
+The order runs west to east on the south and north edges and south to north on the west and east edges, so the sample bus keeps its order around the south-east corner. Revision B's ``rx_out`` pins lie above x 1,697 um, the start of the eastern third.
 
 The ECO
 ~~~~~~~

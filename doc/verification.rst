@@ -219,15 +219,15 @@ The sign-off command draws single mutants of the RTL and runs the testbench agai
      - caught
      - limit
    * - all modules
-     - 4
-     - 28 of 30 (93.3%)
+     - 3 (1 set aside)
+     - 29 of 30 (96.7%)
      - at least 85%
    * - control logic
      - 1
      - 19 of 20 (95%)
      - at least 70%
 
-Both figures are from the sign-off run at commit 36372de. Three mutants survived there, 7 and 9 of the draw over all modules and 102 of the control-logic draw. The CI run at commit cd9eeaa drew mutant 22 as well (27 of 30 caught, 90%, and 19 of 20 in control logic), so four survive now. They change internal state that never reaches a port, and the testbench, which sees only ports, cannot catch them:
+Both figures are from the sign-off run of release 1.1 (run r09, on the layout of commit 11a9fba). The draw follows the RTL, so its numbers differ from release 1.0's, whose run at commit 36372de caught 28 of 30 and 19 of 20. Two mutants survive. They change internal state that never reaches a port, and the testbench, which sees only ports, cannot catch them. Each keeps the reason that it had in release 1.0 under its old number, given in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -236,25 +236,19 @@ Both figures are from the sign-off run at commit 36372de. Three mutants survived
    * - number
      - mutant
      - reason it survives
-   * - 7
+   * - 9 (7)
      - test enable (``SCE``) of the capture clock gate stuck at 1
-     - The capture clock then runs on every edge. On an edge that the real gate blocks, ``wake_accept`` and the clock hold were low in the cycle before, so the capture unit loads nothing and its wake count holds. No register of ``snap_capture`` can change on such an edge. A k-induction proof on a copy of ``snap_capture``, kept outside the project, confirms this. With ``test_mode`` at 1 the real gate is already open.
-   * - 9
-     - read enable of the PN-state macro stuck at 1
-     - The macro ignores the read enable while it is not selected, so the mutant differs only during PN-state table writes, where the output register takes the written word. ``pn_gen`` samples the read data only two cycles after one of its own reads, a cycle that no write can share, and a write in the cycle after arrives too late to be sampled. Table writes are also held from capture end until the block is idle. The reason rests on the RTL and on simulation.
-   * - 22
-     - the held value of ``rank_out`` in ``peak_track`` with bit 0 stuck at 0
-     - ``rank_out`` counts the four writes of a pilot's peaks and holds only after the fourth, when it has wrapped to 0, or after a flush, which also clears it. Bit 0 is therefore 0 whenever the held value is selected, and the mutant changes nothing. This mutant entered the draw at commit cd9eeaa, after the change to the rank comparators of ``peak_track``. The reason rests on the RTL and was not proved.
-   * - 102
+     - The capture clock then runs on every edge. On an edge that the real gate blocks, ``wake_accept`` and the clock hold were low in the cycle before, so the capture unit loads nothing and its wake count holds. No register of ``snap_capture`` can change on such an edge. A k-induction proof on a copy of ``snap_capture``, kept outside the project, confirmed this for release 1.0, whose ``snap_capture`` is unchanged. The reason rests on the RTL and on simulation.
+   * - 101 (102)
      - load condition of the DSP input data register (``take``) stuck at 1
      - The register is used only while its word is valid. A word could wait in it only when a completed table entry meets a table write still pending, which needs a refused write grant. The grant is refused only while the search or the drift estimator reads the tables, and table words are held then. Coverage shows that this stall branch is never reached.
 
-Two more mutants, the energy step of the drift estimator (all modules) and the condition that keeps a result from loading on the edge of an accepted wake (control logic), survived until the ``handshake`` run gained its wakes around the result edge. Both are now caught by that run.
+The sign-off command set aside mutant 8 (read enable of the PN-state macro stuck at 1, release 1.0's survivor 9) by its rule for a RAM's idle pins, and proved mutant 22 (the held value of ``rank_out`` in ``peak_track``, release 1.0's survivor 22) equivalent. Two more mutants of release 1.0, the energy step of the drift estimator (all modules) and the condition that keeps a result from loading on the edge of an accepted wake (control logic), survived until the ``handshake`` run gained its wakes around the result edge.
 
 Coverage
 --------
 
-The sign-off command measures line and branch coverage of the RTL over the nine runs (``--only coverage``). In the sign-off run at commit 36372de:
+The sign-off command measures line and branch coverage of the RTL over the nine runs (``--only coverage``). In the sign-off run of release 1.1 (run r09):
 
 .. list-table::
    :header-rows: 1
@@ -264,13 +258,13 @@ The sign-off command measures line and branch coverage of the RTL over the nine 
      - covered
      - limit
    * - lines
-     - 98.9% (1,214 of 1,227)
+     - 99.3% (1,169 of 1,177)
      - at least 90%
    * - branches
-     - 98.4% (442 of 449)
+     - 98.6% (433 of 439)
      - at least 90%
 
-Seven branches are never taken:
+Release 1.0 measured 98.9% of lines and 98.4% of branches (commit 36372de). Six branches are never taken:
 
 .. list-table::
    :header-rows: 1
@@ -293,15 +287,12 @@ Seven branches are never taken:
      - the state encoding is fully decoded
    * - ``dsp_link``
      - stall of a completed table entry behind a pending write
-     - unreachable, as given for mutant 102
-   * - ``freq_comb``
-     - lane pair with one lane
-     - only an odd lane count gives it, and 14, 16 and 20 fill their pairs
+     - unreachable, as given for mutant 101
    * - ``search_ctrl``
      - idle cycles between segments
      - ``GAP`` is 0 at 16 lanes, the only lane count at which coverage is measured
 
-The 13 lines not reached are the bodies of these branches. None of these points is excluded in the sign-off configuration, so all of them count against the figures.
+The 8 lines not reached are the bodies of these branches. None of these points is excluded in the sign-off configuration, so all of them count against the figures. Release 1.0's unreached branch for a lane pair with one lane is gone, because the combiner now carries one position at a time.
 
 Netlists
 --------
@@ -310,12 +301,25 @@ The sign-off command runs every bench run on the synthesized netlist and on the 
 
 Two checks of the project's own run on netlists. ``scripts/scan_shift_check.py`` traces the 8 scan chains from ``scan_in`` to ``scan_out``, checks that none ends on a synchronizer's first stage, and flushes a pattern through every chain in simulation with cell models generated from the kit's Liberty. On the final netlist of r04 the chains hold 1,093 and 1,094 flops and no bit differs. ``tests/scan/bad_input.sh`` shows it failing on a cut chain, two swapped scan inputs, a chain ending on a synchronizer and a flop with its clock tied low. The four-state reset check (``tests/reset_x/reset_x_tb.sv``) starts from all X, applies ``rst_n`` for 5 cycles and requires the seven control outputs to be known in each of the 500 idle cycles that follow. It passes on the RTL, the synthesized netlist and the final netlist, and ``tests/reset_x/bad_input.sh`` shows it failing on a flop without reset. Capture cycles in test mode and shift timing are not simulated.
 
+In the sign-off run of release 1.1 (run r09.3), gatesim passed its 18 items again, and rtl proved all 195 outputs and 7,114 of the 7,578 registers' next states, with 464 of 24,985 compare points (the correlator lanes' sums) resting on 20,000 random cycles. ``make equivalence`` proves the stitched netlist equal to the RTL with the equivalence tool (14 s), and ``make equivalence-final`` proves the routed netlist equal to the stitched one register by register (2 s). A proof of the routed netlist straight against the RTL, as release 1.0 had for revision B, did not end within 35 minutes in release 1.1 and was stopped. The scan chains hold 942 flops each, with no mismatch, and the reset check passes on the final netlist.
+
 Mutants and coverage are measured at 16 lanes only.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the RTL of the correlator array, the frequency combiner and the peak tracker for area (run record r08), and no test. The testbench, the cases and the bench list are those of release 1.0, which the sign-off lock compares. The nine runs pass (largest drift count 16,732 cycles, 4 more than release 1.0), and so do the short runs at 14 and 20 lanes (``scripts/run_lanes.sh rxbus paths``).
+
+Three checks cover what the changes share in time or leave unchanged:
+
+- The combiner's six squarers take the first lane of a pair as its half ends and the second one lap of the running-sum ring later. An assertion in ``rtl/freq_comb.sv`` (outside synthesis) fails if both passes ever fall in one cycle. The sign-off bench runs in Verilator without assertions, so ``make bench-sim`` runs the nine runs in the simulator with the assertion checked, in four states (9 of 9 pass). ``make test-bench-sim`` starts the second pass six cycles after the first in a copy of the RTL and passes only when the assertion stops the run.
+- The peak tracker now ranks one candidate a cycle. ``make equivalence-units`` proves it equal to release 1.0's peak tracker with the second candidate held invalid, and proves the correlator lane, whose enables became clock gates, equal to release 1.0's lane behind clock gates built from those enables. Both proofs keep the equivalence tool's control rule on. ``make test-equivalence-units`` shows the proof failing on a peak tracker whose comparison takes ties.
+- The correlator array's new lane order and the combiner's one position a cycle change cycle behaviour inside the block, so they are covered by the bench alone, at the ports.
 
 Revision B
 ----------
 
-Revision B changes no RTL and no test, so the bench, the mutants and the coverage of its sign-off run (r05.2) are those of revision A, and they passed again there. Its routed netlist is checked as revision A's is: gatesim (18 items), rtl (by proof for 27,802 of 28,480 points and over 20,000 random cycles for 678), and equiv against the synthesized netlist, all in run r05.2, and ``make equivalence-revb`` proves it equal to the RTL with the equivalence tool. The scan shift check (1,093 and 1,094 flops, no mismatch) and the four-state reset check pass on it too.
+Revision B changes no RTL and no test, so the bench, the mutants and the coverage of its sign-off run (r05.2) are those of revision A, and they passed again there. Its routed netlist is checked as revision A's is: gatesim (18 items), rtl and equiv against the synthesized netlist, all passed in run r09.3, and ``make equivalence-revb`` proves it equal to the stitched netlist register by register, which ``make equivalence`` proves equal to the RTL. The scan shift check (942 flops a chain, no mismatch) and the four-state reset check pass on it too.
 
 The ECO's own checks compare revision B's final layout with revision A's. ``scripts/measure/eco_changes.py`` counts the standard cells added, removed, resized and moved by class, with fill on a line of its own, and fails when the count is above 1,500 or when any cell or net of the clock network, any flop, clock gate or SRAM changed. ``scripts/measure/clock_arrival_diff.py`` times both layouts at the slow corner and fails when any register, SRAM or clock-gate clock pin arrives more than 15 ps away from revision A. Their tests (``tests/measure/eco_changes_bad_input.sh``, ``tests/measure/clock_arrival_diff_bad_input.sh``) show each failing on broken inputs: a moved clock buffer, a resized flop, a clock wire shifted, a count over the limit, a missing or cut file, a register 20 ps late, a pin missing from one layout and an unparsed line. ``eco_changes.py`` does not see a logic cell that is rewired in place, a change of placement status alone, or signal nets that are routed again.
 
@@ -332,5 +336,7 @@ Known weaknesses
 - The asynchronous inputs never change near an edge, so the uncertainty of two or three edges through a synchronizer is not exercised.
 - ``fa_data`` and ``dsp_out_data`` are not checked while their valid is low, and ``scan_out`` is not checked.
 - A search is aborted at one point only (``handshake``).
-- The testbench runs in Verilator only, which is two-state. Only the reset check runs in four states.
-- Mutants 9, 22 and 102 survive on reasons that rest on the RTL and on simulation, without a proof.
+- Sign-off runs the testbench in Verilator, which is two-state. The same runs pass in four states in the simulator (``make bench-sim``), and the reset check runs in four states.
+- Mutants 9 and 101 survive on reasons that rest on the RTL and on simulation, without a proof.
+- The combiner's schedule assertion is checked in the simulator's runs only, not in sign-off's Verilator runs. It checks that the two squarer passes never meet; that the second pass reads the right lap of the ring is checked only through the energies at the ports.
+- The proof of each routed netlist goes through the stitched netlist. No single proof of a routed netlist against the RTL ended in release 1.1.
