@@ -219,6 +219,8 @@ The only open item of each is ``goals: die_area_um2/min`` (3,241,058 um2 against
      - 0.036%
      - 3%
 
+The correction comes 4 cycles later than in release 1.0 in every bench run (16,728 to 16,732 cycles at most, 16,724 to 16,728 in the 32-pilot workload). The second lane of each pair is squared one lap of the ring (8 cycles) after the first, and the merged pipeline stages take back part of that.
+
 The power groups are sign-off's clock, sequential, combinational and macro figures. The register group fell most (12.30 to 10.85 mW), from 1,213 fewer flops and the gated queues, which shift only when a position arrives.
 
 Worst path by class on the sign-off parasitics (``make paths``, ``make paths-revb``), against release 1.0 (r06):
@@ -269,3 +271,19 @@ Revision B, the ECO on A's layout (``make eco-check-signoff``, sign-off parasiti
 Revision B's DSP paths on A's layout, at B's budgets (``make measure``): +0.096 ns into the inputs with flow extraction, +0.192 ns in B's sign-off run.
 
 The project's own checks on the layouts of r09.3 all passed: ``make measure`` and ``make measure-revb`` (utilization 52.91%, skew 0.199 ns, SRAM lead 0.572 ns), ``make paths`` and ``make paths-revb``, ``make eco-check-signoff``, ``make scan-check-a`` and ``-b`` (8 chains of 942 flops, no mismatch), ``make reset-check-a`` and ``-b``, ``make equivalence`` and ``make equivalence-units``. ``make equivalence-revb`` as it stood, a proof of revision B's routed netlist straight against the RTL, had not ended after 35 minutes and was stopped; so had the same proof of revision A's netlist, with and without the setup repair's rebuilt cones (a trial layout with ``-skip_remap``). Each routed netlist is now proved register by register against the stitched netlist, which is proved against the RTL: both proofs passed in about 2 s (commit ef30476). ``make handoff`` built and checked the views of both revisions (8 minutes, 0 failed), and ``make test-handoff-check`` saw every broken view rejected.
+
+r09.4: from a clean checkout
+----------------------------
+
+Commit 7fd557c, a clean clone with an empty build folder: ``make signoff`` at 8 threads (43 minutes) built revision A and the ECO, ran the sign-off command on both configurations and the project's own checks on both layouts. Both layouts are the same, bit for bit, as those of r09.3 (DEF compared)::
+
+   == signoff-a
+   SIGNOFF OPEN trammel_srch (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+   == signoff-b
+   SIGNOFF OPEN trammel_srch_revb (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+   == eco-check-signoff
+   touched 97 of 1500 (added 0, removed 0, resized 0, moved 97)
+   largest difference +7.3 ps, late arrival at register u_freq_comb.cand_slot[4]$_DFF_P_/CLK (start 1.801541 ns, final 1.808864 ns)
+   13 passed, 0 failed
+
+The record check now passes on both (the figures of r09.3), and the only open item of each is ``goals: die_area_um2/min``. ``make ci`` passed on a clean clone of the same commit with an empty HOME: 11 passed, 0 failed in 8 minutes at 4 threads.

@@ -207,3 +207,13 @@ Each row is a run that decided something. Slack is at the slow corner (1.08 V, 1
      - 0
      - 844,119
      - `r09 <r09_release11.rst>`_
+   * - r09.4
+     - 7fd557c
+     - both revisions, make signoff from a clean checkout (13 of 13 steps; SIGNOFF OPEN, die area only)
+     - +0.261 / +0.192 (sign-off)
+     - 0.00
+     - +0.097 (fast, sign-off)
+     - none
+     - 0
+     - 844,119
+     - `r09 <r09_release11.rst>`_

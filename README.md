@@ -10,7 +10,7 @@ The reference manual is in [doc/](doc/index.rst): the specification with its flo
 
 Release 1.0 is commit ed4d445, signed off with SIGNOFF PASS on both revisions (run r06); its figures stay in [doc/release.rst](doc/release.rst) and it still builds from that commit.
 
-Release 1.1 takes out the area that the function does not need (run records r08 and r09): six squarers over two passes in place of twelve, one position a cycle from the squarers on, the first-half energies in a gated queue, and clock gates in place of the correlator array's hold multiplexers. The ports, their values and order, the testbench, the constraints and the SRAMs are those of release 1.0. The outline was derived again at 53% and 2:1 from the new routed cell area: 2,546 x 1,273 um. On the layouts of commit 11a9fba both revisions end **SIGNOFF OPEN** (`signoff/trammel_srch.toml`, `signoff/trammel_srch_revb.toml`), with every check passed but the locked die-area goal, which still names release 1.0's outline (3,496,000 to 3,567,000 um2) and is listed in `signoff/pending` until the limits follow (run r09.3). Release 1.1 itself, with its release run, follows once they do.
+Release 1.1 takes out the area that the function does not need (run records r08 and r09): six squarers over two passes in place of twelve, one position a cycle from the squarers on, the first-half energies in a gated queue, and clock gates in place of the correlator array's hold multiplexers. The ports, their values and order, the testbench, the constraints and the SRAMs are those of release 1.0. The outline was derived again at 53% and 2:1 from the new routed cell area: 2,546 x 1,273 um. On the layouts of commit 11a9fba both revisions end **SIGNOFF OPEN** (`signoff/trammel_srch.toml`, `signoff/trammel_srch_revb.toml`), with every check passed but the locked die-area goal, which still names release 1.0's outline (3,496,000 to 3,567,000 um2) and is listed in `signoff/pending` until the limits follow (run r09.3). From a clean checkout of commit 7fd557c, `make signoff` ended `13 passed, 0 failed` with the same two verdicts and the same layouts (run r09.4). Release 1.1 itself, with its release run, follows once they do.
 
 Every figure below comes from run r09.3 on the layouts of commit 11a9fba unless a row names another run.
 
@@ -53,6 +53,6 @@ Every figure below comes from run r09.3 on the layouts of commit 11a9fba unless 
 
 The project needs the installed `signoff` command for sign-off: only its verdict SIGNOFF PASS counts as signed off, and it is not wrapped or copied here. Synthesis, place and route, equivalence and four-state simulation run through the tools named in [tools/](tools/README.rst), which also gives their versions and which tool runs each step. The open tools used are Verilator, OpenROAD (pictures) and KLayout, and the PDK is IHP SG13G2 under `$PDK_ROOT`.
 
-The test command is `make ci` (run by `.ci/run` on a clean checkout). It runs the sign-off command's function checks (lock, design, bench, mutants, coverage), the flow through scan stitching with the floorplan check and its bad-input test, equivalence of the stitched netlist against the RTL, the early sign-off run on the stitched layout, the scan shift check and the four-state reset check, the bench runs in the simulator with the RTL's assertions checked, the proof of the changed units against release 1.0, and the bad-input tests of those two, and ends with a line counting passed and failed steps. It takes about 7 minutes. `make signoff` rebuilds both revisions from a clean checkout (revision A, then the ECO), runs the whole sign-off on both configurations (about 20 minutes each at 8 cores) and the project's own checks on both layouts, and ends with a line counting passed and failed steps. A step passes on SIGNOFF OPEN too, since the sign-off command exits 0 when all that fails is on the pending list.
+The test command is `make ci` (run by `.ci/run` on a clean checkout). It runs the sign-off command's function checks (lock, design, bench, mutants, coverage), the flow through scan stitching with the floorplan check and its bad-input test, equivalence of the stitched netlist against the RTL, the early sign-off run on the stitched layout, the scan shift check and the four-state reset check, the bench runs in the simulator with the RTL's assertions checked, the proof of the changed units against release 1.0, and the bad-input tests of those two, and ends with a line counting passed and failed steps. It took 8 minutes at 4 threads on a clean clone of commit 7fd557c. `make signoff` rebuilds both revisions from a clean checkout (revision A, then the ECO), runs the whole sign-off on both configurations (about 20 minutes each at 8 cores) and the project's own checks on both layouts, and ends with a line counting passed and failed steps. A step passes on SIGNOFF OPEN too, since the sign-off command exits 0 when all that fails is on the pending list.
 
 Other targets: `make layout` (flow to the final DEF, netlist and GDS), `make layout-revb` (the ECO of revision B on that database), `make handoff`, `make handoff-a`, `make handoff-b` (the hand-off views of both revisions or of one, checked; `make test-handoff-check` feeds the check broken views), `make measure` and `make measure-revb` (utilization, clock skew, SRAM clock lead, revision B's DSP paths), `make eco-check` (instances touched, clock network and clock arrivals of the ECO), `make paths` and `make paths-revb` (worst setup and hold path by class on the sign-off parasitics), `make equivalence-revb`, `make test-measure` (the measurement scripts on broken inputs), `make place`, `make timing-revb` (placed timing against revision B's DSP budgets), `make synth-units` (cell counts by unit), `scripts/run_bench.sh` and `scripts/run_lanes.sh` (bench runs at 16, 14 and 20 lanes), `python3 model/gen_cases.py` (regenerates tests/cases). `build/` holds every generated file and may be a link to a cache folder.
