@@ -174,6 +174,15 @@ reset-check:
 test-reset-check:
 	tests/reset_x/bad_input.sh
 
+# k-induction proof behind the surviving mutant of the capture gate's test enable
+prove-capture-gate:
+	scripts/prove_capture_gate.sh
+
+test-prove-capture-gate:
+	tests/prove_capture_gate_bad_input.sh
+
+.PHONY: prove-capture-gate test-prove-capture-gate
+
 # sign-off runs of CI, each in its own folder
 SIGNOFF_CONFIG := signoff/trammel_srch.toml
 ci-function:
@@ -183,7 +192,8 @@ ci-early: $(BUILD)/scan_stitch/$(DESIGN).def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/ci_early -j $(THREADS)
 
 # the test command of the README: every step runs, and the last line counts them
-CI_STEPS := ci-function bench-sim test-bench-sim equivalence-units test-equivalence-units ci-flow equivalence \
+CI_STEPS := ci-function bench-sim test-bench-sim equivalence-units test-equivalence-units \
+    prove-capture-gate test-prove-capture-gate ci-flow equivalence \
     test-equivalence-paired ci-early scan-check reset-check
 ci:
 	@passed=0; failed=0; \

@@ -238,7 +238,7 @@ Both figures are from the sign-off run of release 1.1 (run r09, on the layout of
      - reason it survives
    * - 9 (7)
      - test enable (``SCE``) of the capture clock gate stuck at 1
-     - The capture clock then runs on every edge. On an edge that the real gate blocks, ``wake_accept`` and the clock hold were low in the cycle before, so the capture unit loads nothing and its wake count holds. No register of ``snap_capture`` can change on such an edge. A k-induction proof on a copy of ``snap_capture``, kept outside the project, confirmed this for release 1.0, whose ``snap_capture`` is unchanged. The reason rests on the RTL and on simulation.
+     - The capture clock then runs on every edge. On an edge that the real gate blocks, ``wake_accept`` and the clock hold were low in the cycle before, so the capture unit loads nothing and its wake count holds. No register of ``snap_capture`` can change on such an edge. ``make prove-capture-gate`` proves this by k-induction (depth 4, base case and induction step) on ``rtl/snap_capture.sv`` itself, run on the free clock: on every edge after one on which neither ``wake_accept`` nor ``clock_hold`` was high, all 120 register bits of the unit keep their values (``formal/capture_gate_hold.sv``; reset low in the first cycle and high after it, all inputs free). ``make test-prove-capture-gate`` shows the proof failing on two changed copies of the unit (the wake-count edge counter counting on every edge, the sample byte loading on every edge) and when the solver or the source is missing. Both run in ``make ci``. The gate's enable in the top level is ``wake_accept | capture_clock_hold``, the same two terms. The proof covers the unit, not the gate cell: that the kit's latch-based gate passes an edge only when its enable was high before that edge is the cell's own function and is taken as given. Since release 1.0 a k-induction proof of this kind had been run only on a copy of the unit outside the repository; it now stands in the project.
    * - 101 (102)
      - load condition of the DSP input data register (``take``) stuck at 1
      - The register is used only while its word is valid. A word could wait in it only when a completed table entry meets a table write still pending, which needs a refused write grant. The grant is refused only while the search or the drift estimator reads the tables, and table words are held then. Coverage shows that this stall branch is never reached.
