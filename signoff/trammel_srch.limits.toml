@@ -68,9 +68,9 @@ value = "die_width_um / die_height_um"
 min = 1.995
 max = 2.005
 
-# outline at 53% utilization of the core, from the routed cell area at RTL freeze
-# (2,658 x 1,329 um), within 1%
+# outline at 53% utilization of the core, from the routed cell area of release 1.1
+# (2,546 x 1,273 um), within 1%
 [[goal]]
 figure = "die_area_um2"
-min = 3496000
-max = 3567000
+min = 3209000
+max = 3273000
