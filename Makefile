@@ -193,7 +193,7 @@ ci-early: $(BUILD)/scan_stitch/$(DESIGN).def
 
 # the test command of the README: every step runs, and the last line counts them
 CI_STEPS := ci-function bench-sim test-bench-sim equivalence-units test-equivalence-units \
-    prove-capture-gate test-prove-capture-gate ci-flow equivalence \
+    prove-capture-gate test-prove-capture-gate test-drc-summary ci-flow equivalence \
     test-equivalence-paired ci-early scan-check reset-check
 ci:
 	@passed=0; failed=0; \
@@ -252,6 +252,33 @@ test-equivalence-paired: $(BUILD)/scan_stitch/$(DESIGN).v
 
 test-measure:
 	@for test in tests/measure/*.sh; do $$test || exit 1; done
+
+# The kit's full DRC deck (its extra rules and density) and its antenna deck on
+# a final GDS, outside the sign-off command (which leaves out the extra rules
+# and density at this size and black-boxes the SRAMs). About two hours each at
+# four parts; the runner's own verdict fails on the density rules of an
+# unfilled block, so the summary judges the markers against the listed rules.
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+define kit_drc
+	rm -rf $(2) && mkdir -p $(2)
+	-python3 $(KIT_DRC) --path=$(abspath $(1)) --topcell=$(DESIGN) --run_dir=$(abspath $(2))/run $(3) > $(2)/drc.log 2>&1
+	$(PYTHON) scripts/drc_summary.py $(2)/run $(2)/drc.log --expect $(4) --csv $(2)/summary.csv
+endef
+.PHONY: drc-full drc-full-revb antenna-deck antenna-deck-revb test-drc-summary
+drc-full: $(BUILD)/final/$(DESIGN).gds
+	$(call kit_drc,$<,$(BUILD)/drc_full/revA,--mp=4 --density_thr=2,scripts/drc_expected.txt)
+
+drc-full-revb: $(REVB)/final/$(DESIGN).gds
+	$(call kit_drc,$<,$(BUILD)/drc_full/revB,--mp=4 --density_thr=2,scripts/drc_expected.txt)
+
+antenna-deck: $(BUILD)/final/$(DESIGN).gds
+	$(call kit_drc,$<,$(BUILD)/antenna_deck/revA,--antenna_only --density_thr=1,scripts/antenna_expected.txt)
+
+antenna-deck-revb: $(REVB)/final/$(DESIGN).gds
+	$(call kit_drc,$<,$(BUILD)/antenna_deck/revB,--antenna_only --density_thr=1,scripts/antenna_expected.txt)
+
+test-drc-summary:
+	tests/drc_summary_bad_input.sh
 
 # The whole sign-off: both revisions from a clean checkout, the command on
 # each, and the own checks on each layout. Every step runs, and the last line
