@@ -174,14 +174,16 @@ reset-check:
 test-reset-check:
 	tests/reset_x/bad_input.sh
 
-# k-induction proof behind the surviving mutant of the capture gate's test enable
-prove-capture-gate:
-	scripts/prove_capture_gate.sh
+# k-induction proofs behind the reasons of surviving mutants (9: the capture
+# gate's test enable; 22: the held write rank of the peak tracker)
+prove-survivors:
+	scripts/prove_survivor.sh capture_gate_hold
+	scripts/prove_survivor.sh peak_rank_hold
 
-test-prove-capture-gate:
-	tests/prove_capture_gate_bad_input.sh
+test-prove-survivors:
+	tests/prove_survivor_bad_input.sh
 
-.PHONY: prove-capture-gate test-prove-capture-gate
+.PHONY: prove-survivors test-prove-survivors
 
 # sign-off runs of CI, each in its own folder
 SIGNOFF_CONFIG := signoff/trammel_srch.toml
@@ -193,7 +195,7 @@ ci-early: $(BUILD)/scan_stitch/$(DESIGN).def
 
 # the test command of the README: every step runs, and the last line counts them
 CI_STEPS := ci-function bench-sim test-bench-sim equivalence-units test-equivalence-units \
-    prove-capture-gate test-prove-capture-gate test-drc-summary ci-flow equivalence \
+    prove-survivors test-prove-survivors test-drc-summary ci-flow equivalence \
     test-equivalence-paired ci-early scan-check reset-check
 ci:
 	@passed=0; failed=0; \

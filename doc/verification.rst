@@ -219,15 +219,17 @@ The sign-off command draws single mutants of the RTL and runs the testbench agai
      - caught
      - limit
    * - all modules
-     - 3 (1 set aside)
-     - 29 of 30 (96.7%)
+     - 2 (1 set aside)
+     - 28 of 30 (93.3%)
      - at least 85%
    * - control logic
      - 1
      - 19 of 20 (95%)
      - at least 70%
 
-Both figures are from the sign-off run of release 1.1 (run r09, on the layout of commit 11a9fba). The draw follows the RTL, so its numbers differ from release 1.0's, whose run at commit 36372de caught 28 of 30 and 19 of 20. Two mutants survive. They change internal state that never reaches a port, and the testbench, which sees only ports, cannot catch them. Each keeps the reason that it had in release 1.0 under its old number, given in brackets.
+Both figures are from the release runs of release 1.1 (run r10, commit c2b2b3a; the same in both revisions and in every sign-off run of r10). The draw follows the RTL, so its numbers differ from release 1.0's, whose run at commit 36372de caught 28 of 30 and 19 of 20. In run r09.3, on the same RTL and the same draw, the sign-off command proved mutant 22 equivalent and the figure was 29 of 30 (96.7%). In the runs of r10 its proof of that mutant did not end within the command's own limit, so mutant 22 counted as a survivor. The mutated netlists and models that the command wrote were the same, byte for byte, in r09.3 and r10; the problem that its solver logged differed from the first frames on. The project's own proof of the reason (below) passes.
+
+Three mutants survive. They change internal state that never reaches a port, and the testbench, which sees only ports, cannot catch them. Each keeps the reason that it had in release 1.0 under its old number, given in brackets. Two reasons are proved by ``make prove-survivors`` (``scripts/prove_survivor.sh``): a k-induction proof with the solver (depth 4, base case and induction step) on the unit's own RTL file, with reset low in the first cycle and high after it and every other input free. ``make test-prove-survivors`` shows each proof failing on a changed copy of its unit that breaks the property (two for the capture unit, one for the peak tracker), and the script failing when the solver or the source is missing or the proof name is unknown. Both targets run in ``make ci``.
 
 .. list-table::
    :header-rows: 1
@@ -238,17 +240,20 @@ Both figures are from the sign-off run of release 1.1 (run r09, on the layout of
      - reason it survives
    * - 9 (7)
      - test enable (``SCE``) of the capture clock gate stuck at 1
-     - The capture clock then runs on every edge. On an edge that the real gate blocks, ``wake_accept`` and the clock hold were low in the cycle before, so the capture unit loads nothing and its wake count holds. No register of ``snap_capture`` can change on such an edge. ``make prove-capture-gate`` proves this by k-induction (depth 4, base case and induction step) on ``rtl/snap_capture.sv`` itself, run on the free clock: on every edge after one on which neither ``wake_accept`` nor ``clock_hold`` was high, all 120 register bits of the unit keep their values (``formal/capture_gate_hold.sv``; reset low in the first cycle and high after it, all inputs free). ``make test-prove-capture-gate`` shows the proof failing on two changed copies of the unit (the wake-count edge counter counting on every edge, the sample byte loading on every edge) and when the solver or the source is missing. Both run in ``make ci``. The gate's enable in the top level is ``wake_accept | capture_clock_hold``, the same two terms. The proof covers the unit, not the gate cell: that the kit's latch-based gate passes an edge only when its enable was high before that edge is the cell's own function and is taken as given. Since release 1.0 a k-induction proof of this kind had been run only on a copy of the unit outside the repository; it now stands in the project.
+     - The capture clock then runs on every edge. On an edge that the real gate blocks, ``wake_accept`` and the clock hold were low in the cycle before, so the capture unit loads nothing and its wake count holds. No register of ``snap_capture`` can change on such an edge. Proved (``formal/capture_gate_hold.sv``): with ``rtl/snap_capture.sv`` on the free clock, on every edge after a cycle in which neither ``wake_accept`` nor ``clock_hold`` was high, all 120 register bits of the unit keep their values. The gate's enable in the top level is ``wake_accept | capture_clock_hold``, the same two terms. The proof covers the unit, not the gate cell: that the kit's latch-based gate passes an edge only when its enable was high before that edge is the cell's own function and is taken as given. Until release 1.1 a k-induction proof of this kind had been run only on a copy of the unit outside the repository; it now stands in the project.
+   * - 22 (22)
+     - the held value of ``rank_out`` in ``peak_track`` with bit 0 stuck at 0
+     - ``rank_out`` counts the four writes of a pilot's peaks and is held only on an edge without ``cand_end``, ``flush`` or ``writing``. Proved (``formal/peak_rank_hold.sv``): in ``rtl/peak_track.sv``, ``rank_out`` is 0 whenever ``writing`` is low. Bit 0 of the held value is therefore 0 whenever it is selected, and the mutant changes nothing. The sign-off command proved the mutant itself equivalent in r09.3 but not in r10 (above).
    * - 101 (102)
      - load condition of the DSP input data register (``take``) stuck at 1
-     - The register is used only while its word is valid. A word could wait in it only when a completed table entry meets a table write still pending, which needs a refused write grant. The grant is refused only while the search or the drift estimator reads the tables, and table words are held then. Coverage shows that this stall branch is never reached.
+     - The register is used only while its word is valid. A word could wait in it only when a completed table entry meets a table write still pending, which needs a refused write grant. The grant is refused only while the search or the drift estimator reads the tables, and table words are held then. Coverage shows that this stall branch is never reached. This reason rests on the RTL and on coverage and is not proved.
 
-The sign-off command set aside mutant 8 (read enable of the PN-state macro stuck at 1, release 1.0's survivor 9) by its rule for a RAM's idle pins, and proved mutant 22 (the held value of ``rank_out`` in ``peak_track``, release 1.0's survivor 22) equivalent. Two more mutants of release 1.0, the energy step of the drift estimator (all modules) and the condition that keeps a result from loading on the edge of an accepted wake (control logic), survived until the ``handshake`` run gained its wakes around the result edge.
+The sign-off command set aside mutant 8 (read enable of the PN-state macro stuck at 1, release 1.0's survivor 9) by its rule for a RAM's idle pins. Two more mutants of release 1.0, the energy step of the drift estimator (all modules) and the condition that keeps a result from loading on the edge of an accepted wake (control logic), survived until the ``handshake`` run gained its wakes around the result edge.
 
 Coverage
 --------
 
-The sign-off command measures line and branch coverage of the RTL over the nine runs (``--only coverage``). In the sign-off run of release 1.1 (run r09):
+The sign-off command measures line and branch coverage of the RTL over the nine runs (``--only coverage``). In the sign-off runs of release 1.1 (runs r09.3 and r10, the same figures):
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +306,7 @@ The sign-off command runs every bench run on the synthesized netlist and on the 
 
 Two checks of the project's own run on netlists. ``scripts/scan_shift_check.py`` traces the 8 scan chains from ``scan_in`` to ``scan_out``, checks that none ends on a synchronizer's first stage, and flushes a pattern through every chain in simulation with cell models generated from the kit's Liberty. On the final netlist of r04 the chains hold 1,093 and 1,094 flops and no bit differs. ``tests/scan/bad_input.sh`` shows it failing on a cut chain, two swapped scan inputs, a chain ending on a synchronizer and a flop with its clock tied low. The four-state reset check (``tests/reset_x/reset_x_tb.sv``) starts from all X, applies ``rst_n`` for 5 cycles and requires the seven control outputs to be known in each of the 500 idle cycles that follow. It passes on the RTL, the synthesized netlist and the final netlist, and ``tests/reset_x/bad_input.sh`` shows it failing on a flop without reset. Capture cycles in test mode and shift timing are not simulated.
 
-In the sign-off run of release 1.1 (run r09.3), gatesim passed its 18 items again, and rtl proved all 195 outputs and 7,114 of the 7,578 registers' next states, with 464 of 24,985 compare points (the correlator lanes' sums) resting on 20,000 random cycles. ``make equivalence`` proves the stitched netlist equal to the RTL with the equivalence tool (14 s), and ``make equivalence-final`` proves the routed netlist equal to the stitched one register by register (2 s). A proof of the routed netlist straight against the RTL, as release 1.0 had for revision B, did not end within 35 minutes in release 1.1 and was stopped. The scan chains hold 942 flops each, with no mismatch, and the reset check passes on the final netlist.
+In the sign-off runs of release 1.1 (runs r09.3 and r10, release runs included), gatesim passed its 18 items again, and rtl proved all 195 outputs and 7,114 of the 7,578 registers' next states, with 464 of 24,985 compare points (the correlator lanes' sums) resting on 20,000 random cycles. ``make equivalence`` proves the stitched netlist equal to the RTL with the equivalence tool (14 s), and ``make equivalence-final`` proves the routed netlist equal to the stitched one register by register (2 s). A proof of the routed netlist straight against the RTL, as release 1.0 had for revision B, did not end within 35 minutes in release 1.1 and was stopped. The scan chains hold 942 flops each, with no mismatch, and the reset check passes on the final netlist.
 
 Mutants and coverage are measured at 16 lanes only.
 
@@ -319,7 +324,7 @@ Three checks cover what the changes share in time or leave unchanged:
 Revision B
 ----------
 
-Revision B changes no RTL and no test, so the bench, the mutants and the coverage of its sign-off run (r05.2) are those of revision A, and they passed again there. Its routed netlist is checked as revision A's is: gatesim (18 items), rtl and equiv against the synthesized netlist, all passed in run r09.3, and ``make equivalence-revb`` proves it equal to the stitched netlist register by register, which ``make equivalence`` proves equal to the RTL. The scan shift check (942 flops a chain, no mismatch) and the four-state reset check pass on it too.
+Revision B changes no RTL and no test, so the bench, the mutants and the coverage of its sign-off run (r05.2) are those of revision A, and they passed again there. Its routed netlist is checked as revision A's is: gatesim (18 items), rtl and equiv against the synthesized netlist, all passed in runs r09.3 and r10, and ``make equivalence-revb`` proves it equal to the stitched netlist register by register, which ``make equivalence`` proves equal to the RTL. The scan shift check (942 flops a chain, no mismatch) and the four-state reset check pass on it too.
 
 The ECO's own checks compare revision B's final layout with revision A's. ``scripts/measure/eco_changes.py`` counts the standard cells added, removed, resized and moved by class, with fill on a line of its own, and fails when the count is above 1,500 or when any cell or net of the clock network, any flop, clock gate or SRAM changed. ``scripts/measure/clock_arrival_diff.py`` times both layouts at the slow corner and fails when any register, SRAM or clock-gate clock pin arrives more than 15 ps away from revision A. Their tests (``tests/measure/eco_changes_bad_input.sh``, ``tests/measure/clock_arrival_diff_bad_input.sh``) show each failing on broken inputs: a moved clock buffer, a resized flop, a clock wire shifted, a count over the limit, a missing or cut file, a register 20 ps late, a pin missing from one layout and an unparsed line. ``eco_changes.py`` does not see a logic cell that is rewired in place, a change of placement status alone, or signal nets that are routed again.
 
@@ -337,6 +342,6 @@ Known weaknesses
 - ``fa_data`` and ``dsp_out_data`` are not checked while their valid is low, and ``scan_out`` is not checked.
 - A search is aborted at one point only (``handshake``).
 - Sign-off runs the testbench in Verilator, which is two-state. The same runs pass in four states in the simulator (``make bench-sim``), and the reset check runs in four states.
-- Mutants 9 and 101 survive on reasons that rest on the RTL and on simulation, without a proof.
+- Mutant 101 survives on a reason that rests on the RTL and on coverage, without a proof. The proofs behind mutants 9 and 22 prove a property of one unit each; they do not run the mutant through the whole block. Whether the sign-off command proves mutant 22 equivalent varied between runs on the same inputs (r09.3 and r10), so the mutant figure of a sign-off run is 28 or 29 of 30.
 - The combiner's schedule assertion is checked in the simulator's runs only, not in sign-off's Verilator runs. It checks that the two squarer passes never meet; that the second pass reads the right lap of the ring is checked only through the energies at the ports.
 - The proof of each routed netlist goes through the stitched netlist. No single proof of a routed netlist against the RTL ended in release 1.1.
