@@ -124,7 +124,30 @@ The static IR drop inside the block, from its TopMetal1 pins at the workload's p
 Antennas
 --------
 
-The abstract carries, on each signal pin, the antenna gate area and the antenna diffusion area that the pin reaches inside the block, computed from the routed nets and the cells' LEF figures. Inputs reach between 0.109 and 0.315 um2 of gate (one port buffer or delay cell), and ``clk`` 1.451 um2. Outputs reach no gate and 0.709 um2 of diffusion (the port buffer's output). Of the 146 inputs, 31 also carry an ``sg13g2_antennanp`` diode inside the block (12 ``dsp_in_data`` bits, ``fa_ready``, 16 bits of the sample bus, ``rx_in_valid`` and ``scan_in[6]``, in both revisions of release 1.1), which adds its diffusion to the pin's figure. The router placed these diodes where its own wires needed them, so the set can change with any new layout. The other inputs have no diode inside the block, so the top's antenna check must count the metal that it routes to them against the gate area given. The partial metal areas of the block's own wires from each pin to its buffer are not in the abstract. Those wires were checked inside the block (antenna check of sign-off, no violation).
+The abstract carries, on each signal pin, the antenna gate area and the antenna diffusion area that the pin reaches inside the block, computed from the routed nets and the cells' LEF figures. Inputs reach between 0.109 and 0.315 um2 of gate (one port buffer or delay cell), and ``clk`` 1.451 um2. Outputs reach no gate and 0.709 um2 of diffusion (the port buffer's output). Of the 146 inputs, 31 also carry an ``sg13g2_antennanp`` diode inside the block (12 ``dsp_in_data`` bits, ``fa_ready``, 16 bits of the sample bus, ``rx_in_valid`` and ``scan_in[6]``, in both revisions of release 1.1), which adds its diffusion to the pin's figure. The router placed these diodes where its own wires needed them, so the set can change with any new layout. The other inputs have no diode inside the block, so the top's antenna check must count the metal that it routes to them against the gate area given. The partial metal areas of the block's own wires from each pin to its buffer are not in the abstract. Those wires were checked inside the block: the router's antenna check in sign-off found no violation, and the kit's antenna deck (rules Ant.a, Ant.c, Ant.g, Ant.h and Ant.i) found no marker in the GDS of either revision (run r10.3). The stricter antenna deck, which also counts a diode joined only through a higher metal, was not run.
+
+Fill and density
+----------------
+
+The block is delivered without metal fill and without active fill, and it draws nothing on TopMetal2. Its densities therefore lie under the kit's minimums, and the kit's density rules fire on the block's GDS (run r10.3, both revisions of release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density in the block
+     - kit's minimum
+   * - Activ
+     - 32.8%
+     - 35%
+   * - Metal1 to Metal5
+     - 25.8%, 13.5 to 13.6%, 16.4 to 16.6%, 15.6%, 11.6%
+     - 35%, also in every 800 um window
+   * - TopMetal1, TopMetal2
+     - 9.7%, 0%
+     - 25%
+
+The fill of the chip, over this block too, belongs to the top's fill flow, which must bring Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 to the kit's minimum densities, globally and in the windows of its rules. Fill over the block must keep to the kit's spacing from the block's shapes, as the kit's fill rules require. The block's timing was closed without the coupling of fill; the top's timing with fill is its own. The other markers of the kit's full deck on the block are Metal1 pin shapes off the grid inside the kit's SRAM layouts (5,120), which are the kit's; no rule of the main deck or of the extra rules fires.
 
 Reset and the sleep handshake
 -----------------------------

@@ -1,10 +1,212 @@
 Release notes
 =============
 
-Release 1.1, in preparation
----------------------------
+Release 1.1
+-----------
 
-Release 1.1 recovers area at the same function and ports (run records r08 and r09): 36,410 logic cells in place of 45,098, 844,119 um2 of routed cells in place of 1,003,762, 17.79 mW in place of 19.60 mW, on a die of 2,546 x 1,273 um derived again at 53% and 2:1. On the layouts of commit 11a9fba both configurations end SIGNOFF OPEN with only the locked die-area goal open, which still names release 1.0's outline (``signoff/pending``). The release run and this note follow once the limits name the new outline. The README gives the current figures.
+Release 1.1 is commit c2b2b3a. It recovers area at the same function and the same ports (run records r08 and r09), on a die derived again from the new routed cell area, and it was signed off from a clean checkout of that commit (run r10): ``make signoff`` ended ``13 passed, 0 failed``, ``signoff run --record`` wrote ``runs/signoff.csv`` (the same file as before), and ``signoff run --release`` passed on both configurations. The commits after c2b2b3a add the run record, this note and the README, and a second proof behind a surviving mutant (``make prove-survivors``). None of them changes the design, the flow, the constraints or the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - sign-off configuration
+     - verdict (run r10)
+   * - A, first stepping
+     - ``signoff/trammel_srch.toml``
+     - SIGNOFF PASS (30 checks passed), also with ``--release``
+   * - B, second stepping (ECO)
+     - ``signoff/trammel_srch_revb.toml``
+     - SIGNOFF PASS (31 checks passed), also with ``--release``
+
+Both revisions are delivered as the hand-off views of ``make handoff`` (see Integration, Hand-off views), built and checked in the release checkout (run r10.5: 0 failed for each revision). The layouts of r10 are the same, byte for byte in DEF and netlist, as those of runs r09.3 and r09.4.
+
+Figures
+~~~~~~~
+
+From the release runs and ``make signoff`` of r10 unless a row names another run. Timing is sign-off's, with extracted parasitics, 5% OCV, 0.25 ns setup and 0.05 ns hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+     - bar or limit
+   * - setup, func, slow / typical / fast (ns)
+     - +0.261 / +1.250 / +1.824
+     - +0.192 / +1.249 / +1.824
+     - 0
+   * - hold, func, slow / typical / fast (ns)
+     - +0.312 / +0.186 / +0.097
+     - +0.312 / +0.186 / +0.097
+     - 0
+   * - setup, shift, slow / typical / fast (ns)
+     - +18.144 / +20.300 / +21.539
+     - +18.141 / +20.298 / +21.538
+     - 0
+   * - hold, shift, slow / typical / fast (ns)
+     - +0.323 / +0.186 / +0.101
+     - +0.323 / +0.186 / +0.101
+     - 0
+   * - worst setup path
+     - ``slp_corr_ack`` to its synchronizer, within 3.0 ns
+     - ``dsp_in_valid`` at 4.4 ns
+     -
+   * - register to register, setup / hold (ns)
+     - +0.351 / +0.101
+     - +0.351 / +0.101
+     - ``make paths``
+   * - SRAM read, setup / hold (ns)
+     - +1.490 / +1.494
+     - +1.489 / +1.493
+     - ``make paths``
+   * - SRAM write, setup / hold (ns)
+     - +0.858 / +0.097
+     - +0.839 / +0.097
+     - ``make paths``
+   * - reset recovery / removal (ns)
+     - +0.501 / +0.324
+     - +0.494 / +0.326
+     - ``make paths``
+   * - DSP inputs and outputs, setup (ns)
+     - +1.192 and +3.369 at 3.4 ns
+     - +0.192 at 4.4 ns and +2.570 at 4.2 ns
+     - ``make paths``
+   * - clock insertion delay, slow / typical / fast (ns)
+     - 1.686 / 1.090 / 0.743
+     - same tree
+     - sign-off
+   * - register skew; SRAM clock lead (slow, extraction)
+     - 0.199 ns; 0.572 ns
+     - 0.200 ns; 0.571 ns
+     - ``make measure``
+   * - logic cells (sign-off count); cells after synthesis; registers
+     - 36,410; 37,515; 7,536
+     - same netlist
+     - at most 38,000 logic cells (release 1.1's bar)
+   * - routed standard-cell area
+     - 844,119 um2
+     - 844,119 um2
+     - at most 920,000 um2
+   * - die, utilization of the rows
+     - 2,546 x 1,273 um (3,241,058 um2), 52.91%
+     - same outline
+     - 3,209,000 to 3,273,000 um2, aspect 2:1
+   * - power, workload, typical corner
+     - 17.79 mW: clock 5.56, registers 10.85, logic 1.28, SRAMs 0.11
+     - 17.79 mW: the same groups
+     - no higher than release 1.0 (19.60 mW)
+   * - static IR drop
+     - 0.036% (0.43 mV)
+     - 0.036%
+     - 3% per rail
+   * - drift correction after capture end (bench)
+     - largest 16,732 cycles; 16,728 in the 32-pilot workload
+     - same RTL
+     - 22,000
+   * - ECO
+     - \-
+     - 97 cells moved, 0 added, removed or resized; fill 61 removed and 179 added (not counted); clock-network cells changed 0 of 1,290, clock nets rerouted 0 of 1,291; clock arrival at most +7.3 ps from A (0 of 7,554 pins above 15 ps)
+     - 1,500 cells; no clock-network change; 15 ps
+   * - function: bench, mutants, coverage
+     - 9 of 9 runs; 28 of 30 (93.3%) and 19 of 20 (95%); 99.3% of lines, 98.6% of branches
+     - same RTL
+     - 85% and 70%; 90%
+   * - equivalence
+     - stitched netlist = RTL; routed netlist = stitched netlist, register by register
+     - routed netlist = stitched netlist
+     - ``make equivalence``, ``equivalence-final``, ``equivalence-revb``
+   * - scan; reset
+     - 8 chains of 942 flops, no mismatch; no control output unknown after reset
+     - the same on B's netlist
+     - ``make scan-check``, ``make reset-check``
+   * - DRC (kit's main rules, sign-off), LVS, router antennas
+     - 0 markers, clean, 0 violations
+     - 0 markers, clean, 0 violations
+     - sign-off
+   * - kit's full DRC deck (extra and density rules), run r10.3
+     - no rule of the main deck or the extra rules fires; density under the minimums (no fill); 5,120 off-grid pin shapes inside the kit's SRAM layouts
+     - the same
+     - ``make drc-full``, ``make drc-full-revb``
+   * - kit's antenna deck, run r10.3
+     - 0 markers (Ant.a, Ant.c, Ant.g, Ant.h, Ant.i)
+     - 0 markers
+     - ``make antenna-deck``, ``make antenna-deck-revb``
+
+Logic cells by unit (``make synth-units``, run r09 at commit 11a9fba; the RTL of c2b2b3a is the same), against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - 1.0 (ed4d445)
+     - 1.1
+   * - sample-bus pass-through (``rx_pass``)
+     - 194
+     - 194
+   * - snapshot capture (``snap_capture``)
+     - 580
+     - 569
+   * - search sequencer (``search_ctrl``)
+     - 670
+     - 664
+   * - PN generator (``pn_gen``)
+     - 482
+     - 486
+   * - correlator array (``corr_array``, ``corr_lane``)
+     - 15,329
+     - 13,426
+   * - frequency combiner (``freq_comb``)
+     - 20,230
+     - 13,658
+   * - peak tracker (``peak_track``)
+     - 1,168
+     - 861
+   * - drift estimator (``drift_est``)
+     - 2,814
+     - 2,863
+   * - DSP link (``dsp_link``)
+     - 2,572
+     - 2,554
+   * - sleep interface (``slp_if``)
+     - 115
+     - 115
+   * - wrappers
+     - 429
+     - 434
+   * - top-level glue
+     - 294
+     - 217
+   * - total
+     - 44,877
+     - 36,041
+
+What changed from release 1.0, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change takes its cause from the area record of release 1.0 (run record r08) or from the trials of run record r09:
+
+- The frequency combiner squares with six squarers over two passes in place of twelve: the second lane of each pair is read from the running-sum ring one lap later, and the correlator array pairs lanes k and k+8. From the squarers on it handles one position a cycle (three half sums, totals and shifters in place of six). The first-half energies wait in a clock-gated queue without multiplexers, and pipeline stages were merged. The correction comes 4 cycles later in every bench run (r08, r09).
+- The peak tracker ranks one candidate a cycle (r08).
+- Clock gates replace the correlator array's hold multiplexers for the sample window, the lane sums and the segment chain (r08). The five enable gates gate the free clock with the array's enable, one gate from the root: cascaded behind the array's gate they cost 0.25 ns of insertion delay and left the sleep input at +0.030 ns (r09.1).
+- The die was derived again at 53% and 2:1 from the new routed cell area, 2,546 x 1,273 um (r09.0), and the locked limits follow it (commit 8c40b6d).
+- Flow: clock trunks at twice the spacing, and the nets that revision B routes again are routed in A under B's rule (Metal2 to Metal3, twice the spacing), since the ECO otherwise moved clock arrivals by 15.9 ps (r09.1, r09.2); the SRAM clock lead is aimed at 0.65 ns, since the shallower tree gave 0.597 ns (r09.2).
+- Checks added: the squarer schedule assertion (``make bench-sim``), the unit proofs against release 1.0 (``make equivalence-units``), the register-by-register proofs of the routed netlists (``make equivalence-final``, ``make equivalence-revb``), the proofs behind two surviving mutants (``make prove-survivors``), and the kit's full DRC and antenna decks as make targets judged by ``scripts/drc_summary.py``.
+
+Open or not run at this release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The design has 36,410 logic cells, 14% above the requirements' estimate of about 32,000 standard cells; the locked planned size of 64,000 cells differs from that estimate (``signoff/pending``, ``lock_cells_planned_size``).
+- No single proof of a routed netlist against the RTL ended in release 1.1 (stopped after 35 minutes, run r09.3). Each routed netlist is proved against the stitched netlist register by register, and the stitched netlist against the RTL. The sign-off's rtl check rests on 20,000 random cycles for 464 of 24,985 compare points.
+- The block has no metal or active fill, so the kit's density rules fail on it (run r10.3); fill is left to the top. The off-grid markers of the full deck lie inside the kit's SRAM layouts.
+- The stricter antenna deck that also counts diodes joined only through a higher metal was not run, and the abstract carries no partial metal areas on its pins.
+- The sign-off command's proof of mutant 22 did not repeat between runs on the same inputs (r09.3 and r10); the mutant figure of a sign-off run is 28 or 29 of 30. Mutant 101's reason is not proved.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.1: a clean checkout of c2b2b3a, ``make signoff`` (8 threads, the Makefile's default), then ``signoff run signoff/trammel_srch.toml --release`` and ``signoff run signoff/trammel_srch_revb.toml --release``, each with its own ``--out``, and ``make handoff``. The layouts repeat byte for byte at 8 threads. Release 1.0: a clean checkout of ed4d445; ``make layout`` and ``make layout-revb`` rebuild its layouts, and ``make handoff`` its views (not run again in r10). Release 1.0 was signed off against the limits of its time, which that commit holds (run r06). Its ``signoff lock`` against today's locked limits reports ``LOCK FAIL`` on one file, ``signoff/trammel_srch.limits.toml``, whose die-area goal now names release 1.1's outline (run r10.4). A sign-off run at ed4d445 today therefore fails its lock check, and release 1.0's verdict stands as recorded in r06, against its own limits file.
 
 Release 1.0
 -----------

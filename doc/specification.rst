@@ -367,7 +367,7 @@ Release 1.1 needs less area. Its cells measured 847,550 um2 routed on release 1.
    A = (827,959 + 847,550) / 0.53 = 3,161,338 um2
    H = 15 + sqrt(25 + A / 2) = 1,272.3 um
 
-so the die of release 1.1 is 2,546 x 1,273 um (3,241,058 um2), with a core of 2,526 x 1,253 um. The eastern third of the south edge starts at x = 1,697 um, and the south-edge pins other than ``rx_out`` lie from x = 1,720 um on. The locked die-area goal of the sign-off limits still names release 1.0's outline, so its minimum is listed as open until the limits follow.
+so the die of release 1.1 is 2,546 x 1,273 um (3,241,058 um2), with a core of 2,526 x 1,253 um. The eastern third of the south edge starts at x = 1,697 um, and the south-edge pins other than ``rx_out`` lie from x = 1,720 um on. The locked die-area goal of the sign-off limits names this outline: 3,209,000 to 3,273,000 um2, within 1% of it (release 1.0's limits named 3,496,000 to 3,567,000 um2). Rows utilization is 52.91% (run r10).
 
 Drift deadline
 ~~~~~~~~~~~~~~

@@ -217,3 +217,33 @@ Each row is a run that decided something. Slack is at the slow corner (1.08 V, 1
      - 0
      - 844,119
      - `r09 <r09_release11.rst>`_
+   * - r10.1
+     - c2b2b3a
+     - release 1.1: both revisions, make signoff from a clean checkout (13 of 13 steps; SIGNOFF PASS on both)
+     - +0.261 / +0.192 (sign-off)
+     - 0.00
+     - +0.097 (fast, sign-off)
+     - none
+     - 0
+     - 844,119
+     - `r10 <r10_release11.rst>`_
+   * - r10.2
+     - c2b2b3a
+     - record runs, then signoff run --release on both (SIGNOFF PASS); mutant 22 not proved by sign-off this time (28 of 30)
+     - +0.261 / +0.192 (sign-off)
+     - 0.00
+     - +0.097 (fast, sign-off)
+     - none
+     - 0
+     - 844,119
+     - `r10 <r10_release11.rst>`_
+   * - r10.3
+     - c2b2b3a
+     - both revisions, the kit's full DRC deck and antenna deck
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 but density (no fill) and the SRAMs' own pin shapes; antenna deck 0
+     - \-
+     - `r10 <r10_release11.rst>`_
