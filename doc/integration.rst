@@ -124,7 +124,7 @@ The static IR drop inside the block, from its TopMetal1 pins at the workload's p
 Antennas
 --------
 
-The abstract carries, on each signal pin, the antenna gate area and the antenna diffusion area that the pin reaches inside the block, computed from the routed nets and the cells' LEF figures. Inputs reach between 0.109 and 0.315 um2 of gate (one port buffer or delay cell), and ``clk`` 1.451 um2. Outputs reach no gate and 0.709 um2 of diffusion (the port buffer's output). Of the 146 inputs, 31 also carry an ``sg13g2_antennanp`` diode inside the block (12 ``dsp_in_data`` bits, ``fa_ready``, 16 bits of the sample bus, ``rx_in_valid`` and ``scan_in[6]``, in both revisions of release 1.1), which adds its diffusion to the pin's figure. The router placed these diodes where its own wires needed them, so the set can change with any new layout. The other inputs have no diode inside the block, so the top's antenna check must count the metal that it routes to them against the gate area given. The partial metal areas of the block's own wires from each pin to its buffer are not in the abstract. Those wires were checked inside the block: the router's antenna check in sign-off found no violation, and the kit's antenna deck (rules Ant.a, Ant.c, Ant.g, Ant.h and Ant.i) found no marker in the GDS of either revision (run r10.3). The stricter antenna deck, which also counts a diode joined only through a higher metal, was not run.
+The abstract carries, on each signal pin, the antenna gate area and the antenna diffusion area that the pin reaches inside the block, computed from the routed nets and the cells' LEF figures. Inputs reach between 0.109 and 0.315 um2 of gate (one port buffer or delay cell), and ``clk`` 1.451 um2. Outputs reach no gate and 0.709 um2 of diffusion (the port buffer's output). Of the 146 inputs, 31 also carry an ``sg13g2_antennanp`` diode inside the block (12 ``dsp_in_data`` bits, ``fa_ready``, 16 bits of the sample bus, ``rx_in_valid`` and ``scan_in[6]``, in both revisions of release 1.1), which adds its diffusion to the pin's figure. The router placed these diodes where its own wires needed them, so the set can change with any new layout. The other inputs have no diode inside the block, so the top's antenna check must count the metal that it routes to them against the gate area given. The partial metal areas of the block's own wires from each pin to its buffer are not in the abstract. Those wires were checked inside the block: the router's antenna check in sign-off found no violation, and the kit's antenna deck (rules Ant.a, Ant.c, Ant.g, Ant.h, Ant.i, and Ant.b and Ant.e on the cumulative metal from Metal1 to TopMetal2) found no marker in the GDS of either revision (run r10.3). The stricter antenna deck, which also counts a diode joined only through a higher metal, was not run.
 
 Fill and density
 ----------------

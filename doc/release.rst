@@ -130,7 +130,7 @@ From the release runs and ``make signoff`` of r10 unless a row names another run
      - the same
      - ``make drc-full``, ``make drc-full-revb``
    * - kit's antenna deck, run r10.3
-     - 0 markers (Ant.a, Ant.c, Ant.g, Ant.h, Ant.i)
+     - 0 markers (Ant.a to Ant.c, Ant.e, Ant.g to Ant.i)
      - 0 markers
      - ``make antenna-deck``, ``make antenna-deck-revb``
 

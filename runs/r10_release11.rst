@@ -174,7 +174,7 @@ The sign-off command runs the kit's main DRC rules with the SRAMs as black boxes
 
 They read the GDS files of the working build of r09.3, whose layouts are those of r10.1 (above). ``scripts/drc_summary.py`` counted the markers of each rule against ``scripts/drc_expected.txt`` and ``scripts/antenna_expected.txt``: PASS on all four.
 
-Antenna deck, both revisions: rules Ant.a, Ant.c, Ant.g, Ant.h and Ant.i ran, and none fired::
+Antenna deck, both revisions: rules Ant.a and Ant.c, Ant.b and Ant.e on the cumulative metal after each layer from Metal1 to TopMetal2 (with and without a diode on the net), and Ant.g, Ant.h and Ant.i ran, and none fired::
 
    KLayout DRC Check Passed: No DRC violations detected in the layout.
    drc summary: PASS (0 markers in 0 rules, all listed)
@@ -234,4 +234,6 @@ The one changed file is the die-area goal: release 1.0's limits name its own out
 r10.5: make ci and the hand-off views
 -------------------------------------
 
-``make ci`` on a clean clone of c2b2b3a with an empty HOME: ``14 passed, 0 failed`` in 7 min 43 s at 4 threads. ``make handoff`` in the release checkout (6.5 minutes, 07:38 to 07:45 UTC) built the views of both revisions (GDS, LEF abstract with pin antenna figures, Liberty and SPEF at three corners, netlists, resolved SDC of func and shift, pin orders) and its check passed every item: 148 ``ok`` lines, ``0 failed`` for each revision.
+``make ci`` on a clean clone of c2b2b3a with an empty HOME: ``14 passed, 0 failed`` in 7 min 43 s at 4 threads; on a clean clone of 2eb7677 (the record and notes of this run): the same, in 7 min 36 s.
+
+The new targets ran once end to end in the release checkout after r10.3: ``make antenna-deck-revb`` (17 minutes) ended ``drc summary: PASS (0 markers in 0 rules, all listed)``. ``make handoff`` in the release checkout (6.5 minutes, 07:38 to 07:45 UTC) built the views of both revisions (GDS, LEF abstract with pin antenna figures, Liberty and SPEF at three corners, netlists, resolved SDC of func and shift, pin orders) and its check passed every item: 148 ``ok`` lines, ``0 failed`` for each revision.
