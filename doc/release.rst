@@ -206,7 +206,7 @@ Open or not run at this release
 Rebuilding
 ~~~~~~~~~~
 
-Release 1.1: a clean checkout of c2b2b3a, ``make signoff`` (8 threads, the Makefile's default), then ``signoff run signoff/trammel_srch.toml --release`` and ``signoff run signoff/trammel_srch_revb.toml --release``, each with its own ``--out``, and ``make handoff``. The layouts repeat byte for byte at 8 threads. Release 1.0: a clean checkout of ed4d445; ``make layout`` and ``make layout-revb`` rebuild its layouts, and ``make handoff`` its views (not run again in r10). Release 1.0 was signed off against the limits of its time, which that commit holds (run r06). Its ``signoff lock`` against today's locked limits reports ``LOCK FAIL`` on one file, ``signoff/trammel_srch.limits.toml``, whose die-area goal now names release 1.1's outline (run r10.4). A sign-off run at ed4d445 today therefore fails its lock check, and release 1.0's verdict stands as recorded in r06, against its own limits file.
+Release 1.1: a clean checkout of c2b2b3a, ``make signoff`` (8 threads, the Makefile's default), then ``signoff run signoff/trammel_srch.toml --release`` and ``signoff run signoff/trammel_srch_revb.toml --release``, each with its own ``--out``, and ``make handoff``. The layouts repeat byte for byte at 8 threads. Release 1.0: a clean checkout of ed4d445; ``make layout`` and ``make layout-revb`` rebuild its layouts, and ``make handoff`` its views (run r10.6: revision A's DEF and netlist byte for byte those of run r06, the views of both revisions checked with 0 failed). Release 1.0 was signed off against the limits of its time, which that commit holds (run r06). Its ``signoff lock`` against today's locked limits reports ``LOCK FAIL`` on one file, ``signoff/trammel_srch.limits.toml``, whose die-area goal now names release 1.1's outline (run r10.4). A sign-off run at ed4d445 today therefore fails its lock check, and release 1.0's verdict stands as recorded in r06, against its own limits file.
 
 Release 1.0
 -----------

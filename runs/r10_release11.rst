@@ -237,3 +237,9 @@ r10.5: make ci and the hand-off views
 ``make ci`` on a clean clone of c2b2b3a with an empty HOME: ``14 passed, 0 failed`` in 7 min 43 s at 4 threads; on a clean clone of 2eb7677 (the record and notes of this run): the same, in 7 min 36 s.
 
 The new targets ran once end to end in the release checkout after r10.3: ``make antenna-deck-revb`` (17 minutes) ended ``drc summary: PASS (0 markers in 0 rules, all listed)``. ``make handoff`` in the release checkout (6.5 minutes, 07:38 to 07:45 UTC) built the views of both revisions (GDS, LEF abstract with pin antenna figures, Liberty and SPEF at three corners, netlists, resolved SDC of func and shift, pin orders) and its check passed every item: 148 ``ok`` lines, ``0 failed`` for each revision.
+
+r10.6: release 1.0 rebuilt
+--------------------------
+
+A clean clone of ed4d445 with an empty build folder: ``make layout layout-revb`` at 8 threads built both revisions of release 1.0 without error. Revision A's final DEF and netlist are the same, byte for byte, as those of the build of run r06 kept since (SHA-256 3cd592c8... and 86e02e45...). No kept build of revision B was at hand to compare with. ``make handoff`` then built and checked the views of both revisions: 148 ``ok`` lines, ``0 failed`` for each. The sign-off command was not run there: its lock check compares with today's locked limits and fails (r10.4).
+
