@@ -236,7 +236,7 @@ r10.5: make ci and the hand-off views
 
 ``make ci`` on a clean clone of c2b2b3a with an empty HOME: ``14 passed, 0 failed`` in 7 min 43 s at 4 threads; on a clean clone of 2eb7677 (the record and notes of this run): the same, in 7 min 36 s.
 
-The new targets ran once end to end in the release checkout after r10.3: ``make antenna-deck-revb`` (17 minutes) ended ``drc summary: PASS (0 markers in 0 rules, all listed)``. ``make handoff`` in the release checkout (6.5 minutes, 07:38 to 07:45 UTC) built the views of both revisions (GDS, LEF abstract with pin antenna figures, Liberty and SPEF at three corners, netlists, resolved SDC of func and shift, pin orders) and its check passed every item: 148 ``ok`` lines, ``0 failed`` for each revision.
+The new targets ran once end to end in the release checkout after r10.3: ``make antenna-deck-revb`` (17 minutes) ended ``drc summary: PASS (0 markers in 0 rules, all listed)``, and ``make drc-full`` on the release build's own GDS of revision A (1 h 48 min, 07:46 to 09:34 UTC) gave the same 14 rules with the same counts and densities as r10.3 and ended ``drc summary: PASS (5206 markers in 14 rules, all listed)``. ``make handoff`` in the release checkout (6.5 minutes, 07:38 to 07:45 UTC) built the views of both revisions (GDS, LEF abstract with pin antenna figures, Liberty and SPEF at three corners, netlists, resolved SDC of func and shift, pin orders) and its check passed every item: 148 ``ok`` lines, ``0 failed`` for each revision.
 
 r10.6: release 1.0 rebuilt
 --------------------------
