@@ -11,7 +11,7 @@ include flow/handoff.mk
 
 COMMON_INPUTS := flow/load.tcl flow/settings.tcl $(wildcard constraints/*.sdc) tools/tools.mk $(PNR_OPTIONS)
 
-.PHONY: all synth synth-units floorplan scan_swap pdn global_place scan_stitch place cts global_route route final layout layout-revb pictures pictures-revb timing-revb ci-flow check-floorplan test-floorplan-check clean FORCE
+.PHONY: all synth synth-units floorplan scan_swap pdn global_place spares scan_stitch place cts global_route route final layout layout-revb pictures pictures-revb timing-revb ci-flow check-floorplan test-floorplan-check clean FORCE
 all: place
 
 # A stage runs again only when the hash of its inputs changes. The hash file
@@ -66,7 +66,8 @@ $(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(DESIGN).v,$(wildcard flow/
 $(eval $(call layout_stage,scan_swap,$(BUILD)/floorplan/$(DESIGN).odb))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/$(DESIGN).odb))
 $(eval $(call layout_stage,global_place,$(BUILD)/pdn/$(DESIGN).odb))
-$(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/$(DESIGN).odb))
+$(eval $(call layout_stage,spares,$(BUILD)/global_place/$(DESIGN).odb,flow/spare_plan.txt))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/spares/$(DESIGN).odb))
 $(eval $(call layout_stage,place,$(BUILD)/scan_stitch/$(DESIGN).odb))
 $(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts/$(DESIGN).odb,eco/settings.tcl $(ECO_HOOKS) $(wildcard flow/pins/revb/*.txt)))
@@ -156,7 +157,7 @@ ci-flow: scan_stitch check-floorplan test-floorplan-check
 
 clean:
 	rm -rf $(BUILD)/rtl.f $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/timing_revb $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn \
-	    $(BUILD)/global_place $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/route \
+	    $(BUILD)/global_place $(BUILD)/spares $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/route \
 	    $(BUILD)/final $(BUILD)/handoff $(BUILD)/handoff_work $(EQUIVALENCE_DIR)
 
 # checks of the project's own on netlists

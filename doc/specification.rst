@@ -287,6 +287,88 @@ The eastern third of the south edge is kept free of macros, and the other south 
 
 The block grid has Metal1 rails, Metal5 stripes (over the macros too, crossing their Metal4 supply pins) and TopMetal1 stripes, which are the block's supply pins. Signals are routed on Metal1 to Metal5. Nothing is drawn on TopMetal2, which belongs to the top. Static IR drop is at most 3% per rail.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the base layers carry spare cells, so that a functional fix found after tapeout can be made in the metal layers alone. The fixes this block is likely to need are a control or register bit in any unit: a missing qualifier on an enable, a counter or comparison bit, a field bit of a report or of the DSP link. Such a fix takes one to four flops and ten to forty gates, and it may fall anywhere from the DSP link under the north gap to the finger output in the south-east. The spares are therefore spread evenly over the whole core, in small identical groups, rather than gathered for one planned fix.
+
+Each group holds one flop and ten logic gates of eight kinds, with three tie cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 10 16 34
+
+   * - kind
+     - cell
+     - count
+     - area (um2)
+     - connection
+   * - flop
+     - ``sg13g2_sdfrbp_1``
+     - 1
+     - 68.95
+     - D tied low, CLK on ``clk`` ahead of every clock gate, RESET_B on the block's reset, SCD and SCE in a scan chain, Q to the next flop's SCD, Q_N open
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - 10.89
+     - inputs tied low, output open
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 1
+     - 9.07
+     - as above
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 2
+     - 14.52
+     - as above
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 1
+     - 7.26
+     - as above
+   * - 2-input multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+     - as above
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 1
+     - 14.52
+     - as above
+   * - AND-OR-invert
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 9.07
+     - as above
+   * - OR-AND-invert
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 9.07
+     - as above
+   * - tie
+     - ``sg13g2_tielo``
+     - 3
+     - 21.77
+     - each drives at most eight spare inputs (the library's fanout limit)
+   * - group
+     -
+     - 14
+     - 183.25
+     -
+
+The flop has both outputs, so a fix can take either polarity, and a flop that must reset to 1 is made from Q_N with an inverted D. The flop is a scan flop with a reset on the free clock, so a flop that a fix uses is already clocked, reset and scan-tested, and the fix touches no clock or reset wiring.
+
+The groups stand on a lattice of 13 columns by 7 rows over the core, at a pitch of 194.3 um by 179.0 um, so that every point of the core is within about 133 um of a lattice point. A group is centred on the nearest free place to its lattice point: two stacked rows, clear of every placement blockage and at least 20 um from every macro, so that the SRAM read flops keep their places at the pins. A lattice point whose nearest free place is more than 10 um away (it lies on a macro) is moved there only if no group already stands within 80 um, and dropped otherwise. On the release outline this gives 78 groups, which the plan file fixes (the flow stops if the lattice gives another count): 78 flops, 780 logic gates and 234 tie cells, 14,294 um2 in all, or 1.7% of the standard-cell area of release 1.1 (844,119 um2). Every cell of the logic then has a group within 150 um, and a fix finds one flop and ten gates within that distance and four to six groups (four to six flops and forty to sixty gates) within 300 um, which is less than the wire that a Metal3 or Metal4 route can cover in a few per cent of the clock period.
+
+The groups are named after their lattice point (``spare_c05_r02``), and each cell after its group, kind and index (``spare_c05_r02_nand2_1``, ``spare_c05_r02_flop_0``). The tie nets are ``<group>_lo_0`` to ``_lo_2``. The spare check of the project lists every spare with its place, and every spare flop with its scan chain and position, for the change that uses them.
+
+The spares are created after the first global placement, before the scan chains are stitched and before the clock tree is built, so the tree, the reset net and the chains include the spare flops. Their places are held fixed through legalization, repair and routing. The logic spares, their tie cells and tie nets are marked ``dont_touch``, so that repair and buffer removal leave them as placed. The spare flops are left free of ``dont_touch``, because the clock tree builder cannot connect a cell that carries it.
+
+A later metal-only change picks, for each gate of its patch, the nearest spare of the kind, disconnects the inputs it needs from the group's tie net and connects them to the patch's nets, and gives the output a new net. A spare flop is used by moving its D from the tie net to the patch and loading Q or Q_N. Its clock, reset and scan connections stay as they are, and so does its Q connection to the next flop's SCD. Inputs that a patch leaves unused stay on the tie net. The change is then routed as an ECO on the routed database (incremental global route of the touched nets, detailed route, fill), and no cell is added, moved or resized.
+
 Timing budgets
 --------------
 

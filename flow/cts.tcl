@@ -32,14 +32,23 @@ $branch_net setSigType CLOCK
 set branch [odb::dbInst_create $block [$db findMaster $clock_root_buffer] sram_clock_root]
 [$branch findITerm A] connect $root_net
 [$branch findITerm X] connect $branch_net
-$branch setLocation {*}[$root getLocation]
+# The branch starts at the centroid of the SRAM clock pins, which gives it the
+# fewest levels to the ten macros spread over the die.
+set centre_x 0
+set centre_y 0
+foreach pin $sram_clock_pins {
+    set box [$pin getBBox]
+    incr centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+$branch setLocation [expr {$centre_x / [llength $sram_clock_pins]}] [expr {$centre_y / [llength $sram_clock_pins]}]
 $branch setPlacementStatus PLACED
 foreach pin $sram_clock_pins {
     $pin connect $branch_net
 }
 detailed_placement
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $sram_clock_buffers \
     -sink_clustering_size $clock_leaf_fanout -clk_nets [$branch_net getName] {*}[options_of clock_tree_synthesis]
 
 # port budgets from the built tree

@@ -64,6 +64,10 @@ set utilization_band {45.0 60.0}
 # follows the depth of the register tree (about 1.8 ns in release 1.1).
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
+# The SRAM branch starts at the centroid of the SRAM clock pins and is built of
+# large buffers only. With the spare flops the register tree came out 0.14 ns
+# shallower, and the branch as built before led it by only 0.40 ns (release 1.2).
+set sram_clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set clock_delay_buffer sg13g2_buf_8
 set clock_leaf_fanout 8
 set clock_skew_limit 0.1
