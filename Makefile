@@ -224,6 +224,20 @@ measure: $(MEASURE_DEF)
 measure-revb:
 	$(MAKE) --no-print-directory measure MEASURE_DEF=$(REVB_DEF) MEASURE_WORK=$(REVB)/measure
 
+# spare cells against the plan: counts, ties, clock, reset, scan and reach
+SPARES_DEF ?= $(FINAL_DEF)
+SPARES_WORK ?= $(BUILD)/measure/spares
+spares: $(SPARES_DEF)
+	@mkdir -p $(SPARES_WORK)
+	$(PYTHON) scripts/measure/spares.py $(SPARES_DEF) $(basename $(SPARES_DEF)).v --plan flow/spare_plan.txt --limit 150 \
+	    --table $(SPARES_WORK)/spares.tsv
+
+spares-revb:
+	$(MAKE) --no-print-directory spares SPARES_DEF=$(REVB_DEF) SPARES_WORK=$(REVB)/measure/spares
+
+spare-picture: $(FINAL_DEF)
+	$${PYTHON_EXE:-python3} scripts/spare_picture.py $(FINAL_DEF) $(BUILD)/final/spares.png
+
 # instances touched, clock network and clock arrivals of the ECO against revision A;
 # make signoff gives it the slow-corner parasitics of both sign-off runs
 ECO_PARASITICS ?= --parasitics extract
@@ -288,7 +302,7 @@ test-drc-summary:
 # counts them.
 SIGNOFF_CONFIG_REVB := signoff/trammel_srch_revb.toml
 SIGNOFF_SPEF = $(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef
-SIGNOFF_STEPS := signoff-a signoff-b measure measure-revb paths paths-revb eco-check-signoff equivalence-final equivalence-revb \
+SIGNOFF_STEPS := signoff-a signoff-b measure measure-revb spares spares-revb paths paths-revb eco-check-signoff equivalence-final equivalence-revb \
     scan-check-a scan-check-b reset-check-a reset-check-b
 signoff: layout layout-revb
 	@passed=0; failed=0; \
@@ -322,5 +336,5 @@ reset-check-a:
 reset-check-b:
 	$(MAKE) --no-print-directory reset-check RESET_TARGET=$(REVB)/final/$(DESIGN).v
 
-.PHONY: measure measure-revb paths paths-revb eco-check eco-check-signoff test-measure signoff signoff-a signoff-b \
+.PHONY: measure measure-revb spares spares-revb spare-picture paths paths-revb eco-check eco-check-signoff test-measure signoff signoff-a signoff-b \
     scan-check-a scan-check-b reset-check-a reset-check-b
