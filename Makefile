@@ -230,7 +230,7 @@ SPARES_WORK ?= $(BUILD)/measure/spares
 spares: $(SPARES_DEF)
 	@mkdir -p $(SPARES_WORK)
 	$(PYTHON) scripts/measure/spares.py $(SPARES_DEF) $(basename $(SPARES_DEF)).v --plan flow/spare_plan.txt --limit 150 \
-	    --table $(SPARES_WORK)/spares.tsv
+	    --placed $(BUILD)/spares/$(DESIGN).def --table $(SPARES_WORK)/spares.tsv
 
 spares-revb:
 	$(MAKE) --no-print-directory spares SPARES_DEF=$(REVB_DEF) SPARES_WORK=$(REVB)/measure/spares

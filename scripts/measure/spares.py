@@ -535,6 +535,7 @@ def main():
                         help="largest distance from a logic cell to a spare of each kind, um")
     parser.add_argument("--box", type=float, nargs=2, default=(40.0, 10.0), metavar=("WIDTH", "HEIGHT"),
                         help="largest outline of a group, um")
+    parser.add_argument("--placed", help="DEF of the stage that placed the spares, whose places must stand")
     parser.add_argument("--table", help="file for one line per spare instance")
     args = parser.parse_args()
 
@@ -548,6 +549,7 @@ def main():
         plan = read_plan(args.plan)
         design, components, units = read_def(args.def_file, lef_reader)
         netlist = read_netlist(args.netlist, lef)
+        placed = read_def(args.placed, lef_reader)[1] if args.placed else None
     except (Unreadable, OSError, ValueError) as error:
         print(f"spares: cannot check: {error}", file=sys.stderr)
         return 2
@@ -675,6 +677,20 @@ def main():
                           f"{args.box[0]:g} x {args.box[1]:g} um")
     findings.report(f"placement {fixed} of {len(spares)} spares FIXED, largest group {largest[0]:.2f} x "
                     f"{largest[1]:.2f} um (at most {args.box[0]:g} x {args.box[1]:g} um)")
+
+    if placed is not None:
+        kept = 0
+        for name, (_, _, master) in sorted(spares.items()):
+            before = placed.get(name)
+            now = components[name]
+            if before is None:
+                findings.fail(f"{name} is not in {args.placed}")
+            elif before[0] != now[0] or before[1] is None or now[1] is None or before[1][1:] != now[1][1:]:
+                where = [f"{view[0]} at {view[1][1:] if view[1] else 'no place'}" for view in (before, now)]
+                findings.fail(f"{name} was {where[0]} when placed, is {where[1]}")
+            else:
+                kept += 1
+        findings.report(f"kept {kept} of {len(spares)} spares with the master, place and orientation of {args.placed}")
 
     if args.table:
         Path(args.table).parent.mkdir(parents=True, exist_ok=True)

@@ -125,6 +125,11 @@ expect tied_reset 1 "^FAIL def: $flop RESET_B traces to .*sg13g2_tiehi" "$work/t
 edit unchain unchained "$flop"
 expect unchained 1 "^FAIL (def|netlist): $flop is on no scan chain" "$work/unchained.def" "$work/unchained.v"
 
+# a spare moved by a site since it was placed
+awk -v name="${group}_nand2_1" '$2 == name && $5 == "FIXED" {$7 += 480} {print}' "$good" > "$work/placed.def"
+expect kept_place 0 "^kept 1092 of 1092 spares" "$good" "$netlist" --placed "$good"
+expect moved_spare 1 "^FAIL ${group}_nand2_1 was sg13g2_nand2_1 at" "$good" "$netlist" --placed "$work/placed.def"
+
 # distance limit below what the lattice gives
 expect near_limit 1 "^FAIL [a-z0-9]+: [0-9]+ cells farther than 50 um" "$good" "$netlist" --limit 50
 
