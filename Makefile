@@ -297,6 +297,22 @@ antenna-deck-revb: $(REVB)/final/$(DESIGN).gds
 test-drc-summary:
 	tests/drc_summary_bad_input.sh
 
+# A release's base layout, rebuilt from its commit in a folder of its own and
+# compared with the sums that the release recorded (runs/release_sums/*.sha256).
+RELEASE_SUMS = runs/release_sums/$(RELEASE).sha256
+.PHONY: rebuild-release release-sums
+rebuild-release:
+	@test -n "$(RELEASE)" -a -n "$(COMMIT)" || { echo "usage: make rebuild-release RELEASE=1.2 COMMIT=<commit>"; exit 2; }
+	scripts/rebuild_release.sh $(COMMIT) $(BUILD)/release_$(RELEASE) $(RELEASE_SUMS)
+
+release-sums: layout layout-revb
+	@test -n "$(RELEASE)" || { echo "usage: make release-sums RELEASE=1.2"; exit 2; }
+	@mkdir -p $(dir $(RELEASE_SUMS))
+	@{ echo "# release $(RELEASE): written by make release-sums from a build of the release commit"; \
+	    cd $(BUILD) && sha256sum final/$(DESIGN).def final/$(DESIGN).v final/$(DESIGN).odb \
+	        revb/final/$(DESIGN).def revb/final/$(DESIGN).v revb/final/$(DESIGN).odb; } > $(abspath $(RELEASE_SUMS))
+	@cat $(RELEASE_SUMS)
+
 # The whole sign-off: both revisions from a clean checkout, the command on
 # each, and the own checks on each layout. Every step runs, and the last line
 # counts them.
