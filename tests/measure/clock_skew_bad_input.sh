@@ -32,9 +32,16 @@ table=$work/good/arrivals.tsv
 expect missing 2 "no file" "$work/none.def" --work "$work/missing"
 expect timeout 2 "did not finish" "$good" --work "$work/timeout" --timeout 2
 
-# the gate u_gate_peak renamed in the layout
+# the gate u_gate_peak renamed in the layout: the gate of the new name is on
+# no branch list, which stops the measurement before u_gate_peak is missed
 sed 's/u_gate_peak\.u_cell/u_gate_spare.u_cell/g' "$good" > "$work/no_gate.def"
-expect no_gate 2 "no clock gate u_gate_peak.u_cell" "$work/no_gate.def" --work "$work/no_gate"
+expect no_gate 2 "clock gate u_gate_spare.u_cell is on no branch list" "$work/no_gate.def" --work "$work/no_gate"
+
+# the gate u_gate_peak taken out of the layout, with its pins on every net
+awk '/^COMPONENTS [0-9]+ ;/ {print "COMPONENTS", $2 - 1, ";"; next}
+     /^ *- u_gate_peak\.u_cell / {next}
+     {gsub(/ \( u_gate_peak\.u_cell [A-Z_]+ \)/, ""); print}' "$good" > "$work/gate_removed.def"
+expect gate_removed 2 "no clock gate u_gate_peak.u_cell in" "$work/gate_removed.def" --work "$work/gate_removed"
 
 # table of a run that broke off
 head -n 4000 "$table" > "$work/broken.tsv"
