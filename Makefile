@@ -267,8 +267,15 @@ paths-revb:
 test-equivalence-paired: $(BUILD)/scan_stitch/$(DESIGN).v
 	tests/equivalence_paired_bad_input.sh
 
+# every test runs, and the last line counts them
 test-measure:
-	@for test in tests/measure/*.sh; do $$test || exit 1; done
+	@passed=0; failed=0; \
+	for test in tests/measure/*.sh; do \
+	    echo "== $$test"; \
+	    if $$test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "test failed: $$test"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # The kit's full DRC deck (its extra rules and density) and its antenna deck on
 # a final GDS, outside the sign-off command (which leaves out the extra rules
