@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of TRAMMEL-SRCH was reviewed against TRAMMEL-SRCH implementation requirements before design work started. Every finding was shown with a concrete failing case, and the plan was fixed for each one without easing a requirement. Findings R1 to R10 come from that review. C1 to C4 were found later by reading the plan again and were fixed in the same way. The fixes are part of the Specification, Interface and Search arithmetic chapters.
+The plan of TRAMMEL-SRCH was reviewed against TRAMMEL-SRCH implementation requirements before design work started. Every finding was shown with a concrete failing case, and the plan was fixed for each one without easing a requirement. Findings R1 to R10 come from that review. C1 to C4 were found later by reading the plan again and were fixed in the same way. S1 and S2 come from working the spare-cell plan of release 1.2 (Specification, Spare cells) through the floorplan, the library limits and the clock tree in the same way. The fixes are part of the Specification, Interface and Search arithmetic chapters.
 
 The review also recomputed the following and found them sound: the bus format and word rate, the capture length, the bank layout and 128-bit read, the fixed lane taps at 16 lanes, 130 cycles a round and 16,840 cycles a search, the PN-state table, the energy and peak-list sizes, SRAM clock to output and the read budget, the port budgets of both revisions, the row widths against the core, the pin counts of every edge, the one-cycle 2.8 mm hop, the clock fanout, IR drop with a TopMetal1 feed, the reset values of every port, and about 300 of the 1,500 ECO instances for the pin move.
 
@@ -86,3 +86,13 @@ The last column names the testbench run or the layout run that covers a finding 
      - medium
      - A candidate must lie strictly above its earlier position neighbour and the lower-numbered bins, and not below its later neighbour and the higher-numbered bins.
      - Bench run ``paths``.
+   * - S1
+     - The spare plan tied every input of a group to one tie cell. A group has 21 tied inputs (the flop's D and 20 gate inputs), and the library's fanout limit is 8, so each group would have broken the sign-off fanout check, and repair would have buffered the tie nets of cells that must stay as placed.
+     - medium
+     - Each group has three ``sg13g2_tielo`` cells of at most eight loads each, marked ``dont_touch`` with their nets like the logic spares. The spare flops stay free of ``dont_touch``, which would stop the clock tree builder.
+     - ``make spares`` on both revisions of run r11 (1,638 inputs on ties), and the sign-off electrical check of run r11.
+   * - S2
+     - With the 78 spare flops on the free clock, some of them far from other registers, the register tree came out 0.14 ns shallower at the slow corner, and the SRAM clock branch, built as before from the tree's root, led the registers by 0.40 ns. The read paths and the hold into the SRAMs were planned with a lead of 0.65 ns, and the flow requires at least 0.55 ns.
+     - medium
+     - The SRAM branch starts at the centroid of the SRAM clock pins and is built of ``sg13g2_buf_8`` and ``sg13g2_buf_16`` alone. The lead is 0.62 ns after routing.
+     - The clock tree stage's lead check, and ``make measure`` on both revisions of run r11 (lead 0.618 ns, 0.583 to 0.657).

@@ -3,7 +3,7 @@ Integration
 
 TRAMMEL-SRCH is delivered as one flat hard block, ``trammel_srch``, in two revisions. Revision A ships on the first stepping. Revision B serves the second stepping, in which the finger demodulators sit below the block and the DSP route is longer. Both revisions have the same outline, the same ports, the same cells and the same clock tree. They differ only in the place of the sample-bus outputs and in the DSP link budgets (see `Revision B`_).
 
-The outline of release 1.1 is a 2:1 rectangle of 2,546 x 1,273 um with the long side east-west, derived at 53% utilization from the routed cell area of release 1.1's RTL (see Specification, Sizes and margins). The core is inset 10 um. Release 1.0 had 2,658 x 1,329 um.
+The outline of releases 1.1 and 1.2 is a 2:1 rectangle of 2,546 x 1,273 um with the long side east-west, derived at 53% utilization from the routed cell area of release 1.1's RTL (see Specification, Sizes and margins). The core is inset 10 um. Release 1.0 had 2,658 x 1,329 um.
 
 Edges and pins
 --------------
@@ -96,7 +96,7 @@ Every minimum delay is 0 ns, so the top must give each input at least the hold t
 Clock
 -----
 
-``clk`` is the only clock, at 117.96 MHz in ``func`` and 25 MHz in ``shift``. The block's clock tree is built and routed, so the top drives ``clk`` as a leaf pin and must allow for the block's insertion delay when it balances the block against its own registers. The mean arrival at the block's registers, from the ``clk`` pin, is, within 3 ps, the same in both revisions (run r09.3):
+``clk`` is the only clock, at 117.96 MHz in ``func`` and 25 MHz in ``shift``. The block's clock tree is built and routed, so the top drives ``clk`` as a leaf pin and must allow for the block's insertion delay when it balances the block against its own registers. The mean arrival at the block's registers, from the ``clk`` pin, is, within 3 ps, the same in both revisions (release 1.2, run r11):
 
 .. list-table::
    :header-rows: 1
@@ -104,13 +104,13 @@ Clock
    * - corner
      - mean insertion delay
    * - slow (1.08 V, 125 C)
-     - 1.686 ns
+     - 1.723 ns
    * - typical (1.20 V, 25 C)
-     - 1.090 ns
+     - 1.143 ns
    * - fast (1.32 V, -40 C)
-     - 0.743 ns
+     - 0.808 ns
 
-The registers at the ports lie within 0.122 ns of the mean, and the skew over all registers is 0.214 ns at the slow corner (sign-off). Eight clock gates sit one gate from the root: three for sets of units and five for register enables inside the correlator array and the frequency combiner. The SRAM clock pins are on a branch of their own that reaches them 0.572 ns (0.535 to 0.622) before the registers' mean arrival at the slow corner with the flow's extraction, which serves the SRAM read paths and the hold into the SRAMs. This branch is inside the block and needs nothing from the top. The Liberty views give every port's timing against the ``clk`` pin with the insertion delay included.
+The registers at the ports lie within 0.133 ns of the mean (sign-off), and the skew over all registers is 0.251 ns at the slow corner with the flow's extraction. Eight clock gates sit one gate from the root: three for sets of units and five for register enables inside the correlator array and the frequency combiner. The 78 spare flops sit on the free clock, ahead of every gate. The SRAM clock pins are on a branch of their own, from the centroid of their pins, that reaches them 0.618 ns (0.583 to 0.657) before the registers' mean arrival at the slow corner with the flow's extraction, which serves the SRAM read paths and the hold into the SRAMs. This branch is inside the block and needs nothing from the top. The Liberty views give every port's timing against the ``clk`` pin with the insertion delay included.
 
 Supply
 ------
@@ -119,12 +119,12 @@ The block has one supply, VDD and VSS at 1.2 V nominal. Its supply pins are TopM
 
 The top joins the block from TopMetal2: its horizontal stripes cross the block's TopMetal1 pins and connect to them by TopVia2 at the crossings (in OpenROAD, a macro grid over the block with ``add_pdn_connect -layers {TopMetal1 TopMetal2}`` and no stripes of its own on TopMetal1). Every TopMetal1 pin shape should be reached, because the block's own drop figure assumes that each is fed.
 
-The static IR drop inside the block, from its TopMetal1 pins at the workload's power (17.8 mW), is 0.43 mV (0.036%) on each rail in both revisions (run r09.3). Of the requirements' 3% per rail, the rest (2.96%) is left to the top's grid down to the block's pins.
+The static IR drop inside the block, from its TopMetal1 pins at the workload's power (18.9 mW), is at most 0.66 mV (0.055%) on either rail in both revisions (run r11). Of the requirements' 3% per rail, the rest (2.94%) is left to the top's grid down to the block's pins.
 
 Antennas
 --------
 
-The abstract carries, on each signal pin, the antenna gate area and the antenna diffusion area that the pin reaches inside the block, computed from the routed nets and the cells' LEF figures. Inputs reach between 0.109 and 0.315 um2 of gate (one port buffer or delay cell), and ``clk`` 1.451 um2. Outputs reach no gate and 0.709 um2 of diffusion (the port buffer's output). Of the 146 inputs, 31 also carry an ``sg13g2_antennanp`` diode inside the block (12 ``dsp_in_data`` bits, ``fa_ready``, 16 bits of the sample bus, ``rx_in_valid`` and ``scan_in[6]``, in both revisions of release 1.1), which adds its diffusion to the pin's figure. The router placed these diodes where its own wires needed them, so the set can change with any new layout. The other inputs have no diode inside the block, so the top's antenna check must count the metal that it routes to them against the gate area given. The partial metal areas of the block's own wires from each pin to its buffer are not in the abstract. Those wires were checked inside the block: the router's antenna check in sign-off found no violation, and the kit's antenna deck (rules Ant.a, Ant.c, Ant.g, Ant.h, Ant.i, and Ant.b and Ant.e on the cumulative metal from Metal1 to TopMetal2) found no marker in the GDS of either revision (run r10.3). The stricter antenna deck, which also counts a diode joined only through a higher metal, was not run.
+The abstract carries, on each signal pin, the antenna gate area and the antenna diffusion area that the pin reaches inside the block, computed from the routed nets and the cells' LEF figures. Inputs reach between 0.109 and 0.315 um2 of gate (one port buffer or delay cell), and ``clk`` 1.451 um2. Outputs reach no gate and 0.709 um2 of diffusion (the port buffer's output). Of the 146 inputs, 19 also carry an ``sg13g2_antennanp`` diode inside the block (5 ``dsp_in_data`` bits and 14 bits of the sample bus, in both revisions of release 1.2, run r11; 31 in release 1.1), which adds its diffusion to the pin's figure. The router placed these diodes where its own wires needed them, so the set can change with any new layout. The other inputs have no diode inside the block, so the top's antenna check must count the metal that it routes to them against the gate area given. The partial metal areas of the block's own wires from each pin to its buffer are not in the abstract. Those wires were checked inside the block: the router's antenna check in sign-off found no violation, and the kit's antenna deck (rules Ant.a, Ant.c, Ant.g, Ant.h, Ant.i, and Ant.b and Ant.e on the cumulative metal from Metal1 to TopMetal2) found no marker in the GDS of either revision (run r10.3 for release 1.1, run r11.4 for release 1.2). The stricter antenna deck, which also counts a diode joined only through a higher metal, was not run.
 
 Fill and density
 ----------------
@@ -159,7 +159,7 @@ Reset and the sleep handshake
 Test
 ----
 
-The block has full scan in 8 chains of 942 flops, from ``scan_in[7:0]`` to ``scan_out[7:0]``. The chains are stitched by location after placement, so their order is given by the hand-off netlist, and it is the same in both revisions. The test-mode protocol is:
+The block has full scan in 8 chains of 951 or 952 flops (78 of them spare flops), from ``scan_in[7:0]`` to ``scan_out[7:0]``. The chains are stitched by location after placement, so their order is given by the hand-off netlist, and it is the same in both revisions. The test-mode protocol is:
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,27 @@ The block has full scan in 8 chains of 942 flops, from ``scan_in[7:0]`` to ``sca
      - 0
      - one or more pulses
 
-``test_mode`` bypasses the reset synchronizer, so that ``rst_n`` acts directly, and opens the three clock gates of the units. The five gates that stand for register enables open with ``scan_en``, so they pass every shift clock, and in capture their enables act as in functional operation. The SRAMs are disabled while ``scan_en`` is high and keep their contents. Every chain was shifted through on the routed netlist of each revision, with no mismatch (``make scan-check``, run r09.3).
+``test_mode`` bypasses the reset synchronizer, so that ``rst_n`` acts directly, and opens the three clock gates of the units. The five gates that stand for register enables open with ``scan_en``, so they pass every shift clock, and in capture their enables act as in functional operation. The SRAMs are disabled while ``scan_en`` is high and keep their contents. Every chain was shifted through on the routed netlist of each revision, with no mismatch (``make scan-check``, run r11).
+
+Spare cells
+-----------
+
+From release 1.2 the block carries 78 groups of spare cells in its base layers, placed on a lattice over the whole core (see Specification, Spare cells). Each group holds one scan flop with a reset (``sg13g2_sdfrbp_1``), ten logic gates (two inverters, a buffer, two NAND2, a NOR2, a 2-input multiplexer, an XOR2, an AND-OR-invert and an OR-AND-invert gate) and three ``sg13g2_tielo`` cells, which tie every spare input low. Every standard cell of the logic has a spare flop and a spare of each logic kind within 150 um in either revision (at most 137.9 um, run r11).
+
+The spare flops are part of the block for the top as for test. They are clocked by ``clk`` ahead of every clock gate, reset by the block's reset and stitched into the scan chains, so the chains are 951 or 952 flops long from release 1.2 on. A spare flop holds 0 in functional operation and shifts like any other flop in test. The spare logic gates have no load and drive no net. The hand-off netlist contains every spare under its own name (``spare_c05_r02_nand2_1``: group, kind, index), and ``make spares`` lists them with their places and, for the flops, their scan chain and position (``build/measure/spares/spares.tsv``).
+
+A later functional fix uses the spares in the metal layers only: it takes the spare's inputs off the group's tie net, connects them and the output to the patch's nets, and routes the changed nets as an ECO on the release's routed database. No cell is added, moved or resized, and the clock, reset and scan wiring of a spare flop stays as it is. A top that integrates such a revision takes the block's new views, whose pins and outline are unchanged.
+
+Rebuilding a release's base layout
+----------------------------------
+
+A metal-only change starts from the routed database of the release it patches, and that database is rebuilt rather than kept. The build is deterministic for a given commit, tool versions (tools/README.rst) and thread count, so a later checkout, whose RTL or scripts may have changed, rebuilds an earlier release's layouts from that release's own commit:
+
+.. code-block:: sh
+
+   make rebuild-release RELEASE=1.2 COMMIT=<release commit>
+
+The target exports the release commit's files into ``build/release_1.2/source``, builds both revisions there into ``build/release_1.2/build`` at 8 threads, and compares the final DEF, netlist and database of each revision with the sums that the release recorded in ``runs/release_sums/1.2.sha256`` (written by ``make release-sums`` from the release build). The ECO then reads ``build/release_1.2/build/final/trammel_srch.odb``, and its sign-off configuration freezes the base layers against that folder's final DEF.
 
 Hand-off views
 --------------
@@ -221,4 +241,4 @@ Revision B is made by an ECO on the routed database of revision A, with the RTL,
 - ``rx_out_data`` and ``rx_out_valid`` move from the east edge to the eastern third of the south edge, in the same order, with the output delay of 3.8 ns unchanged;
 - the DSP link budgets become 4.4 ns for inputs and 4.2 ns for outputs.
 
-Each moved pin keeps its port buffer, which moved with it into the row above the pin. The outline, every other pin, the supply pins and the clock tree stay as in revision A, and the clock arrival of every flop at the slow corner is within 7.3 ps of revision A (run r09.3). A top that integrates revision B uses revision B's views alone. Its Liberty views differ from revision A's only in the timing of the moved outputs and in the DSP budgets of its SDC.
+Each moved pin keeps its port buffer, which moved with it into the row above the pin. The outline, every other pin, the supply pins and the clock tree stay as in revision A, and the clock arrival of every flop at the slow corner is within 5.6 ps of revision A (run r11). A top that integrates revision B uses revision B's views alone. Its Liberty views differ from revision A's only in the timing of the moved outputs and in the DSP budgets of its SDC.

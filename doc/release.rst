@@ -1,6 +1,207 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 89b1d79. It adds spare cells to the base layers of revision A, which revision B inherits through its ECO, so that a functional fix found later can be made in the metal layers alone (Specification, Spare cells; run record r11). The RTL, the testbench and its cases, the constraints, the port budgets, the outline and the sign-off configuration are those of release 1.1. From a clean checkout of 89b1d79, ``make signoff`` ended ``15 passed, 0 failed``, and ``signoff run --release`` passed on both configurations after ``signoff run --record`` had written ``runs/signoff.csv`` for the new layouts (run r11). The commits after 89b1d79 add the run record, this note, the README and the integration notes. None of them changes the design, the flow, the constraints or the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - sign-off configuration
+     - verdict (run r11)
+   * - A, first stepping
+     - ``signoff/trammel_srch.toml``
+     - SIGNOFF PASS (30 checks passed), also with ``--release``
+   * - B, second stepping (ECO)
+     - ``signoff/trammel_srch_revb.toml``
+     - SIGNOFF PASS (31 checks passed), also with ``--release``
+
+Spares
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A and B (run r11, ``make spares``, ``make spares-revb``)
+     - bar
+   * - groups; spare flops; spare logic gates
+     - 78; 78 ``sg13g2_sdfrbp_1``; 780 of eight kinds (156 inverters, 78 buffers, 156 NAND2, 78 NOR2, 78 MUX2, 78 XOR2, 78 AOI21, 78 OAI21), and 234 tie cells
+     - at least 64 flops, 500 gates of six kinds
+   * - spare area
+     - 14,294 um2 (flops 5,378, gates 7,218, ties 1,698), 1.65% of 868,415 um2 of standard cells
+     - 1.0% to 2.0%
+   * - largest distance from a cell of the logic to a spare flop; to a spare of each logic kind
+     - 132.9 um; 132.8 to 137.9 um (MUX2 137.9 um, at a port buffer on the east edge)
+     - 150 um
+   * - ties, loads, clock, reset, scan
+     - 1,638 spare inputs on tie cells alone, 858 outputs unloaded; every spare flop on ``clk`` ahead of the clock gates, on the block's reset and in a chain
+     - the plan
+   * - places
+     - every spare FIXED, at the master, place and orientation that the spares stage gave it
+     - the plan
+   * - scan chains
+     - 951 or 952 flops (942 in 1.1), no mismatch in the shift check
+     - ``make scan-check``
+
+Figures
+~~~~~~~
+
+From the release runs and ``make signoff`` of r11, beside release 1.1 (r10). Timing is sign-off's, with extracted parasitics, 5% OCV, 0.25 ns setup and 0.05 ns hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1, A / B
+     - 1.2, A
+     - 1.2, B
+   * - setup, func, slow / typical / fast (ns)
+     - +0.261 / +1.250 / +1.824; B +0.192 at slow
+     - +0.223 / +1.197 / +1.757
+     - +0.221 / +1.196 / +1.756
+   * - worst setup path, func, slow
+     - ``slp_corr_ack`` (A), ``dsp_in_valid`` at 4.4 ns (B)
+     - ``slp_corr_ack`` to its synchronizer, within 3.0 ns
+     - the same
+   * - hold, func, slow / typical / fast (ns)
+     - +0.312 / +0.186 / +0.097
+     - +0.271 / +0.152 / +0.073
+     - +0.271 / +0.152 / +0.073
+   * - worst hold path, fast
+     - into ``u_pnstate`` (A)
+     - ``rx_in_data[88]`` to its first register
+     - the same
+   * - recovery, shift, slow / typical / fast (ns); worst setup of shift
+     - +18.144 / +20.300 / +21.539
+     - +16.580 / +19.319 / +20.894 (``rst_n`` to a spare flop)
+     - +16.590 / +19.324 / +20.896
+   * - hold, shift, slow / typical / fast (ns)
+     - +0.323 / +0.186 / +0.101
+     - +0.271 / +0.152 / +0.073
+     - +0.271 / +0.152 / +0.073
+   * - register to register; SRAM read; SRAM write; reset recovery and removal (ns, ``make paths``)
+     - +0.351 / +0.101; +1.490 / +1.494; +0.858 / +0.097; +0.501 / +0.324 (A)
+     - +1.015 / +0.096; +1.530 / +1.442; +0.845 / +0.093; +0.522 / +0.407 (setup / hold)
+     - +1.015 / +0.096; +1.530 / +1.442; +0.835 / +0.093; +0.518 / +0.408
+   * - DSP inputs and outputs, setup (ns)
+     - +1.192 and +3.369 at 3.4 ns (A); +0.192 at 4.4 ns and +2.570 at 4.2 ns (B)
+     - +1.499 and +3.304 at 3.4 ns; hold +0.182 and +0.306
+     - +0.498 at 4.4 ns and +2.501 at 4.2 ns; hold +0.183 and +0.306
+   * - clock insertion delay, slow / typical / fast (ns)
+     - 1.686 / 1.090 / 0.743
+     - 1.723 / 1.143 / 0.808
+     - 1.725 / 1.144 / 0.808
+   * - port-register skew (slow); SRAM clock lead (slow, extraction)
+     - 0.122 ns; 0.572 ns
+     - 0.129 ns; 0.618 ns (0.583 to 0.657)
+     - 0.131 ns; 0.618 ns
+   * - logic cells (sign-off count); cells after synthesis; registers
+     - 36,410; 37,515; 7,536
+     - the same netlist, and the spares of the layout
+     - the same
+   * - routed standard-cell area
+     - 844,119 um2
+     - 868,415 um2
+     - 868,415 um2
+   * - utilization of the rows (``make measure``)
+     - 52.91%
+     - 53.68%
+     - 53.68%
+   * - power, workload, typical corner: total; clock, registers, logic, SRAMs (mW)
+     - 17.79; 5.56, 10.85, 1.28, 0.11
+     - 18.86; 6.24, 11.23, 1.28, 0.11
+     - 18.85; 6.24, 11.23, 1.28, 0.11
+   * - static IR drop
+     - 0.036% (0.43 mV)
+     - 0.055% (0.66 mV)
+     - 0.055%
+   * - drift correction after capture end (bench)
+     - largest 16,732 cycles
+     - the same RTL
+     - the same
+   * - ECO
+     - 97 moved; clock arrival at most +7.3 ps from A
+     - \-
+     - 97 cells moved (port buffers), 0 added, removed or resized; fill 62 removed and 193 added (not counted); clock-network cells changed 0 of 1,297, clock nets rerouted 0 of 1,298; clock arrival at most +5.6 ps from A (0 of 7,632 clock pins above 15 ps)
+   * - function: bench, mutants, coverage
+     - 9 of 9; 93.3% and 95%; 99.3% and 98.6%
+     - 9 of 9; 28 of 30 (93.3%) and 19 of 20 (95%); 99.3% of lines and 98.6% of branches
+     - the same RTL
+   * - equivalence
+     - stitched = RTL; routed = stitched
+     - stitched netlist with spares = RTL; routed = stitched, register by register (7,622 stores)
+     - routed = stitched
+   * - DRC (kit's main rules, sign-off), LVS, router antennas
+     - 0, clean, 0
+     - 0 markers, clean, 0 violations
+     - 0 markers, clean, 0 violations
+
+Area by group, revision A (``scripts/area_classes.py`` with the cells' LEF sizes, on the final DEF of r10 and of r11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.1 (um2)
+     - 1.2 (um2)
+     - of it spares (um2)
+   * - scan flops
+     - 478,860
+     - 484,394
+     - 5,378
+   * - logic gates (XOR, AND-OR, multiplexers, NAND to OR, inverters, buffers)
+     - 276,124
+     - 284,006
+     - 7,218
+   * - tie cells
+     - 17,259
+     - 18,942
+     - 1,698
+   * - clock tree and clock gates
+     - 26,205
+     - 31,863
+     -
+   * - repair buffers (setup, hold, slew and load)
+     - 36,607
+     - 40,425
+     -
+   * - port and scan-enable buffers, antenna diodes
+     - 9,063
+     - 8,785
+     -
+   * - standard cells
+     - 844,119
+     - 868,415
+     - 14,294
+
+The standard cells grew by 24,297 um2: 14,294 um2 of spares, 5,657 um2 of clock tree and 3,818 um2 of repair buffers. The clock tree reaches 78 more sinks, several of them in corners of the core that hold no other register, and it was built of larger buffers (1,289 cells against 1,282). Hold repair added 331 buffers and delay cells (1,029 against 698).
+
+Total power rose by 1.06 mW, and the clock cost of the spare flops accounts for it. The 78 spare flops take 0.40 mW themselves (in the registers group), because they sit ahead of every clock gate and see every edge, where most flops of the block sit behind a gate. The clock tree takes 0.68 mW more (6.24 against 5.56 mW) for the reach to them and its larger buffers. The spare gates switch nothing, and the logic group is unchanged at 1.28 mW.
+
+What changed from release 1.1, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A layout stage between global placement and scan stitching creates the spares at their lattice places, so that the clock tree, the reset net and the chains take the spare flops (``flow/spares.tcl``, plan in ``flow/spare_plan.txt``).
+- The SRAM clock branch starts at the centroid of the SRAM clock pins and is built of large buffers only. With the spare flops the register tree came out 0.14 ns shallower, and the branch built as before led the registers by only 0.40 ns (r11.0, design review S2).
+- Checks added: the spare check on both layouts (``make spares``, ``make spares-revb``, in ``make signoff``) with its bad-input test, the spare map (``make spare-picture``), and the rebuild of a release's layouts from its commit against recorded sums (``make rebuild-release``, ``make release-sums``; ``runs/release_sums/1.2.sha256``).
+
+Open or not run at this release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No metal-only change has been made with the spares yet; the procedure in the integration notes is the plan for the next one.
+- Power is 6% above release 1.1, from the spare flops on the free clock and the tree that reaches them. No power bar applies.
+- The open items of release 1.1 stand: 36,410 logic cells, 14% above the requirements' estimate (``signoff/pending``); no single proof of a routed netlist against the RTL; no metal or active fill in the block; the stricter antenna deck not run and no partial metal areas in the abstract; the sign-off command's proof of mutant 22 varies between runs (28 of 30 in every run of r11); mutant 101's reason not proved.
+- The kit's full DRC deck ran on the layouts of release 1.2 as rebuilt on a new machine (run r11.6, the same DEF, netlist and database byte for byte), not in the release checkout: no rule of the main deck or of the extra rules fired on either revision, and the same density rules and SRAM pin shapes as in release 1.1 are listed. ``tests/measure/sram_clock_offset_bad_input.sh`` fails its good case on release 1.2 and stays in as a listed miss (Verification, Release 1.2), so ``make test-measure`` ends ``7 passed, 1 failed``.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.2: a clean checkout of 89b1d79, ``make signoff`` (8 threads), then ``signoff run --release`` on each configuration with its own ``--out``, and ``make handoff``. From any later checkout, ``make rebuild-release RELEASE=1.2 COMMIT=89b1d79`` rebuilds both layouts from that commit's files and compares them with ``runs/release_sums/1.2.sha256`` (see Integration, Rebuilding a release's base layout).
+
 Release 1.1
 -----------
 

@@ -361,7 +361,7 @@ Each group holds one flop and ten logic gates of eight kinds, with three tie cel
 
 The flop has both outputs, so a fix can take either polarity, and a flop that must reset to 1 is made from Q_N with an inverted D. The flop is a scan flop with a reset on the free clock, so a flop that a fix uses is already clocked, reset and scan-tested, and the fix touches no clock or reset wiring.
 
-The groups stand on a lattice of 13 columns by 7 rows over the core, at a pitch of 194.3 um by 179.0 um, so that every point of the core is within about 133 um of a lattice point. A group is centred on the nearest free place to its lattice point: two stacked rows, clear of every placement blockage and at least 20 um from every macro, so that the SRAM read flops keep their places at the pins. A lattice point whose nearest free place is more than 10 um away (it lies on a macro) is moved there only if no group already stands within 80 um, and dropped otherwise. On the release outline this gives 78 groups, which the plan file fixes (the flow stops if the lattice gives another count): 78 flops, 780 logic gates and 234 tie cells, 14,294 um2 in all, or 1.7% of the standard-cell area of release 1.1 (844,119 um2). Every cell of the logic then has a group within 150 um, and a fix finds one flop and ten gates within that distance and four to six groups (four to six flops and forty to sixty gates) within 300 um, which is less than the wire that a Metal3 or Metal4 route can cover in a few per cent of the clock period.
+The groups stand on a lattice of 13 columns by 7 rows over the core, at a pitch of 194.3 um by 179.0 um, so that every point of the core is within about 132 um of a lattice point. A group is centred on the nearest free place to its lattice point: two stacked rows, clear of every placement blockage and at least 20 um from every macro, so that the SRAM read flops keep their places at the pins. A lattice point whose nearest free place is more than 10 um away (it lies on a macro) is moved there only if no group already stands within 80 um, and dropped otherwise. On the release outline this gives 78 groups, which the plan file fixes (the flow stops if the lattice gives another count): 78 flops, 780 logic gates and 234 tie cells, 14,294 um2 in all, or 1.65% of the routed standard-cell area of release 1.2 (868,415 um2, run r11). A second flop in every group would take the spares to 2.3% of the standard-cell area, above the 2% that the spares may take, so the flops come one a group, and a fix that needs more takes them from the neighbouring groups. Every cell of the logic then has a spare of every kind within 150 um (at most 137.9 um, run r11). A fix finds one flop and ten gates within that distance, and within 300 um of a cell stand 2 to 10 groups, 8 for the median cell (run r11, every 20th cell counted), which give a fix of a few flops and a few tens of gates its spares at one lattice pitch or so.
 
 The groups are named after their lattice point (``spare_c05_r02``), and each cell after its group, kind and index (``spare_c05_r02_nand2_1``, ``spare_c05_r02_flop_0``). The tie nets are ``<group>_lo_0`` to ``_lo_2``. The spare check of the project lists every spare with its place, and every spare flop with its scan chain and position, for the change that uses them.
 

@@ -321,6 +321,26 @@ Three checks cover what the changes share in time or leave unchanged:
 - The peak tracker now ranks one candidate a cycle. ``make equivalence-units`` proves it equal to release 1.0's peak tracker with the second candidate held invalid, and proves the correlator lane, whose enables became clock gates, equal to release 1.0's lane behind clock gates built from those enables. Both proofs keep the equivalence tool's control rule on. ``make test-equivalence-units`` shows the proof failing on a peak tracker whose comparison takes ties.
 - The correlator array's new lane order and the combiner's one position a cycle change cycle behaviour inside the block, so they are covered by the bench alone, at the ports.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the layout and changes no RTL, test, case or constraint, so the bench, mutants and coverage are those of release 1.1. The sign-off command's equivalence checks (rtl and equiv) and ``make equivalence`` pass with the spares in the netlist, because with ``scan_en`` held at 0 a spare flop loads only the next flop's scan input and a spare gate loads nothing. ``make equivalence-final`` pairs 7,622 stores of the routed netlist with those of the stitched netlist, 78 more than in release 1.1 (the spare flops).
+
+The spares are checked by ``scripts/measure/spares.py`` (``make spares``, ``make spares-revb``, both in ``make signoff``) on the final DEF and netlist against the plan file ``flow/spare_plan.txt``:
+
+- the groups and the cells of each, by kind and master, and the same spares in the DEF and the netlist;
+- every spare logic input and every spare flop's D on a net driven by a tie cell alone, and every spare output without a load, in both views;
+- every spare flop's clock traced through the tree to ``clk`` without a clock gate, its reset to the same source as the block's other reset flops, its SCE to ``scan_en``, and each on exactly one of the 8 scan chains, traced from ``scan_in`` to ``scan_out``;
+- the distance from every standard cell of the logic (fill and decap aside) to the nearest spare flop and to the nearest spare of each logic kind, against 150 um;
+- every spare placed FIXED, each group within 40 x 10 um, and with ``--placed`` every spare at the master, place and orientation that the spares stage gave it.
+
+``tests/measure/spares_bad_input.sh`` (in ``make test-measure``) shows it failing on a floating input (in both views, and in the netlist alone), an output that drives a net, a missing group, a spare flop clocked behind a clock gate, a spare flop reset by a tie cell, a spare flop taken out of its chain, a spare moved by one site since it was placed and a distance limit of 50 um, and stopping with exit 2 on a missing DEF, a missing netlist and an unknown plan entry. It does not see the following: distances are straight lines between cell centres and ignore the detours around macros; any tie cell is accepted, not only the group's own, and the limit of eight loads a tie is left to the sign-off command's fanout check; a clock path of buffers and inverters from ``clk`` passes whatever its depth, and the spare flops' clock arrival is judged only by the sign-off command; the reset source is the one that most flops share; a chain with an odd number of inverters passes; and cells are recognised by the kit's master names.
+
+Two tests of ``make test-measure`` failed when the whole set first ran on release 1.2 (run r11.6):
+
+- ``tests/measure/clock_skew_bad_input.sh``, case ``no_gate``, had failed since release 1.1. Release 1.1 added a check that every clock gate of the layout is on a branch list, and the case, which renames ``u_gate_peak`` in the layout, now stops there instead of at the missing gate that it expected. ``make test-measure`` stopped at the first failing test, so the tests after it had not run either. The case now expects the branch-list error, a new case ``gate_removed`` takes the gate out of the layout and reaches the missing-gate error, and ``make test-measure`` runs every test and counts them. The test passes, 8 of 8 cases.
+- ``tests/measure/sram_clock_offset_bad_input.sh``, case ``good``, fails on release 1.2 and is kept as a listed miss. The case measures the clock-tree DEF with placement estimates and expects the SRAMs at least 0.5 ns ahead of the registers. Release 1.2's clock-tree DEF reads 0.482 ns there (0.450 to 0.533 by SRAM), while the flow's own check after the tree read 0.571 ns and the final layout, with the flow's extraction, reads 0.618 ns (``make measure``, in ``make signoff``). The estimates at the clock-tree stage differ by 0.09 ns between the measurement script and the flow, and the test's good case rests on the lower one. The three broken-input cases of the test pass.
+
 Revision B
 ----------
 
@@ -345,3 +365,4 @@ Known weaknesses
 - Mutant 101 survives on a reason that rests on the RTL and on coverage, without a proof. The proofs behind mutants 9 and 22 prove a property of one unit each; they do not run the mutant through the whole block. Whether the sign-off command proves mutant 22 equivalent varied between runs on the same inputs (r09.3 and r10), so the mutant figure of a sign-off run is 28 or 29 of 30.
 - The combiner's schedule assertion is checked in the simulator's runs only, not in sign-off's Verilator runs. It checks that the two squarer passes never meet; that the second pass reads the right lap of the ring is checked only through the energies at the ports.
 - The proof of each routed netlist goes through the stitched netlist. No single proof of a routed netlist against the RTL ended in release 1.1.
+- ``tests/measure/sram_clock_offset_bad_input.sh`` fails its good case on release 1.2 (listed above, Release 1.2): the script's reading of the SRAM lead on the clock-tree DEF, with placement estimates, is 0.09 ns lower than the flow's reading at the same stage, and the lead of the final layout is held to 0.5 ns by ``make measure`` alone (0.618 ns in r11).

@@ -247,3 +247,73 @@ Each row is a run that decided something. Slack is at the slow corner (1.08 V, 1
      - 0 but density (no fill) and the SRAMs' own pin shapes; antenna deck 0
      - \-
      - `r10 <r10_release11.rst>`_
+   * - r11.0
+     - 191206d
+     - spares stage added; the clock tree stage stopped on the SRAM clock lead (0.402 ns)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r11 <r11_release12.rst>`_
+   * - r11.0 B
+     - 191206d
+     - SRAM branch from the pins' centroid, large buffers; both revisions routed in one pass; whole sign-off of A (all but record)
+     - +0.223 (sign-off)
+     - 0.00
+     - +0.073 (fast, sign-off)
+     - none
+     - 0
+     - 868,415
+     - `r11 <r11_release12.rst>`_
+   * - r11.1
+     - 4a2c5b2
+     - record runs on both revisions (SIGNOFF PASS), figures committed as 89b1d79
+     - +0.223 / +0.221 (sign-off)
+     - 0.00
+     - +0.073 (fast, sign-off)
+     - none
+     - 0
+     - 868,415
+     - `r11 <r11_release12.rst>`_
+   * - r11.2
+     - 89b1d79
+     - release 1.2: both revisions, make signoff from a clean checkout (15 of 15 steps; SIGNOFF PASS on both)
+     - +0.223 / +0.221 (sign-off)
+     - 0.00
+     - +0.073 (fast, sign-off)
+     - none
+     - 0
+     - 868,415
+     - `r11 <r11_release12.rst>`_
+   * - r11.3
+     - 89b1d79
+     - signoff run --release on both (SIGNOFF PASS)
+     - +0.223 / +0.221 (sign-off)
+     - 0.00
+     - +0.073 (fast, sign-off)
+     - none
+     - 0
+     - 868,415
+     - `r11 <r11_release12.rst>`_
+   * - r11.4
+     - 89b1d79
+     - the kit's antenna deck on both revisions (its full deck on A was cut off); hand-off views; rebuild from the commit
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (antenna deck)
+     - \-
+     - `r11 <r11_release12.rst>`_
+   * - r11.6
+     - 89b1d79 (layouts rebuilt at 18443b3)
+     - release 1.2 rebuilt on new machines, equal to the recorded sums; SIGNOFF PASS on both again; make test-measure 7 passed, 1 failed; the kit's full deck on both revisions
+     - +0.223 / +0.221 (sign-off)
+     - 0.00
+     - +0.073 (fast, sign-off)
+     - none
+     - 0 of the main and extra rules; density and SRAM pin shapes listed
+     - 868,415
+     - `r11 <r11_release12.rst>`_
