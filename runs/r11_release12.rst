@@ -301,7 +301,9 @@ The comparison was seen to fail once: with one digit of the first sum changed, `
 r11.5: CI
 ---------
 
-``.ci/run`` on a clean clone of 89b1d79 with an empty HOME, 4 threads: ``14 passed, 0 failed`` in 5 min 15 s. Its flow step runs the spares stage (78 groups, 1,092 cells, 13 lattice points dropped) and stitches 8 chains of 951 and 952 flops. CI_HEAD_TEXT
+``.ci/run`` on a clean clone of 89b1d79 with an empty HOME, 4 threads: ``14 passed, 0 failed`` in 5 min 15 s. Its flow step runs the spares stage (78 groups, 1,092 cells, 13 lattice points dropped) and stitches 8 chains of 951 and 952 flops.
+
+On the second machine of r11.6, ``.ci/run`` on a clean clone of 9560ea3 (the release 1.2 documents; no design, flow, constraint or sign-off file changed since 89b1d79) with an empty HOME, ``CI=true``, 4 threads and no standard input: ``14 passed, 0 failed`` in 10 min 28 s, with the same spares and chains.
 
 r11.6: the release rebuilt and checked again on new machines
 -------------------------------------------------------------
