@@ -187,7 +187,7 @@ The drift deadline counts edges from the edge that samples the last (4,096th) ca
 Finger assignments
 ------------------
 
-After a completed search, the block sends up to four finger assignment words on ``fa_data``, one for each of the four strongest paths at or above the threshold (see Search arithmetic, Fingers), strongest first. A search with no path at or above the threshold sends none. The words do not wait for ``slp_corr_req`` or its acknowledge, and nothing else waits for them.
+After a completed search, the block sends one finger assignment word on ``fa_data`` for each of the fingers, the strongest paths at or above the threshold (see Search arithmetic, Fingers), strongest first. If ``FINGER_LIMIT`` was 0 when the search started, it sends every finger, up to four. If it was 1 to 3, it sends at most that many, the strongest ones, so a search with fewer fingers than the limit sends all of them. The last word that a search sends has bit 45 set. A search with no path at or above the threshold sends none. The words do not wait for ``slp_corr_req`` or its acknowledge, and nothing else waits for them.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ After a completed search, the block sends up to four finger assignment words on 
    * - 47:46
      - finger index, 0 for the strongest
    * - 45
-     - last word of this search
+     - last word sent for this search
    * - 44:39
      - offset-list index of the pilot
    * - 38:30
@@ -258,7 +258,7 @@ The offset list and the PN-state table are read by the search, so table writes a
 - A table-write packet whose header arrives while the block is not idle is held: its header is taken, and ``dsp_in_ready`` stays low until the block is next idle.
 - A table-write packet that is still open at capture end is held from capture end until the block is next idle. The search runs on the tables as they stand, and its report has the ``tables_open`` flag set.
 
-A held packet cannot time out. Register packets are never held, and a register write during a search takes effect at the next search, because the search copies the registers when it starts. A register read whose header is taken while the reply of the previous read has not yet been sent waits: ``dsp_in_ready`` stays low after its header until that reply has been sent, and the words after it wait with it.
+A held packet cannot time out. Register packets are never held. A write to ``THRESHOLD``, ``PHASE_STEP``, ``ENERGY_SHIFT`` or ``FINGER_LIMIT`` during a search takes effect at the next search, because the search copies these four registers when it starts. A read returns the register as written, not the copy. A register read whose header is taken while the reply of the previous read has not yet been sent waits: ``dsp_in_ready`` stays low after its header until that reply has been sent, and the words after it wait with it.
 
 Packets to the DSP
 ~~~~~~~~~~~~~~~~~~
@@ -344,6 +344,11 @@ Registers are 32 bits wide. Bits not listed read as zero and ignore writes. A wr
      - RW
      - 0x00000400
      - 15:0 cycles a packet may pause before it counts as truncated
+   * - 0x06
+     - ``FINGER_LIMIT``
+     - RW
+     - 0x00000000
+     - 1:0 largest number of finger assignment words that a search sends, 0 for up to four (see `Finger assignments`_)
    * - 0x10
      - ``STATUS``
      - RO, write clears
@@ -361,6 +366,8 @@ Registers are 32 bits wide. Bits not listed read as zero and ignore writes. A wr
      - 1:0 activity (0 idle, 1 capture, 2 search, 3 result computation)
 
 The search number is 1 for the first search after reset and counts up by one at each search start, wrapping from 255 to 0.
+
+``FINGER_LIMIT`` was added in release 1.3, in revision A and revision B alike.
 
 Offset list and PN-state table
 ------------------------------
@@ -395,7 +402,7 @@ Requests on one resource
      - the order is free, and neither changes the other's data
    * - wake against a capture, search, result computation or result handshake
      - see `Wake during capture or search`_ and Wake
-   * - register write against a search
+   * - write to ``THRESHOLD``, ``PHASE_STEP``, ``ENERGY_SHIFT`` or ``FINGER_LIMIT`` against a search
      - takes effect at the next search
    * - reply against report on ``dsp_out``
      - whole packets in the order they became ready, the reply first when both became ready together

@@ -40,7 +40,7 @@ The peak tracker keeps the four strongest candidates (energy, position, bin) of 
 Drift
 ~~~~~
 
-After the last pilot, the drift estimator takes the strongest path at or above ``THRESHOLD`` and reads its early and late energies (one half-chip either side, same bin, same pilot) from the energy memory. It interpolates the path's position, subtracts the wake count and rounds the correction to 1/8 chip. A path at position 0 or 63 is reported at the edge position without interpolation, and the result says so. The correction and bin are presented on the south pins with ``slp_corr_req``, and up to four finger assignments are sent on ``fa_data``.
+After the last pilot, the drift estimator takes the strongest path at or above ``THRESHOLD`` and reads its early and late energies (one half-chip either side, same bin, same pilot) from the energy memory. It interpolates the path's position, subtracts the wake count and rounds the correction to 1/8 chip. A path at position 0 or 63 is reported at the edge position without interpolation, and the result says so. The correction and bin are presented on the south pins with ``slp_corr_req``, and up to four finger assignments, or at most ``FINGER_LIMIT`` of them, are sent on ``fa_data``.
 
 Report
 ~~~~~~
@@ -482,6 +482,8 @@ RTL freeze
 The RTL was frozen as of commit a52032a for release 1.0, and the whole sign-off run on the layout built from it (run r04) found nothing that called for an RTL change. The die outline was fixed from that layout's cell area at the same point. A later change to the RTL needs its reason from a report, a review finding or a failing test.
 
 Release 1.1 changed the RTL for area. Each change takes its reason from the area record of release 1.0 (run record r08), keeps every port's values and their order, and passes the unchanged testbench. The units whose cycle behaviour did not change are proved equal to those of release 1.0 (peak tracker, correlator lane), and the combiner's shared squarers are held to their schedule by an assertion. The outline was derived again from the new routed cell area, as at RTL freeze.
+
+Release 1.3 adds one register, ``FINGER_LIMIT`` (Interface, Registers), which caps the number of finger assignment words that a search sends at one to three. The DSP link holds the register and copies it at search start, as it copies ``THRESHOLD``, and the drift estimator sends no more finger words than the copy allows. With ``FINGER_LIMIT`` at its reset value of 0 the ports behave as in release 1.2. Revision A and revision B both carry the change.
 
 Revision B
 ----------

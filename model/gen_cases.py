@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the testbench cases into tests/cases/ from the reference model.
+"""Write the testbench cases into tests/cases/, or the folder given, from the reference model.
 
 Each run gets a command script (NAME.txt) and a sample store (NAME.hex) of
 24-bit sample pairs. Run from anywhere; the output is deterministic.
@@ -69,11 +69,11 @@ class Scenario:
         i0, q0, i1, q1 = tm.capture_samples(paths, noise, count, self.rng, samples)
         return self.add_samples(tm.sample_pairs(i0, q0, i1, q1))
 
-    def write(self):
-        os.makedirs(CASES, exist_ok=True)
-        script = os.path.join(CASES, self.name + ".txt")
+    def write(self, folder=CASES):
+        os.makedirs(folder, exist_ok=True)
+        script = os.path.join(folder, self.name + ".txt")
         if self.store:
-            with open(os.path.join(CASES, self.name + ".hex"), "w") as handle:
+            with open(os.path.join(folder, self.name + ".hex"), "w") as handle:
                 handle.write("// " + GENERATED + "\n")
                 handle.write("".join("%06x\n" % value for value in self.store))
             self.lines.insert(1, "samples %s.hex 0" % self.name)
@@ -971,13 +971,149 @@ def run_backpressure():
     return s
 
 
+def run_finger_limit():
+    s = Scenario("finger_limit", 1010)
+    s.command("limit", 200000)
+    count = 19
+    pilots = [(3, 21, 5, 1), (12, 150, 47, 1), (30, 333, 90, 1), (50, 480, 120, 1)]
+    paths = [tm.Path(21, pilot_delay(10.2, count), 4.5, 0.1, 0.0),
+             tm.Path(21, pilot_delay(41, count), 3.0, 0.6, 0.0),
+             tm.Path(150, pilot_delay(22.6, count), 5.5, 0.3, 8.0),
+             tm.Path(150, pilot_delay(52, count), 2.5, 0.8, 8.0),
+             tm.Path(333, pilot_delay(35.4, count), 4.0, 0.5, -8.0),
+             tm.Path(480, pilot_delay(47, count), 3.5, 0.2, 0.0)]
+    standard_setup(s, pilots)
+    base = s.capture(paths, 3.0, count)
+
+    # reset value, unused bits
+    s.register_read(tm.REG_FINGER_LIMIT)
+    s.register_write(tm.REG_FINGER_LIMIT, 0xFFFFFFFF)
+    s.register_read(tm.REG_FINGER_LIMIT)
+    s.register_write(tm.REG_FINGER_LIMIT, 0xFFFFFFFC)
+    s.register_read(tm.REG_FINGER_LIMIT)
+    s.command("dsp_wait")
+
+    # five paths at or above THRESHOLD, every limit
+    result = s.search(base, count)
+    assert result.found and len(result.fingers) == 4
+    s.finish()
+    for limit in (1, 2, 3):
+        s.register_write(tm.REG_FINGER_LIMIT, limit)
+        s.register_read(tm.REG_FINGER_LIMIT)
+        s.command("dsp_wait")
+        result = s.search(base, count)
+        assert len(result.fingers) == limit
+        s.finish()
+
+    # a limit above the paths that qualify, then none that qualifies
+    s.register_write(tm.REG_THRESHOLD, 0x240)
+    s.command("dsp_wait")
+    result = s.search(base, count)
+    assert len(result.fingers) == 2
+    s.finish()
+    s.register_write(tm.REG_FINGER_LIMIT, 2)
+    s.register_write(tm.REG_THRESHOLD, 0xFFFF)
+    s.command("dsp_wait")
+    result = s.search(base, count)
+    assert not result.found and not result.fingers
+    s.register_read(tm.REG_RESULT)
+    s.register_write(tm.REG_THRESHOLD, 0x100)
+
+    # a write during the search acts from the next search, and a read
+    # returns the register, not the copy
+    s.register_write(tm.REG_FINGER_LIMIT, 1)
+    s.command("dsp_wait")
+    s.wake(base, count)
+    result = s.model_search(base, count)
+    number = s.next_search()
+    s.expect_result(result)
+    s.expect_fingers(result)
+    s.expect_report(number, result)
+    s.last_result = result
+    assert len(result.fingers) == 1
+    s.command("wait_capture")
+    s.command("idle", 1000)
+    s.register_read(tm.REG_STATE, state=2)
+    s.register_write(tm.REG_FINGER_LIMIT, 3)
+    s.register_read(tm.REG_FINGER_LIMIT)
+    s.register_read(tm.REG_STATE, state=2)
+    s.command("wait_corr")
+    s.finish()
+    result = s.search(base, count)
+    assert len(result.fingers) == 3
+    s.finish()
+
+    # a write during the capture counts, fingers at one ready in four
+    s.command("fa_ready", 3)
+    s.wake(base, count)
+    s.command("idle", 500)
+    s.register_write(tm.REG_FINGER_LIMIT, 2)
+    result = s.model_search(base, count)
+    number = s.next_search()
+    s.expect_result(result)
+    s.expect_fingers(result)
+    s.expect_report(number, result)
+    s.last_result = result
+    assert len(result.fingers) == 2
+    s.command("wait_capture")
+    s.command("wait_corr")
+    s.finish()
+
+    # a single last word held by fa_ready across the next search
+    s.command("fa_ready", 0)
+    s.register_write(tm.REG_FINGER_LIMIT, 1)
+    s.command("dsp_wait")
+    result = s.search(base, count)
+    assert len(result.fingers) == 1 and (result.fingers[0] >> 45) & 1
+    s.command("idle", 50)
+    s.register_write(tm.REG_FINGER_LIMIT, 3)
+    s.command("dsp_wait")
+    result = s.search(base, count)
+    assert len(result.fingers) == 3
+    s.command("idle", 50)
+    s.command("fa_ready", 2)
+    s.finish()
+    s.command("fa_ready", 1)
+
+    # rst_n in a report with a finger waiting, read at once
+    s.register_write(tm.REG_FINGER_LIMIT, 2)
+    s.command("dsp_wait")
+    s.command("out_ready", 2)
+    s.command("fa_ready", 0)
+    s.search(base, count)
+    s.command("idle", 60)
+    s.reset(3)
+    s.register_read(tm.REG_FINGER_LIMIT)
+    s.command("out_ready", 1)
+    s.command("fa_ready", 1)
+    result = s.search(base, count)
+    assert len(result.fingers) == 4
+    s.finish()
+
+    # rst_n in a search, written at once
+    s.register_write(tm.REG_FINGER_LIMIT, 3)
+    s.command("dsp_wait")
+    s.wake(base, count)
+    s.command("wait_capture")
+    s.command("idle", 1000)
+    s.reset()
+    s.register_write(tm.REG_FINGER_LIMIT, 1)
+    s.register_read(tm.REG_FINGER_LIMIT)
+    s.command("dsp_wait")
+    result = s.search(base, count)
+    assert len(result.fingers) == 1
+    s.register_read(tm.REG_STATUS)
+    s.finish()
+    return s
+
+
 def main():
-    os.makedirs(CASES, exist_ok=True)
+    folder = sys.argv[1] if len(sys.argv) > 1 else CASES
     runs = [run_workload, run_phase, run_paths, run_resets, run_handshake, run_backpressure,
-            run_pilots, run_dsp, run_rxbus]
+            run_pilots, run_dsp, run_rxbus, run_finger_limit]
     for run in runs:
         scenario = run()
-        scenario.write()
+        scenario.write(folder)
         print("wrote", scenario.name, len(scenario.lines), "commands,", len(scenario.store), "samples")
 
 

@@ -31,6 +31,7 @@ REG_THRESHOLD = 0x01
 REG_PHASE_STEP = 0x02
 REG_ENERGY_SHIFT = 0x03
 REG_PKT_TIMEOUT = 0x04
+REG_FINGER_LIMIT = 0x06  # release 1.3
 REG_STATUS = 0x10
 REG_RESULT = 0x11
 REG_STATE = 0x12
@@ -41,12 +42,14 @@ REGISTER_RESET = {
     REG_PHASE_STEP: 0x00000008,
     REG_ENERGY_SHIFT: 0x0000000C,
     REG_PKT_TIMEOUT: 0x00000400,
+    REG_FINGER_LIMIT: 0x00000000,
 }
 WRITABLE_MASK = {
     REG_THRESHOLD: 0xFFFF,
     REG_PHASE_STEP: 0xFF,
     REG_ENERGY_SHIFT: 0x1F,
     REG_PKT_TIMEOUT: 0xFFFF,
+    REG_FINGER_LIMIT: 0x3,
 }
 
 # short-PN feedback taps, bit j of the state is the chip j places ahead
@@ -301,10 +304,14 @@ class SearchResult:
 
 
 def search(snap_i, snap_q, offsets, pn_table, registers, count):
-    """Run one complete search. registers: dict of THRESHOLD, PHASE_STEP, ENERGY_SHIFT values."""
+    """Run one complete search on the register values copied at its start.
+
+    registers: dict of THRESHOLD, PHASE_STEP, ENERGY_SHIFT and, optionally, FINGER_LIMIT.
+    """
     threshold = registers[REG_THRESHOLD] & 0xFFFF
     phase_step = registers[REG_PHASE_STEP] & 0xFF
     energy_shift = registers[REG_ENERGY_SHIFT] & 0x1F
+    finger_limit = registers.get(REG_FINGER_LIMIT, 0) & 0x3
     count = min(count, 255)
 
     result = SearchResult()
@@ -367,7 +374,8 @@ def search(snap_i, snap_q, offsets, pn_table, registers, count):
         if entry and entry["energy"] >= threshold:
             chosen.append((-entry["energy"], number // 4, number % 4, entry))
     chosen.sort(key=lambda c: c[:3])
-    chosen = chosen[:4]
+    # FINGER_LIMIT 0 keeps the four of release 1.2
+    chosen = chosen[:finger_limit if finger_limit else 4]
     result.fingers = []
     for finger, (_, slot, _, entry) in enumerate(chosen):
         index, pn_index, window = result.pilots[slot]
