@@ -57,6 +57,25 @@ def read_plan(path):
     return plan
 
 
+def read_uses(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise Unreadable(f"no list of used spares: {error}")
+    uses, lines_of = {}, {}
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip().split("\t")
+        if len(fields) != 2 or not SPARE.match(fields[0]) or not fields[1].strip():
+            raise Unreadable(f"{path}:{number}: unparsed line '{line.strip()}'")
+        name, function = fields[0], fields[1].strip()
+        if name in uses:
+            raise Unreadable(f"{path}:{number}: {name} is listed on line {lines_of[name]} already")
+        uses[name], lines_of[name] = function, number
+    return uses
+
+
 def read_lef(paths):
     masters = {}
     for path in paths:
@@ -371,7 +390,8 @@ class Findings:
         self.pending = []
 
 
-def check_ties(design, spares, findings):
+def check_ties(design, spares, findings, uses=None):
+    used = uses[design.source] if uses is not None else ()
     inputs, outputs = Counter(), Counter()
     for name, (group, kind, master) in sorted(spares.items()):
         if kind == "tie" or name not in design.masters:
@@ -381,19 +401,85 @@ def check_ties(design, spares, findings):
             if direction == "INPUT" and not (kind == "flop" and pin in FLOP_PINS):
                 drivers = design.drivers(net) if net else []
                 tied = len(drivers) == 1 and bool(TIE.match(design.masters.get(drivers[0][0], "")))
+                if name in used:
+                    if net is None:
+                        findings.fail(f"{design.source}: {name} {pin} is open")
+                    elif len(drivers) != 1:
+                        found = ", ".join(" ".join(driver) for driver in drivers) or "nothing"
+                        findings.fail(f"{design.source}: {name} {pin} on {net}, driven by {found}, not by one cell")
+                    continue
                 inputs[tied] += 1
                 if net is None:
                     findings.fail(f"{design.source}: {name} {pin} is open")
                 elif not tied:
                     found = ", ".join(" ".join(driver) for driver in drivers) or "nothing"
                     findings.fail(f"{design.source}: {name} {pin} on {net}, driven by {found}, not by one tie cell")
+            elif direction == "OUTPUT" and name in used:
+                others = [" ".join(driver) for driver in design.drivers(net) if driver != (name, pin)] if net else []
+                if others:
+                    findings.fail(f"{design.source}: {name} {pin} drives {net} together with {', '.join(others[:4])}")
             elif direction == "OUTPUT" and not (kind == "flop" and pin == "Q"):
                 loads = [" ".join(load) for load in design.nets.get(net, ()) if load != (name, pin)]
                 outputs[not loads] += 1
                 if loads:
                     findings.fail(f"{design.source}: {name} {pin} drives {net} with {', '.join(loads[:4])}")
-    return (f"{inputs[True]} of {sum(inputs.values())} inputs on a tie alone, "
-            f"{outputs[True]} of {sum(outputs.values())} outputs unloaded")
+    summary = (f"{inputs[True]} of {sum(inputs.values())} inputs on a tie alone, "
+               f"{outputs[True]} of {sum(outputs.values())} outputs unloaded")
+    if uses is not None:
+        summary += f", {len(used)} used aside"
+    return summary
+
+
+def chain_cells(design):
+    # repairs put buffers, delay cells and pairs of inverters into the chains
+    return {master for master in set(design.masters.values()) if BUFFER.match(master) or INVERTER.match(master)}
+
+
+def logic_loads(design, net, passing):
+    # loads of a flop's Q other than the next scan input, through the chain's buffers
+    loads, seen, pending = [], set(), [net]
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for inst, pin in design.nets.get(current, ()):
+            if design.driving(inst, pin) or (inst == "PIN" and pin.startswith("scan_out[")):
+                continue
+            if inst != "PIN" and pin == "SCD":
+                continue
+            if inst != "PIN" and pin == "A" and design.masters[inst] in passing:
+                pending += [out for out in (design.pins.get((inst, "X")), design.pins.get((inst, "Y"))) if out]
+            else:
+                loads.append((inst, pin))
+    return loads
+
+
+def find_uses(design, spares):
+    passing = chain_cells(design)
+    uses = {}
+    for name, (_, kind, master) in sorted(spares.items()):
+        if kind == "tie" or name not in design.masters:
+            continue
+        reasons = []
+        for pin, direction in sorted(design.lef[master]["pins"].items()):
+            net = design.pins.get((name, pin))
+            if net is None:
+                continue
+            if direction == "INPUT" and not (kind == "flop" and pin in FLOP_PINS):
+                drivers = design.drivers(net)
+                if len(drivers) == 1 and not TIE.match(design.masters.get(drivers[0][0], "")):
+                    reasons.append(f"{pin} on {net} from {' '.join(drivers[0])}")
+            elif direction == "OUTPUT":
+                if kind == "flop" and pin == "Q":
+                    loads = logic_loads(design, net, passing)
+                else:
+                    loads = [load for load in design.nets.get(net, ()) if load != (name, pin)]
+                if loads:
+                    reasons.append(f"{pin} drives {net} with {', '.join(' '.join(load) for load in loads[:2])}")
+        if reasons:
+            uses[name] = reasons
+    return uses
 
 
 def reset_reference(design, spares):
@@ -435,8 +521,7 @@ def trace_chains(design, spares, findings):
     starts = sorted((int(port[8:-1]), port) for port in design.ports if re.fullmatch(r"scan_in\[\d+\]", port))
     if not starts:
         findings.fail(f"{design.source}: no scan_in ports")
-    # repairs put buffers, delay cells and pairs of inverters into the chains
-    passing = {master for master in set(design.masters.values()) if BUFFER.match(master) or INVERTER.match(master)}
+    passing = chain_cells(design)
     places, lengths = {}, []
     for chain, port in starts:
         end = f"scan_out[{chain}]"
@@ -537,6 +622,8 @@ def main():
                         help="largest outline of a group, um")
     parser.add_argument("--placed", help="DEF of the stage that placed the spares, whose places must stand")
     parser.add_argument("--table", help="file for one line per spare instance")
+    parser.add_argument("--uses", metavar="FILE",
+                        help="spares that a change uses, one 'instance<TAB>function' a line")
     args = parser.parse_args()
 
     lef = {}
@@ -550,6 +637,7 @@ def main():
         design, components, units = read_def(args.def_file, lef_reader)
         netlist = read_netlist(args.netlist, lef)
         placed = read_def(args.placed, lef_reader)[1] if args.placed else None
+        listed = read_uses(args.uses) if args.uses else None
     except (Unreadable, OSError, ValueError) as error:
         print(f"spares: cannot check: {error}", file=sys.stderr)
         return 2
@@ -607,8 +695,31 @@ def main():
     print(f"area {spare_area:,.1f} um2 of spares, {spare_area * share:.2f} % of {cell_area:,.0f} um2 "
           f"of standard cells; ties {tie_area:,.1f} um2, {tie_area * share:.3f} %")
 
+    # spares that the change uses
+    uses, used = None, {}
+    if listed is not None:
+        uses = {view.source: find_uses(view, spares) for view in views}
+        for name in sorted(uses["def"].keys() ^ uses["netlist"].keys()):
+            findings.fail(f"{name} is used in the {'DEF' if name in uses['def'] else 'netlist'} alone")
+        used = {**uses["netlist"], **uses["def"]}
+        for name in sorted(used):
+            if name not in listed:
+                findings.fail(f"{name} is used ({used[name][0]}) but not listed in {args.uses}")
+        for name, function in sorted(listed.items()):
+            if name not in spares and name not in found["netlist"]:
+                findings.fail(f"{name} ({function}) is listed but is no spare of the layout")
+            elif name not in used:
+                findings.fail(f"{name} ({function}) is listed but is not used")
+        by_kind = Counter(spares[name][1] for name in used)
+        lines = [f"uses {len(used)} spares in {len({spares[name][0] for name in used})} of {len(groups)} "
+                 f"groups, {len(listed)} listed in {args.uses}"]
+        lines += [f"  {spares[name][0]}  {spares[name][1]:6} {name:22} {listed.get(name, '(not listed)')}"
+                  for name in sorted(used)]
+        lines.append(f"used: {', '.join(f'{kind} {by_kind[kind]}' for kind in kinds if by_kind[kind]) or 'none'}")
+        findings.report("\n".join(lines))
+
     # ties and unloaded outputs
-    findings.report(f"ties {both(views, check_ties, spares, findings)}")
+    findings.report(f"ties {both(views, check_ties, spares, findings, uses)}")
 
     # clock, reset and scan enable of the flops
     findings.report(f"flops {both(views, check_flops, spares, findings)}")
@@ -695,12 +806,16 @@ def main():
     if args.table:
         Path(args.table).parent.mkdir(parents=True, exist_ok=True)
         with open(args.table, "w") as handle:
-            handle.write("# group\tkind\tinstance\tmaster\tx um\ty um\tchain\tposition\n")
+            extra = "\tuse\tfunction" if listed is not None else ""
+            handle.write(f"# group\tkind\tinstance\tmaster\tx um\ty um\tchain\tposition{extra}\n")
             for name, (group, kind, master) in sorted(spares.items()):
                 place = components[name][1]
                 x, y = (f"{place[1] / units:.2f}", f"{place[2] / units:.2f}") if place else ("-", "-")
                 chain, position = places.get(name, ("-", "-"))
-                handle.write("\t".join(map(str, (group, kind, name, master, x, y, chain, position))) + "\n")
+                fields = [group, kind, name, master, x, y, chain, position]
+                if listed is not None:
+                    fields += ["used" if name in used else "unused", listed.get(name, "-")]
+                handle.write("\t".join(map(str, fields)) + "\n")
         print(f"table {args.table}")
 
     plural = "s" * (findings.count != 1)
