@@ -8,6 +8,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include flow/handoff.mk
+include tools/patch.mk
 
 COMMON_INPUTS := flow/load.tcl flow/settings.tcl $(wildcard constraints/*.sdc) tools/tools.mk $(PNR_OPTIONS)
 
@@ -197,7 +198,7 @@ ci-early: $(BUILD)/scan_stitch/$(DESIGN).def
 # the test command of the README: every step runs, and the last line counts them
 CI_STEPS := ci-function bench-sim test-bench-sim equivalence-units test-equivalence-units \
     prove-survivors test-prove-survivors test-drc-summary ci-flow equivalence \
-    test-equivalence-paired ci-early scan-check reset-check
+    test-equivalence-paired ci-early scan-check reset-check ci-change
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -227,10 +228,11 @@ measure-revb:
 # spare cells against the plan: counts, ties, clock, reset, scan and reach
 SPARES_DEF ?= $(FINAL_DEF)
 SPARES_WORK ?= $(BUILD)/measure/spares
+SPARES_USES ?=
 spares: $(SPARES_DEF)
 	@mkdir -p $(SPARES_WORK)
 	$(PYTHON) scripts/measure/spares.py $(SPARES_DEF) $(basename $(SPARES_DEF)).v --plan flow/spare_plan.txt --limit 150 \
-	    --placed $(BUILD)/spares/$(DESIGN).def --table $(SPARES_WORK)/spares.tsv
+	    --placed $(BUILD)/spares/$(DESIGN).def --table $(SPARES_WORK)/spares.tsv $(SPARES_USES)
 
 spares-revb:
 	$(MAKE) --no-print-directory spares SPARES_DEF=$(REVB_DEF) SPARES_WORK=$(REVB)/measure/spares
@@ -326,8 +328,10 @@ release-sums: layout layout-revb
 SIGNOFF_CONFIG_REVB := signoff/trammel_srch_revb.toml
 SIGNOFF_SPEF = $(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_STEPS := signoff-a signoff-b measure measure-revb spares spares-revb paths paths-revb eco-check-signoff equivalence-final equivalence-revb \
-    scan-check-a scan-check-b reset-check-a reset-check-b
-signoff: layout layout-revb
+    scan-check-a scan-check-b reset-check-a reset-check-b \
+    signoff-fa signoff-fb measure-fa measure-fb spares-change-a spares-change-b paths-fa paths-fb clock-change-a clock-change-b \
+    eco-check-change scan-check-fa scan-check-fb reset-check-fa reset-check-fb
+signoff: layout layout-revb change
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "== $$step"; \
@@ -361,3 +365,188 @@ reset-check-b:
 
 .PHONY: measure measure-revb spares spares-revb spare-picture paths paths-revb eco-check eco-check-signoff test-measure signoff signoff-a signoff-b \
     scan-check-a scan-check-b reset-check-a reset-check-b
+
+# Release 1.3: the finger limit as a metal-only change on release 1.2's routed
+# databases of both revisions. The RTL change is a patch applied to a copy, and
+# the base layouts must still match the release's recorded sums.
+CHANGE := finger_limit
+CHANGE_DIR := $(BUILD)/$(CHANGE)
+CHANGE_BASE := 1.2
+CHANGE_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CHANGE_RTL := $(CHANGE_DIR)/source/rtl
+
+$(CHANGE_DIR)/base.ok: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).v $(REVB)/final/$(DESIGN).odb runs/release_sums/$(CHANGE_BASE).sha256
+	@mkdir -p $(@D)
+	@cd $(BUILD) && sha256sum --strict -c $(abspath runs/release_sums/$(CHANGE_BASE).sha256) > $(abspath $@).log 2>&1 || \
+	    { cat $(abspath $@).log; echo "the base layouts differ from release $(CHANGE_BASE)"; exit 1; }
+	@cp $@.log $@
+	@echo "base layouts of release $(CHANGE_BASE): $$(grep -c ': OK$$' $@) of 6 sums match"
+
+$(CHANGE_DIR)/source/inputs.sha256: FORCE
+	$(call update_hash,rtl/*.sv eco/$(CHANGE)/rtl.patch)
+
+$(CHANGE_DIR)/source/rtl.f: $(CHANGE_DIR)/source/inputs.sha256
+	@rm -rf $(CHANGE_RTL) && mkdir -p $(CHANGE_RTL) && cp rtl/*.sv $(CHANGE_RTL)/
+	@patch --quiet -d $(CHANGE_DIR)/source -p1 --no-backup-if-mismatch < eco/$(CHANGE)/rtl.patch
+	@ls $(abspath $(CHANGE_RTL))/*.sv > $@
+
+change-rtl: $(CHANGE_DIR)/source/rtl.f
+
+$(CHANGE_DIR)/synth/inputs.sha256: $(CHANGE_DIR)/source/rtl.f FORCE
+	$(call update_hash,$$(cat $(CHANGE_DIR)/source/rtl.f) tools/synth.tcl $(COMMON_INPUTS))
+
+$(CHANGE_DIR)/synth/$(DESIGN).v: $(CHANGE_DIR)/synth/inputs.sha256
+	@rm -f $@
+	@echo "change synth: $(SYNTH_RUN)"
+	@$(SYNTH_RUN) $(CHANGE_DIR)/source/rtl.f $(SDC) $(CHANGE_DIR)/synth $(THREADS) > $(CHANGE_DIR)/synth/synth.log 2>&1 || \
+	    { tail -20 $(CHANGE_DIR)/synth/synth.log; exit 1; }
+
+# the patch of each revision: the difference of the two netlists, reduced by
+# synthesis, put on the routed netlist's nets and mapped onto spare kinds
+define change_patch
+$(CHANGE_DIR)/$(1)/patch/inputs.sha256: $(CHANGE_DIR)/base.ok $(CHANGE_DIR)/synth/$(DESIGN).v FORCE
+	$$(call update_hash,$(2) $(CHANGE_DIR)/synth/$(DESIGN).v eco/derive_patch.py tools/synth_patch.tcl flow/spare_plan.txt)
+
+$(CHANGE_DIR)/$(1)/patch/cells.tsv: $(CHANGE_DIR)/$(1)/patch/inputs.sha256
+	@rm -f $$@
+	@echo "change $(1) patch: eco/derive_patch.py"
+	@cd $(CHANGE_DIR)/$(1)/patch && rm -f *.sv *.v *.json points.tsv && cd $(CURDIR) && \
+	$(PYTHON) eco/derive_patch.py difference $(2) $(CHANGE_DIR)/synth/$(DESIGN).v --liberty $(CHANGE_LIBERTY) \
+	    --out $(CHANGE_DIR)/$(1)/patch > $(CHANGE_DIR)/$(1)/patch/derive.log 2>&1 && \
+	$(PATCH_SYNTH_RUN) $(CHANGE_DIR)/$(1)/patch/difference.sv patch_difference $(CHANGE_DIR)/$(1)/patch/difference_mapped.v any \
+	    >> $(CHANGE_DIR)/$(1)/patch/derive.log 2>&1 && \
+	$(PYTHON) eco/derive_patch.py patch $(2) $(CHANGE_DIR)/$(1)/patch/difference_mapped.v --liberty $(CHANGE_LIBERTY) \
+	    --out $(CHANGE_DIR)/$(1)/patch >> $(CHANGE_DIR)/$(1)/patch/derive.log 2>&1 && \
+	$(PATCH_SYNTH_RUN) $(CHANGE_DIR)/$(1)/patch/patch.sv spare_patch $(CHANGE_DIR)/$(1)/patch/patch_mapped.v spares flow/spare_plan.txt \
+	    >> $(CHANGE_DIR)/$(1)/patch/derive.log 2>&1 && \
+	$(PYTHON) eco/derive_patch.py cells $(2) $(CHANGE_DIR)/$(1)/patch/patch_mapped.v --liberty $(CHANGE_LIBERTY) \
+	    --out $(CHANGE_DIR)/$(1)/patch >> $(CHANGE_DIR)/$(1)/patch/derive.log 2>&1 || \
+	    { tail -20 $(CHANGE_DIR)/$(1)/patch/derive.log; exit 1; }
+	@cat $(CHANGE_DIR)/$(1)/patch/difference.rpt $(CHANGE_DIR)/$(1)/patch/patch.rpt
+
+CHANGE_INPUTS_$(1) := $(CHANGE_DIR)/$(1)/patch/cells.tsv eco/settings.tcl eco/spare_settings.tcl $(ECO_HOOKS) $(COMMON_INPUTS)
+
+$(CHANGE_DIR)/$(1)/edit/inputs.sha256: $(CHANGE_DIR)/$(1)/patch/cells.tsv FORCE
+	$$(call update_hash,$(3) eco/spare_edit.tcl $(CHANGE_DIR)/$(1)/patch/points.tsv $$(CHANGE_INPUTS_$(1)))
+
+$(CHANGE_DIR)/$(1)/edit/$(DESIGN).odb: $(CHANGE_DIR)/$(1)/edit/inputs.sha256
+	@rm -f $$@
+	$$(call change_stage,$(1),edit,$(3),eco/spare_edit.tcl,$(4))
+
+$(CHANGE_DIR)/$(1)/route/inputs.sha256: $(CHANGE_DIR)/$(1)/edit/$(DESIGN).odb FORCE
+	$$(call update_hash,$(CHANGE_DIR)/$(1)/edit/$(DESIGN).odb eco/spare_route.tcl $$(CHANGE_INPUTS_$(1)))
+
+$(CHANGE_DIR)/$(1)/route/$(DESIGN).odb: $(CHANGE_DIR)/$(1)/route/inputs.sha256
+	@rm -f $$@
+	$$(call change_stage,$(1),route,$(CHANGE_DIR)/$(1)/edit/$(DESIGN).odb,eco/spare_route.tcl,$(4))
+
+$(CHANGE_DIR)/$(1)/final/inputs.sha256: $(CHANGE_DIR)/$(1)/route/$(DESIGN).odb FORCE
+	$$(call update_hash,$(CHANGE_DIR)/$(1)/route/$(DESIGN).odb flow/final.tcl $$(CHANGE_INPUTS_$(1)))
+
+$(CHANGE_DIR)/$(1)/final/$(DESIGN).odb: $(CHANGE_DIR)/$(1)/final/inputs.sha256
+	@rm -f $$@
+	$$(call change_stage,$(1),final,$(CHANGE_DIR)/$(1)/route/$(DESIGN).odb,flow/final.tcl,$(4))
+
+$(CHANGE_DIR)/$(1)/final/$(DESIGN).def $(CHANGE_DIR)/$(1)/final/$(DESIGN).v: $(CHANGE_DIR)/$(1)/final/$(DESIGN).odb ;
+
+$(CHANGE_DIR)/$(1)/final/gds.sha256: $(CHANGE_DIR)/$(1)/final/$(DESIGN).def FORCE
+	$$(call update_hash,$(CHANGE_DIR)/$(1)/final/$(DESIGN).def flow/merge_gds.py)
+
+$(CHANGE_DIR)/$(1)/final/$(DESIGN).gds: $(CHANGE_DIR)/$(1)/final/gds.sha256
+	@rm -f $$@
+	@echo "change $(1) gds: $(PYTHON) flow/merge_gds.py"
+	@$(PYTHON) flow/merge_gds.py $(CHANGE_DIR)/$(1)/final/$(DESIGN).def $$@ > $(CHANGE_DIR)/$(1)/final/gds.log 2>&1 || \
+	    { tail -5 $(CHANGE_DIR)/$(1)/final/gds.log; exit 1; }
+
+change-$(1): $(CHANGE_DIR)/$(1)/final/$(DESIGN).gds
+endef
+
+define change_stage
+	@echo "change $(1) $(2): $(4)"
+	@start=$$(date +%s); env THREADS=$(THREADS) ECO_HOOKS=$(ECO_HOOKS) SDC=$(5) STAGE_INPUT=$(3) STAGE_DIR=$(CHANGE_DIR)/$(1)/$(2) \
+	    PATCH_DIR=$(CHANGE_DIR)/$(1)/patch $(PNR_RUN) $(4) > $(CHANGE_DIR)/$(1)/$(2)/$(2).log 2>&1 || \
+	    { tail -30 $(CHANGE_DIR)/$(1)/$(2)/$(2).log; exit 1; }; \
+	echo "change $(1) $(2) $$(( $$(date +%s) - start )) s" > $(CHANGE_DIR)/$(1)/$(2)/time.txt
+endef
+
+$(eval $(call change_patch,revA,$(BUILD)/final/$(DESIGN).v,$(BUILD)/final/$(DESIGN).odb,$(SDC)))
+$(eval $(call change_patch,revB,$(REVB)/final/$(DESIGN).v,$(REVB)/final/$(DESIGN).odb,$(REVB_SDC)))
+
+change: change-revA change-revB
+
+.PHONY: change change-rtl change-revA change-revB
+
+# the project's own checks on the changed layouts
+CHANGE_A := $(CHANGE_DIR)/revA/final/$(DESIGN)
+CHANGE_B := $(CHANGE_DIR)/revB/final/$(DESIGN)
+SIGNOFF_CONFIG_FA := signoff/trammel_srch_finger_limit.toml
+SIGNOFF_CONFIG_FB := signoff/trammel_srch_revb_finger_limit.toml
+
+spares-change-a:
+	$(MAKE) --no-print-directory spares SPARES_DEF=$(CHANGE_A).def SPARES_WORK=$(CHANGE_DIR)/revA/measure/spares \
+	    SPARES_USES="--uses $(CHANGE_DIR)/revA/edit/spares_used.tsv"
+
+spares-change-b:
+	$(MAKE) --no-print-directory spares SPARES_DEF=$(CHANGE_B).def SPARES_WORK=$(CHANGE_DIR)/revB/measure/spares \
+	    SPARES_USES="--uses $(CHANGE_DIR)/revB/edit/spares_used.tsv"
+
+scan-check-fa:
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(CHANGE_A).v
+
+scan-check-fb:
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(CHANGE_B).v
+
+reset-check-fa:
+	$(MAKE) --no-print-directory reset-check RESET_TARGET=$(CHANGE_A).v
+
+reset-check-fb:
+	$(MAKE) --no-print-directory reset-check RESET_TARGET=$(CHANGE_B).v
+
+measure-fa:
+	$(MAKE) --no-print-directory measure MEASURE_DEF=$(CHANGE_A).def MEASURE_WORK=$(CHANGE_DIR)/revA/measure
+
+measure-fb:
+	$(MAKE) --no-print-directory measure MEASURE_DEF=$(CHANGE_B).def MEASURE_WORK=$(CHANGE_DIR)/revB/measure
+
+paths-fa:
+	$(MAKE) --no-print-directory paths PATHS_DEF=$(CHANGE_A).def PATHS_RUN=trammel_srch_finger_limit \
+	    PATHS_WORK=$(CHANGE_DIR)/revA/measure/paths
+
+paths-fb:
+	$(MAKE) --no-print-directory paths PATHS_DEF=$(CHANGE_B).def PATHS_SDC=$(REVB_SDC) PATHS_RUN=trammel_srch_revb_finger_limit \
+	    PATHS_WORK=$(CHANGE_DIR)/revB/measure/paths
+
+# every clock pin of a changed revision against the same revision in release
+# 1.2, and revision B's ECO bars between the two changed revisions, on the
+# slow-corner parasitics of the sign-off runs
+clock-change-a:
+	@mkdir -p $(CHANGE_DIR)/revA/measure
+	$(PYTHON) scripts/measure/clock_arrival_diff.py $(FINAL_DEF) $(CHANGE_A).def --limit 0.015 \
+	    --spef-start $(call SIGNOFF_SPEF,trammel_srch) --spef-final $(call SIGNOFF_SPEF,trammel_srch_finger_limit) \
+	    --work $(CHANGE_DIR)/revA/measure/clock_diff
+
+clock-change-b:
+	@mkdir -p $(CHANGE_DIR)/revB/measure
+	$(PYTHON) scripts/measure/clock_arrival_diff.py $(REVB_DEF) $(CHANGE_B).def --limit 0.015 \
+	    --spef-start $(call SIGNOFF_SPEF,trammel_srch_revb) --spef-final $(call SIGNOFF_SPEF,trammel_srch_revb_finger_limit) \
+	    --work $(CHANGE_DIR)/revB/measure/clock_diff
+
+eco-check-change:
+	@mkdir -p $(CHANGE_DIR)/eco_check
+	$(PYTHON) scripts/measure/eco_changes.py $(CHANGE_A).def $(CHANGE_B).def --limit 1500 --list $(CHANGE_DIR)/eco_check/changes.tsv
+	$(PYTHON) scripts/measure/clock_arrival_diff.py $(CHANGE_A).def $(CHANGE_B).def --limit 0.015 \
+	    --spef-start $(call SIGNOFF_SPEF,trammel_srch_finger_limit) --spef-final $(call SIGNOFF_SPEF,trammel_srch_revb_finger_limit) \
+	    --work $(CHANGE_DIR)/eco_check/clock_diff
+
+signoff-fa:
+	signoff run $(SIGNOFF_CONFIG_FA) -j $(THREADS)
+
+signoff-fb:
+	signoff run $(SIGNOFF_CONFIG_FB) -j $(THREADS)
+
+# the function checks of the change, for CI
+ci-change: change-rtl
+	signoff run $(SIGNOFF_CONFIG_FA) --only lock,design,bench --out $(BUILD)/signoff/ci_change -j $(THREADS)
+
+.PHONY: spares-change-a spares-change-b scan-check-fa scan-check-fb reset-check-fa reset-check-fb measure-fa measure-fb \
+    paths-fa paths-fb clock-change-a clock-change-b eco-check-change signoff-fa signoff-fb ci-change

@@ -20,10 +20,26 @@ REVB_PINS ?= flow/pins/revb
 FUNC_SDC_B := constraints/func_revb_dsp.sdc
 PIN_ORDERS_B := flow/pins/west.txt $(REVB_PINS)/east.txt flow/pins/north.txt $(REVB_PINS)/south.txt
 
-.PHONY: handoff handoff-a handoff-b check-handoff check-handoff-a check-handoff-b test-handoff-check
+# release 1.3: each revision with the finger limit, made in the metal layers alone
+HANDOFF_FA := $(HANDOFF)/revA_finger_limit
+HANDOFF_FA_WORK := $(HANDOFF_WORK)/revA_finger_limit
+LAYOUT_FA := $(BUILD)/finger_limit/revA/final
+FUNC_SDC_FA := $(FUNC_SDC_A)
+PIN_ORDERS_FA := $(PIN_ORDERS_A)
+HANDOFF_FB := $(HANDOFF)/revB_finger_limit
+HANDOFF_FB_WORK := $(HANDOFF_WORK)/revB_finger_limit
+LAYOUT_FB := $(BUILD)/finger_limit/revB/final
+FUNC_SDC_FB := $(FUNC_SDC_B)
+PIN_ORDERS_FB := $(PIN_ORDERS_B)
+PORTS_OF_A := A
+PORTS_OF_B := B
+PORTS_OF_FA := A
+PORTS_OF_FB := B
+
+.PHONY: handoff handoff-a handoff-b handoff-fa handoff-fb check-handoff check-handoff-a check-handoff-b check-handoff-fa check-handoff-fb test-handoff-check
 
 # one openroad session at a time, since each reads the whole routed block
-.NOTPARALLEL: handoff handoff-a handoff-b
+.NOTPARALLEL: handoff handoff-a handoff-b handoff-fa handoff-fb
 
 # one openroad session: name, environment, script, revision
 define handoff_run
@@ -77,7 +93,7 @@ $(HANDOFF_$(1)_WORK)/views.sdc: $(HANDOFF_$(1))/$(DESIGN)_func.sdc
 	@mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $$< > $$@
 
-HANDOFF_CHECK_$(1) = $(PYTHON) scripts/check_handoff.py $(HANDOFF_$(1)) --revision $(1) --final $(LAYOUT_$(1)) \
+HANDOFF_CHECK_$(1) = $(PYTHON) scripts/check_handoff.py $(HANDOFF_$(1)) --revision $(PORTS_OF_$(1)) --final $(LAYOUT_$(1)) \
     --pins $(PIN_ORDERS_$(1))
 endef
 
@@ -88,13 +104,13 @@ $(HANDOFF_$(1))/$(DESIGN)_$(3).lib: $(HANDOFF_$(1)_WORK)/views.sdc $(HANDOFF_$(1
 	$$(call handoff_run,timing_$(2),HANDOFF_CORNER=$(2) HANDOFF_SDC=$$<,flow/handoff_timing.tcl,$(1))
 endef
 
-$(foreach revision,A B,\
+$(foreach revision,A B FA FB,\
     $(eval $(call handoff_revision,$(revision)))\
     $(eval $(call handoff_copy,$(HANDOFF_$(revision))/$(DESIGN).gds,$(LAYOUT_$(revision))/$(DESIGN).gds))\
     $(eval $(call handoff_copy,$(HANDOFF_$(revision))/$(DESIGN).v,$(LAYOUT_$(revision))/$(DESIGN).v))\
     $(foreach order,$(PIN_ORDERS_$(revision)),\
         $(eval $(call handoff_copy,$(HANDOFF_$(revision))/pins/$(notdir $(order)),$(order)))))
-$(foreach revision,A B,\
+$(foreach revision,A B FA FB,\
     $(eval $(call handoff_view,$(revision),slow,slow_1p08V_125C))\
     $(eval $(call handoff_view,$(revision),typ,typ_1p20V_25C))\
     $(eval $(call handoff_view,$(revision),fast,fast_1p32V_m40C)))
@@ -107,7 +123,13 @@ handoff-a: $(HANDOFF_VIEWS_A)
 handoff-b: $(HANDOFF_VIEWS_B)
 	$(HANDOFF_CHECK_B)
 
-handoff: handoff-a handoff-b
+handoff-fa: $(HANDOFF_VIEWS_FA)
+	$(HANDOFF_CHECK_FA)
+
+handoff-fb: $(HANDOFF_VIEWS_FB)
+	$(HANDOFF_CHECK_FB)
+
+handoff: handoff-a handoff-b handoff-fa handoff-fb
 
 check-handoff-a:
 	$(HANDOFF_CHECK_A)
@@ -115,7 +137,13 @@ check-handoff-a:
 check-handoff-b:
 	$(HANDOFF_CHECK_B)
 
-check-handoff: check-handoff-a check-handoff-b
+check-handoff-fa:
+	$(HANDOFF_CHECK_FA)
+
+check-handoff-fb:
+	$(HANDOFF_CHECK_FB)
+
+check-handoff: check-handoff-a check-handoff-b check-handoff-fa check-handoff-fb
 
 test-handoff-check:
 	tests/lef_antenna_bad_input.sh $(HANDOFF_A_WORK)/$(DESIGN)_abstract.lef $(LAYOUT_A)/$(DESIGN).def
