@@ -339,7 +339,7 @@ The spares are checked by ``scripts/measure/spares.py`` (``make spares``, ``make
 Two tests of ``make test-measure`` failed when the whole set first ran on release 1.2 (run r11.6):
 
 - ``tests/measure/clock_skew_bad_input.sh``, case ``no_gate``, had failed since release 1.1. Release 1.1 added a check that every clock gate of the layout is on a branch list, and the case, which renames ``u_gate_peak`` in the layout, now stops there instead of at the missing gate that it expected. ``make test-measure`` stopped at the first failing test, so the tests after it had not run either. The case now expects the branch-list error, a new case ``gate_removed`` takes the gate out of the layout and reaches the missing-gate error, and ``make test-measure`` runs every test and counts them. The test passes, 8 of 8 cases.
-- ``tests/measure/sram_clock_offset_bad_input.sh``, case ``good``, fails on release 1.2 and is kept as a listed miss. The case measures the clock-tree DEF with placement estimates and expects the SRAMs at least 0.5 ns ahead of the registers. Release 1.2's clock-tree DEF reads 0.482 ns there (0.450 to 0.533 by SRAM), while the flow's own check after the tree read 0.571 ns and the final layout, with the flow's extraction, reads 0.618 ns (``make measure``, in ``make signoff``). The estimates at the clock-tree stage differ by 0.09 ns between the measurement script and the flow, and the test's good case rests on the lower one. The three broken-input cases of the test pass.
+- ``tests/measure/sram_clock_offset_bad_input.sh``, case ``good``, failed on release 1.2. The case measures the clock-tree DEF with placement estimates and expects the SRAMs at least 0.5 ns ahead of the registers. The script read 0.482 ns there (0.450 to 0.533 by SRAM), while the flow's own check after the tree read 0.571 ns on the same database. The two estimates priced the clock wires differently. The flow sets its routing layers, and the router then prices the clock trunks by the layers that it will route them on (Metal4 and Metal5 carry 97% of the trunk length in the final DEF). The script set no routing layers and timed the DEF in OpenROAD, which prices every clock wire at the platform's ``set_wire_rc -clock`` value whatever the layers. Since release 1.2 the SRAM branch starts at the centroid of the SRAM clock pins, 1.36 mm along x and y from the tree's root buffer, so that value delayed the SRAMs more than the registers. The script read a mean arrival of 1.534 ns at the SRAMs and 2.015 ns at the registers, where the router reads 1.186 and 1.758 ns. The script now sets the flow's routing layers and takes placement estimates in the router, while extraction and SPEF files are still timed in OpenROAD. On the clock-tree DEF it reads 0.572 ns (0.566 to 0.578), and the test passes, 4 of 4 cases (run r12). The remaining 0.001 ns lies in the flow's register mean, which counts the 10 SRAM clock pins as registers, because in the router the sign-off command's clock procedures do not take the SRAMs for macros. With those pins in the mean, the script's arrival table gives the flow's 0.5714 ns. The final layout still reads 0.618 ns with extraction (``make measure``, in ``make signoff``), and its arrival table is the same as before the change (run r12). The ``timeout`` case of ``tests/measure/clock_skew_bad_input.sh`` now stops its run after 0.3 s, because the router times the clock-tree DEF in under 2 s.
 
 Revision B
 ----------
@@ -365,4 +365,4 @@ Known weaknesses
 - Mutant 101 survives on a reason that rests on the RTL and on coverage, without a proof. The proofs behind mutants 9 and 22 prove a property of one unit each; they do not run the mutant through the whole block. Whether the sign-off command proves mutant 22 equivalent varied between runs on the same inputs (r09.3 and r10), so the mutant figure of a sign-off run is 28 or 29 of 30.
 - The combiner's schedule assertion is checked in the simulator's runs only, not in sign-off's Verilator runs. It checks that the two squarer passes never meet; that the second pass reads the right lap of the ring is checked only through the energies at the ports.
 - The proof of each routed netlist goes through the stitched netlist. No single proof of a routed netlist against the RTL ended in release 1.1.
-- ``tests/measure/sram_clock_offset_bad_input.sh`` fails its good case on release 1.2 (listed above, Release 1.2): the script's reading of the SRAM lead on the clock-tree DEF, with placement estimates, is 0.09 ns lower than the flow's reading at the same stage, and the lead of the final layout is held to 0.5 ns by ``make measure`` alone (0.618 ns in r11).
+- ``tests/measure/sram_clock_offset_bad_input.sh`` reads the SRAM lead on the router's placement estimates of the clock-tree DEF, 0.046 ns below the 0.618 ns of the final layout with extraction (run r12). The lead of the final layout is held to 0.5 ns by ``make measure`` alone. The flow's own lead check counts the SRAM clock pins in its register mean, which lowers its reading by 0.001 ns.

@@ -15,12 +15,12 @@ def add_arguments(parser):
                         help="placement (estimates), extract (routed layouts only) or a slow-corner SPEF")
     parser.add_argument("--arrivals", help="an arrival table already written by clock_arrivals.tcl")
     parser.add_argument("--work", default=str(ROOT / "build/measure/clock"))
-    parser.add_argument("--timeout", type=int, default=1200, help="seconds")
+    parser.add_argument("--timeout", type=float, default=1200, help="seconds")
     parser.add_argument("--threads", type=int, default=4)
 
 
 def measure(args):
-    """Returns {kind: {pin: (branch, early, late)}} from a table, or from a fresh openroad run."""
+    """Returns {kind: {pin: (branch, early, late)}} from a table, or from a fresh timing run."""
     if args.arrivals:
         table = Path(args.arrivals)
     else:

@@ -39,6 +39,9 @@ set clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+# The router's placement estimates price the clock trunks by the flow's
+# routing layers. Openroad's estimates do not use them.
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
 # parasitics
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]

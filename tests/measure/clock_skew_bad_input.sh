@@ -30,7 +30,9 @@ expect() {
 expect good 0 "^skew" "$good" --work "$work/good"
 table=$work/good/arrivals.tsv
 expect missing 2 "no file" "$work/none.def" --work "$work/missing"
-expect timeout 2 "did not finish" "$good" --work "$work/timeout" --timeout 2
+# The router times the clock-tree DEF on placement estimates in under 2 s, so
+# the limit is set well below that.
+expect timeout 2 "did not finish" "$good" --work "$work/timeout" --timeout 0.3
 
 # the gate u_gate_peak renamed in the layout: the gate of the new name is on
 # no branch list, which stops the measurement before u_gate_peak is missed
