@@ -326,11 +326,13 @@ release-sums: layout layout-revb
 # each, and the own checks on each layout. Every step runs, and the last line
 # counts them.
 SIGNOFF_CONFIG_REVB := signoff/trammel_srch_revb.toml
+# a release run gives SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?=
 SIGNOFF_SPEF = $(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef
-SIGNOFF_STEPS := signoff-a signoff-b measure measure-revb spares spares-revb paths paths-revb eco-check-signoff equivalence-final equivalence-revb \
+SIGNOFF_STEPS := signoff-release-12 measure measure-revb spares spares-revb paths paths-revb eco-check-signoff equivalence-final equivalence-revb \
     scan-check-a scan-check-b reset-check-a reset-check-b \
-    signoff-fa signoff-fb measure-fa measure-fb spares-change-a spares-change-b paths-fa paths-fb clock-change-a clock-change-b \
-    eco-check-change scan-check-fa scan-check-fb reset-check-fa reset-check-fb
+    signoff-release-13 measure-fa measure-fb spares-change-a spares-change-b paths-fa paths-fb clock-change-a clock-change-b \
+    eco-check-change scan-check-fa scan-check-fb reset-check-fa reset-check-fb base-xor-a base-xor-b
 signoff: layout layout-revb change
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -341,11 +343,19 @@ signoff: layout layout-revb change
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# the two configurations of a release side by side, each with its share of the cores
+SIGNOFF_THREADS ?= 7
+signoff-release-12:
+	$(MAKE) --no-print-directory -j2 signoff-a signoff-b THREADS=$(SIGNOFF_THREADS)
+
+signoff-release-13:
+	$(MAKE) --no-print-directory -j2 signoff-fa signoff-fb THREADS=$(SIGNOFF_THREADS)
+
 signoff-a:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-b:
-	signoff run $(SIGNOFF_CONFIG_REVB) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG_REVB) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 eco-check-signoff:
 	$(MAKE) --no-print-directory eco-check ECO_PARASITICS="--spef-start $(call SIGNOFF_SPEF,trammel_srch) \
@@ -401,11 +411,27 @@ $(CHANGE_DIR)/synth/$(DESIGN).v: $(CHANGE_DIR)/synth/inputs.sha256
 	@$(SYNTH_RUN) $(CHANGE_DIR)/source/rtl.f $(SDC) $(CHANGE_DIR)/synth $(THREADS) > $(CHANGE_DIR)/synth/synth.log 2>&1 || \
 	    { tail -20 $(CHANGE_DIR)/synth/synth.log; exit 1; }
 
+# The netlist that sign-off proves the changed layouts against: the release's
+# synthesized netlist with the changed cones of the patched netlist copied in.
+# A whole new synthesis builds some unchanged arithmetic anew, which the
+# equivalence proof of a routed netlist against it cannot decide.
+$(CHANGE_DIR)/splice/inputs.sha256: $(BUILD)/synth/$(DESIGN).v $(CHANGE_DIR)/synth/$(DESIGN).v FORCE
+	$(call update_hash,$(BUILD)/synth/$(DESIGN).v $(CHANGE_DIR)/synth/$(DESIGN).v eco/derive_patch.py $(PATCH_SAT))
+
+$(CHANGE_DIR)/splice/$(DESIGN).v: $(CHANGE_DIR)/splice/inputs.sha256
+	@rm -f $@
+	@echo "change splice: eco/derive_patch.py splice"
+	@$(PYTHON) eco/derive_patch.py splice $(BUILD)/synth/$(DESIGN).v $(CHANGE_DIR)/synth/$(DESIGN).v --liberty $(CHANGE_LIBERTY) \
+	    --sat $(PATCH_SAT) --out $(CHANGE_DIR)/splice > $(CHANGE_DIR)/splice/splice.log 2>&1 || { tail -20 $(CHANGE_DIR)/splice/splice.log; exit 1; }
+	@cat $(CHANGE_DIR)/splice/splice.rpt
+
+change-synth: $(CHANGE_DIR)/splice/$(DESIGN).v
+
 # the patch of each revision: the difference of the two netlists, reduced by
 # synthesis, put on the routed netlist's nets and mapped onto spare kinds
 define change_patch
 $(CHANGE_DIR)/$(1)/patch/inputs.sha256: $(CHANGE_DIR)/base.ok $(CHANGE_DIR)/synth/$(DESIGN).v FORCE
-	$$(call update_hash,$(2) $(CHANGE_DIR)/synth/$(DESIGN).v eco/derive_patch.py tools/synth_patch.tcl flow/spare_plan.txt)
+	$$(call update_hash,$(2) $(CHANGE_DIR)/synth/$(DESIGN).v eco/derive_patch.py tools/synth_patch.tcl tools/patch.mk $(PATCH_SAT) flow/spare_plan.txt)
 
 $(CHANGE_DIR)/$(1)/patch/cells.tsv: $(CHANGE_DIR)/$(1)/patch/inputs.sha256
 	@rm -f $$@
@@ -416,7 +442,7 @@ $(CHANGE_DIR)/$(1)/patch/cells.tsv: $(CHANGE_DIR)/$(1)/patch/inputs.sha256
 	$(PATCH_SYNTH_RUN) $(CHANGE_DIR)/$(1)/patch/difference.sv patch_difference $(CHANGE_DIR)/$(1)/patch/difference_mapped.v any \
 	    >> $(CHANGE_DIR)/$(1)/patch/derive.log 2>&1 && \
 	$(PYTHON) eco/derive_patch.py patch $(2) $(CHANGE_DIR)/$(1)/patch/difference_mapped.v --liberty $(CHANGE_LIBERTY) \
-	    --out $(CHANGE_DIR)/$(1)/patch >> $(CHANGE_DIR)/$(1)/patch/derive.log 2>&1 && \
+	    --sat $(PATCH_SAT) --out $(CHANGE_DIR)/$(1)/patch >> $(CHANGE_DIR)/$(1)/patch/derive.log 2>&1 && \
 	$(PATCH_SYNTH_RUN) $(CHANGE_DIR)/$(1)/patch/patch.sv spare_patch $(CHANGE_DIR)/$(1)/patch/patch_mapped.v spares flow/spare_plan.txt \
 	    >> $(CHANGE_DIR)/$(1)/patch/derive.log 2>&1 && \
 	$(PYTHON) eco/derive_patch.py cells $(2) $(CHANGE_DIR)/$(1)/patch/patch_mapped.v --liberty $(CHANGE_LIBERTY) \
@@ -434,7 +460,7 @@ $(CHANGE_DIR)/$(1)/edit/$(DESIGN).odb: $(CHANGE_DIR)/$(1)/edit/inputs.sha256
 	$$(call change_stage,$(1),edit,$(3),eco/spare_edit.tcl,$(4))
 
 $(CHANGE_DIR)/$(1)/route/inputs.sha256: $(CHANGE_DIR)/$(1)/edit/$(DESIGN).odb FORCE
-	$$(call update_hash,$(CHANGE_DIR)/$(1)/edit/$(DESIGN).odb eco/spare_route.tcl $$(CHANGE_INPUTS_$(1)))
+	$$(call update_hash,$(CHANGE_DIR)/$(1)/edit/$(DESIGN).odb $(CHANGE_DIR)/$(1)/edit/touched_nets.txt eco/spare_route.tcl $$(CHANGE_INPUTS_$(1)))
 
 $(CHANGE_DIR)/$(1)/route/$(DESIGN).odb: $(CHANGE_DIR)/$(1)/route/inputs.sha256
 	@rm -f $$@
@@ -472,9 +498,9 @@ endef
 $(eval $(call change_patch,revA,$(BUILD)/final/$(DESIGN).v,$(BUILD)/final/$(DESIGN).odb,$(SDC)))
 $(eval $(call change_patch,revB,$(REVB)/final/$(DESIGN).v,$(REVB)/final/$(DESIGN).odb,$(REVB_SDC)))
 
-change: change-revA change-revB
+change: change-synth change-revA change-revB
 
-.PHONY: change change-rtl change-revA change-revB
+.PHONY: change change-rtl change-synth change-revA change-revB
 
 # the project's own checks on the changed layouts
 CHANGE_A := $(CHANGE_DIR)/revA/final/$(DESIGN)
@@ -539,14 +565,35 @@ eco-check-change:
 	    --work $(CHANGE_DIR)/eco_check/clock_diff
 
 signoff-fa:
-	signoff run $(SIGNOFF_CONFIG_FA) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG_FA) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-fb:
-	signoff run $(SIGNOFF_CONFIG_FB) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG_FB) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # the function checks of the change, for CI
 ci-change: change-rtl
 	signoff run $(SIGNOFF_CONFIG_FA) --only lock,design,bench --out $(BUILD)/signoff/ci_change -j $(THREADS)
 
 .PHONY: spares-change-a spares-change-b scan-check-fa scan-check-fb reset-check-fa reset-check-fb measure-fa measure-fb \
-    paths-fa paths-fb clock-change-a clock-change-b eco-check-change signoff-fa signoff-fb ci-change
+    paths-fa paths-fb clock-change-a clock-change-b eco-check-change signoff-fa signoff-fb ci-change signoff-release-12 signoff-release-13
+
+# the base masks of each changed revision against release 1.2, and the picture
+# of the changed nets over the spares used
+base-xor-a:
+	@mkdir -p $(CHANGE_DIR)/revA/measure
+	$${PYTHON_EXE:-python3} scripts/base_layer_xor.py $(BUILD)/final/$(DESIGN).gds $(CHANGE_A).gds \
+	    --report $(CHANGE_DIR)/revA/measure/base_layer_xor.txt
+
+base-xor-b:
+	@mkdir -p $(CHANGE_DIR)/revB/measure
+	$${PYTHON_EXE:-python3} scripts/base_layer_xor.py $(REVB)/final/$(DESIGN).gds $(CHANGE_B).gds \
+	    --report $(CHANGE_DIR)/revB/measure/base_layer_xor.txt
+
+change-picture:
+	$${PYTHON_EXE:-python3} scripts/change_picture.py $(BUILD)/final/$(DESIGN).def $(CHANGE_A).def \
+	    $(CHANGE_DIR)/revA/change.png --uses $(CHANGE_DIR)/revA/edit/spares_used.tsv
+
+test-change-picture:
+	tests/change_picture_bad_input.sh
+
+.PHONY: base-xor-a base-xor-b change-picture test-change-picture

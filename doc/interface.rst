@@ -258,7 +258,7 @@ The offset list and the PN-state table are read by the search, so table writes a
 - A table-write packet whose header arrives while the block is not idle is held: its header is taken, and ``dsp_in_ready`` stays low until the block is next idle.
 - A table-write packet that is still open at capture end is held from capture end until the block is next idle. The search runs on the tables as they stand, and its report has the ``tables_open`` flag set.
 
-A held packet cannot time out. Register packets are never held. A write to ``THRESHOLD``, ``PHASE_STEP``, ``ENERGY_SHIFT`` or ``FINGER_LIMIT`` during a search takes effect at the next search, because the search copies these four registers when it starts. A read returns the register as written, not the copy. A register read whose header is taken while the reply of the previous read has not yet been sent waits: ``dsp_in_ready`` stays low after its header until that reply has been sent, and the words after it wait with it.
+A held packet cannot time out. Register packets are never held. A write to ``THRESHOLD``, ``PHASE_STEP``, ``ENERGY_SHIFT`` or ``FINGER_LIMIT`` during a search takes effect at the next search, because the search copies these four registers when it starts. A write made on the edge at which a search starts is not in that search's copy. A read returns the register as written, not the copy. A register read whose header is taken while the reply of the previous read has not yet been sent waits: ``dsp_in_ready`` stays low after its header until that reply has been sent, and the words after it wait with it.
 
 Packets to the DSP
 ~~~~~~~~~~~~~~~~~~

@@ -18,10 +18,12 @@ be read.
 """
 
 import argparse
+import ast
 import fnmatch
 import hashlib
 import json
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -103,6 +105,9 @@ class Netlist:
                 if inst != "PIN" and not design.driving(inst, pin):
                     self.inputs.setdefault(inst, {})[pin] = net
 
+    def loads(self, net):
+        return sum(1 for inst, pin in self.design.nets.get(net, ()) if not self.design.driving(inst, pin))
+
     def kind(self, inst):
         master = self.design.masters[inst]
         if master in self.sequential or CLOCK_GATE.match(master):
@@ -111,7 +116,7 @@ class Netlist:
             return "logic"
         return "macro"
 
-    def simulate(self, words, keys=None, same=None):
+    def simulate(self, words, keys=None, same=None, fixed=None):
         # keys: the variable that each input port of a partial netlist stands for;
         # same: registers that stand for registers of the other netlist
         design = self.design
@@ -130,7 +135,8 @@ class Netlist:
             if inst == "PIN":
                 if keys is not None:
                     key, inverted = keys[pin]
-                    values[net] = ~variable(key) if inverted else variable(key)
+                    value = fixed[key[4:]] if key.startswith("cut ") else variable(key)
+                    values[net] = ~value if inverted else value
                 elif pin in self.held:
                     values[net] = ones if self.held[pin] else zeros
                 else:
@@ -174,35 +180,21 @@ class Netlist:
 
     def support(self, net, limit):
         # the variables that a net depends on, or None beyond the limit
-        if not hasattr(self, "supports"):
-            self.supports = {}
-        stack = [net]
+        found, seen, stack = set(), set(), [net]
         while stack:
-            current = stack[-1]
-            if current in self.supports:
-                stack.pop()
+            current = stack.pop()
+            if current in seen:
                 continue
+            seen.add(current)
             leaf = self.leaf(current)
             if leaf is not None:
-                key = leaf[0]
-                self.supports[current] = frozenset() if key.startswith("held ") or key == "undriven" \
-                    else frozenset([key])
-                stack.pop()
+                if not leaf[0].startswith("held ") and leaf[0] != "undriven":
+                    found.add(leaf[0])
+                    if len(found) > limit:
+                        return None
                 continue
-            inst = self.driver[current][0]
-            pending = [item for item in self.inputs.get(inst, {}).values() if item not in self.supports]
-            if pending:
-                stack.extend(pending)
-                continue
-            result = frozenset()
-            for item in self.inputs.get(inst, {}).values():
-                if self.supports[item] is None:
-                    result = None
-                    break
-                result |= self.supports[item]
-            self.supports[current] = result if result is not None and len(result) <= limit else None
-            stack.pop()
-        return self.supports[net]
+            stack.extend(self.inputs.get(self.driver[current][0], {}).values())
+        return frozenset(found)
 
     def exhaustive(self, net, order):
         # the net's value for every assignment of the variables in order
@@ -261,6 +253,8 @@ class Netlist:
 
     def leaf(self, net):
         # the variable that a net outside the combinational logic stands for
+        if net in getattr(self, "cut", {}):
+            return self.cut[net]
         inst, pin = self.driver.get(net, (None, None))
         if inst is None:
             return ("undriven", False)
@@ -313,7 +307,141 @@ class Netlist:
         return points
 
 
-def compare(base, patched, ignore, same=None):
+class Prover:
+    # equality of two nets over the variables of their cones: by exhaustive
+    # simulation where they depend on few, by the SAT solver otherwise
+    def __init__(self, args):
+        self.args = args
+        self.counts = {"proved": 0, "refused": 0}
+        self.folder = Path(args.out) / "sat"
+        self.folder.mkdir(parents=True, exist_ok=True)
+
+    def equal(self, first, net, second, other, inverted):
+        result = self.decide(first, net, second, other, inverted)
+        self.counts["proved" if result else "refused"] += 1
+        return result
+
+    def decide(self, first, net, second, other, inverted):
+        mine, theirs = first.support(net, self.args.support), second.support(other, self.args.support)
+        if mine is not None and theirs is not None:
+            if mine != theirs or not mine:
+                return False
+            order = sorted(mine)
+            flip = ~numpy.uint64(0) if inverted else numpy.uint64(0)
+            return bool((first.exhaustive(net, order) == (second.exhaustive(other, order) ^ flip)).all())
+        if not self.args.sat:
+            return False
+        cnf = Cnf()
+        left = cnf.cone(first, net, "a")
+        right = cnf.cone(second, other, "b")
+        if inverted:
+            right = -right
+        cnf.clauses.append([cnf.xor(left, right)])
+        return self.solve(cnf)
+
+    def solve(self, cnf, model=None):
+        # true when the clauses cannot be met; else the solution's true variables go into model
+        if not self.args.sat:
+            return False
+        path = self.folder / "miter.cnf"
+        cnf.write(path)
+        try:
+            result = subprocess.run(self.args.sat.split() + [str(path), str(self.folder / "miter.lrat")],
+                                    capture_output=True, text=True, timeout=self.args.sat_seconds)
+        except subprocess.TimeoutExpired:
+            return False
+        except OSError as error:
+            raise Failed(f"the SAT solver cannot start: {error}")
+        if result.returncode == 10 and model is not None:
+            for line in result.stdout.splitlines():
+                if line.startswith("v "):
+                    model.update(int(word) for word in line.split()[1:] if int(word) > 0)
+        return result.returncode == 20
+
+
+class Cnf:
+    # Tseitin clauses of the cells of a cone, with the variables shared by name
+    def __init__(self):
+        self.count = 0
+        self.names = {}
+        self.clauses = []
+        self.true = self.new()
+        self.clauses.append([self.true])
+
+    def new(self):
+        self.count += 1
+        return self.count
+
+    def named(self, name):
+        if name not in self.names:
+            self.names[name] = self.new()
+        return self.names[name]
+
+    def gate(self, kind, first, second):
+        out = self.new()
+        if kind == "and":
+            self.clauses += [[-out, first], [-out, second], [out, -first, -second]]
+        elif kind == "or":
+            self.clauses += [[out, -first], [out, -second], [-out, first, second]]
+        else:
+            self.clauses += [[-out, first, second], [-out, -first, -second], [out, -first, second], [out, first, -second]]
+        return out
+
+    def xor(self, first, second):
+        return self.gate("xor", first, second)
+
+    def expression(self, node, pins):
+        if isinstance(node, ast.Expression):
+            return self.expression(node.body, pins)
+        if isinstance(node, ast.Name):
+            return pins[node.id]
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+            return -self.expression(node.operand, pins)
+        if isinstance(node, ast.BinOp):
+            kind = {ast.BitAnd: "and", ast.BitOr: "or", ast.BitXor: "xor"}.get(type(node.op))
+            if kind:
+                return self.gate(kind, self.expression(node.left, pins), self.expression(node.right, pins))
+        raise Failed(f"cannot encode {ast.dump(node)}")
+
+    def cone(self, netlist, net, side):
+        cells, leaves = set(), {}
+        netlist.cone(net, cells, leaves)
+
+        def literal(item):
+            if item in leaves:
+                key, inverted = leaves[item]
+                if key.startswith("held "):
+                    value = self.true if key.endswith("1") else -self.true
+                elif key == "undriven":
+                    value = -self.true
+                else:
+                    value = self.named(key)
+                return -value if inverted else value
+            return self.named(f"{side} {item}")
+
+        for inst in netlist.ordered:
+            if inst not in cells:
+                continue
+            pins = {pin: literal(item) for pin, item in netlist.inputs.get(inst, {}).items()}
+            for pin, function in netlist.liberty[netlist.design.masters[inst]].items():
+                output = netlist.design.pins.get((inst, pin))
+                if output is None:
+                    continue
+                if function in ("0", "1"):
+                    value = self.true if function == "1" else -self.true
+                else:
+                    text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+                    value = self.expression(ast.parse(text, mode="eval"), pins)
+                target = self.named(f"{side} {output}")
+                self.clauses += [[-target, value], [target, -value]]
+        return literal(net)
+
+    def write(self, path):
+        lines = [f"p cnf {self.count} {len(self.clauses)}"] + [" ".join(map(str, clause)) + " 0" for clause in self.clauses]
+        Path(path).write_text("\n".join(lines) + "\n")
+
+
+def compare(base, patched, ignore, same=None, spares=True):
     base_points, patched_points = base.points(), patched.points()
     for spare, register in (same or {}).items():
         for pin in FLOP_DATA:
@@ -345,7 +473,7 @@ def compare(base, patched, ignore, same=None):
     # new registers reset like the spare flops, by the block's reset, on the free clock
     spare_resets = {base.values[net].tobytes() for name, net in base_points.items()
                     if name.startswith("RESET_B ") and SPARE.search(name)}
-    for register in new_registers:
+    for register in new_registers if spares else []:
         master = patched.design.masters[register]
         if not re.match(r"sg13g2_dfrbpq?_\d+$", master):
             raise Failed(f"new register {register} is a {master}, which no spare flop can stand for")
@@ -397,14 +525,14 @@ def difference(base, patched, args):
 
         def wire(net):
             if net in leaves_of[prefix]:
-                key = leaves_of[prefix][net]
-                if key[0].startswith("held "):
-                    return f"1'b{key[0][-1]}"
-                if key[0] == "undriven":
-                    return "1'b0"
+                key, inverted = leaves_of[prefix][net]
+                if key.startswith("held "):
+                    return f"1'b{int(key[-1]) ^ inverted}"
+                if key == "undriven":
+                    return f"1'b{int(inverted)}"
                 if key not in keys:
                     keys[key] = f"leaf{len(keys)}"
-                return keys[key]
+                return f"~{keys[key]}" if inverted else keys[key]
             if net not in names:
                 names[net] = f"{prefix}{len(names)}"
                 wires.append(names[net])
@@ -432,7 +560,7 @@ def difference(base, patched, args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     write_module(out / "difference.sv", "patch_difference", inputs, outputs, wires, lines)
-    record = {"leaves": {port: list(key) for key, port in keys.items()}, "outputs": roles,
+    record = {"leaves": {port: [key, False] for key, port in keys.items()}, "outputs": roles,
               "new_registers": new_registers}
     (out / "difference.json").write_text(json.dumps(record, indent=1) + "\n")
     report = [summary, f"changed: {' '.join(changed)}", f"new registers: {' '.join(new_registers)}",
@@ -461,18 +589,10 @@ def patch(base, reduced, record, args):
 
     cells, inputs, constants, seen = [], {}, {}, set()
     reduced.port_keys = record["leaves"]
-    proofs = {"proved": 0, "refused": 0}
+    prover = Prover(args)
 
     def proved(net, candidate, inverted):
-        # equal for every value of the variables both depend on, of which there are few
-        mine, theirs = reduced.support(net, args.support), base.support(candidate, args.support)
-        if mine is None or mine != theirs or not mine:
-            proofs["refused"] += 1
-            return False
-        order = sorted(mine)
-        same = (reduced.exhaustive(net, order) == (base.exhaustive(candidate, order) ^ (inverted * ~numpy.uint64(0)))).all()
-        proofs["proved" if same else "refused"] += 1
-        return bool(same)
+        return prover.equal(reduced, net, base, candidate, inverted)
 
     def walk(net):
         if net in seen:
@@ -484,7 +604,7 @@ def patch(base, reduced, record, args):
             return
         value = reduced.values[net]
         for inverted, key in ((False, value.tobytes()), (True, (~value).tobytes())):
-            for candidate in equal.get(key, [])[:8]:
+            for candidate in [item for item in equal.get(key, []) if base.loads(item) < args.fanout][:8]:
                 if proved(net, candidate, inverted):
                     inputs[net] = ("net", candidate, inverted)
                     return
@@ -494,8 +614,23 @@ def patch(base, reduced, record, args):
         for input_net in reduced.inputs.get(inst, {}).values():
             walk(input_net)
 
+    # Each difference is first sought as a function of a few nets of the old
+    # point's own cone, which a SAT proof then holds for every input.
+    products = {}
     for role in record["outputs"]:
-        walk(port_nets[role["port"]])
+        net = port_nets[role["port"]]
+        found = None
+        if role["role"] == "difference":
+            found = resubstitute(base, reduced, net, role["net"], new_q, prover, args.fanout)
+        if found:
+            products[role["port"]] = found
+            for divisor in found[0]:
+                if divisor[0] == "register":
+                    inputs[("register", divisor[1])] = ("register", divisor[1], False)
+                else:
+                    inputs[("net", divisor[1])] = ("net", divisor[1], False)
+        else:
+            walk(net)
 
     names = {}
 
@@ -504,7 +639,7 @@ def patch(base, reduced, record, args):
             names[net] = f"n{len(names)}"
         return names[net]
 
-    ordered = sorted(inputs, key=lambda net: (inputs[net][0], inputs[net][1], net))
+    ordered = sorted(inputs, key=lambda net: (inputs[net][0], inputs[net][1], str(net)))
     lines, rows = [], ["# generated by eco/derive_patch.py: port, role, then the object or the nets of equal function"]
     for index, net in enumerate(ordered):
         kind, source, inverted = inputs[net]
@@ -517,6 +652,14 @@ def patch(base, reduced, record, args):
         lines.append(f"  assign {wire(net)} = 1'b{value};")
     lines += cone_lines(reduced, cells, wire)
     outputs = []
+    resubstituted = len(products)
+    for port, (divisors, minterms) in products.items():
+        terms = []
+        for minterm in minterms:
+            literals = [("" if value else "~") + wire(("register", name) if kind == "register" else ("net", name))
+                        for (kind, name), value in zip(divisors, minterm)]
+            terms.append("(" + " & ".join(literals) + ")")
+        lines.append(f"  assign {wire(port_nets[port])} = {' | '.join(terms) if terms else chr(39).join(['1', 'b0'])};")
     for index, role in enumerate(record["outputs"]):
         pin, inst = role["point"].split(" ", 1)
         source = wire(port_nets[role["port"]])
@@ -533,7 +676,9 @@ def patch(base, reduced, record, args):
     write_module(out / "patch.sv", args.module, [f"in{index}" for index in range(count)], outputs,
                  sorted(set(names.values()), key=lambda name: int(name[1:])), lines)
     (out / "points.tsv").write_text("\n".join(rows) + "\n")
-    report = [f"matches proved by exhaustive simulation {proofs['proved']}, refused {proofs['refused']}",
+    report = [f"differences as functions of the old cones' nets: {resubstituted} of "
+              f"{sum(1 for role in record['outputs'] if role['role'] == 'difference')}",
+              f"matches proved {prover.counts['proved']}, refused {prover.counts['refused']}",
               f"patch: {len(cells)} cells of the reduced difference, {len(ordered)} inputs "
               f"({sum(1 for i in inputs.values() if i[2])} inverted), {len(constants)} constants, "
               f"{len(outputs)} outputs", f"random values a net: {total}"]
@@ -557,6 +702,217 @@ def cells(netlist, args):
     return f"mapped patch: {len(rows) - 1} cells"
 
 
+def splice(base, patched, args):
+    # the release's synthesized netlist with the patched netlist's changed cones
+    # copied in: the resynthesized RTL, with the logic that the change leaves
+    # alone kept as the release built it
+    base_points, patched_points, changed, new_registers, summary = compare(base, patched, args.ignore, spares=False)
+    prover = Prover(args)
+    equal = {}
+    for net, value in base.values.items():
+        equal.setdefault(value.tobytes(), []).append(net)
+    for nets in equal.values():
+        nets.sort(key=lambda name: rank(base, name))
+    mapped, copied, seen = {}, [], set()
+    new_q = {patched.design.pins[(register, "Q")]: register for register in new_registers}
+
+    def walk(net):
+        if net in seen:
+            return
+        seen.add(net)
+        if net in new_q:
+            return
+        value = patched.values[net]
+        for inverted, key in ((False, value.tobytes()), (True, (~value).tobytes())):
+            for candidate in equal.get(key, [])[:4]:
+                if prover.equal(patched, net, base, candidate, inverted):
+                    mapped[net] = (candidate, inverted)
+                    return
+        inst = patched.driver.get(net, ("PIN", ""))[0]
+        if inst == "PIN" or patched.kind(inst) != "logic":
+            raise Failed(f"net {net} of the patched netlist has no proved partner and is driven by {inst}")
+        copied.append(inst)
+        for item in patched.inputs.get(inst, {}).values():
+            walk(item)
+
+    for name in changed:
+        walk(patched_points[name])
+    for register in new_registers:
+        for item in patched.inputs[register].values():
+            walk(item)
+
+    # names in the spliced netlist
+    def escape(name):
+        return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+
+    names, inverters = {}, []
+
+    def wire(net):
+        if net in mapped:
+            target, inverted = mapped[net]
+            if not inverted:
+                return escape(target)
+            if net not in names:
+                names[net] = f"eco_splice_{len(names)}"
+                inverters.append((target, names[net]))
+            return names[net]
+        if net in new_q:
+            return escape(net)
+        if net not in names:
+            names[net] = f"eco_splice_{len(names)}"
+        return names[net]
+
+    statements = []
+    for index, inst in enumerate(sorted(copied) + new_registers):
+        master = patched.design.masters[inst]
+        label = escape(inst) if inst in new_registers else f"eco_splice_cell_{index}"
+        pins = sorted((pin, net) for (cell, pin), net in patched.design.pins.items() if cell == inst)
+        statements.append(f"  {master} {label} (" + ", ".join(f".{pin}({wire(net)})" for pin, net in pins) + ");")
+    for index, (target, name) in enumerate(inverters):
+        statements.append(f"  sg13g2_inv_1 eco_splice_inverter_{index} (.A({escape(target)}), .Y({name}));")
+    declarations = [f"  wire {name};" for name in sorted(set(names.values()))]
+    declarations += [f"  wire {escape(net)};" for net in sorted(new_q)]
+
+    text = Path(base.path).read_text()
+    for name in changed:
+        pin, inst = name.split(" ", 1)
+        head = text.find(f" {escape(inst)} (")
+        if head < 0:
+            raise Failed(f"no instance {inst} in {base.path}")
+        end = text.index(");", head)
+        block = text[head:end]
+        old = f".{pin}({escape(base_points[name]) if not escape(base_points[name]).endswith(' ') else escape(base_points[name])})"
+        if old not in block:
+            raise Failed(f"{inst} has no connection {old}")
+        text = text[:head] + block.replace(old, f".{pin}({wire(patched_points[name])})") + text[end:]
+    tail = text.rindex("endmodule")
+    text = text[:tail] + "\n".join(declarations + statements) + "\n" + text[tail:]
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "trammel_srch.v").write_text(f"/* written by eco/derive_patch.py splice from {Path(base.path).name} and the patched netlist */\n" + text)
+    report = [summary, f"spliced: {len(copied)} cells of the patched netlist copied, {len(new_registers)} registers added, "
+              f"{len(mapped)} nets taken from the release's netlist, {len(inverters)} inverters",
+              f"proofs {prover.counts['proved']}, refused {prover.counts['refused']}"]
+    (out / "splice.rpt").write_text("\n".join(report) + "\n")
+    return "\n".join(report)
+
+
+def bits(value):
+    return numpy.unpackbits(value.view(numpy.uint8), bitorder="little")
+
+
+def resubstitute(base, reduced, net, point, new_q, prover, fanout, most=14, rounds=40, patterns=8192):
+    # a few nets of the old point's cone, and new registers, that the difference
+    # is a function of: chosen on simulated values, proved by the SAT solver, and
+    # chosen again with each counterexample that it finds
+    cells, leaves = set(), {}
+    base.cone(point, cells, leaves)
+    candidates = {}
+    for inst in cells:
+        for pin in base.liberty[base.design.masters[inst]]:
+            item = base.design.pins.get((inst, pin))
+            if item is not None and item != point and not SPARE.search(inst):
+                candidates[item] = ("net", item)
+    for item, (key, inverted) in leaves.items():
+        if not key.startswith(("held ", "undriven")):
+            candidates[item] = ("net", item)
+    support = reduced.support(net, 256) or frozenset()
+    for key in support:
+        register = key[len("register "):]
+        if key.startswith("register ") and (register, "Q") in base.design.pins:
+            candidates[base.design.pins[(register, "Q")]] = ("net", base.design.pins[(register, "Q")])
+    port_nets = {pin: item for item, pins in reduced.design.nets.items() for inst, pin in pins if inst == "PIN"}
+    fixed = []
+    for port, (register, inverted) in new_q.items():
+        if f"register {register}" in support:
+            fixed.append((("register", register), port_nets[port]))
+    # a net at the fanout limit can take no load of the patch
+    names = sorted((item for item in candidates if base.loads(item) < fanout), key=lambda item: rank(base, item))
+    if len(support) <= 16:
+        # every value of the few variables, and only the nets that depend on no other
+        order = sorted(support)
+        names = [item for item in names if (base.support(item, 16) or {"none"}) <= support]
+        columns = {("net", item): bits(base.exhaustive(item, order)) for item in names}
+        for divisor, item in fixed:
+            columns[divisor] = bits(reduced.exhaustive(item, order))
+        target = bits(reduced.exhaustive(net, order))
+    else:
+        columns = {("net", item): bits(base.values[item])[:patterns] for item in names}
+        for divisor, item in fixed:
+            columns[divisor] = bits(reduced.values[item])[:patterns]
+        target = bits(reduced.values[net])[:patterns]
+    red_cells, red_leaves = set(), {}
+    reduced.cone(net, red_cells, red_leaves)
+
+    def conflicts(keys):
+        # patterns whose divisor values also occur with the other value of the difference
+        both = numpy.intersect1d(keys[target == 1], keys[target == 0])
+        return int(numpy.isin(keys, both).sum())
+
+    for _ in range(rounds):
+        chosen = [divisor for divisor, _ in fixed]
+        keys = numpy.zeros(target.size, dtype=numpy.uint64)
+        for divisor in chosen:
+            keys = keys * numpy.uint64(2) + columns[divisor]
+        left = conflicts(keys)
+        while left and len(chosen) < most:
+            # fewest conflicting patterns, then the most groups among them
+            trials = []
+            for position, item in enumerate(names):
+                if ("net", item) in chosen:
+                    continue
+                trial = keys * numpy.uint64(2) + columns[("net", item)]
+                count = conflicts(trial)
+                trials.append((count, -numpy.unique(trial[numpy.isin(keys, numpy.unique(keys))]).size if count else 0,
+                               position, item))
+            best = min(trials, default=None)
+            if best is None:
+                return None
+            left = best[0]
+            chosen.append(("net", best[3]))
+            keys = keys * numpy.uint64(2) + columns[("net", best[3])]
+        if left:
+            return None
+        width = len(chosen)
+        minterms = [tuple(int(key) >> (width - 1 - position) & 1 for position in range(width))
+                    for key in numpy.unique(keys[target == 1])]
+
+        cnf = Cnf()
+        changed = cnf.cone(reduced, net, "a")
+        literals = [cnf.named(f"register {name}") if kind == "register" else cnf.cone(base, name, "b")
+                    for kind, name in chosen]
+        total = -cnf.true
+        for minterm in minterms:
+            term = cnf.true
+            for literal, value in zip(literals, minterm):
+                term = cnf.gate("and", term, literal if value else -literal)
+            total = cnf.gate("or", total, term)
+        cnf.clauses.append([cnf.xor(changed, total)])
+        model = set()
+        if prover.solve(cnf, model):
+            return chosen, minterms
+        if not model:
+            return None
+
+        # the counterexample as one more pattern
+        assignment = {name: number in model for name, number in cnf.names.items() if not name.startswith(("a ", "b "))}
+
+        def leaf_value(key, inverted):
+            value = key.endswith("1") if key.startswith("held ") else assignment.get(key, False)
+            return numpy.full(1, numpy.iinfo(numpy.uint64).max if value != inverted else 0, dtype=numpy.uint64)
+
+        values = {item: leaf_value(*leaf) for item, leaf in leaves.items()}
+        base.evaluate(values, 1, cells)
+        red_values = {item: leaf_value(*leaf) for item, leaf in red_leaves.items()}
+        reduced.evaluate(red_values, 1, red_cells)
+        for item in names:
+            columns[("net", item)] = numpy.append(columns[("net", item)], numpy.uint8(values[item][0] & 1))
+        for divisor, item in fixed:
+            columns[divisor] = numpy.append(columns[divisor], numpy.uint8(red_values[item][0] & 1))
+        target = numpy.append(target, numpy.uint8(red_values[net][0] & 1))
+    return None
+
+
 def rank(netlist, name):
     # register outputs first, then logic, then ports; shorter names first
     inst = netlist.driver.get(name, ("PIN", ""))[0]
@@ -566,7 +922,7 @@ def rank(netlist, name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("step", choices=["difference", "patch", "cells"])
+    parser.add_argument("step", choices=["difference", "patch", "cells", "splice"])
     parser.add_argument("base", help="routed netlist of the release, such as build/final/trammel_srch.v")
     parser.add_argument("other", help="difference: netlist of the patched RTL from the release's synthesis script; "
                         "patch: the difference as synthesized; cells: the patch as mapped onto spare kinds")
@@ -579,6 +935,9 @@ def main():
                         help="difference: a spare flop of the routed netlist that holds a register of the patched one")
     parser.add_argument("--support", type=int, default=20,
                         help="patch: most variables of a net that is matched, by exhaustive simulation")
+    parser.add_argument("--sat", help="command that takes a CNF file and a proof file, and exits 20 when unsatisfiable")
+    parser.add_argument("--sat-seconds", type=float, default=60.0)
+    parser.add_argument("--fanout", type=int, default=8, help="patch: the fanout limit; a net at it takes no new load")
     parser.add_argument("--words", type=int, default=1024, help="64-bit words of random values a net")
     parser.add_argument("--module", default="spare_patch")
     parser.add_argument("--out", required=True, help="folder of the step's files")
@@ -604,7 +963,7 @@ def main():
         record = None
         if args.step == "cells":
             pass
-        elif args.step == "difference":
+        elif args.step in ("difference", "splice"):
             for name in held:
                 if name not in base.design.ports or name not in other.design.ports:
                     raise Unreadable(f"held port {name} is not a port of both netlists")
@@ -623,11 +982,15 @@ def main():
             print(cells(other, args))
             return 0
         base.simulate(args.words, same=dict(item.split("=", 1) for item in args.same))
+        if args.step == "splice":
+            other.simulate(args.words)
+            print(splice(base, other, args))
+            return 0
         if args.step == "difference":
             other.simulate(args.words)
             report = difference(base, other, args)
         else:
-            other.simulate(args.words, keys={port: tuple(key) for port, key in record["leaves"].items()})
+            other.simulate(args.words, keys={port: tuple(key) for port, key in record["leaves"].items()}, fixed=base.values)
             report = patch(base, other, record, args)
     except Failed as error:
         print(f"derive_patch: FAIL: {error}")

@@ -213,8 +213,70 @@ dict for {register roles} $new_registers {
     dict set port_net [dict get $roles new_register_q] [list $q]
 }
 
+# A routed net that would drive more than the fanout limit hands its new loads
+# to a spare buffer placed among them.
 set report {}
 set tie_nets {}
+set buffers {}
+dict for {port nets} $port_net {
+    set net [lindex $nets 0]
+    set loads 0
+    set xs {}
+    set ys {}
+    dict for {cell entry} $chosen {
+        lassign $entry spare pin_map
+        lassign [dict get $cells $cell] master pins
+        dict for {pin net_name} $pins {
+            if {$net_name ne $port || ($master eq "flop" && $pin eq "Q")} continue
+            incr loads [llength [dict get $pin_map $pin]]
+            lassign [centre $spare] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {!$loads} continue
+    set existing 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr existing }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { incr existing }
+    }
+    if {$existing + $loads <= $patch_max_fanout} continue
+    if {$existing + 1 > $patch_max_fanout} {
+        error "eco: [$net getName] drives $existing loads and can take none of the patch's $loads"
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set best {}
+    foreach spare [dict get $free buf] {
+        lassign [centre $spare] sx sy
+        set distance [expr {hypot($sx - $x, $sy - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $spare] }
+    }
+    if {![llength $best]} { error "eco: no free spare buffer for [$net getName]" }
+    set buffer [lindex $best 1]
+    dict set free buf [lsearch -all -inline -not -exact [dict get $free buf] $buffer]
+    set output [odb::dbNet_create $block ${patch_net_prefix}${port}_buffered]
+    $buffer setDoNotTouch 0
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    if {$old ne "NULL" && [$old isDoNotTouch]} {
+        $old setDoNotTouch 0
+        lappend tie_nets $old
+    }
+    touch $old
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm X] connect $output
+    touch $net
+    touch $output
+    dict set port_net $port [list $output]
+    lappend buffers [list $buffer $net $loads]
+    lappend report [format "%-14s %-16s %-26s %7.1f um  A=%s X=%s (%d loads, %d on the net)" buffer sg13g2_buf_2 \
+        [$buffer getName] [expr {[lindex $best 0] / $dbu}] [$net getName] [$output getName] $loads $existing]
+}
+
 dict for {cell entry} $chosen {
     lassign $entry spare pin_map distance
     lassign [dict get $cells $cell] master pins
@@ -310,6 +372,13 @@ foreach item [lsort -index 0 [lmap {cell entry} $chosen { list [[lindex $entry 0
     }
     puts $handle "$spare\t$function"
 }
+foreach item $buffers {
+    lassign $item buffer net loads
+    puts $handle "[$buffer getName]\tbuf of [$net getName] for $loads patch loads"
+}
+close $handle
+set handle [open $::env(STAGE_DIR)/touched_nets.txt w]
+puts $handle [join [lsort [dict keys $touched]] \n]
 close $handle
 set handle [open $::env(STAGE_DIR)/eco.rpt w]
 puts $handle "patch cells [dict size $chosen]"

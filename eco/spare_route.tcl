@@ -4,16 +4,25 @@ source eco/settings.tcl
 
 set block [ord::get_db_block]
 
-# The router moves wires under dont_touch to make way, but never fixed ones.
+# The router moves wires under dont_touch to make way, but never fixed ones,
+# so every net but those that the edit touched is fixed while it routes.
+set handle [open [file dirname $::env(STAGE_INPUT)]/touched_nets.txt]
+set touched [split [string trim [read $handle]] \n]
+close $handle
+if {![llength $touched]} { error "eco: no touched net to route" }
+set fixed {}
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} { $net setWireType FIXED }
+    if {[$net getName] in $touched || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $net setWireType FIXED
+    lappend fixed $net
 }
+puts "eco: [llength $touched] nets to route, [llength $fixed] held"
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
 detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -bottom_routing_layer [lindex $routing_layers 0] \
     -top_routing_layer [lindex $routing_layers 1] -verbose 1
 
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} { $net setWireType ROUTED }
+foreach net $fixed {
+    $net setWireType ROUTED
 }
 
 # A diode would be a base-layer cell, so antenna faults are left for the

@@ -19,3 +19,6 @@ set patch_net_prefix eco_finger_limit_
 # layers and spacing of the nets that the change routes, as in revision B's ECO
 set patch_signal_layers Metal2-Metal3
 set patch_spacing_factor 2
+
+# the library's fanout limit, which sign-off holds every net to
+set patch_max_fanout 8

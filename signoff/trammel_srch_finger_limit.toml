@@ -2,7 +2,7 @@ include = "signoff/trammel_srch.limits.toml"
 design = "eco/finger_limit/design.json"
 
 [files]
-synth = "build/finger_limit/synth/trammel_srch.v"
+synth = "build/finger_limit/splice/trammel_srch.v"
 def = "build/finger_limit/revA/final/trammel_srch.def"
 gds = "build/finger_limit/revA/final/trammel_srch.gds"
 

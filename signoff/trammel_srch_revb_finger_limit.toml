@@ -3,7 +3,7 @@ include = ["signoff/trammel_srch_revb.limits.toml", "signoff/trammel_srch.limits
 design = "eco/finger_limit/design.json"
 
 [files]
-synth = "build/finger_limit/synth/trammel_srch.v"
+synth = "build/finger_limit/splice/trammel_srch.v"
 def = "build/finger_limit/revB/final/trammel_srch.def"
 gds = "build/finger_limit/revB/final/trammel_srch.gds"
 
