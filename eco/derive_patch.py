@@ -587,7 +587,7 @@ def patch(base, reduced, record, args):
             new_q[port] = (key[9:], inverted)
     port_nets = {pin: net for net, pins in reduced.design.nets.items() for inst, pin in pins if inst == "PIN"}
 
-    cells, inputs, constants, seen = [], {}, {}, set()
+    cells, inputs, constants, seen, alias = [], {}, {}, set(), {}
     reduced.port_keys = record["leaves"]
     prover = Prover(args)
 
@@ -600,7 +600,9 @@ def patch(base, reduced, record, args):
         seen.add(net)
         inst, pin = reduced.driver.get(net, ("PIN", ""))
         if inst == "PIN" and pin in new_q:
-            inputs[net] = ("register", new_q[pin][0], new_q[pin][1])
+            # one port for each new register, however it is reached
+            alias[net] = ("register", new_q[pin][0])
+            inputs[alias[net]] = ("register", new_q[pin][0], False)
             return
         value = reduced.values[net]
         for inverted, key in ((False, value.tobytes()), (True, (~value).tobytes())):
@@ -635,6 +637,7 @@ def patch(base, reduced, record, args):
     names = {}
 
     def wire(net):
+        net = alias.get(net, net)
         if net not in names:
             names[net] = f"n{len(names)}"
         return names[net]

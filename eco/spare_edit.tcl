@@ -90,6 +90,9 @@ foreach row [read_rows $patch_dir/points.tsv] {
             dict set port_place $port [centre $inst]
         }
         new_register_d - new_register_q {
+            if {[dict exists $new_registers [lindex $objects 0] $role]} {
+                error "eco: $role of [lindex $objects 0] is given twice"
+            }
             dict set new_registers [lindex $objects 0] $role $port
         }
         default { error "eco: unknown role $role of $port" }
@@ -307,6 +310,16 @@ dict for {port iterm} $targets {
     $iterm disconnect
     $iterm connect [patch_net $port]
     touch [patch_net $port]
+}
+
+# every net that the patch adds has one driver
+foreach net [$block getNets] {
+    if {![string match $patch_net_prefix* [$net getName]]} continue
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { incr drivers }
+    }
+    if {$drivers != 1} { error "eco: [$net getName] has $drivers drivers" }
 }
 
 # no clock net or held net may change, but for the spares' own tie nets
