@@ -30,6 +30,9 @@ if {$cells eq "spares"} {
 
 read_rtl -top $top $source
 link_design
-synthesize -goal area
+
+# The patch drives long wires between spare groups, so it is built for depth:
+# a 2 ns period leaves its logic 1.2 ns, with a fifth at each end for the ports.
+synthesize -goal speed -period 2.0
 report_cell_usage
 write_netlist $out_file
