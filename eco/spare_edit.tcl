@@ -184,6 +184,118 @@ foreach item [lsort -index 0 -integer [lsort -index 1 $order]] {
     settle
 }
 
+# The greedy choice is then improved where a move to another free spare, or a
+# swap of two cells, shortens the patch's wires (half perimeter of each net).
+proc net_length {net_name} {
+    set points [net_places $net_name]
+    if {[llength $points] < 2} { return 0 }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+proc cost {names} {
+    global cells
+    set nets {}
+    foreach cell $names {
+        foreach net_name [dict values [lindex [dict get $cells $cell] 1]] { dict set nets $net_name 1 }
+    }
+    set total 0
+    foreach net_name [dict keys $nets] { set total [expr {$total + [net_length $net_name]}] }
+    return $total
+}
+proc forms_of {cell} {
+    global cells spare_forms
+    set master [lindex [dict get $cells $cell] 0]
+    expr {$master eq "flop" ? {flop {D D Q Q}} : [dict get $spare_forms $master]}
+}
+proc kind_of {spare} {
+    regexp {^spare_c\d\d_r\d\d_(\w+)_\d+$} [$spare getName] -> kind
+    return $kind
+}
+set reach [expr {250.0 * $dbu}]
+set before [cost [dict keys $chosen]]
+for {set pass 0} {$pass < 3} {incr pass} {
+    set gained 0
+    foreach cell [lsort [dict keys $chosen]] {
+        lassign [dict get $chosen $cell] spare
+        lassign [centre $spare] x y
+        set start [cost [list $cell]]
+        set best {}
+        foreach {kind pin_map} [forms_of $cell] {
+            if {![dict exists $free $kind]} continue
+            foreach other [dict get $free $kind] {
+                lassign [centre $other] ox oy
+                if {abs($ox - $x) + abs($oy - $y) > $reach} continue
+                dict set place $cell [list $ox $oy]
+                set trial [cost [list $cell]]
+                if {$trial < $start - 1 && (![llength $best] || $trial < [lindex $best 0])} {
+                    set best [list $trial $other $kind $pin_map]
+                }
+            }
+        }
+        dict set place $cell [list $x $y]
+        if {[llength $best]} {
+            lassign $best trial other kind pin_map
+            set old_kind [kind_of $spare]
+            dict lappend free $old_kind $spare
+            dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $other]
+            dict set chosen $cell [list $other $pin_map 0.0]
+            dict set place $cell [centre $other]
+            incr gained
+        }
+    }
+    set cell_list [lsort [dict keys $chosen]]
+    foreach first $cell_list {
+        foreach second $cell_list {
+            if {$first >= $second} continue
+            lassign [dict get $chosen $first] spare_a
+            lassign [dict get $chosen $second] spare_b
+            set kind_a [kind_of $spare_a]
+            set kind_b [kind_of $spare_b]
+            set map_a {}
+            set map_b {}
+            foreach {kind pin_map} [forms_of $first] { if {$kind eq $kind_b} { set map_a $pin_map } }
+            foreach {kind pin_map} [forms_of $second] { if {$kind eq $kind_a} { set map_b $pin_map } }
+            if {![llength $map_a] || ![llength $map_b]} continue
+            set start [cost [list $first $second]]
+            dict set place $first [centre $spare_b]
+            dict set place $second [centre $spare_a]
+            if {[cost [list $first $second]] < $start - 1} {
+                dict set chosen $first [list $spare_b $map_a 0.0]
+                dict set chosen $second [list $spare_a $map_b 0.0]
+                incr gained
+            } else {
+                dict set place $first [centre $spare_a]
+                dict set place $second [centre $spare_b]
+            }
+        }
+    }
+    if {!$gained} break
+}
+puts [format "eco: patch wire estimate %.0f um after the greedy choice, %.0f um after moves and swaps" \
+    [expr {$before / $dbu}] [expr {[cost [dict keys $chosen]] / $dbu}]]
+
+# each cell's distance from the mean of the other ends of its nets
+dict for {cell entry} $chosen {
+    set xs {}
+    set ys {}
+    set saved [dict get $place $cell]
+    dict unset place $cell
+    foreach net_name [dict values [lindex [dict get $cells $cell] 1]] {
+        foreach point [net_places $net_name] {
+            lappend xs [lindex $point 0]
+            lappend ys [lindex $point 1]
+        }
+    }
+    dict set place $cell $saved
+    set distance 0.0
+    if {[llength $xs]} {
+        lassign $saved x y
+        set distance [expr {hypot($x - [tcl::mathop::+ {*}$xs] / [llength $xs], $y - [tcl::mathop::+ {*}$ys] / [llength $ys]) / $dbu}]
+    }
+    dict set chosen $cell [lreplace $entry 2 2 $distance]
+}
+
 # connections, followed by the incremental global route
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
 foreach {layer adjustment} $layer_adjustments {
