@@ -12,54 +12,78 @@ set touched [split [string trim [read $handle]] \n]
 close $handle
 if {![llength $touched]} { error "eco: no touched net to route" }
 # The nets of the cells beside each used spare stay free as well, since their
-# fixed wires can shut in the spare's pins.
+# fixed wires can shut in the spare's pins. Where they still do, the router
+# stops before it routes, and the next try frees every net whose wires pass
+# over a used spare, then every net but the clock nets.
 set dbu [$block getDbUnitsPerMicron]
-set margin [expr {round($patch_neighbour_margin * $dbu)}]
-set boxes {}
+set spares {}
 foreach name $touched {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "eco: no touched net $name" }
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![string match spare_* [$inst getName]]} continue
-        set box [$inst getBBox]
-        dict set boxes [$inst getName] [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        if {[string match spare_* [[$iterm getInst] getName]]} { lappend spares [$iterm getInst] }
     }
 }
-set free_nets $touched
-foreach inst [$block getInsts] {
+set spares [lsort -unique $spares]
+set margin [expr {round($patch_neighbour_margin * $dbu)}]
+set boxes [lmap inst $spares {
     set box [$inst getBBox]
-    set near 0
-    foreach {name area} $boxes {
+    list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}]
+proc over_a_spare {box} {
+    global boxes
+    foreach area $boxes {
         lassign $area x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-            set near 1
-            break
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} { return 1 }
+    }
+    return 0
+}
+
+proc hold_nets {level} {
+    global block touched
+    set free_nets [lmap name $touched { list $name 1 }]
+    set free_nets [concat {*}$free_nets]
+    foreach inst [$block getInsts] {
+        if {![over_a_spare [$inst getBBox]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set free_nets [$net getName] 1 }
         }
     }
-    if {!$near} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { lappend free_nets [$net getName] }
+    set fixed {}
+    foreach net [$block getNets] {
+        if {[dict exists $free_nets [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {$level eq "wires" && [$net getSigType] ne "CLOCK" && [over_a_spare [[$net getWire] getBBox]]} continue
+        if {$level eq "clocks" && [$net getSigType] ne "CLOCK"} continue
+        $net setWireType FIXED
+        lappend fixed $net
     }
+    puts "eco: [llength $touched] nets to route, [llength $fixed] held ($level)"
+    return $fixed
 }
-set free_nets [lsort -unique $free_nets]
 
-set fixed {}
-foreach net [$block getNets] {
-    if {[$net getName] in $free_nets || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    $net setWireType FIXED
-    lappend fixed $net
-}
-puts "eco: [llength $touched] nets to route, [expr {[llength $free_nets] - [llength $touched]}] beside the used spares free, [llength $fixed] held"
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
-detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -bottom_routing_layer [lindex $routing_layers 0] \
-    -top_routing_layer [lindex $routing_layers 1] -verbose 1
-
-foreach net $fixed {
-    $net setWireType ROUTED
+set routed 0
+foreach level {neighbours wires clocks} {
+    set fixed [hold_nets $level]
+    set failed [catch {
+        detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -bottom_routing_layer [lindex $routing_layers 0] \
+            -top_routing_layer [lindex $routing_layers 1] -verbose 1
+    } message]
+    foreach net $fixed {
+        $net setWireType ROUTED
+    }
+    if {!$failed} {
+        set routed 1
+        break
+    }
+    if {![string match *DRT-0073* $message]} { error $message }
+    puts "eco: pins shut in with the $level held free: $message"
 }
+if {!$routed} { error "eco: the used spares' pins stay shut in with only the clock nets held" }
+set handle [open $::env(STAGE_DIR)/held.txt w]
+puts $handle "$level [llength $fixed]"
+close $handle
 
 # A diode would be a base-layer cell, so antenna faults are left for the
 # report and mended by routing alone.

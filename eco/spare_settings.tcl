@@ -23,6 +23,6 @@ set patch_spacing_factor 2
 # the library's fanout limit, which sign-off holds every net to
 set patch_max_fanout 8
 
-# cells this close to a used spare have their nets left free while the change
-# routes, um
+# cells and wires this close to a used spare have their nets left free while
+# the change routes, um
 set patch_neighbour_margin 1.0
