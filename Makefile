@@ -309,10 +309,12 @@ test-drc-summary:
 # A release's base layout, rebuilt from its commit in a folder of its own and
 # compared with the sums that the release recorded (runs/release_sums/*.sha256).
 RELEASE_SUMS = runs/release_sums/$(RELEASE).sha256
+# a release with a metal-only change rebuilds it too: RELEASE_TARGETS="layout layout-revb change"
+RELEASE_TARGETS ?= layout layout-revb
 .PHONY: rebuild-release release-sums
 rebuild-release:
 	@test -n "$(RELEASE)" -a -n "$(COMMIT)" || { echo "usage: make rebuild-release RELEASE=1.2 COMMIT=<commit>"; exit 2; }
-	scripts/rebuild_release.sh $(COMMIT) $(BUILD)/release_$(RELEASE) $(RELEASE_SUMS)
+	scripts/rebuild_release.sh $(COMMIT) $(BUILD)/release_$(RELEASE) $(RELEASE_SUMS) "$(RELEASE_TARGETS)"
 
 release-sums: layout layout-revb
 	@test -n "$(RELEASE)" || { echo "usage: make release-sums RELEASE=1.2"; exit 2; }
@@ -596,4 +598,16 @@ change-picture:
 test-change-picture:
 	tests/change_picture_bad_input.sh
 
-.PHONY: base-xor-a base-xor-b change-picture test-change-picture
+# the changed layouts' sums, for a release that carries the change
+release-sums-change: change
+	@test -n "$(RELEASE)" || { echo "usage: make release-sums-change RELEASE=1.3"; exit 2; }
+	@mkdir -p $(dir $(RELEASE_SUMS))
+	@{ echo "# release $(RELEASE): written by make release-sums-change from a build of the release commit"; \
+	    cd $(BUILD) && sha256sum final/$(DESIGN).def final/$(DESIGN).v final/$(DESIGN).odb \
+	        revb/final/$(DESIGN).def revb/final/$(DESIGN).v revb/final/$(DESIGN).odb \
+	        $(CHANGE)/revA/final/$(DESIGN).def $(CHANGE)/revA/final/$(DESIGN).v $(CHANGE)/revA/final/$(DESIGN).odb \
+	        $(CHANGE)/revB/final/$(DESIGN).def $(CHANGE)/revB/final/$(DESIGN).v $(CHANGE)/revB/final/$(DESIGN).odb; } \
+	    > $(abspath $(RELEASE_SUMS))
+	@cat $(RELEASE_SUMS)
+
+.PHONY: base-xor-a base-xor-b change-picture test-change-picture release-sums-change
