@@ -198,7 +198,7 @@ ci-early: $(BUILD)/scan_stitch/$(DESIGN).def
 # the test command of the README: every step runs, and the last line counts them
 CI_STEPS := ci-function bench-sim test-bench-sim equivalence-units test-equivalence-units \
     prove-survivors test-prove-survivors test-drc-summary ci-flow equivalence \
-    test-equivalence-paired ci-early scan-check reset-check ci-change
+    test-equivalence-paired ci-early scan-check reset-check ci-change test-change-mutants
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -572,12 +572,16 @@ signoff-fa:
 signoff-fb:
 	signoff run $(SIGNOFF_CONFIG_FB) -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# mutants of the change's own lines, each run in its case
+test-change-mutants: change-rtl
+	tests/finger_limit_mutants.sh $(CHANGE_RTL)
+
 # the function checks of the change, for CI
 ci-change: change-rtl
 	signoff run $(SIGNOFF_CONFIG_FA) --only lock,design,bench --out $(BUILD)/signoff/ci_change -j $(THREADS)
 
 .PHONY: spares-change-a spares-change-b scan-check-fa scan-check-fb reset-check-fa reset-check-fb measure-fa measure-fb \
-    paths-fa paths-fb clock-change-a clock-change-b eco-check-change signoff-fa signoff-fb ci-change signoff-release-12 signoff-release-13
+    paths-fa paths-fb clock-change-a clock-change-b eco-check-change signoff-fa signoff-fb ci-change test-change-mutants signoff-release-12 signoff-release-13
 
 # the base masks of each changed revision against release 1.2, and the picture
 # of the changed nets over the spares used
