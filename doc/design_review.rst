@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of TRAMMEL-SRCH was reviewed against TRAMMEL-SRCH implementation requirements before design work started. Every finding was shown with a concrete failing case, and the plan was fixed for each one without easing a requirement. Findings R1 to R10 come from that review. C1 to C4 were found later by reading the plan again and were fixed in the same way. S1 and S2 come from working the spare-cell plan of release 1.2 (Specification, Spare cells) through the floorplan, the library limits and the clock tree in the same way. The fixes are part of the Specification, Interface and Search arithmetic chapters.
+The plan of TRAMMEL-SRCH was reviewed against TRAMMEL-SRCH implementation requirements before design work started. Every finding was shown with a concrete failing case, and the plan was fixed for each one without easing a requirement. Findings R1 to R10 come from that review. C1 to C4 were found later by reading the plan again and were fixed in the same way. S1 and S2 come from working the spare-cell plan of release 1.2 (Specification, Spare cells) through the floorplan, the library limits and the clock tree in the same way. F1 to F7 come from a review of the plan of release 1.3, the register ``FINGER_LIMIT`` made in the metal layers alone, by a reviewer who had only the requirements and that plan. It found no fault in the function itself for any limit and number of qualifying paths. The fixes are part of the Specification, Interface and Search arithmetic chapters.
 
 The review also recomputed the following and found them sound: the bus format and word rate, the capture length, the bank layout and 128-bit read, the fixed lane taps at 16 lanes, 130 cycles a round and 16,840 cycles a search, the PN-state table, the energy and peak-list sizes, SRAM clock to output and the read budget, the port budgets of both revisions, the row widths against the core, the pin counts of every edge, the one-cycle 2.8 mm hop, the clock fanout, IR drop with a TopMetal1 feed, the reset values of every port, and about 300 of the 1,500 ECO instances for the pin move.
 
@@ -96,3 +96,38 @@ The last column names the testbench run or the layout run that covers a finding 
      - medium
      - The SRAM branch starts at the centroid of the SRAM clock pins and is built of ``sg13g2_buf_8`` and ``sg13g2_buf_16`` alone. The lead is 0.62 ns after routing.
      - The clock tree stage's lead check, and ``make measure`` on both revisions of run r11 (lead 0.618 ns, 0.583 to 0.657).
+   * - F1
+     - A metal-only change can short or open a net, break a spacing or antenna rule, or move the timing, while every logical proof of the changed netlist still passes, since the routed netlist is written from the database's own connections.
+     - high
+     - Each changed revision has a sign-off configuration of its own with the limits of its revision and a ``[frozen]`` table (base layers, ports, pins, pin order, clock tree and outline against its 1.2 DEF), and the whole sign-off, DRC, LVS, antennas, timing at every corner and IR drop included, runs on both.
+     - Sign-off of both change configurations in run r12.3.
+   * - F2
+     - A new route through metal fill would overlap it or break spacing to it.
+     - medium
+     - None needed: the block carries no metal fill, which is left to the top (Integration, Fill and density). Its fill cells are base-layer cells and stay, as the frozen base layers require.
+     - Sign-off frozen and DRC checks in run r12.3.
+   * - F3
+     - The frozen check compares DEF files, which hold no mask shapes. A GDS merge that drew a base layer otherwise would pass every listed check.
+     - medium
+     - ``scripts/base_layer_xor.py`` XORs every front-end layer (NWell to Cont and the device markers) of the release 1.2 and 1.3 GDS and compares the placed cells that draw them. ``make signoff`` runs it on both revisions.
+     - ``make base-xor-a``, ``make base-xor-b`` in run r12.3, and ``tests/measure/base_layer_xor_bad_input.sh``.
+   * - F4
+     - With the model and a new case in the main tree, the frozen release 1.2 configuration would run a case that its RTL fails (0x06 reads back 0).
+     - medium
+     - The new case runs only in the change's design description (``eco/finger_limit/design.json``), and release 1.2's configurations keep their nine runs. With ``FINGER_LIMIT`` at 0 the model regenerates every earlier case byte for byte.
+     - SIGNOFF PASS of both release 1.2 configurations at the release 1.3 commit (run r12.3).
+   * - F5
+     - Revision B held only to its own 1.2 layout could drift from revision A by more than the ECO's 15 ps.
+     - medium
+     - ``make eco-check-change`` measures revision B's ECO bars between the two changed revisions, clock arrivals of B against A included, beside each revision against its own 1.2 layout.
+     - ``make eco-check-change``, ``make clock-change-a``, ``make clock-change-b`` in run r12.3.
+   * - F6
+     - The plan did not say which value the copy takes when a write to 0x06 completes on the edge at which a search starts.
+     - low
+     - Interface states it: such a write is not in that search's copy, as for ``THRESHOLD``.
+     - Not tested: the testbench cannot place a register write on that edge (Verification, Known weaknesses).
+   * - F7
+     - Revision B's DSP link budgets are tighter (4.4 ns in, 4.2 ns out), and a new path from a port would have less room there.
+     - low
+     - None needed: the data word and the address of a register write are registers (``in_data``, ``reg_addr``), so no new path starts or ends at a port. Revision B's own sign-off times the change.
+     - Sign-off slack of the revision B change in run r12.3.

@@ -192,6 +192,8 @@ The spare flops are part of the block for the top as for test. They are clocked 
 
 A later functional fix uses the spares in the metal layers only: it takes the spare's inputs off the group's tie net, connects them and the output to the patch's nets, and routes the changed nets as an ECO on the release's routed database. No cell is added, moved or resized, and the clock, reset and scan wiring of a spare flop stays as it is. A top that integrates such a revision takes the block's new views, whose pins and outline are unchanged.
 
+Release 1.3 is such a fix: it adds ``FINGER_LIMIT`` to both revisions with 50 spare gates, one spare buffer and 4 spare flops of 8 groups in the middle of the core, between the DSP link and the drift estimator (run record r12). The used spares keep their names in the netlist, so the four new registers appear as spare flops (``spare_c09_r02_flop_0`` holds ``finger_limit[0]``, for example), and ``build/finger_limit/revA/edit/spares_used.tsv`` lists what each used spare serves. The chains keep their lengths and order: a used spare flop still shifts as before in test, and its captured value is now the register's.
+
 Rebuilding a release's base layout
 ----------------------------------
 
@@ -232,6 +234,17 @@ Hand-off views
 The check compares, for each revision, the pins of the LEF, the netlist, the GDS labels and the pin orders, the edge of the sample-bus outputs, the antenna figures against a count of their own from the final DEF, every port and a clock pin in each Liberty view (the fast view's clock-to-output below the slow view's), the port budgets read back from each SDC, and the supply pins of the second netlist. Its test (``make test-handoff-check``) feeds it broken views of both revisions, each of which it must reject.
 
 Not checked in the hand-off: the Liberty views' timing against a flat timing run of the block inside a top, the abstract's blockages against the GDS, and partial metal areas on the pins. The Liberty views are written from the sign-off layout with the flow's extraction, and their figures rest on the SRAMs' own Liberty views.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the metal layers of both revisions, from Metal1 contacts of the used spares up to Metal5, and nothing below them (the base masks of release 1.2 are compared layer by layer by ``make base-xor-a`` and ``make base-xor-b``). For a top this means:
+
+- no pin, port, supply pin, outline or abstract changes; the LEF of each revision is that of release 1.2 but for the antenna areas of its pins, which the check compares with the final DEF;
+- the netlist, the Liberty views, the SPEF files and the GDS are new, and the ``func`` SDC is unchanged;
+- the clock arrival of every flop at the slow corner stays within 15 ps of release 1.2 (``make clock-change-a``, ``make clock-change-b``), so a top's hold at the block's ports does not move by more.
+
+``make handoff-fa`` and ``make handoff-fb`` build the views of the changed revisions into ``build/handoff/revA_finger_limit`` and ``build/handoff/revB_finger_limit``, and check them as those of revisions A and B; ``make handoff`` builds all four. A top that takes release 1.3 takes these views, and keeps release 1.2's base masks.
 
 Revision B
 ----------

@@ -367,7 +367,9 @@ The groups are named after their lattice point (``spare_c05_r02``), and each cel
 
 The spares are created after the first global placement, before the scan chains are stitched and before the clock tree is built, so the tree, the reset net and the chains include the spare flops. Their places are held fixed through legalization, repair and routing. The logic spares, their tie cells and tie nets are marked ``dont_touch``, so that repair and buffer removal leave them as placed. The spare flops are left free of ``dont_touch``, because the clock tree builder cannot connect a cell that carries it.
 
-A later metal-only change picks, for each gate of its patch, the nearest spare of the kind, disconnects the inputs it needs from the group's tie net and connects them to the patch's nets, and gives the output a new net. A spare flop is used by moving its D from the tie net to the patch and loading Q or Q_N. Its clock, reset and scan connections stay as they are, and so does its Q connection to the next flop's SCD. Inputs that a patch leaves unused stay on the tie net. The change is then routed as an ECO on the routed database (incremental global route of the touched nets, detailed route, fill), and no cell is added, moved or resized.
+A later metal-only change picks, for each gate of its patch, a nearby spare of the kind or of a kind that can stand for it (a NOR2 is an AND-OR-invert gate with its AND inputs joined, a NAND2 an OR-AND-invert gate with its OR inputs joined, an inverter any inverting gate with its inputs joined), disconnects the inputs it needs from the group's tie net and connects them to the patch's nets, and gives the output a new net. A spare flop is used by moving its D from the tie net to the patch and loading Q or Q_N. Its clock, reset and scan connections stay as they are, and so does its Q connection to the next flop's SCD. Inputs that a patch leaves unused stay on the tie net. The change is then routed as an ECO on the routed database (incremental global route of the touched nets, and a detailed route with every other net held), and no cell, fill included, is added, moved or resized.
+
+Release 1.3 is the first such change: ``FINGER_LIMIT`` (Interface, Registers) in 50 spare gates, one spare buffer and 4 spare flops of 8 groups, on both revisions (run record r12; Integration, Release 1.3).
 
 Timing budgets
 --------------

@@ -341,6 +341,31 @@ Two tests of ``make test-measure`` failed when the whole set first ran on releas
 - ``tests/measure/clock_skew_bad_input.sh``, case ``no_gate``, had failed since release 1.1. Release 1.1 added a check that every clock gate of the layout is on a branch list, and the case, which renames ``u_gate_peak`` in the layout, now stops there instead of at the missing gate that it expected. ``make test-measure`` stopped at the first failing test, so the tests after it had not run either. The case now expects the branch-list error, a new case ``gate_removed`` takes the gate out of the layout and reaches the missing-gate error, and ``make test-measure`` runs every test and counts them. The test passes, 8 of 8 cases.
 - ``tests/measure/sram_clock_offset_bad_input.sh``, case ``good``, failed on release 1.2. The case measures the clock-tree DEF with placement estimates and expects the SRAMs at least 0.5 ns ahead of the registers. The script read 0.482 ns there (0.450 to 0.533 by SRAM), while the flow's own check after the tree read 0.571 ns on the same database. The two estimates priced the clock wires differently. The flow sets its routing layers, and the router then prices the clock trunks by the layers that it will route them on (Metal4 and Metal5 carry 97% of the trunk length in the final DEF). The script set no routing layers and timed the DEF in OpenROAD, which prices every clock wire at the platform's ``set_wire_rc -clock`` value whatever the layers. Since release 1.2 the SRAM branch starts at the centroid of the SRAM clock pins, 1.36 mm along x and y from the tree's root buffer, so that value delayed the SRAMs more than the registers. The script read a mean arrival of 1.534 ns at the SRAMs and 2.015 ns at the registers, where the router reads 1.186 and 1.758 ns. The script now sets the flow's routing layers and takes placement estimates in the router, while extraction and SPEF files are still timed in OpenROAD. On the clock-tree DEF it reads 0.572 ns (0.566 to 0.578), and the test passes, 4 of 4 cases (run r12). The remaining 0.001 ns lies in the flow's register mean, which counts the 10 SRAM clock pins as registers, because in the router the sign-off command's clock procedures do not take the SRAMs for macros. With those pins in the mean, the script's arrival table gives the flow's 0.5714 ns. The final layout still reads 0.618 ns with extraction (``make measure``, in ``make signoff``), and its arrival table is the same as before the change (run r12). The ``timeout`` case of ``tests/measure/clock_skew_bad_input.sh`` now stops its run after 0.3 s, because the router times the clock-tree DEF in under 2 s.
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``FINGER_LIMIT`` by a metal-only change on both revisions (run record r12). The model gains the register and its copy at search start, and with the register at 0 it regenerates every earlier case byte for byte. The new case ``finger_limit`` (four pilots, five paths at or above the default threshold and one below it, 15 wakes, about 96,000 edges) covers:
+
+- the reset value, read-back, and the unused bits (0xFFFFFFFF written reads 3, 0xFFFFFFFC reads 0);
+- limits 0, 1, 2 and 3 with five qualifying paths (4, 1, 2 and 3 words), a limit of 3 with two qualifying paths, and a limit of 2 on a search with none;
+- a write during a search, between two ``STATE`` reads that both return 2, which acts only from the next search, and a write during a capture;
+- finger words under ``fa_ready`` high one cycle in four, and held low across the next wake with a limit of 1;
+- ``rst_n`` in a report with a finger waiting and in a search, each followed at once by a read or a write of ``FINGER_LIMIT``.
+
+It fails on the release 1.2 RTL (a reply of 0 where 3 is expected, then a finger word without the last-word flag) and passes on the patched RTL in Verilator and in the simulator. The change's sign-off configurations run the ten runs (the nine of release 1.2 and ``finger_limit``) on the patched RTL from ``eco/finger_limit/design.json``; release 1.2's configurations keep their nine. CI runs the ten in the sign-off command (``make ci-change``).
+
+The sign-off command draws 30 mutants from the whole design, and none of its draw fell on the new lines. ``tests/finger_limit_mutants.sh`` (``make test-change-mutants``, in CI) runs nine mutants of those lines in the new case: ignoring the limit, a limit of 0 that sends none, the comparison turned round, the copy never taken, a read that returns the copy, the wrong data bits or address written, and a reset value of 1 are each caught. The ninth compares the limit with ``<=`` where the RTL has ``<`` and survives, as it must: where the limit equals the number of entries both choose the same count. Coverage on the patched RTL counts every new line and branch as reached, and the points it misses are those of release 1.2.
+
+The changed layouts are proved as follows:
+
+- sign-off's equiv against the release's synthesized netlist with the patched netlist's changed cones spliced in (``derive_patch.py splice``: every net that it takes from the release's netlist is proved equal to the patched one), and sign-off's rtl against the patched RTL;
+- ``[frozen]`` in each change configuration: base layers (the same cells in the same places, fill included), ports, pins, pin order, clock tree and outline against the revision's release 1.2 DEF;
+- ``scripts/base_layer_xor.py`` (``make base-xor-a``, ``make base-xor-b``): the XOR of every front-end layer of the release 1.2 and 1.3 GDS is empty, and every placed cell that draws one is the same. ``tests/measure/base_layer_xor_bad_input.sh`` shows it failing on one Activ box added at the top or inside a cell, a moved cell, a cell stacked on another, and stopping on a missing or unreadable file;
+- ``scripts/measure/spares.py --uses`` (``make spares-change-a``, ``make spares-change-b``): the used spares by kind and group against the change's list, which the edit stage writes, and every unused spare held to the plan as before. ``tests/measure/spares_bad_input.sh`` shows it failing on a used spare that the list does not name, a listed spare that is not used or does not exist, an unparsed list and a used flop moved off the reset;
+- the scan shift check on the changed netlists (chains of 951 and 952 flops, the used spare flops in their places) and the four-state reset check.
+
+The patch derivation proves every equality that it takes from simulation, and the edit checks that every net it adds has one driver. A comparison of a changed netlist with the spliced one on 65,536 random values (``derive_patch.py difference`` with ``--same`` for the spare flops) found a fault of the edit once (a new register whose second port was left open), which sign-off's equiv check then also showed; it is a debugging aid, not a check of the flow.
+
 Revision B
 ----------
 
@@ -366,3 +391,6 @@ Known weaknesses
 - The combiner's schedule assertion is checked in the simulator's runs only, not in sign-off's Verilator runs. It checks that the two squarer passes never meet; that the second pass reads the right lap of the ring is checked only through the energies at the ports.
 - The proof of each routed netlist goes through the stitched netlist. No single proof of a routed netlist against the RTL ended in release 1.1.
 - ``tests/measure/sram_clock_offset_bad_input.sh`` reads the SRAM lead on the router's placement estimates of the clock-tree DEF, 0.046 ns below the 0.618 ns of the final layout with extraction (run r12). The lead of the final layout is held to 0.5 ns by ``make measure`` alone. The flow's own lead check counts the SRAM clock pins in its register mean, which lowers its reading by 0.001 ns.
+- A register write that completes on the edge at which a search starts is not tested. The testbench cannot place a write on that edge, and Interface says the write is then not in that search's copy.
+- The finger words of successive searches are checked as one queue. Every search of the ``finger_limit`` case uses the same snapshot, so a word is tied to its search only by its index and the last-word flag.
+- The patch derivation finds the nets of a difference on simulated values and keeps them only where the SAT solver proves the result for every input, so a difference whose every form misses a rare input (an address match of 32 bits, say) is built from its registers instead. No check of the project's own proves the changed layouts against the patched RTL; sign-off's equiv and rtl checks do.
