@@ -240,8 +240,8 @@ Release 1.3
 
 Release 1.3 changes the metal layers of both revisions, from Metal1 contacts of the used spares up to Metal5, and nothing below them (the base masks of release 1.2 are compared layer by layer by ``make base-xor-a`` and ``make base-xor-b``). For a top this means:
 
-- no pin, port, supply pin, outline or abstract changes; the LEF of each revision is that of release 1.2 but for the antenna areas of its pins, which the check compares with the final DEF;
-- the netlist, the Liberty views, the SPEF files and the GDS are new, and the ``func`` SDC is unchanged;
+- no pin, port, supply pin or outline changes. The LEF keeps release 1.2's pins, with the same antenna areas, and only its blockages follow the new wires;
+- the netlist, the Liberty views, the SPEF files and the GDS are new. The SDC files keep their budgets, and name another register as the reference of the port budgets where the clock arrivals moved by a few picoseconds (the register nearest the mean arrival);
 - the clock arrival of every flop at the slow corner stays within 15 ps of release 1.2 (``make clock-change-a``, ``make clock-change-b``), so a top's hold at the block's ports does not move by more.
 
 ``make handoff-fa`` and ``make handoff-fb`` build the views of the changed revisions into ``build/handoff/revA_finger_limit`` and ``build/handoff/revB_finger_limit``, and check them as those of revisions A and B; ``make handoff`` builds all four. A top that takes release 1.3 takes these views, and keeps release 1.2's base masks.
