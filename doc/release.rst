@@ -1,6 +1,179 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 27cf88a. It adds the register ``FINGER_LIMIT`` (Interface, Registers) to both revisions by a metal-only change on the routed databases of release 1.2, as it would be made after the base masks of a stepping are cut: 50 spare gates, one spare buffer and 4 spare flops of 8 spare groups take the patch, and no cell is added, removed, moved or resized (run record r12). The base RTL, flow and layouts are release 1.2's; the RTL change is ``eco/finger_limit/rtl.patch``, and ``make change`` builds the changed layouts after checking the base layouts against release 1.2's recorded sums. Commit 76b881c holds the design, flow and sign-off configurations of the change, and its layouts are those of 27cf88a byte for byte; the commits between add the mutants of the change's lines to CI, the tools notes and documents, and 27cf88a adds the change configurations' figures to ``runs/signoff.csv`` from their record runs. The commits after 27cf88a add documents, the picture and the recorded sums, and change no design, flow, constraint or sign-off file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - sign-off configuration
+     - verdict
+   * - A, first stepping, with the change
+     - ``signoff/trammel_srch_finger_limit.toml``
+     - SIGNOFF PASS with ``--release`` (31 checks passed, run r12.4); SIGNOFF PASS (30 checks, record run r12.3)
+   * - B, second stepping, with the change
+     - ``signoff/trammel_srch_revb_finger_limit.toml``
+     - SIGNOFF PASS with ``--release`` (31 checks passed, run r12.4); SIGNOFF PASS (30 checks, record run r12.3)
+   * - A and B of release 1.2, at this commit
+     - ``signoff/trammel_srch.toml``, ``signoff/trammel_srch_revb.toml``
+     - SIGNOFF PASS with ``--release``, A 30 and B 31 checks passed (run r12.4)
+
+The change
+~~~~~~~~~~
+
+``FINGER_LIMIT`` at 0x06 holds bits 1:0, reset 0. At 0 a search sends every finger, up to four, as before; at 1 to 3 it sends at most that many, the strongest first, with the last-word flag on the last word sent. The value is copied at search start, as ``THRESHOLD`` is. In the RTL the DSP link holds the register and its copy, and the drift estimator loads its count of words to send with the smaller of the qualifying entries and a non-zero limit. In the netlist five next-state points change (``fa_left[2:0]`` and the read reply's bits 1:0) and four registers are new. The patch sets each changed point to its old function XOR a difference that is a function of a few nets of the old point's own cone, proved for every input by a SAT solver, and builds the new registers' inputs from nets proved equal to the patched netlist's.
+
+.. list-table:: spares used, both revisions (``make spares-change-a``, ``make spares-change-b``)
+   :header-rows: 1
+
+   * - kind
+     - used
+     - serves
+   * - flop (``sg13g2_sdfrbp_1``)
+     - 4
+     - ``finger_limit[0]`` and ``[1]`` in ``spare_c09_r02`` and ``spare_c10_r02``, ``search_finger_limit[0]`` and ``[1]`` in ``spare_c09_r01`` and ``spare_c09_r00``
+   * - MUX2
+     - 3
+     - the write of each bit of the register, and the cap on bit 0 of the count
+   * - XOR2
+     - 5
+     - the old function of each changed point XOR its difference
+   * - NAND2, NOR2, AOI21, OAI21, inverter
+     - 11, 7, 8, 7, 9
+     - the write strobe of 0x06, the copy at search start, the read at 0x06, and the cap on the count of finger words (NOR2 taken as AOI21 with joined inputs 5 times, NAND2 as OAI21 4 times)
+   * - buffer
+     - 1
+     - three patch loads of ``u_drift_est.entry_count[2]``, whose own fanout would pass the limit of 8
+   * - groups
+     - 8
+     - ``spare_c08_r00``, ``spare_c08_r01``, ``spare_c09_r00`` to ``spare_c09_r03``, ``spare_c10_r02``, ``spare_c10_r03``, in the middle of the core on both sides of the long SRAM between the DSP link and the drift estimator
+
+Each used spare stands at most 171 um from the mean of the other ends of its nets (``eco.rpt`` of the edit stage). Of the spare kinds, 55 of 858 cells are used and 803 stay on their tie nets with their outputs open, every used and unused spare flop on ``clk``, the reset and its chain.
+
+The change touches 109 nets (58 whose connections change and 51 new ones). On revision A they carry 22,455 um of wiring, 99% of it on Metal2 and Metal3 (10,365 and 11,882 um), and the nets that the router moved another 22,479 um, mostly on Metal4 and Metal5; 4,673 vias in all, 2,895 on the touched nets. The router moved 112 other nets of revision A (281 of B) beside the used spares to give their pins access; every other net, the clock nets among them, was held (sign-off's frozen figure ``nets_rerouted``: 221 on A, 390 on B). No clock net was routed again. The router's antenna check and the sign-off antenna check found nothing, so no repair by layer change was needed, and no diode was added. ``runs/r12_change.png`` draws the changed nets of revision A over the used spares.
+
+Figures
+~~~~~~~
+
+From the record runs of r12.3 and ``make signoff`` of r12.4, beside release 1.2 (r11). Timing is sign-off's, with extracted parasitics, 5% OCV, 0.25 ns setup and 0.05 ns hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2, A / B
+     - 1.3, A
+     - 1.3, B
+   * - setup, func, slow / typical / fast (ns)
+     - +0.223 / +1.197 / +1.757; B +0.221 at slow
+     - +0.147 / +1.196 / +1.757
+     - +0.220 / +1.195 / +1.756
+   * - worst setup path, func, slow
+     - ``slp_corr_ack`` to its synchronizer
+     - ``fa_ready`` to ``u_drift_est.fa_left[2]`` through the patch
+     - ``slp_corr_ack`` to its synchronizer
+   * - hold, func, slow / typical / fast (ns)
+     - +0.271 / +0.152 / +0.073
+     - +0.271 / +0.152 / +0.073
+     - +0.270 / +0.151 / +0.073
+   * - recovery, shift, slow / typical / fast (ns)
+     - +16.580 / +19.319 / +20.894 (A)
+     - +16.567 / +19.312 / +20.890
+     - +16.556 / +19.306 / +20.886
+   * - hold, shift, slow / fast (ns)
+     - +0.271 / +0.073
+     - +0.271 / +0.073
+     - +0.270 / +0.073
+   * - register to register; SRAM read; SRAM write; reset recovery and removal (ns, setup / hold, ``make paths``)
+     - +1.015 / +0.096; +1.530 / +1.442; +0.845 / +0.093; +0.522 / +0.407 (A)
+     - +0.753 / +0.096 (into ``spare_c09_r01_flop_0``, the copy of the limit); +1.530 / +1.441; +0.843 / +0.093; +0.520 / +0.408
+     - +1.015 / +0.096; +1.530 / +1.441; +0.833 / +0.093; +0.517 / +0.410
+   * - DSP inputs and outputs, setup; ``fa`` ports (ns)
+     - +1.499 and +3.304 at 3.4 ns (A), +0.498 at 4.4 ns and +2.501 at 4.2 ns (B); hold +0.182 and +0.306
+     - +1.495 and +3.301 at 3.4 ns; hold +0.182 and +0.306; ``fa_ready`` +0.147 setup, +0.168 hold
+     - +0.495 at 4.4 ns and +2.498 at 4.2 ns; hold +0.182 and +0.306; ``fa_ready`` +0.257
+   * - clock insertion delay, slow / typical / fast (ns); port-register skew (slow)
+     - 1.723 / 1.143 / 0.808; 0.133 ns (A)
+     - 1.724 / 1.143 / 0.808; 0.135 ns
+     - 1.725 / 1.144 / 0.809; 0.133 ns
+   * - clock arrival of every flop, SRAM and clock gate against the revision's release 1.2 layout (slow, sign-off parasitics, ``make clock-change-a``, ``make clock-change-b``); SRAM clock lead (``make measure-fa``, ``make measure-fb``)
+     - \-; 0.618 ns
+     - largest +7.3 ps, 0 of 7,632 pins above 15 ps; 0.618 ns (0.584 to 0.658)
+     - largest +5.9 ps, 0 of 7,632 above 15 ps; 0.618 ns
+   * - logic cells (sign-off count); registers
+     - 36,410; 7,536
+     - 36,468; 7,540 (the spliced netlist)
+     - the same
+   * - routed standard-cell area; placed cells; utilization
+     - 868,415 um2; 46,731; 53.68%
+     - the same cells in the same places
+     - the same
+   * - wire length; vias
+     - 2,776,468 um; 357,854 (A)
+     - 2,796,256 um; 360,353
+     - 2,766,940 um; 361,442
+   * - power, workload, typical corner: total; clock, registers, logic, SRAMs (mW)
+     - 18.86; 6.24, 11.23, 1.28, 0.11 (A)
+     - 18.86; 6.24, 11.23, 1.28, 0.11
+     - 18.86; 6.24, 11.23, 1.28, 0.11
+   * - static IR drop
+     - 0.055% (0.66 mV)
+     - 0.055%
+     - 0.055%
+   * - function: bench, mutants, coverage
+     - 9 of 9; 28 of 30 and 19 of 20; 99.3% and 98.6%
+     - 10 of 10; 28 of 30 and 19 of 20; 99.3% and 98.6% (1,174 of 1,182 lines, 436 of 442 branches, every new one reached); the change's own mutants 8 caught, 1 equivalent
+     - the same RTL
+   * - equivalence
+     - routed = stitched, stitched = RTL
+     - equiv: 7,540 of 7,540 registers and 195 outputs proved against the spliced netlist; rtl: 195 outputs and 7,118 of 7,582 registers proved against the patched RTL, 464 lane-sum points on 20,000 random cycles
+     - the same
+   * - frozen against the revision's 1.2 DEF
+     - \-
+     - base layers, ports, pins, pin order, clock tree, outline: 0 changes; cells added, removed, resized, moved 0
+     - the same
+   * - base masks against 1.2 (``make base-xor-a``, ``make base-xor-b``)
+     - \-
+     - 8 front-end layers XOR empty, 163,640 placed cells equal
+     - 8 layers empty, 163,771 placed cells equal
+   * - ECO of revision B, between the two changed revisions (``make eco-check-change``)
+     - 97 moved; clock at most +5.6 ps from A
+     - \-
+     - 97 cells moved (port buffers), 0 added, removed or resized; fill 62 removed and 193 added (not counted); clock-network cells changed 0 of 1,297, clock nets rerouted 0 of 1,298; clock arrival at most +6.7 ps from the changed A (0 of 7,632 pins above 15 ps)
+   * - DRC (kit's main rules, sign-off), LVS, antennas
+     - 0, clean, 0
+     - 0 markers, clean, 0 violations
+     - 0 markers, clean, 0 violations
+
+The power moved by less than 0.01 mW. The four used spare flops were already clocked on the free clock, and the patch gates switch only with register writes and at the end of a search.
+
+What changed from release 1.2, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The RTL patch and its case: ``eco/finger_limit/rtl.patch``, the model's register and copy, the case ``finger_limit`` (Verification, Release 1.3).
+- The change flow: ``eco/derive_patch.py`` (difference, patch, cells and splice), ``eco/spare_edit.tcl``, ``eco/spare_route.tcl``, ``eco/spare_settings.tcl``, and the targets ``change``, ``change-synth``, ``change-revA`` and ``change-revB``. Its first layouts failed sign-off on a patch that dropped a rare input, on setup, fanout and equivalence, and the fixes are in run record r12.
+- Checks added: the spare check with the change's list (``--uses``), the base-layer XOR, the change picture, the mutants of the change's lines, and the hand-off views of the changed revisions (``make handoff-fa``, ``make handoff-fb``, in ``make handoff``).
+- The SRAM clock lead on placement estimates is now read as the flow reads it (0.572 ns on the clock-tree DEF), so ``make test-measure`` passes every test (9 of 9, run r12.5).
+
+Open or not run at this release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The kit's full DRC deck (extra and density rules) and its antenna deck were not run on release 1.3's layouts; the base layers are release 1.2's, on which the full deck ran in r11.6, and the sign-off DRC and antenna checks pass on the new wiring. The stricter antenna deck was never run.
+- The change's sign-off proves the layouts against the release's synthesized netlist with the patched cones spliced in, not against a whole new synthesis of the patched RTL, which one rotation lane kept from a proof (run r12.2). The rtl check proves them against the patched RTL, with the correlator lane sums on random cycles as in every release.
+- Revision A's setup margin at the slow corner fell from +0.223 to +0.147 ns, on the patch's path from ``fa_ready``.
+- A register write on the edge at which a search starts is not tested (Verification, Known weaknesses).
+- The open items of release 1.2 stand: 36,468 logic cells, 14% above the requirements' estimate (``signoff/pending``); no metal or active fill in the block; no partial metal areas in the abstract; mutant 101's reason not proved, and the sign-off command's proof of mutant 22 varied between runs in release 1.1.
+- The hand-off views of the changed revisions were built and checked (0 failed each) on layouts equal byte for byte to the release's (DEF and netlist sums of 76b881c's build), in the work tree rather than in the release checkout (run r12.5).
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.3: a clean checkout of 27cf88a and ``make signoff SIGNOFF_FLAGS=--release`` (8 threads), which builds release 1.2's layouts, checks them against ``runs/release_sums/1.2.sha256``, makes the change on both and signs off all four configurations. ``runs/release_sums/1.3.sha256`` records the sums of the final DEF, netlist and database of all four layouts, and ``make rebuild-release RELEASE=1.3 COMMIT=27cf88a RELEASE_TARGETS="layout layout-revb change"`` rebuilds them from that commit.
+
 Release 1.2
 -----------
 

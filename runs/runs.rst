@@ -317,3 +317,63 @@ Each row is a run that decided something. Slack is at the slow corner (1.08 V, 1
      - 0 of the main and extra rules; density and SRAM pin shapes listed
      - 868,415
      - `r11 <r11_release12.rst>`_
+   * - r12.1
+     - 02121de
+     - release 1.3, first derivation: revision A changed (44 spares); sign-off's rtl check fails on ``reply_value[1]`` (a rare input dropped)
+     - \-
+     - \-
+     - \-
+     - none
+     - 0 (router)
+     - 868,415
+     - `r12 <r12_release13.rst>`_
+   * - r12.2
+     - 02121de and the first fixes of d2c9387
+     - whole sign-off of both changed revisions (79 patch gates): SIGNOFF FAIL on equiv (56 registers undecided), slack, fanout and record
+     - -2.246 / -1.988 (sign-off)
+     - -3.549 (A)
+     - +0.072 (fast, sign-off)
+     - none
+     - 0
+     - 868,415
+     - `r12 <r12_release13.rst>`_
+   * - r12.2 x
+     - 43d49db to 32f4b91
+     - trial layouts of the fixed flow: equiv passes on the spliced reference; slack -0.044, then +0.147 (A) and +0.220 (B) after the depth mapping and the moves and swaps
+     - +0.147 / +0.220 (sign-off)
+     - 0.00
+     - +0.073 (fast, sign-off)
+     - none
+     - 0
+     - 868,415
+     - `r12 <r12_release13.rst>`_
+   * - r12.3
+     - 76b881c
+     - record runs of both change configurations in a clean checkout (SIGNOFF PASS, 30 checks each), figures committed as 27cf88a
+     - +0.147 / +0.220 (sign-off)
+     - 0.00
+     - +0.073 (fast, sign-off)
+     - none
+     - 0
+     - 868,415
+     - `r12 <r12_release13.rst>`_
+   * - r12.4
+     - 27cf88a
+     - release 1.3: make signoff --release from a clean checkout, all four configurations SIGNOFF PASS (30 of 30 steps); sums recorded
+     - +0.147 / +0.220 (sign-off)
+     - 0.00
+     - +0.073 (fast, sign-off)
+     - none
+     - 0
+     - 868,415
+     - `r12 <r12_release13.rst>`_
+   * - r12.5
+     - 27cf88a (layouts equal to 76b881c's)
+     - hand-off views of both changed revisions (0 failed each); make test-measure 9 passed, 0 failed; CI
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r12 <r12_release13.rst>`_
