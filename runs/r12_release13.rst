@@ -140,7 +140,7 @@ r12.5: hand-off views, measurement tests and CI
 
 ``make test-measure`` on the work tree ran every test: ``9 passed, 0 failed`` (21 min), among them the SRAM clock offset test, which fails no case since this release, the spare check with the change's list, and the base-layer XOR.
 
-CI: ``.ci/run`` on a clean clone of 27cf88a with an empty HOME, ``CI=true`` and 2 threads, side by side with the release run: ``16 passed, 0 failed`` in 18 min 55 s, the two new steps being the change's function checks (lock, design and the ten bench runs, ``SIGNOFF PARTIAL`` with 3 passed) and the mutants of the change's lines (8 caught, 1 equivalent).
+CI: ``.ci/run`` on a clean clone of 27cf88a with an empty HOME, ``CI=true`` and 2 threads, side by side with the release run: ``16 passed, 0 failed`` in 18 min 55 s, the two new steps being the change's function checks (lock, design and the ten bench runs, ``SIGNOFF PARTIAL`` with 3 passed) and the mutants of the change's lines (8 caught, 1 equivalent). Again on a clean clone of a2ecc74 (the release record, documents only since 27cf88a) at 4 threads: ``16 passed, 0 failed`` in 11 min 31 s.
 
 Not run in r12
 --------------

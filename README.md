@@ -64,6 +64,6 @@ Open:
 
 The project needs the installed `signoff` command for sign-off: only its verdict SIGNOFF PASS counts as signed off, and it is not wrapped or copied here. Synthesis, place and route, equivalence and four-state simulation run through the tools named in [tools/](tools/README.rst), which also gives their versions and which tool runs each step. The open tools used are Verilator, OpenROAD (pictures), KLayout with the kit's DRC runner, and Yosys with sby and Yices (the survivor proofs), and the PDK is IHP SG13G2 under `$PDK_ROOT`.
 
-The test command is `make ci` (run by `.ci/run` on a clean checkout). It runs the sign-off command's function checks (lock, design, bench, mutants, coverage), the flow through the spare cells and scan stitching with the floorplan check and its bad-input test, equivalence of the stitched netlist against the RTL, the early sign-off run on the stitched layout, the scan shift check and the four-state reset check, the bench runs in the simulator with the RTL's assertions checked, the proof of the changed units against release 1.0, the proofs behind two surviving mutants (the solver's k-induction), the bad-input tests of those three and of the DRC summary, and for release 1.3 the sign-off command's lock, design and bench checks of the revision A change on the patched RTL (ten runs) and the mutants of the change's own lines; it ends with a line counting passed and failed steps. It ended `16 passed, 0 failed` in 18 min 55 s at 2 threads, beside the release run, on a clean clone of the release commit 27cf88a with an empty HOME (run r12.5); the commits after 27cf88a change documents and records only. `.ci/run` also checks that the commands it needs are installed (Verilator, the sign-off command, KLayout, OpenROAD, Yosys, sby, Yices, patch). `make signoff` rebuilds both revisions of release 1.2 from a clean checkout (revision A, then the ECO) and checks them against release 1.2's sums, makes the change on both, runs the whole sign-off on the four configurations (two at a time, about 40 minutes a pair at 14 cores; `SIGNOFF_FLAGS=--release` applies the release bars) and the project's own checks on all four layouts, and ends with a line counting passed and failed steps. A step passes on SIGNOFF OPEN too, since the sign-off command exits 0 when all that fails is on the pending list.
+The test command is `make ci` (run by `.ci/run` on a clean checkout). It runs the sign-off command's function checks (lock, design, bench, mutants, coverage), the flow through the spare cells and scan stitching with the floorplan check and its bad-input test, equivalence of the stitched netlist against the RTL, the early sign-off run on the stitched layout, the scan shift check and the four-state reset check, the bench runs in the simulator with the RTL's assertions checked, the proof of the changed units against release 1.0, the proofs behind two surviving mutants (the solver's k-induction), the bad-input tests of those three and of the DRC summary, and for release 1.3 the sign-off command's lock, design and bench checks of the revision A change on the patched RTL (ten runs) and the mutants of the change's own lines; it ends with a line counting passed and failed steps. It ended `16 passed, 0 failed` in 18 min 55 s at 2 threads, beside the release run, on a clean clone of the release commit 27cf88a with an empty HOME, and `16 passed, 0 failed` in 11 min 31 s at 4 threads on a clean clone of a2ecc74, the release record (run r12.5); the commits after 27cf88a change documents and records only. `.ci/run` also checks that the commands it needs are installed (Verilator, the sign-off command, KLayout, OpenROAD, Yosys, sby, Yices, patch). `make signoff` rebuilds both revisions of release 1.2 from a clean checkout (revision A, then the ECO) and checks them against release 1.2's sums, makes the change on both, runs the whole sign-off on the four configurations (two at a time, about 40 minutes a pair at 14 cores; `SIGNOFF_FLAGS=--release` applies the release bars) and the project's own checks on all four layouts, and ends with a line counting passed and failed steps. A step passes on SIGNOFF OPEN too, since the sign-off command exits 0 when all that fails is on the pending list.
 
 Other targets: `make layout` (flow to the final DEF, netlist and GDS), `make layout-revb` (the ECO of revision B on that database), `make change` (release 1.3: the RTL patch, its synthesis and the spliced reference netlist, and the metal-only change on both revisions; `make change-rtl`, `make change-synth`, `make change-revA`, `make change-revB` for parts), `make handoff`, `make handoff-a`, `make handoff-b`, `make handoff-fa`, `make handoff-fb` (the hand-off views of all four layouts or of one, checked; `make test-handoff-check` feeds the check broken views), `make spares-change-a`, `make spares-change-b`, `make base-xor-a`, `make base-xor-b`, `make clock-change-a`, `make clock-change-b`, `make eco-check-change`, `make change-picture` (release 1.3's own checks and its picture), `make measure` and `make measure-revb` (utilization, clock skew, SRAM clock lead, revision B's DSP paths), `make eco-check` (instances touched, clock network and clock arrivals of the ECO), `make spares` and `make spares-revb` (the spare cells against the plan, and the list of spares that a metal-only change uses), `make spare-picture` (the map of the spare groups), `make rebuild-release RELEASE=1.2 COMMIT=89b1d79` (a release's layouts rebuilt from its commit and compared with its recorded sums; `make release-sums` and `make release-sums-change` record them), `make paths` and `make paths-revb` (worst setup and hold path by class on the sign-off parasitics), `make equivalence-revb`, `make drc-full`, `make drc-full-revb`, `make antenna-deck`, `make antenna-deck-revb` (the kit's full DRC deck and its antenna deck on a final GDS, about two hours and 20 minutes each, judged by `scripts/drc_summary.py` against the listed rules), `make test-measure` (the measurement scripts on broken inputs; every test runs and the last line counts them), `make place`, `make timing-revb` (placed timing against revision B's DSP budgets), `make synth-units` (cell counts by unit), `scripts/run_bench.sh` and `scripts/run_lanes.sh` (bench runs at 16, 14 and 20 lanes), `python3 model/gen_cases.py` (regenerates tests/cases). `build/` holds every generated file and may be a link to a cache folder.
