@@ -238,6 +238,158 @@ The block is timed in two modes, each with its own constraint set:
 
 The setup uncertainty is 0.25 ns and the hold uncertainty 50 ps in both modes. Setup and hold are checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner.
 
+Power plan
+----------
+
+Release 1.4 keeps the function, the clock, the outline, the pins and the sign-off limits of release 1.3, and spends its new base masks on workload power: at most 15.0 mW on each revision, 20% below release 1.3's 18.86 mW, with neither phase of the workload, capture or search, above release 1.3's figure for the same window. Power is only what the sign-off command's power check gives, on the locked workload, with the final netlist and extracted parasitics at the typical corner.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Analysis of release 1.3's revision A layout (run r13.1): the sign-off power check of the release configuration, the same check in two analysis configurations with a time window of the workload run (``signoff/power/finger_limit_capture.toml`` and ``finger_limit_search.toml``), and ``scripts/power_breakdown.py``, which splits ``power/instances.tsv`` by unit and by clock branch (the free clock, or the clock gate whose network reaches a register's clock pin) and each register's power by the share of its edges at which Q changes.
+
+The workload runs 214,784 edges (1.821 ms). The capture takes the bench's edges 1,306 to 197,895, 91.5% of the run; the search edges 200,895 to 214,622, 6.4%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - window
+     - time
+     - power
+     - clock
+     - registers
+     - logic
+     - SRAMs
+   * - whole workload
+     - 1,820,948 ns
+     - 18.864 mW
+     - 6.243
+     - 11.234
+     - 1.281
+     - 0.106
+   * - capture, 11,100 to 1,677,400 ns
+     - 1,666,300 ns
+     - 13.962 mW
+     - 5.323
+     - 8.442
+     - 0.191
+     - 0.006
+   * - search, 1,703,100 to 1,819,400 ns
+     - 116,300 ns
+     - 83.302 mW
+     - 17.172
+     - 39.903
+     - 14.068
+     - 12.159
+
+The capture gives 68% of the workload's energy (23,265 of 34,351 nJ) and the search 28% (9,688 nJ). In the capture the correlator array, the combiner, the peak tracker and the drift estimator are stopped by their unit gates (0.016 mW together), and 12.93 mW of the 13.96 go to the free-running clock: 7.94 mW in its 1,610 registers and 4.99 mW in its tree and gates.
+
+By clock branch, over the whole workload:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 12 12 12
+
+   * - branch
+     - registers
+     - edges a cycle
+     - changing edges
+     - registers (mW)
+     - tree and gate (mW)
+   * - free clock ``clk`` (and 10 SRAM clock pins)
+     - 1,610
+     - 1.000
+     - 0.5%
+     - 7.945
+     - 4.987
+   * - array gate
+     - 2,461
+     - 0.077
+     - 37.3%
+     - 1.626
+     - 0.507
+   * - capture gate
+     - 120
+     - 0.915
+     - 0.4%
+     - 0.455
+     - 0.308
+   * - peak gate
+     - 587
+     - 0.078
+     - 0.1%
+     - 0.233
+     - 0.134
+   * - window, lane sum and segment gates
+     - 1,088
+     - 0.077
+     - 29 to 50%
+     - 0.743
+     - 0.228
+   * - combiner's queue and held positions
+     - 1,748
+     - 0.010 to 0.019
+     - 12 to 22%
+     - 0.232
+     - 0.079
+
+Registers: 10.18 mW of their 11.23 are spent at edges at which they hold, 1.05 mW at edges at which they change. A register on the free clock costs about 5.07 uW while it holds (the 78 spare flops: 0.398 mW), and each sink of the free clock's tree about 3.05 uW of tree (4.99 mW over about 1,640 sinks).
+
+The free clock's 1,610 registers by unit: DSP link 587 (2.96 mW), search controller 227 (1.12 mW), SRAM read registers 399 in the ten ``sram_sp`` wrappers (2.07 mW), sample bus 194 (0.78 mW), PN generator 90 (0.45 mW), spare flops 78 (0.40 mW), sleep interface 33 (0.17 mW) and the reset synchronizer 2. All but the sample bus change at under 1% of their edges.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+Each fix below is a change of the RTL. The saving is the analysis' prediction for the whole workload: a gated register saves its holding power and its share of the free tree at the edges that its gate stops, less the gate's own clock pin (about 1.9 uW) and any register that the enable needs. The measured savings, one run after another, are in the release note (Release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 43 12
+
+   * - fix
+     - cause
+     - change
+     - predicted
+   * - P1
+     - The read register of each SRAM wrapper (399 bits) loads the macro's output at every edge, though that output moves only at an edge that reads.
+     - A clock gate for each wrapper's read register (10 gates, 17 to 64 bits), opened at the edge after a read (one new register a wrapper). The old register loaded at every edge, so an assertion in ``sram_sp`` checks in every bench run that an edge which the gate stops would have loaded the value that the register holds.
+     - 3.0 mW
+   * - P2
+     - The DSP link's registers with a load enable (473 of its 587 bits: the input word, the table entry, the four send slots, the output word, the reply, the configuration registers, the search copies, the result and the report fields) see every edge and load at under 1% of them.
+     - One clock gate for each such bank, its enable the bank's enable as the RTL writes it (15 gates, 18 to 74 bits).
+     - 3.7 mW
+   * - P3
+     - The PN generator's three 30-bit banks and the search controller's next-pilot, current-pilot and search-copy banks (72 bits) have load enables and see every edge.
+     - One clock gate for each bank (6 gates, 13 to 32 bits), enable as the RTL writes it.
+     - 1.2 mW
+   * - P4
+     - The capture unit's sample, pack and snapshot-word registers (86 bits) see every edge of the capture gate, 91.5% of the run, and load once a bus word (every 48 edges).
+     - One clock gate for each of the three banks (20, 24 and 42 bits), enabled by the capture gate's enable and the bank's own, on the free clock.
+     - 0.5 mW
+
+Predicted together: 8.4 mW, 18.86 to about 10.5 mW; the capture window from 13.96 to about 6 mW and the search window from 83.3 to about 76 mW.
+
+Weighed and not taken:
+
+- The sample bus stages (194 bits, 0.78 mW): Interface requires ``rx_out_data`` to repeat ``rx_in_data`` two edges later in every cycle, whatever ``rx_in_valid`` is, so a gate on the valid bit would change the port.
+- The spare flops (78 bits, 0.40 mW, and their share of the tree): a gate for each group with its enable on a tie cell saves the flop's clock pin but not the gate's (5.07 against about 1.9 uW) nor the tree to the gates, about 0.25 mW in all, and needs a new spare plan, spare check and procedure. The plan keeps the spare flops on the free clock; it is the first fix to take if the measured power misses 15.0 mW.
+- The search controller's line-token pipeline (about 90 bits) loads at every edge with no enable: a gate would hold it under another condition than the RTL's and need a proof. About 0.6 mW.
+- The combiner's accumulators (1,536 bits on the array gate, changing at 41% of their edges in the search): at most 0.4 mW of the workload, on the paths that set the clock.
+- Operand isolation in the correlator array and the combiner: their gates stop them in the capture (0.016 mW); in the search their logic works at every edge.
+- SRAM enables: the ten macros take 0.11 mW in all; the enables are already the reads and writes.
+- The clock tree: the gates take their banks' leaves off the free tree, which the tree builder then builds anew; no own trunk.
+- The status counters and the packet idle timer: their enables are open at most edges or are not written as enables.
+
+Rules for the new clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each is a ``clock_gate`` (``sg13g2_slgcp_1``) on the free clock, one gate from the root of the tree like the eight gates before it; a bank inside a unit gate takes that unit's enable into its own.
+- Its enable is the enable that the RTL gives its registers, and the registers lose their hold multiplexers. Where a bank's registers had another load condition (P1 alone), an assertion checks the two against each other in every bench run.
+- Its test enable is ``scan_en``: shift clocks every register, and in capture the enables hold their registers as in functional operation.
+- A bank has at least 13 bits but for the SRAM read registers' own read flag; the gate drives only its bank, so placement puts it among its registers, and the tree builder builds the bank's tree behind it.
+- The enable paths into the gates are timed as a class of their own (``make paths``).
+
 Floorplan
 ---------
 
