@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of TRAMMEL-SRCH was reviewed against TRAMMEL-SRCH implementation requirements before design work started. Every finding was shown with a concrete failing case, and the plan was fixed for each one without easing a requirement. Findings R1 to R10 come from that review. C1 to C4 were found later by reading the plan again and were fixed in the same way. S1 and S2 come from working the spare-cell plan of release 1.2 (Specification, Spare cells) through the floorplan, the library limits and the clock tree in the same way. F1 to F7 come from a review of the plan of release 1.3, the register ``FINGER_LIMIT`` made in the metal layers alone, by a reviewer who had only the requirements and that plan. It found no fault in the function itself for any limit and number of qualifying paths. The fixes are part of the Specification, Interface and Search arithmetic chapters.
+The plan of TRAMMEL-SRCH was reviewed against TRAMMEL-SRCH implementation requirements before design work started. Every finding was shown with a concrete failing case, and the plan was fixed for each one without easing a requirement. Findings R1 to R10 come from that review. C1 to C4 were found later by reading the plan again and were fixed in the same way. S1 and S2 come from working the spare-cell plan of release 1.2 (Specification, Spare cells) through the floorplan, the library limits and the clock tree in the same way. F1 to F7 come from a review of the plan of release 1.3, the register ``FINGER_LIMIT`` made in the metal layers alone, by a reviewer who had only the requirements and that plan. It found no fault in the function itself for any limit and number of qualifying paths. The fixes are part of the Specification, Interface and Search arithmetic chapters. E1 to E5 come from a review of the power plan of release 1.4 (Specification, Power plan) by a reviewer who had only the requirements and the specification, before the RTL changed. It found the plan's figures consistent and no rejected alternative that should have been taken.
 
 The review also recomputed the following and found them sound: the bus format and word rate, the capture length, the bank layout and 128-bit read, the fixed lane taps at 16 lanes, 130 cycles a round and 16,840 cycles a search, the PN-state table, the energy and peak-list sizes, SRAM clock to output and the read budget, the port budgets of both revisions, the row widths against the core, the pin counts of every edge, the one-cycle 2.8 mm hop, the clock fanout, IR drop with a TopMetal1 feed, the reset values of every port, and about 300 of the 1,500 ECO instances for the pin move.
 
@@ -131,3 +131,28 @@ The last column names the testbench run or the layout run that covers a finding 
      - low
      - None needed: the data word and the address of a register write are registers (``in_data``, ``reg_addr``), so no new path starts or ends at a port. Revision B's own sign-off times the change.
      - Sign-off slack of the revision B change in run r12.3.
+   * - E1
+     - A gate that takes one load condition of its bank, or a bank that joins registers with different write conditions, loads a register at another register's write or misses a clear: with ``FINGER_LIMIT`` and ``THRESHOLD`` behind one gate without their multiplexers, a write to ``THRESHOLD`` also loads ``FINGER_LIMIT``.
+     - high
+     - A gate's enable is the OR of every condition under which the RTL loads a bit of its bank, and a register whose own condition is narrower keeps its multiplexer. The configuration registers, their search copies and the result, which have several write conditions and reset values that a read shows, stay on the free clock.
+     - The PN generator, the search controller, the DSP link and the capture unit of release 1.4 proved equal to release 1.3's (``make equivalence-units``, with a gate that misses its step term as bad input), and the ten bench runs.
+   * - E2
+     - The DSP link's input word loads on ``dsp_in_valid`` and its output word on ``dsp_out_ready``, so a port would drive a gate's enable, under revision B's 4.4 ns input budget, with the gate's clock ahead of its registers and a gate that revision B's ECO cannot touch.
+     - high
+     - The input word stays on the free clock with its hold multiplexer. The output word's gate opens while a word waits in the slots, and ``dsp_out_ready`` only selects its data. No enable of a new gate comes from a port.
+     - The gate-enable class of ``make paths`` and ``make paths-revb``, and the sign-off of revision B.
+   * - E3
+     - The SRAM read register's assertion could fail or check nothing around a reset in the cycle after a read, a write to the same macro, and the first read after power-up.
+     - medium
+     - The read flag has no reset and loads at every edge from the wrapper's read request at the macro pins, which is low in reset and in shift. The assertion compares with ``===`` and only after the wrapper's first read. Memories states that the macro's output holds through writes.
+     - The assertion in the ten bench runs in the simulator (``make bench-sim``), and a gate that opens one edge late as bad input (``make test-sram-read-gate``). No cover counts the three cases, since the testbench is locked (Verification, Known weaknesses).
+   * - E4
+     - The search window began 3,000 edges after the search did, so part of the search lay in neither window and a rise there would not be seen.
+     - medium
+     - The windows follow the bench's events: the capture from the edge that accepts the wake to the last snapshot word, the search from there to the edge that raises ``slp_corr_req``. Release 1.3's figures were measured again on them, on both revisions.
+     - The window runs of release 1.3 and 1.4 in run record r13.
+   * - E5
+     - Nothing in sign-off held the 15.0 mW target or the window figures, so a layout with its gates held open would still pass.
+     - medium
+     - Each release 1.4 configuration carries a goal ``power_mw`` of at most 15.0, and each window configuration a goal at release 1.3's figure for the same window and revision. The locked limits are unchanged.
+     - The sign-off goals check of the record runs and ``make power-windows``.

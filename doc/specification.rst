@@ -198,7 +198,8 @@ The ``sram_sp`` wrapper follows these rules:
 - the BIST port is tied off, and ``A_DLY`` is tied high;
 - ``A_BM`` is all ones where no bit mask is used;
 - ``A_MEN`` is held low while ``scan_en`` is high, so that scan shift never accesses a macro;
-- ``A_DOUT`` is registered in a flop placed at the macro's pins, with no logic before it, and a read requested in cycle ``t`` is in that register in cycle ``t + 2``.
+- ``A_DOUT`` is registered in a flop placed at the macro's pins, with no logic before it, and a read requested in cycle ``t`` is in that register in cycle ``t + 2``;
+- ``A_REN`` is ``A_MEN`` without ``A_WEN``, so a write never reads. The macro's output changes only at an edge that reads, and holds through writes and idle cycles. From release 1.4 the read register is clocked only at the edge after such an edge (Power plan, P1).
 
 Clock to output at the slow corner is 5.3 ns for the 256- and 64-word macros and 6.6 ns for the 512-word macros. The 512-word read leaves only 1.30 ns, less setup, for wire and skew (see `Timing budgets`_). The inputs need up to 1.03 ns of hold at the slow corner (``A_DIN`` of the 512x64 and 64x64 macros, 0.85 ns for ``A_ADDR``) and about 0.4 ns at the fast corner. A write-data register at ``u_energy0`` that launches 0.30 ns after its clock would have 0.30 - 1.03 - 0.05 = -0.78 ns of hold slack at the slow corner, and about 750 switching SRAM inputs would each need one or two delay cells.
 
@@ -216,6 +217,85 @@ Full scan uses the scan flops of the PDK. They are swapped in after the floorpla
 Three sets of units sit behind their own clock gates (``clock_gate`` around ``sg13g2_slgcp_1``): the snapshot capture, the correlator array with the frequency combiner, and the peak tracker with the drift estimator. Each enable is a flop output on the free-running clock. The array is stopped during the 196,608 capture cycles, and the capture unit outside a capture.
 
 Five more gates stand for register enables: the sample window (on each line read), the lane sums (on each group), the segment chain (on a dump or a shift), the combiner's first-half queue (on each position that leaves the squarers) and its held positions (on each energy of the second half). Each gates the free-running clock with the array's enable and its own, so that it lies one gate from the root of the clock tree like the others. Their test enable is ``scan_en`` rather than ``test_mode``, so that in capture the enables still hold their registers and scan shift clocks them all.
+
+Release 1.4 adds 29 gates of the same kind for register enables on the free clock (Power plan): the read register of each of the ten SRAM wrappers, ten banks of the DSP link, three of the PN generator, three of the search controller and three of the capture unit. Each takes the free-running clock directly, the capture unit's with the unit's enable in its own, and each has ``scan_en`` as its test enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 12 26
+
+   * - unit
+     - bank
+     - bits
+     - enable
+   * - ``sram_sp`` (10)
+     - read register
+     - 17 to 64
+     - read at the previous edge
+   * - ``dsp_link``
+     - table entry (``table_wr_*``)
+     - 74
+     - last word of an entry taken
+   * - ``dsp_link``
+     - low word of a table entry
+     - 32
+     - first word of an entry taken
+   * - ``dsp_link``
+     - send slot 0 to 3 (data and reply end), each
+     - 33
+     - slot allocated with a constant, or its peak-list read returns
+   * - ``dsp_link``
+     - output word ``dsp_out_data``
+     - 32
+     - a word waits in the slot at the pop pointer
+   * - ``dsp_link``
+     - register reply (address and value)
+     - 40
+     - new register read
+   * - ``dsp_link``
+     - waiting report fields
+     - 18
+     - report event (abort, result, cancel)
+   * - ``dsp_link``
+     - sending report fields
+     - 18
+     - report started
+   * - ``pn_gen``
+     - next pilot's generators
+     - 30
+     - table entry loaded, or a step
+   * - ``pn_gen``
+     - seed
+     - 30
+     - pilot switch
+   * - ``pn_gen``
+     - running generators
+     - 30
+     - round start, or a group step
+   * - ``search_ctrl``
+     - next pilot (index, window, slot, PN address)
+     - 27
+     - pilot captured from the offset list
+   * - ``search_ctrl``
+     - current pilot and line address
+     - 32
+     - pilot switch, round end, or a line issued
+   * - ``search_ctrl``
+     - search copies of the phase step and energy shift
+     - 13
+     - search start
+   * - ``snap_capture``
+     - sample byte and index
+     - 20
+     - bus word taken
+   * - ``snap_capture``
+     - pack register
+     - 24
+     - sample valid
+   * - ``snap_capture``
+     - snapshot word, bank and address
+     - 42
+     - fourth sample of a word
 
 The block is timed in two modes, each with its own constraint set:
 
@@ -356,9 +436,9 @@ Each fix below is a change of the RTL. The saving is the analysis' prediction fo
      - A clock gate for each wrapper's read register (10 gates, 17 to 64 bits), opened at the edge after a read (one new register a wrapper). The old register loaded at every edge, so an assertion in ``sram_sp`` checks in every bench run that an edge which the gate stops would have loaded the value that the register holds.
      - 3.0 mW
    * - P2
-     - The DSP link's registers with a load enable (473 of its 587 bits: the input word, the table entry, the four send slots, the output word, the reply, the configuration registers, the search copies, the result and the report fields) see every edge and load at under 1% of them.
-     - One clock gate for each such bank, its enable the bank's enable as the RTL writes it (15 gates, 18 to 74 bits).
-     - 3.7 mW
+     - The DSP link's registers whose load enable comes from inside the block (346 of its 587 bits: the table entry and its low word, the four send slots, the output word, the reply, and the waiting and sending report fields) see every edge and load at under 1% of them.
+     - One clock gate for each such bank, its enable the OR of every condition under which the RTL loads a bit of the bank (10 gates, 18 to 74 bits). The output word's gate opens while a word waits in the slots, and the ready input only selects its data.
+     - 2.8 mW
    * - P3
      - The PN generator's three 30-bit banks and the search controller's next-pilot, current-pilot and search-copy banks (72 bits) have load enables and see every edge.
      - One clock gate for each bank (6 gates, 13 to 32 bits), enable as the RTL writes it.
@@ -368,7 +448,7 @@ Each fix below is a change of the RTL. The saving is the analysis' prediction fo
      - One clock gate for each of the three banks (20, 24 and 42 bits), enabled by the capture gate's enable and the bank's own, on the free clock.
      - 0.5 mW
 
-Predicted together: 8.4 mW, 18.86 to about 10.5 mW; the capture window from 13.96 to about 6 mW and the search window from 83.3 to about 76 mW.
+Predicted together: 7.5 mW, 18.86 to about 11.4 mW, most of it in the capture window.
 
 Weighed and not taken:
 
@@ -380,12 +460,14 @@ Weighed and not taken:
 - SRAM enables: the ten macros take 0.11 mW in all; the enables are already the reads and writes.
 - The clock tree: the gates take their banks' leaves off the free tree, which the tree builder then builds anew; no own trunk.
 - The status counters and the packet idle timer: their enables are open at most edges or are not written as enables.
+- The input word of the DSP link (32 bits), whose load enable contains ``dsp_in_valid``, and the configuration registers, their search copies and the result (95 bits), which have several write conditions and reset values that a register read shows. They stay on the free clock with their hold multiplexers (design review E1 and E2).
 
 Rules for the new clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Each is a ``clock_gate`` (``sg13g2_slgcp_1``) on the free clock, one gate from the root of the tree like the eight gates before it; a bank inside a unit gate takes that unit's enable into its own.
-- Its enable is the enable that the RTL gives its registers, and the registers lose their hold multiplexers. Where a bank's registers had another load condition (P1 alone), an assertion checks the two against each other in every bench run.
+- Its enable is the OR of every condition under which the RTL loads a bit of its bank, and a register whose own condition is narrower keeps its multiplexer. Where a bank's registers had another load condition (P1 alone), an assertion checks the two against each other in every bench run. The gated units are proved equal to release 1.3's (Verification).
+- No enable comes from a port, so no port budget reaches a gate.
 - Its test enable is ``scan_en``: shift clocks every register, and in capture the enables hold their registers as in functional operation.
 - A bank has at least 13 bits but for the SRAM read registers' own read flag; the gate drives only its bank, so placement puts it among its registers, and the tree builder builds the bank's tree behind it.
 - The enable paths into the gates are timed as a class of their own (``make paths``).
