@@ -198,7 +198,8 @@ ci-early: $(BUILD)/scan_stitch/$(DESIGN).def
 # the test command of the README: every step runs, and the last line counts them
 CI_STEPS := ci-function bench-sim test-bench-sim equivalence-units test-equivalence-units \
     prove-survivors test-prove-survivors test-drc-summary ci-flow equivalence \
-    test-equivalence-paired ci-early scan-check reset-check ci-change test-change-mutants
+    test-equivalence-paired ci-early scan-check reset-check test-change-mutants finger-limit-edge \
+    test-finger-limit-edge test-sram-read-gate test-power-breakdown
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -331,11 +332,9 @@ SIGNOFF_CONFIG_REVB := signoff/trammel_srch_revb.toml
 # a release run gives SIGNOFF_FLAGS="--release --record"
 SIGNOFF_FLAGS ?=
 SIGNOFF_SPEF = $(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef
-SIGNOFF_STEPS := signoff-release-12 measure measure-revb spares spares-revb paths paths-revb eco-check-signoff equivalence-final equivalence-revb \
-    scan-check-a scan-check-b reset-check-a reset-check-b \
-    signoff-release-13 measure-fa measure-fb spares-change-a spares-change-b paths-fa paths-fb clock-change-a clock-change-b \
-    eco-check-change scan-check-fa scan-check-fb reset-check-fa reset-check-fb base-xor-a base-xor-b
-signoff: layout layout-revb change
+SIGNOFF_STEPS := signoff-release measure measure-revb spares spares-revb paths paths-revb eco-check-signoff equivalence-final equivalence-revb \
+    scan-check-a scan-check-b reset-check-a reset-check-b
+signoff: layout layout-revb
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "== $$step"; \
@@ -347,11 +346,8 @@ signoff: layout layout-revb change
 
 # the two configurations of a release side by side, each with its share of the cores
 SIGNOFF_THREADS ?= 7
-signoff-release-12:
+signoff-release:
 	$(MAKE) --no-print-directory -j2 signoff-a signoff-b THREADS=$(SIGNOFF_THREADS)
-
-signoff-release-13:
-	$(MAKE) --no-print-directory -j2 signoff-fa signoff-fb THREADS=$(SIGNOFF_THREADS)
 
 signoff-a:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -378,12 +374,15 @@ reset-check-b:
 .PHONY: measure measure-revb spares spares-revb spare-picture paths paths-revb eco-check eco-check-signoff test-measure signoff signoff-a signoff-b \
     scan-check-a scan-check-b reset-check-a reset-check-b
 
-# Release 1.3: the finger limit as a metal-only change on release 1.2's routed
-# databases of both revisions. The RTL change is a patch applied to a copy, and
-# the base layouts must still match the release's recorded sums.
-CHANGE := finger_limit
+# A metal-only change on the routed databases of both revisions of the base
+# release: make change CHANGE=name, with the RTL change in eco/name/rtl.patch
+# and its design description in eco/name/design.json. The patch is applied to
+# a copy, and the base layouts must still match the release's recorded sums.
+# Release 1.3 made the finger limit so on release 1.2 (eco/finger_limit, from
+# commit 27cf88a); its patch is part of rtl/ since release 1.4.
+CHANGE ?=
 CHANGE_DIR := $(BUILD)/$(CHANGE)
-CHANGE_BASE := 1.2
+CHANGE_BASE ?= 1.4
 CHANGE_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CHANGE_RTL := $(CHANGE_DIR)/source/rtl
 
@@ -398,6 +397,7 @@ $(CHANGE_DIR)/source/inputs.sha256: FORCE
 	$(call update_hash,rtl/*.sv eco/$(CHANGE)/rtl.patch)
 
 $(CHANGE_DIR)/source/rtl.f: $(CHANGE_DIR)/source/inputs.sha256
+	@test -n "$(CHANGE)" -a -f eco/$(CHANGE)/rtl.patch || { echo "usage: make change CHANGE=name, with eco/name/rtl.patch"; exit 2; }
 	@rm -rf $(CHANGE_RTL) && mkdir -p $(CHANGE_RTL) && cp rtl/*.sv $(CHANGE_RTL)/
 	@patch --quiet -d $(CHANGE_DIR)/source -p1 --no-backup-if-mismatch < eco/$(CHANGE)/rtl.patch
 	@ls $(abspath $(CHANGE_RTL))/*.sv > $@
@@ -507,8 +507,8 @@ change: change-synth change-revA change-revB
 # the project's own checks on the changed layouts
 CHANGE_A := $(CHANGE_DIR)/revA/final/$(DESIGN)
 CHANGE_B := $(CHANGE_DIR)/revB/final/$(DESIGN)
-SIGNOFF_CONFIG_FA := signoff/trammel_srch_finger_limit.toml
-SIGNOFF_CONFIG_FB := signoff/trammel_srch_revb_finger_limit.toml
+SIGNOFF_CONFIG_FA := signoff/trammel_srch_$(CHANGE).toml
+SIGNOFF_CONFIG_FB := signoff/trammel_srch_revb_$(CHANGE).toml
 
 spares-change-a:
 	$(MAKE) --no-print-directory spares SPARES_DEF=$(CHANGE_A).def SPARES_WORK=$(CHANGE_DIR)/revA/measure/spares \
@@ -537,33 +537,33 @@ measure-fb:
 	$(MAKE) --no-print-directory measure MEASURE_DEF=$(CHANGE_B).def MEASURE_WORK=$(CHANGE_DIR)/revB/measure
 
 paths-fa:
-	$(MAKE) --no-print-directory paths PATHS_DEF=$(CHANGE_A).def PATHS_RUN=trammel_srch_finger_limit \
+	$(MAKE) --no-print-directory paths PATHS_DEF=$(CHANGE_A).def PATHS_RUN=trammel_srch_$(CHANGE) \
 	    PATHS_WORK=$(CHANGE_DIR)/revA/measure/paths
 
 paths-fb:
-	$(MAKE) --no-print-directory paths PATHS_DEF=$(CHANGE_B).def PATHS_SDC=$(REVB_SDC) PATHS_RUN=trammel_srch_revb_finger_limit \
+	$(MAKE) --no-print-directory paths PATHS_DEF=$(CHANGE_B).def PATHS_SDC=$(REVB_SDC) PATHS_RUN=trammel_srch_revb_$(CHANGE) \
 	    PATHS_WORK=$(CHANGE_DIR)/revB/measure/paths
 
-# every clock pin of a changed revision against the same revision in release
-# 1.2, and revision B's ECO bars between the two changed revisions, on the
+# every clock pin of a changed revision against the same revision of the base
+# release, and revision B's ECO bars between the two changed revisions, on the
 # slow-corner parasitics of the sign-off runs
 clock-change-a:
 	@mkdir -p $(CHANGE_DIR)/revA/measure
 	$(PYTHON) scripts/measure/clock_arrival_diff.py $(FINAL_DEF) $(CHANGE_A).def --limit 0.015 \
-	    --spef-start $(call SIGNOFF_SPEF,trammel_srch) --spef-final $(call SIGNOFF_SPEF,trammel_srch_finger_limit) \
+	    --spef-start $(call SIGNOFF_SPEF,trammel_srch) --spef-final $(call SIGNOFF_SPEF,trammel_srch_$(CHANGE)) \
 	    --work $(CHANGE_DIR)/revA/measure/clock_diff
 
 clock-change-b:
 	@mkdir -p $(CHANGE_DIR)/revB/measure
 	$(PYTHON) scripts/measure/clock_arrival_diff.py $(REVB_DEF) $(CHANGE_B).def --limit 0.015 \
-	    --spef-start $(call SIGNOFF_SPEF,trammel_srch_revb) --spef-final $(call SIGNOFF_SPEF,trammel_srch_revb_finger_limit) \
+	    --spef-start $(call SIGNOFF_SPEF,trammel_srch_revb) --spef-final $(call SIGNOFF_SPEF,trammel_srch_revb_$(CHANGE)) \
 	    --work $(CHANGE_DIR)/revB/measure/clock_diff
 
 eco-check-change:
 	@mkdir -p $(CHANGE_DIR)/eco_check
 	$(PYTHON) scripts/measure/eco_changes.py $(CHANGE_A).def $(CHANGE_B).def --limit 1500 --list $(CHANGE_DIR)/eco_check/changes.tsv
 	$(PYTHON) scripts/measure/clock_arrival_diff.py $(CHANGE_A).def $(CHANGE_B).def --limit 0.015 \
-	    --spef-start $(call SIGNOFF_SPEF,trammel_srch_finger_limit) --spef-final $(call SIGNOFF_SPEF,trammel_srch_revb_finger_limit) \
+	    --spef-start $(call SIGNOFF_SPEF,trammel_srch_$(CHANGE)) --spef-final $(call SIGNOFF_SPEF,trammel_srch_revb_$(CHANGE)) \
 	    --work $(CHANGE_DIR)/eco_check/clock_diff
 
 signoff-fa:
@@ -572,18 +572,14 @@ signoff-fa:
 signoff-fb:
 	signoff run $(SIGNOFF_CONFIG_FB) -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# mutants of the change's own lines, each run in its case
-test-change-mutants: change-rtl
-	tests/finger_limit_mutants.sh $(CHANGE_RTL)
-
-# the function checks of the change, for CI
-ci-change: change-rtl
-	signoff run $(SIGNOFF_CONFIG_FA) --only lock,design,bench --out $(BUILD)/signoff/ci_change -j $(THREADS)
+# mutants of the finger limit's lines, each run in its case
+test-change-mutants:
+	tests/finger_limit_mutants.sh rtl
 
 .PHONY: spares-change-a spares-change-b scan-check-fa scan-check-fb reset-check-fa reset-check-fb measure-fa measure-fb \
-    paths-fa paths-fb clock-change-a clock-change-b eco-check-change signoff-fa signoff-fb ci-change test-change-mutants signoff-release-12 signoff-release-13
+    paths-fa paths-fb clock-change-a clock-change-b eco-check-change signoff-fa signoff-fb test-change-mutants signoff-release
 
-# the base masks of each changed revision against release 1.2, and the picture
+# the base masks of each changed revision against the base release, and the picture
 # of the changed nets over the spares used
 base-xor-a:
 	@mkdir -p $(CHANGE_DIR)/revA/measure
@@ -615,3 +611,32 @@ release-sums-change: change
 	@cat $(RELEASE_SUMS)
 
 .PHONY: base-xor-a base-xor-b change-picture test-change-picture release-sums-change
+
+# power by unit, clock branch and register activity, from a sign-off run's
+# power check (Specification, Power plan)
+POWER_RUN ?= trammel_srch
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff/$(POWER_RUN) --json $(BUILD)/signoff/$(POWER_RUN)/power/breakdown.json
+
+# the workload's capture and search windows on both revisions, each against
+# release 1.3's figure for the same window
+POWER_WINDOWS := capture search revb_capture revb_search
+power-windows:
+	@passed=0; failed=0; \
+	for window in $(POWER_WINDOWS); do \
+	    if signoff run signoff/power/$$window.toml --only power,goals -j 2 > $(BUILD)/power_$$window.log 2>&1; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	    tail -n 3 $(BUILD)/power_$$window.log; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+test-power-breakdown:
+	POWER_BREAKDOWN_BAD_DIR=$(abspath $(BUILD))/tests/power_breakdown tests/power/bad_input.sh
+
+# the clock gates and the registers behind each, over revision A's layout
+gate-picture: $(FINAL_DEF)
+	$${PYTHON_EXE:-python3} scripts/gate_picture.py $(FINAL_DEF) $(BUILD)/final/$(DESIGN).v $(BUILD)/final/gates.png \
+	    --table $(BUILD)/final/gates.tsv
+
+.PHONY: power-breakdown power-windows test-power-breakdown gate-picture

@@ -51,7 +51,8 @@
    "+test=backpressure",
    "+test=pilots",
    "+test=dsp",
-   "+test=rxbus"
+   "+test=rxbus",
+   "+test=finger_limit"
   ]
  },
  "spec": "doc/specification.rst",

@@ -20,15 +20,15 @@ REVB_PINS ?= flow/pins/revb
 FUNC_SDC_B := constraints/func_revb_dsp.sdc
 PIN_ORDERS_B := flow/pins/west.txt $(REVB_PINS)/east.txt flow/pins/north.txt $(REVB_PINS)/south.txt
 
-# release 1.3: each revision with the finger limit, made in the metal layers alone
-HANDOFF_FA := $(HANDOFF)/revA_finger_limit
-HANDOFF_FA_WORK := $(HANDOFF_WORK)/revA_finger_limit
-LAYOUT_FA := $(BUILD)/finger_limit/revA/final
+# each revision after a metal-only change (make change CHANGE=name)
+HANDOFF_FA := $(HANDOFF)/revA_$(CHANGE)
+HANDOFF_FA_WORK := $(HANDOFF_WORK)/revA_$(CHANGE)
+LAYOUT_FA := $(BUILD)/$(CHANGE)/revA/final
 FUNC_SDC_FA := $(FUNC_SDC_A)
 PIN_ORDERS_FA := $(PIN_ORDERS_A)
-HANDOFF_FB := $(HANDOFF)/revB_finger_limit
-HANDOFF_FB_WORK := $(HANDOFF_WORK)/revB_finger_limit
-LAYOUT_FB := $(BUILD)/finger_limit/revB/final
+HANDOFF_FB := $(HANDOFF)/revB_$(CHANGE)
+HANDOFF_FB_WORK := $(HANDOFF_WORK)/revB_$(CHANGE)
+LAYOUT_FB := $(BUILD)/$(CHANGE)/revB/final
 FUNC_SDC_FB := $(FUNC_SDC_B)
 PIN_ORDERS_FB := $(PIN_ORDERS_B)
 PORTS_OF_A := A
@@ -129,7 +129,7 @@ handoff-fa: $(HANDOFF_VIEWS_FA)
 handoff-fb: $(HANDOFF_VIEWS_FB)
 	$(HANDOFF_CHECK_FB)
 
-handoff: handoff-a handoff-b handoff-fa handoff-fb
+handoff: handoff-a handoff-b
 
 check-handoff-a:
 	$(HANDOFF_CHECK_A)
@@ -143,7 +143,7 @@ check-handoff-fa:
 check-handoff-fb:
 	$(HANDOFF_CHECK_FB)
 
-check-handoff: check-handoff-a check-handoff-b check-handoff-fa check-handoff-fb
+check-handoff: check-handoff-a check-handoff-b
 
 test-handoff-check:
 	tests/lef_antenna_bad_input.sh $(HANDOFF_A_WORK)/$(DESIGN)_abstract.lef $(LAYOUT_A)/$(DESIGN).def

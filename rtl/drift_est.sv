@@ -6,6 +6,7 @@ module drift_est (
   input  logic         search_half,
   input  logic [5:0]   pilots_done,
   input  logic [15:0]  threshold,
+  input  logic [1:0]   finger_limit,
   input  logic [7:0]   wake_count,
 
   output logic         peak_rd_req,
@@ -108,6 +109,7 @@ module drift_est (
   logic [2:0]  fa_left;
   logic [1:0]  fa_pointer;
   logic [10:0] fa_position;
+  logic [2:0]  fa_count;
 
   // peak list scan
   assign peak_rd_req = (state == SCAN) && (issue_index != scan_total);
@@ -406,6 +408,9 @@ module drift_est (
   assign fa_source = (fa_left != 3'd0) & ~wake_accept;
   assign fa_position = {entry_window[fa_pointer], 4'b0000} + {5'b00000, entry_pos[fa_pointer]};
 
+  // words to send, capped by the finger limit of this search
+  assign fa_count = (finger_limit != 2'd0 && {1'b0, finger_limit} < entry_count) ? {1'b0, finger_limit} : entry_count;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fa_valid <= 1'b0;
@@ -418,7 +423,7 @@ module drift_est (
       if (wake_accept) begin
         fa_left <= '0;
       end else if (state == FINISH) begin
-        fa_left <= entry_count;
+        fa_left <= fa_count;
         fa_pointer <= '0;
       end else if (fa_load && fa_source) begin
         fa_left <= fa_left - 3'd1;

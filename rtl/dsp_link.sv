@@ -41,7 +41,8 @@ module dsp_link (
 
   output logic [7:0]  cfg_phase_step,
   output logic [4:0]  cfg_energy_shift,
-  output logic [15:0] search_threshold
+  output logic [15:0] search_threshold,
+  output logic [1:0]  search_finger_limit
 );
 
   localparam logic [7:0]  MARKER = 8'hA5;
@@ -66,6 +67,7 @@ module dsp_link (
 
   // registers
   logic [15:0] threshold;
+  logic [1:0]  finger_limit;
   logic [15:0] packet_timeout;
   logic [7:0]  search_number;
   logic [7:0]  lost_reports;
@@ -403,6 +405,8 @@ module dsp_link (
       cfg_energy_shift <= 5'h0C;
       packet_timeout <= 16'h0400;
       search_threshold <= 16'h0100;
+      finger_limit <= '0;
+      search_finger_limit <= '0;
       search_number <= '0;
       result <= '0;
     end else begin
@@ -412,11 +416,13 @@ module dsp_link (
           8'h02: cfg_phase_step <= in_data[7:0];
           8'h03: cfg_energy_shift <= in_data[4:0];
           8'h04: packet_timeout <= in_data[15:0];
+          8'h06: finger_limit <= in_data[1:0];
           default: ;
         endcase
       end
       if (search_start) begin
         search_threshold <= threshold;
+        search_finger_limit <= finger_limit;
         search_number <= search_number + 8'd1;
       end
       if (finish_valid && !wake_accept) begin
@@ -452,6 +458,7 @@ module dsp_link (
       8'h02: return {24'd0, cfg_phase_step};
       8'h03: return {27'd0, cfg_energy_shift};
       8'h04: return {16'd0, packet_timeout};
+      8'h06: return {30'd0, finger_limit};
       8'h10: return {truncated_packets, bad_packets, lost_reports, search_number};
       8'h11: return {10'd0, result};
       8'h12: return {30'd0, activity};

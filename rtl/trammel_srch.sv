@@ -102,6 +102,7 @@ module trammel_srch #(
   logic         drift_cancel;
   logic         drift_clock_request;
   logic [15:0]  search_threshold;
+  logic [1:0]   search_finger_limit;
 
   // dsp link
   logic         report_rd_req;
@@ -368,6 +369,7 @@ module trammel_srch #(
     .search_half    (search_half),
     .pilots_done    (pilots_done),
     .threshold      (search_threshold),
+    .finger_limit   (search_finger_limit),
     .wake_count     (wake_count),
     .peak_rd_req    (drift_peak_req),
     .peak_rd_addr   (drift_peak_addr),
@@ -430,7 +432,8 @@ module trammel_srch #(
     .table_wr_gnt     (table_wr_gnt),
     .cfg_phase_step   (cfg_phase_step),
     .cfg_energy_shift (cfg_energy_shift),
-    .search_threshold (search_threshold)
+    .search_threshold (search_threshold),
+    .search_finger_limit (search_finger_limit)
   );
 
   // snapshot banks

@@ -1,14 +1,14 @@
 #!/bin/bash
-# usage: tests/finger_limit_mutants.sh [PATCHED_RTL_FOLDER]
+# usage: tests/finger_limit_mutants.sh [RTL_FOLDER]
 # Each mutant of the finger limit's RTL is run in the finger_limit case, which
 # must fail on it. The sign-off command draws its mutants from the whole
 # design, and in the change's run none fell on these lines.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-source_rtl=${1:-build/finger_limit/source/rtl}
+source_rtl=${1:-rtl}
 work=${FINGER_LIMIT_MUTANTS_DIR:-$PWD/build/tests/finger_limit_mutants}
-[[ -d $source_rtl ]] || { echo "finger limit mutants: FAIL: no patched RTL in $source_rtl (make change-rtl)"; exit 1; }
+[[ -d $source_rtl ]] || { echo "finger limit mutants: FAIL: no RTL in $source_rtl"; exit 1; }
 rm -rf "$work"
 mkdir -p "$work"
 
