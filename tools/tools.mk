@@ -45,10 +45,25 @@ bench-sim:
 test-bench-sim:
 	tests/bench_sim_bad_input.sh
 
-# the changed units against those of release 1.0
+# the changed units against those of release 1.0, and the gated units of
+# release 1.4 against those of release 1.3
 .PHONY: equivalence-units test-equivalence-units
 equivalence-units:
 	UNIT_EQUIVALENCE_DIR=$(abspath $(BUILD))/equivalence_units THREADS=$(THREADS) tools/unit_equivalence.sh rtl
 
 test-equivalence-units:
 	tests/equivalence/bad_input.sh
+
+# a register write on the edge at which a search starts, in a unit bench of the
+# DSP link and through the ports
+.PHONY: finger-limit-edge test-finger-limit-edge test-sram-read-gate
+finger-limit-edge:
+	FINGER_LIMIT_EDGE_DIR=$(abspath $(BUILD))/tests/finger_limit_edge tools/finger_limit_edge.sh rtl
+	FINGER_LIMIT_EDGE_TOP_DIR=$(abspath $(BUILD))/tests/finger_limit_edge_top tools/finger_limit_edge_top.sh rtl
+
+test-finger-limit-edge:
+	FINGER_LIMIT_EDGE_DIR=$(abspath $(BUILD))/tests/finger_limit_edge tests/finger_limit_edge_bad_input.sh
+
+# the SRAM read register's assertion on a gate that opens one edge late
+test-sram-read-gate:
+	SRAM_READ_GATE_BAD_DIR=$(abspath $(BUILD))/tests/sram_read_gate tests/sram_read_gate_bad_input.sh

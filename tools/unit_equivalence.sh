@@ -1,7 +1,9 @@
 #!/bin/bash
 # usage: tools/unit_equivalence.sh [RTL_FOLDER] [UNIT ...]
 # Proves the changed units of RTL_FOLDER (rtl by default) against those of
-# release 1.0. A unit passes only on exit 0 of the checker.
+# an earlier release: release 1.0 for the units of release 1.1, release 1.3
+# for the register-enable gates of release 1.4. A unit passes only on exit 0
+# of the checker.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -13,8 +15,7 @@ if [[ ! -d $design ]]; then
     exit 1
 fi
 design=$(realpath "$design")
-units=${*:-peak_track corr_lane}
-release=ed4d445
+units=${*:-peak_track corr_lane pn_gen search_ctrl dsp_link snap_capture}
 threads=${THREADS:-8}
 work=${UNIT_EQUIVALENCE_DIR:-$root/build/equivalence_units}
 library=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -79,7 +80,9 @@ prove() {
     rm -rf "$folder"
     mkdir -p "$folder/in" "$folder/out" "$folder/release"
 
-    if ! git show "$release:rtl/$unit.sv" > "$folder/release/$unit.sv"; then
+    if ! git archive "$release" rtl ${release_patch:+eco} | tar -x -C "$folder/release" ||
+       { [[ -n $release_patch ]] && ! patch --quiet -d "$folder/release" -p1 < "$folder/release/$release_patch"; } ||
+       ! cp "$folder/release/rtl/$unit.sv" "$folder/release/$unit.sv"; then
         printf '%-11s %s\n' "$unit" "no source in release $release"
         failed=$((failed + 1))
         return
@@ -124,6 +127,15 @@ YAML
 }
 
 for unit in $units; do
+    # release 1.0 for release 1.1's units; release 1.3 with its metal-only
+    # change for the gates of release 1.4
+    release=27cf88a
+    release_patch=eco/finger_limit/rtl.patch
+    case $unit in
+        peak_track|corr_lane)
+            release=ed4d445
+            release_patch= ;;
+    esac
     case $unit in
         # The wrapper reads only the first of the two candidates, and the
         # second is held invalid so that its other bits stay free.
@@ -133,6 +145,13 @@ for unit in $units; do
         corr_lane)
             prove corr_lane corr_lane_gated "" \
                 "$root/tests/equivalence/corr_lane_gated.sv" "$design/corr_lane.sv" "$design/clock_gate.sv" ;;
+        # scan off; the capture unit's gates take its clock with the unit open
+        pn_gen|search_ctrl|dsp_link)
+            prove $unit ${unit}_scan_off "" \
+                "$root/tests/equivalence/${unit}_scan_off.sv" "$design/$unit.sv" "$design/clock_gate.sv" ;;
+        snap_capture)
+            prove snap_capture snap_capture_open "" \
+                "$root/tests/equivalence/snap_capture_open.sv" "$design/snap_capture.sv" "$design/clock_gate.sv" ;;
         *)
             printf '%-11s %s\n' "$unit" "no such unit"
             failed=$((failed + 1)) ;;
