@@ -104,9 +104,42 @@ module sram_sp #(
     );
   end
 
-  // read register at the macro pins
+  // Read register at the macro pins, behind a clock gate of its own. The
+  // macro's output moves only at an edge that reads (A_MEN and A_REN high),
+  // so the register is clocked only at the edge after such an edge: it then
+  // holds what a register clocked at every edge would hold (Specification,
+  // Power plan; the assertion below checks it in every bench run).
+  logic read_q;
+  logic clk_dout;
+
   always_ff @(posedge clk) begin
+    read_q <= macro_men & macro_ren;
+  end
+
+  clock_gate u_gate_dout (
+    .clk_in      (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .clk_out     (clk_dout)
+  );
+
+  always_ff @(posedge clk_dout) begin
     dout <= macro_dout;
   end
+
+`ifndef SYNTHESIS
+  // once the register has loaded a read, an edge that the gate stops would
+  // have loaded the value that it holds
+  logic dout_loaded = 1'b0;
+  always_ff @(posedge clk) begin
+    if (read_q && !scan_en) begin
+      dout_loaded <= 1'b1;
+    end
+    if (dout_loaded && !read_q && !scan_en) begin
+      assert (macro_dout === dout)
+        else $error("sram_sp: the gated read register misses a change of the macro output");
+    end
+  end
+`endif
 
 endmodule
