@@ -117,6 +117,48 @@ def read_activity(path):
     return act
 
 
+def clock_branches(insts):
+    """Return {inst: branch} for every cell that a clock network reaches."""
+    loads = collections.defaultdict(list)
+    for inst, (cell, conn) in insts.items():
+        for pin, net in conn.items():
+            if net and pin not in OUTPUT_PINS:
+                loads[net].append((inst, pin))
+
+    # breadth-first from clk and from every gate output
+    branch = {}
+    roots = [("clk", "clk")]
+    gates = sorted(i for i, (c, _) in insts.items() if c in CLOCK_GATES)
+    for g in gates:
+        roots.append((g, insts[g][1].get("GCLK")))
+    for name, net in roots:
+        if not net:
+            fail(f"clock gate {name} has no GCLK net")
+        todo = [net]
+        seen = set()
+        while todo:
+            n = todo.pop()
+            if n in seen:
+                continue
+            seen.add(n)
+            for inst, pin in loads.get(n, []):
+                cell = insts[inst][0]
+                if cell in CLOCK_GATES:
+                    if pin == "CLK":
+                        branch[inst] = name
+                    continue
+                if cell.startswith(FLOP_PREFIX) or cell.startswith(SRAM_PREFIX):
+                    if pin in ("CLK", "A_CLK"):
+                        branch[inst] = name
+                    continue
+                if BUFFER_LIKE.match(cell) and pin == "A":
+                    branch[inst] = name
+                    out = insts[inst][1].get("X") or insts[inst][1].get("Y")
+                    if out:
+                        todo.append(out)
+    return branch
+
+
 def unit_of(inst, cell):
     if "." in inst:
         return inst.split(".", 1)[0]
@@ -154,49 +196,7 @@ def main():
     f_clk = act["clk"] / 2.0
     total_w = sum(r[4] for r in rows.values())
 
-    # net -> loads, net -> driver
-    loads = collections.defaultdict(list)
-    driver = {}
-    for inst, (cell, conn) in insts.items():
-        for pin, net in conn.items():
-            if not net:
-                continue
-            if pin in OUTPUT_PINS:
-                driver[net] = (inst, pin)
-            else:
-                loads[net].append((inst, pin))
-
-    # clock branches: BFS from clk and from every gate output
-    branch = {}       # inst -> branch name (clock pin reached from)
-    roots = [("clk", "clk")]
-    gates = sorted(i for i, (c, _) in insts.items() if c in CLOCK_GATES)
-    for g in gates:
-        roots.append((g, insts[g][1].get("GCLK")))
-    for name, net in roots:
-        if not net:
-            fail(f"clock gate {name} has no GCLK net")
-        todo = [net]
-        seen = set()
-        while todo:
-            n = todo.pop()
-            if n in seen:
-                continue
-            seen.add(n)
-            for inst, pin in loads.get(n, []):
-                cell = insts[inst][0]
-                if cell in CLOCK_GATES:
-                    if pin == "CLK":
-                        branch[inst] = name
-                    continue
-                if cell.startswith(FLOP_PREFIX) or cell.startswith(SRAM_PREFIX):
-                    if pin in ("CLK", "CLK_A", "A_CLK", "CK"):
-                        branch[inst] = name
-                    continue
-                if BUFFER_LIKE.match(cell) and pin == "A":
-                    branch[inst] = name
-                    out = insts[inst][1].get("X") or insts[inst][1].get("Y")
-                    if out:
-                        todo.append(out)
+    branch = clock_branches(insts)
 
     flops = [i for i, (c, _) in insts.items() if c.startswith(FLOP_PREFIX)]
     missing = [f for f in flops if f not in branch]
