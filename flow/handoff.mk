@@ -117,11 +117,20 @@ $(foreach revision,A B FA FB,\
 
 $(LAYOUT_A)/$(DESIGN).v: $(LAYOUT_A)/$(DESIGN).odb ;
 
+# Each revision keeps release 1.3's pins: places, sizes and layers of the
+# abstract against the table written from release 1.3's hand-off LEF.
+LEF_PINS_A := flow/pins/release13_revA.pins
+LEF_PINS_B := flow/pins/release13_revB.pins
+LEF_PINS_CHECK_A = $(PYTHON) scripts/lef_pins.py compare $(LEF_PINS_A) $(HANDOFF_A)/$(DESIGN).lef
+LEF_PINS_CHECK_B = $(PYTHON) scripts/lef_pins.py compare $(LEF_PINS_B) $(HANDOFF_B)/$(DESIGN).lef
+
 handoff-a: $(HANDOFF_VIEWS_A)
 	$(HANDOFF_CHECK_A)
+	$(LEF_PINS_CHECK_A)
 
 handoff-b: $(HANDOFF_VIEWS_B)
 	$(HANDOFF_CHECK_B)
+	$(LEF_PINS_CHECK_B)
 
 handoff-fa: $(HANDOFF_VIEWS_FA)
 	$(HANDOFF_CHECK_FA)
@@ -133,9 +142,11 @@ handoff: handoff-a handoff-b
 
 check-handoff-a:
 	$(HANDOFF_CHECK_A)
+	$(LEF_PINS_CHECK_A)
 
 check-handoff-b:
 	$(HANDOFF_CHECK_B)
+	$(LEF_PINS_CHECK_B)
 
 check-handoff-fa:
 	$(HANDOFF_CHECK_FA)
@@ -147,5 +158,6 @@ check-handoff: check-handoff-a check-handoff-b
 
 test-handoff-check:
 	tests/lef_antenna_bad_input.sh $(HANDOFF_A_WORK)/$(DESIGN)_abstract.lef $(LAYOUT_A)/$(DESIGN).def
+	tests/lef_pins_bad_input.sh $(HANDOFF_A)/$(DESIGN).lef $(LEF_PINS_A)
 	tests/handoff_bad_input.sh A $(HANDOFF_A) $(LAYOUT_A) $(PIN_ORDERS_A)
 	tests/handoff_bad_input.sh B $(HANDOFF_B) $(LAYOUT_B) $(PIN_ORDERS_B)

@@ -1,66 +1,9 @@
-# The revision B limits come first, so that its DSP budgets bind.
-include = ["signoff/trammel_srch_revb.limits.toml", "signoff/trammel_srch.limits.toml"]
-design = "design.json"
+# Revision B: its layout, modes and checks, and release 1.4's power target,
+# 20% below release 1.3's 18.86 mW on the locked workload (Specification,
+# Power plan). The window configurations under signoff/power/ take the same
+# revision with their own targets.
+include = ["signoff/revision_b.toml"]
 
-[files]
-synth = "build/synth/trammel_srch.v"
-def = "build/revb/final/trammel_srch.def"
-gds = "build/revb/final/trammel_srch.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func_revb_dsp.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# The ECO starts from revision A's routed layout. Ports, logic, the clock tree
-# and the outline stay as they are; pins of the sample bus out, port buffers,
-# antenna diodes and fill change.
-[frozen]
-start = "build/final/trammel_srch.def"
-keep = ["ports", "logic", "clock_tree", "outline"]
-
-# wake request and result acknowledge come from the 32.768 kHz sleep controller
-[[crossing]]
-scheme = "synchroniser"
-from = ["slp_wake_req", "slp_corr_ack"]
-reason = "sleep-controller handshake inputs, asynchronous to clk, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous assertion, release through the two-flop reset synchronizer"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched into 8 chains after global placement"
-
-# the scan ends carry no traffic in functional operation, and the constraints
-# give them the sample bus budget so that every endpoint stays timed
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 3.8]
-output_ns = [0.0, 3.8]
-
-# The block has over 10,000 cells, and the kit's extra DRC rules would take
-# over an hour on this core; they are left out as a release run leaves them out.
-[decks]
-extra_rules = false
+[[goal]]
+figure = "power_mw"
+max = 15.0
