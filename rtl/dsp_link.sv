@@ -1,6 +1,7 @@
 module dsp_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [31:0] dsp_in_data,
   input  logic        dsp_in_valid,
@@ -156,7 +157,7 @@ module dsp_link (
   tx_state_t   tx_state;
   logic [31:0] slot_data  [4];
   logic [3:0]  slot_full;
-  logic [3:0]  slot_reply_end;
+  logic        slot_reply_end [4];
   logic [1:0]  alloc_pointer;
   logic [1:0]  pop_pointer;
   logic [2:0]  alloc_count;
@@ -368,10 +369,20 @@ module dsp_link (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rx_state == RX_TABLE && consume && !entry_complete) begin
-      low_word <= in_data;
-    end
+  logic low_load;
+  logic clk_low_word;
+
+  assign low_load = (rx_state == RX_TABLE) & consume & ~entry_complete;
+
+  clock_gate u_gate_low_word (
+    .clk_in      (clk),
+    .enable      (low_load),
+    .test_enable (scan_en),
+    .clk_out     (clk_low_word)
+  );
+
+  always_ff @(posedge clk_low_word) begin
+    low_word <= in_data;
   end
 
   // table write slot
@@ -387,12 +398,22 @@ module dsp_link (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rx_state == RX_TABLE && consume && entry_complete) begin
-      table_wr_pn <= table_pn;
-      table_wr_addr <= table_addr;
-      table_wr_data <= table_pn ? {32'd0, in_data} : {in_data, low_word};
-    end
+  logic entry_load;
+  logic clk_entry;
+
+  assign entry_load = (rx_state == RX_TABLE) & consume & entry_complete;
+
+  clock_gate u_gate_entry (
+    .clk_in      (clk),
+    .enable      (entry_load),
+    .test_enable (scan_en),
+    .clk_out     (clk_entry)
+  );
+
+  always_ff @(posedge clk_entry) begin
+    table_wr_pn <= table_pn;
+    table_wr_addr <= table_addr;
+    table_wr_data <= table_pn ? {32'd0, in_data} : {in_data, low_word};
   end
 
   // register file
@@ -469,18 +490,33 @@ module dsp_link (
   // reply slot, free once the reply's last word is taken
   assign reply_done = dsp_out_valid & dsp_out_ready & out_reply_end;
 
+  logic clk_reply;
+
+  clock_gate u_gate_reply (
+    .clk_in      (clk),
+    .enable      (reply_new),
+    .test_enable (scan_en),
+    .clk_out     (clk_reply)
+  );
+
+  always_ff @(posedge clk_reply or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_addr <= '0;
+      reply_value <= '0;
+    end else begin
+      reply_addr <= read_addr;
+      reply_value <= register_value(read_addr);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reply_busy <= 1'b0;
       reply_started <= 1'b0;
-      reply_addr <= '0;
-      reply_value <= '0;
     end else begin
       if (reply_new) begin
         reply_busy <= 1'b1;
         reply_started <= 1'b0;
-        reply_addr <= read_addr;
-        reply_value <= register_value(read_addr);
       end else if (reply_done) begin
         reply_busy <= 1'b0;
       end
@@ -496,16 +532,37 @@ module dsp_link (
   assign start_reply = (tx_state == TX_IDLE) & reply_busy & ~reply_started & (~wait_valid | reply_first);
   assign start_report = (tx_state == TX_IDLE) & wait_valid & ~start_reply;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_wait;
+
+  clock_gate u_gate_wait (
+    .clk_in      (clk),
+    .enable      (report_event),
+    .test_enable (scan_en),
+    .clk_out     (clk_wait)
+  );
+
+  always_ff @(posedge clk_wait or negedge rst_n) begin
     if (!rst_n) begin
-      reply_first <= 1'b0;
-      wait_valid <= 1'b0;
       wait_number <= '0;
       wait_pilots <= '0;
       wait_aborted <= 1'b0;
       wait_tables <= 1'b0;
       wait_found <= 1'b0;
       wait_half <= 1'b0;
+    end else begin
+      wait_number <= search_number;
+      wait_pilots <= pilots_done;
+      wait_aborted <= search_abort;
+      wait_tables <= tables_open;
+      wait_found <= report_found;
+      wait_half <= search_half;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_first <= 1'b0;
+      wait_valid <= 1'b0;
       wait_seen_start <= 1'b0;
     end else begin
       if (report_event) begin
@@ -516,12 +573,6 @@ module dsp_link (
 
       if (report_event) begin
         wait_valid <= 1'b1;
-        wait_number <= search_number;
-        wait_pilots <= pilots_done;
-        wait_aborted <= search_abort;
-        wait_tables <= tables_open;
-        wait_found <= report_found;
-        wait_half <= search_half;
         wait_seen_start <= 1'b0;
       end else if (start_report) begin
         wait_valid <= 1'b0;
@@ -576,16 +627,40 @@ module dsp_link (
 
   assign alloc = push | read_issue;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic report_load;
+  logic clk_report;
+
+  assign report_load = start_report;
+
+  clock_gate u_gate_report (
+    .clk_in      (clk),
+    .enable      (report_load),
+    .test_enable (scan_en),
+    .clk_out     (clk_report)
+  );
+
+  always_ff @(posedge clk_report or negedge rst_n) begin
     if (!rst_n) begin
-      tx_state <= TX_IDLE;
-      entry <= '0;
       report_number <= '0;
       report_pilots <= '0;
       report_aborted <= 1'b0;
       report_tables <= 1'b0;
       report_found_flag <= 1'b0;
       report_half <= 1'b0;
+    end else begin
+      report_number <= wait_number;
+      report_pilots <= wait_pilots;
+      report_aborted <= wait_aborted;
+      report_tables <= wait_tables;
+      report_found_flag <= wait_found;
+      report_half <= wait_half;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_state <= TX_IDLE;
+      entry <= '0;
       report_seen_start <= 1'b0;
       report_lost <= 1'b0;
     end else begin
@@ -601,12 +676,6 @@ module dsp_link (
             tx_state <= TX_REPLY_HEADER;
           end else if (start_report) begin
             tx_state <= TX_REPORT_HEADER;
-            report_number <= wait_number;
-            report_pilots <= wait_pilots;
-            report_aborted <= wait_aborted;
-            report_tables <= wait_tables;
-            report_found_flag <= wait_found;
-            report_half <= wait_half;
             report_seen_start <= wait_seen_start | search_start;
             report_lost <= 1'b0;
           end
@@ -684,16 +753,44 @@ module dsp_link (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      slot_data[alloc_pointer] <= push_word;
-      slot_reply_end[alloc_pointer] <= push_reply_end;
+  // one gate a send slot
+  logic clk_out_data;
+
+  for (genvar s = 0; s < 4; s++) begin : g_slot
+    logic slot_load;
+    logic clk_slot;
+
+    assign slot_load = (push & (alloc_pointer == 2'(s))) | (read2_valid & (read2_slot == 2'(s)));
+
+    clock_gate u_gate_slot (
+      .clk_in      (clk),
+      .enable      (slot_load),
+      .test_enable (scan_en),
+      .clk_out     (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      if (read2_valid && read2_slot == 2'(s)) begin
+        slot_data[s] <= peak_rd_data;
+        slot_reply_end[s] <= 1'b0;
+      end else begin
+        slot_data[s] <= push_word;
+        slot_reply_end[s] <= push_reply_end;
+      end
     end
-    if (read2_valid) begin
-      slot_data[read2_slot] <= peak_rd_data;
-      slot_reply_end[read2_slot] <= 1'b0;
-    end
-    if (pop) begin
+  end
+
+  // The gate opens while a word waits in the slots. The ready input only
+  // selects the data, so that no port drives a gate's enable.
+  clock_gate u_gate_out_data (
+    .clk_in      (clk),
+    .enable      (slot_full[pop_pointer]),
+    .test_enable (scan_en),
+    .clk_out     (clk_out_data)
+  );
+
+  always_ff @(posedge clk_out_data) begin
+    if (out_load) begin
       dsp_out_data <= slot_data[pop_pointer];
     end
   end

@@ -398,6 +398,7 @@ module trammel_srch #(
   dsp_link u_dsp_link (
     .clk              (clk),
     .rst_n            (rst_sync_n),
+    .scan_en          (scan_en),
     .dsp_in_data      (dsp_in_data),
     .dsp_in_valid     (dsp_in_valid),
     .dsp_in_ready     (dsp_in_ready),
