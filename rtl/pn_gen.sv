@@ -1,5 +1,6 @@
 module pn_gen (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic [31:0] pn_rd_data,
   input  logic        next_load,
   input  logic        next_step,
@@ -36,30 +37,53 @@ module pn_gen (
     return s;
   endfunction
 
+  logic clk_next;
+  logic clk_seed;
+  logic clk_run;
+
   // next pilot: table entry, then 8 chips per step
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_next (
+    .clk_in      (clk),
+    .enable      (next_load | next_step),
+    .test_enable (scan_en),
+    .clk_out     (clk_next)
+  );
+
+  always_ff @(posedge clk_next) begin
     if (next_load) begin
       next_i <= pn_rd_data[14:0];
       next_q <= pn_rd_data[30:16];
-    end else if (next_step) begin
+    end else begin
       next_i <= step_i(next_i);
       next_q <= step_q(next_q);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pilot_switch) begin
-      seed_i <= next_i;
-      seed_q <= next_q;
-    end
+  clock_gate u_gate_seed (
+    .clk_in      (clk),
+    .enable      (pilot_switch),
+    .test_enable (scan_en),
+    .clk_out     (clk_seed)
+  );
+
+  always_ff @(posedge clk_seed) begin
+    seed_i <= next_i;
+    seed_q <= next_q;
   end
 
   // every round restarts at chip 0 of the window
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_run (
+    .clk_in      (clk),
+    .enable      (round_load | group_step),
+    .test_enable (scan_en),
+    .clk_out     (clk_run)
+  );
+
+  always_ff @(posedge clk_run) begin
     if (round_load) begin
       run_i <= seed_i;
       run_q <= seed_q;
-    end else if (group_step) begin
+    end else begin
       run_i <= step_i(run_i);
       run_q <= step_q(run_q);
     end

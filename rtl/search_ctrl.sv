@@ -3,6 +3,7 @@ module search_ctrl #(
 ) (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        scan_en,
   input  logic        search_start,
   input  logic        search_abort,
   input  logic [7:0]  cfg_phase_step,
@@ -182,13 +183,20 @@ module search_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      next_index <= off_i2;
-      next_win <= entry_win;
-      next_slot <= found[4:0];
-      pn_rd_addr <= off_rd_data[8:0] + {5'd0, entry_win[6:3]};
-    end
+  logic clk_next;
+
+  clock_gate u_gate_next (
+    .clk_in      (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .clk_out     (clk_next)
+  );
+
+  always_ff @(posedge clk_next) begin
+    next_index <= off_i2;
+    next_win <= entry_win;
+    next_slot <= found[4:0];
+    pn_rd_addr <= off_rd_data[8:0] + {5'd0, entry_win[6:3]};
   end
 
   // line issue
@@ -233,7 +241,16 @@ module search_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_current;
+
+  clock_gate u_gate_current (
+    .clk_in      (clk),
+    .enable      (switch_now | round_end | issue),
+    .test_enable (scan_en),
+    .clk_out     (clk_current)
+  );
+
+  always_ff @(posedge clk_current) begin
     if (switch_now) begin
       cur_index <= next_index;
       cur_slot <= next_slot;
@@ -243,7 +260,7 @@ module search_ctrl #(
     end else if (round_end) begin
       base_pos <= base_next;
       line_addr <= {1'b0, cur_win} + {6'd0, base_next[5:4]};
-    end else if (issue) begin
+    end else begin
       line_addr <= line_addr + 8'd1;
     end
   end
@@ -319,11 +336,18 @@ module search_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (search_start) begin
-      phase_step <= cfg_phase_step;
-      energy_shift <= cfg_energy_shift;
-    end
+  logic clk_copy;
+
+  clock_gate u_gate_copy (
+    .clk_in      (clk),
+    .enable      (search_start),
+    .test_enable (scan_en),
+    .clk_out     (clk_copy)
+  );
+
+  always_ff @(posedge clk_copy) begin
+    phase_step <= cfg_phase_step;
+    energy_shift <= cfg_energy_shift;
   end
 
   assign search_busy = busy;

@@ -242,6 +242,7 @@ module trammel_srch #(
   ) u_search_ctrl (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
+    .scan_en            (scan_en),
     .search_start       (search_start),
     .search_abort       (search_abort),
     .cfg_phase_step     (cfg_phase_step),
@@ -277,6 +278,7 @@ module trammel_srch #(
 
   pn_gen u_pn_gen (
     .clk          (clk),
+    .scan_en      (scan_en),
     .pn_rd_data   (pn_rd_data),
     .next_load    (pn_next_load),
     .next_step    (pn_next_step),
