@@ -1,5 +1,8 @@
 module snap_capture (
   input  logic        clk,
+  input  logic        clk_free,
+  input  logic        clk_on,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        wake_accept,
   input  logic [47:0] rx_stage1_data,
@@ -97,11 +100,23 @@ module snap_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_word) begin
-      sample_byte <= {level_i, level_q};
-      sample_index <= word_count;
-    end
+  // Like the unit's own gate, these take the free clock with the unit's
+  // enable, so that each lies one gate from the root of the clock tree.
+  logic clk_sample;
+  logic clk_pack;
+  logic word_load;
+  logic clk_word;
+
+  clock_gate u_gate_sample (
+    .clk_in      (clk_free),
+    .enable      (clk_on & take_word),
+    .test_enable (scan_en),
+    .clk_out     (clk_sample)
+  );
+
+  always_ff @(posedge clk_sample) begin
+    sample_byte <= {level_i, level_q};
+    sample_index <= word_count;
   end
 
   // snapshot words
@@ -117,15 +132,30 @@ module snap_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      pack <= {sample_byte, pack[23:8]};
-    end
-    if (sample_valid && sample_index[1:0] == 2'd3) begin
-      snap_wr_data <= {sample_byte, pack};
-      snap_wr_bank <= sample_index[3:2];
-      snap_wr_addr <= sample_index[11:4];
-    end
+  clock_gate u_gate_pack (
+    .clk_in      (clk_free),
+    .enable      (clk_on & sample_valid),
+    .test_enable (scan_en),
+    .clk_out     (clk_pack)
+  );
+
+  always_ff @(posedge clk_pack) begin
+    pack <= {sample_byte, pack[23:8]};
+  end
+
+  assign word_load = sample_valid & (sample_index[1:0] == 2'd3);
+
+  clock_gate u_gate_word (
+    .clk_in      (clk_free),
+    .enable      (clk_on & word_load),
+    .test_enable (scan_en),
+    .clk_out     (clk_word)
+  );
+
+  always_ff @(posedge clk_word) begin
+    snap_wr_data <= {sample_byte, pack};
+    snap_wr_bank <= sample_index[3:2];
+    snap_wr_addr <= sample_index[11:4];
   end
 
   assign capture_active = capturing | sample_valid | snap_wr_en;

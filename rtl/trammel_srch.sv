@@ -185,6 +185,9 @@ module trammel_srch #(
   // snapshot capture
   snap_capture u_snap_capture (
     .clk             (clk_capture),
+    .clk_free        (clk),
+    .clk_on          (capture_clk_en),
+    .scan_en         (scan_en),
     .rst_n           (rst_sync_n),
     .wake_accept     (wake_accept),
     .rx_stage1_data  (rx_stage1_data),

@@ -3,9 +3,21 @@ from pathlib import Path
 
 from openroad import ROOT, Unmeasured, run
 
+# unit gates and the register-enable gates of the power plan
 GATES = ("u_gate_capture", "u_gate_array", "u_gate_peak", "u_corr_array.u_gate_window",
          "u_corr_array.u_gate_acc", "u_corr_array.u_gate_seg", "u_freq_comb.u_gate_part",
-         "u_freq_comb.u_gate_word")
+         "u_freq_comb.u_gate_word",
+         "u_snap0.u_gate_dout", "u_snap1.u_gate_dout", "u_snap2.u_gate_dout", "u_snap3.u_gate_dout",
+         "u_energy0.u_gate_dout", "u_energy1.u_gate_dout", "u_energy2.u_gate_dout",
+         "u_peaks.u_gate_dout", "u_pnstate.u_gate_dout", "u_offsets.u_gate_dout",
+         "u_dsp_link.u_gate_low_word", "u_dsp_link.u_gate_entry",
+         "u_dsp_link.u_gate_reply", "u_dsp_link.u_gate_wait", "u_dsp_link.u_gate_report",
+         "u_dsp_link.g_slot[0].u_gate_slot", "u_dsp_link.g_slot[1].u_gate_slot",
+         "u_dsp_link.g_slot[2].u_gate_slot", "u_dsp_link.g_slot[3].u_gate_slot",
+         "u_dsp_link.u_gate_out_data",
+         "u_pn_gen.u_gate_next", "u_pn_gen.u_gate_seed", "u_pn_gen.u_gate_run",
+         "u_search_ctrl.u_gate_next", "u_search_ctrl.u_gate_current", "u_search_ctrl.u_gate_copy",
+         "u_snap_capture.u_gate_sample", "u_snap_capture.u_gate_pack", "u_snap_capture.u_gate_word")
 
 
 def add_arguments(parser):

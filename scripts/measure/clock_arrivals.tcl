@@ -3,7 +3,8 @@ source scripts/measure/load_layout.tcl
 set block [ord::get_db_block]
 set clock_gates $::env(CLOCK_GATES)
 foreach inst [$block getInsts] {
-    if {[string match *lgcp* [[$inst getMaster] getName]] && [regsub {\.u_cell$} [$inst getName] {}] ni $clock_gates} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match *lgcp* [[$inst getMaster] getName]] && [regsub {\.u_cell$} $name {}] ni $clock_gates} {
         error "measure: clock gate [$inst getName] is on no branch list"
     }
 }
@@ -24,7 +25,9 @@ proc clock_arrival {pin} {
 # a gate behind another one starts a branch of its own
 set branch_of {}
 foreach gate $clock_gates {
-    set inst [$block findInst $gate.u_cell]
+    # names of generate blocks keep their escaped brackets in odb
+    set escaped [string map {[ \\[ ] \\]} $gate]
+    set inst [$block findInst $escaped.u_cell]
     if {$inst eq "NULL"} {
         error "measure: no clock gate $gate.u_cell in $::env(LAYOUT)"
     }
@@ -75,7 +78,7 @@ foreach inst [$block getInsts] {
     incr srams
 }
 foreach gate $clock_gates {
-    set pin [get_pins $gate.u_cell/CLK]
+    set pin [get_pins [string map {[ \\[ ] \\]} $gate].u_cell/CLK]
     puts $handle [join [list gate [get_full_name $pin] $gate {*}[clock_arrival $pin]] \t]
 }
 puts $handle "# end $registers registers $srams srams"
