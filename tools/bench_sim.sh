@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 design=${1:-rtl}
 shift
-tests=${*:-workload phase paths resets handshake backpressure pilots dsp rxbus}
+tests=${*:-workload phase paths resets handshake backpressure pilots dsp rxbus finger_limit}
 work=${BENCH_SIM_DIR:-$PWD/build/bench_sim}
 limit=${BENCH_SIM_TIMEOUT:-600}
 
