@@ -5,7 +5,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
-tests=${*:-workload phase paths resets handshake backpressure pilots dsp rxbus}
+tests=${*:-workload phase paths resets handshake backpressure pilots dsp rxbus finger_limit}
 period=8.477
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
