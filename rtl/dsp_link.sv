@@ -155,9 +155,9 @@ module dsp_link (
 
   // send queue
   tx_state_t   tx_state;
-  logic [31:0] slot_data  [4];
+  logic [3:0][31:0] slot_data;
   logic [3:0]  slot_full;
-  logic        slot_reply_end [4];
+  logic [3:0]  slot_reply_end;
   logic [1:0]  alloc_pointer;
   logic [1:0]  pop_pointer;
   logic [2:0]  alloc_count;
