@@ -3,7 +3,7 @@ Verification
 
 The RTL of TRAMMEL-SRCH is checked at its ports in simulation. A reference model of Search arithmetic comes first and computes every result bit for bit. A case generator turns the model's results into command scripts with the expected port traffic, and a self-checking top-level testbench, written from the Specification and Interface chapters, drives ``trammel_srch`` from those scripts and checks its outputs in every cycle. The testbench never reads a signal inside the block, so the snapshot, the energy memories and the peak list are checked only through the correction, the finger words and the reports that they produce.
 
-The sign-off command builds the testbench named in the design description (``design.json``, top ``trammel_srch_tb``) in Verilator with the default parameters, and runs its nine runs:
+The sign-off command builds the testbench named in the design description (``design.json``, top ``trammel_srch_tb``) in Verilator with the default parameters, and runs its ten runs (nine before release 1.4, which added ``finger_limit``):
 
 .. code-block:: text
 
@@ -67,7 +67,7 @@ The following are checked in every run and every cycle:
 
 The random data on ``dsp_in_data`` while ``dsp_in_valid`` is low also shows in every run that the block ignores the link when no word is offered. A run stops after 20 errors by default and ends with ``FIGURE drift_cycles N`` and ``BENCH PASS`` or ``BENCH FAIL``. The plusargs ``+cases=DIR``, ``+verbose`` (every transfer is printed) and ``+max_errors=N`` are for debugging.
 
-``scripts/run_bench.sh`` builds the same testbench in Verilator with the PDK's SRAM and standard-cell models and runs all nine runs, or those named on its command line. It prints one line per run and ends with the numbers passed and failed.
+``scripts/run_bench.sh`` builds the same testbench in Verilator with the PDK's SRAM and standard-cell models and runs all ten runs, or those named on its command line. It prints one line per run and ends with the numbers passed and failed.
 
 A copy of the ``paths`` case with one correction, one finger word and one report entry altered failed with exactly those three errors, and the mutants below show the checks failing on faulty RTL.
 
@@ -366,6 +366,19 @@ The changed layouts are proved as follows:
 
 The patch derivation proves every equality that it takes from simulation, and the edit checks that every net it adds has one driver. A comparison of a changed netlist with the spliced one on 65,536 random values (``derive_patch.py difference`` with ``--same`` for the spare flops) found a fault of the edit once (a new register whose second port was left open), which sign-off's equiv check then also showed; it is a debugging aid, not a check of the flow.
 
+Release 1.4
+-----------
+
+Release 1.4 folds ``FINGER_LIMIT`` into the RTL and puts 29 register banks behind clock gates (Specification, Power plan). The testbench and all 20 files of ``tests/cases`` are those of release 1.3, and the ``finger_limit`` case is now one of the ten runs of ``design.json``. The ten runs pass in Verilator and in the simulator with the RTL's assertions (``make bench-sim``), and every run gives the drift count of release 1.3 (workload 16,728, phase 607, paths 2,162, resets 2,173, handshake 16,732, backpressure 16,725, pilots 16,727, dsp 2,171, rxbus 2,173, finger_limit 2,173 cycles).
+
+What the gates may change is checked as follows:
+
+- ``make equivalence-units`` proves the PN generator, the search controller, the DSP link and the capture unit of release 1.4 equal to release 1.3's (its commit with the metal-only change's patch applied), each in seconds with the control rule on. Each unit stands in a wrapper with release 1.3's ports, ``scan_en`` tied low, and the capture unit's gates take the unit's clock with the unit's enable high. ``make test-equivalence-units`` removes the step term from the PN generator's next-pilot gate and the proof finds the unit not equivalent.
+- The SRAM read registers cannot be proved so, because the macros are black boxes to the proof and the old register loaded at every edge. An assertion in ``sram_sp`` checks in every run of ``make bench-sim`` that an edge which the gate stops would have loaded the value that the register holds, from the wrapper's first read on. ``make test-sram-read-gate`` opens the gate one edge late in a copy of the RTL and passes only when the assertion stops the run.
+- Scan: each new gate's test enable is ``scan_en``, so shift clocks every register. The scan shift check flushes the 8 chains of both final netlists, and the four-state reset check passes on both.
+
+``tools/finger_limit_edge.sh`` (``make finger-limit-edge``, in CI) tests the write of a register on the edge at which a search starts, which the testbench cannot place. A unit bench of the DSP link sends a register-write packet whose data word is taken one edge before ``search_start`` rises, checks that the write and the start fall on one edge, and checks for ``FINGER_LIMIT`` and ``THRESHOLD`` that the search's copy keeps the old value, the register takes the new one, a read returns it, and the next search copies it (28 checks). ``tools/finger_limit_edge_top.sh`` makes the same write through the ports: the testbench runs case files of its own, a probe module reports the edges of writes and starts, a first run measures how far the data word lands from the start, and each run is checked to put the write on the intended edge (8 checks). ``make test-finger-limit-edge`` shows both failing on copies of the RTL whose search copy takes the value being written (6 of 6 cases as expected).
+
 Revision B
 ----------
 
@@ -391,6 +404,9 @@ Known weaknesses
 - The combiner's schedule assertion is checked in the simulator's runs only, not in sign-off's Verilator runs. It checks that the two squarer passes never meet; that the second pass reads the right lap of the ring is checked only through the energies at the ports.
 - The proof of each routed netlist goes through the stitched netlist. No single proof of a routed netlist against the RTL ended in release 1.1.
 - ``tests/measure/sram_clock_offset_bad_input.sh`` reads the SRAM lead on the router's placement estimates of the clock-tree DEF, 0.046 ns below the 0.618 ns of the final layout with extraction (run r12). The lead of the final layout is held to 0.5 ns by ``make measure`` alone. The flow's own lead check counts the SRAM clock pins in its register mean, which lowers its reading by 0.001 ns.
-- A register write that completes on the edge at which a search starts is not tested. The testbench cannot place a write on that edge, and Interface says the write is then not in that search's copy.
+- A register write on the edge at which a search starts is tested outside the testbench only (``make finger-limit-edge``). The unit bench drives ``search_start`` itself, and the run through the ports finds the edge by a probe inside the design, since Interface does not name the edge at which a search starts.
+- A gate held open by a fault changes power alone, so no function test sees it: the SRAM read flag stuck at one, for example, passes every run. Only the power figure and its goal of 15.0 mW would show a fault that holds many gates open.
+- No cover counts the three cases of design review E3 (an edge that the read register's gate stops after a write to the same macro, a reset in the cycle after a read, a read in the first cycle after reset), because the testbench is locked. The assertion was checked in the ten runs, and whether those cases occurred there is not known.
+- The savings of the power plan's fixes were measured one run after another on fresh layouts (run r13.2), so each step also carries the clock tree builder's variation between layouts: a first set of the same steps gave 0.63 and 1.08 mW where the table gives 1.69 and 0.22 mW for P3 and P4. The total from the fold to all four fixes agreed within 0.3 mW.
 - The finger words of successive searches are checked as one queue. Every search of the ``finger_limit`` case uses the same snapshot, so a word is tied to its search only by its index and the last-word flag.
 - The patch derivation finds the nets of a difference on simulated values and keeps them only where the SAT solver proves the result for every input, so a difference whose every form misses a rare input (an address match of 32 bits, say) is built from its registers instead. No check of the project's own proves the changed layouts against the patched RTL; sign-off's equiv and rtl checks do.
