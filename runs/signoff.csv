@@ -1,19 +1,19 @@
 name,figure,value
 trammel_srch,bench_drift_cycles,16728
-trammel_srch,cell_area_um2,868415
+trammel_srch,cell_area_um2,866389
 trammel_srch,core_area_um2,3.16018e+06
 trammel_srch,die_area_um2,3.24106e+06
 trammel_srch,die_aspect,2
 trammel_srch,excepted_endpoints,40
 trammel_srch,exceptions,6
-trammel_srch,hold_slack_ns,0.072961
+trammel_srch,hold_slack_ns,0.084205
 trammel_srch,max_delays_ns,3
 trammel_srch,period_ns,8.477
-trammel_srch,power_mw,18.8581
-trammel_srch,setup_slack_ns,0.223427
-trammel_srch,synth_cells,37515
-trammel_srch,timed_endpoints,32881
-trammel_srch,wire_length_um,2.77647e+06
+trammel_srch,power_mw,12.5575
+trammel_srch,setup_slack_ns,0.0348
+trammel_srch,synth_cells,36779
+trammel_srch,timed_endpoints,32993
+trammel_srch,wire_length_um,2.78837e+06
 trammel_srch_finger_limit,bench_drift_cycles,16728
 trammel_srch_finger_limit,cell_area_um2,868415
 trammel_srch_finger_limit,core_area_um2,3.16018e+06
@@ -30,21 +30,21 @@ trammel_srch_finger_limit,synth_cells,37573
 trammel_srch_finger_limit,timed_endpoints,32889
 trammel_srch_finger_limit,wire_length_um,2.79626e+06
 trammel_srch_revb,bench_drift_cycles,16728
-trammel_srch_revb,cell_area_um2,868415
+trammel_srch_revb,cell_area_um2,866389
 trammel_srch_revb,core_area_um2,3.16018e+06
 trammel_srch_revb,die_area_um2,3.24106e+06
 trammel_srch_revb,die_aspect,2
 trammel_srch_revb,eco_cells_touched,97
 trammel_srch_revb,excepted_endpoints,40
 trammel_srch_revb,exceptions,6
-trammel_srch_revb,hold_slack_ns,0.073024
+trammel_srch_revb,hold_slack_ns,0.08423
 trammel_srch_revb,max_delays_ns,3
 trammel_srch_revb,period_ns,8.477
-trammel_srch_revb,power_mw,18.8546
-trammel_srch_revb,setup_slack_ns,0.220847
-trammel_srch_revb,synth_cells,37515
-trammel_srch_revb,timed_endpoints,32881
-trammel_srch_revb,wire_length_um,2.74705e+06
+trammel_srch_revb,power_mw,12.558
+trammel_srch_revb,setup_slack_ns,0.032329
+trammel_srch_revb,synth_cells,36779
+trammel_srch_revb,timed_endpoints,32993
+trammel_srch_revb,wire_length_um,2.76987e+06
 trammel_srch_revb_finger_limit,bench_drift_cycles,16728
 trammel_srch_revb_finger_limit,cell_area_um2,868415
 trammel_srch_revb_finger_limit,core_area_um2,3.16018e+06
