@@ -26,7 +26,8 @@ module capture_gate_hold (
   logic        clock_hold;
   logic [7:0]  wake_count;
 
-  snap_capture dut (.*);
+  // the unit's own gates take the same clock with the unit open
+  snap_capture dut (.*, .clk_free(clk), .clk_on(1'b1), .scan_en(1'b0));
 
   // every register of snap_capture (its outputs are registers or decode them)
   logic [119:0] state_now, state_past;

@@ -26,14 +26,14 @@ limit=${SURVIVOR_PROOF_SECONDS:-300}
 for command in sby yosys yices-smt2 timeout; do
   command -v "$command" >/dev/null || { echo "survivor proof $proof: missing command $command"; exit 1; }
 done
-for file in "$source_file" "$root/formal/$proof.sv" "$root/formal/$proof.sby"; do
+for file in "$source_file" "$root/formal/$proof.sv" "$root/formal/$proof.sby" "$root/formal/clock_gate_model.sv"; do
   [ -s "$file" ] || { echo "survivor proof $proof: missing file $file"; exit 1; }
 done
 
 rm -rf "$work"
 mkdir -p "$work"
 cp "$source_file" "$work/$unit.sv"
-cp "$root/formal/$proof.sv" "$root/formal/$proof.sby" "$work/"
+cp "$root/formal/$proof.sv" "$root/formal/$proof.sby" "$root/formal/clock_gate_model.sv" "$work/"
 cd "$work"
 timeout "$limit" sby -f "$proof.sby" > sby.log 2>&1
 status=$?
@@ -46,7 +46,7 @@ result=$(cat "$proof/status" 2>/dev/null | awk '{print $1}')
 basecase=$(grep -c "summary: engine_0 (smtbmc yices) returned pass for basecase" sby.log)
 induction=$(grep -c "summary: engine_0 (smtbmc yices) returned pass for induction" sby.log)
 if [ "$status" -eq 0 ] && [ "$result" = "PASS" ] && [ "$basecase" -eq 1 ] && [ "$induction" -eq 1 ]; then
-  echo "survivor proof $proof: PASS (base case and induction, depth 4; log $work/sby.log)"
+  echo "survivor proof $proof: PASS (base case and induction, depth $(awk '$1 == "depth" {print $2}' "$proof.sby"); log $work/sby.log)"
   exit 0
 fi
 grep -E "Assert failed|summary|ERROR|DONE" sby.log | head -20

@@ -54,7 +54,7 @@ mutate snap_capture edge_count 's/if (first_pending \&\& edge_count != 8.d255) b
 expect edge_count fail scripts/prove_survivor.sh capture_gate_hold "$work/edge_count.sv"
 assert_failed edge_count
 
-mutate snap_capture sample_byte 's/^    if (take_word) begin$/    if (1'"'"'b1) begin/'
+mutate snap_capture sample_byte 's/\.enable      (clk_on \& take_word),/.enable      (clk_on),/'
 expect sample_byte fail scripts/prove_survivor.sh capture_gate_hold "$work/sample_byte.sv"
 assert_failed sample_byte
 
