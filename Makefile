@@ -624,7 +624,7 @@ POWER_WINDOWS := capture search revb_capture revb_search
 power-windows:
 	@passed=0; failed=0; \
 	for window in $(POWER_WINDOWS); do \
-	    if signoff run signoff/power/$$window.toml --only bench,placement,power,goals -j 2 > $(BUILD)/power_$$window.log 2>&1; \
+	    if signoff run signoff/power/$$window.toml --only bench,placement,frozen,power,goals -j 2 > $(BUILD)/power_$$window.log 2>&1; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	    tail -n 3 $(BUILD)/power_$$window.log; \
 	done; \

@@ -2,8 +2,8 @@
 # the edge that accepts the wake to the edge that writes the last snapshot
 # word (edges 1,306 to 197,894 of clk).
 # Analysis configuration of the power plan (Specification, Power plan); it
-# is run with --only bench,placement,power,goals, since the locked goals
-# need the figures of the first two.
+# is run with --only bench,placement,frozen,power,goals, since the locked
+# goals need the figures of the first three.
 include = ["signoff/revision_b.toml"]
 name = "power_revb_capture"
 

@@ -2,8 +2,8 @@
 # the last snapshot word to the edge that raises slp_corr_req (edges 197,894
 # to 214,622 of clk).
 # Analysis configuration of the power plan (Specification, Power plan); it
-# is run with --only bench,placement,power,goals, since the locked goals
-# need the figures of the first two.
+# is run with --only bench,placement,frozen,power,goals, since the locked
+# goals need the figures of the first three.
 include = ["signoff/revision_a.toml"]
 name = "power_search"
 
