@@ -13,16 +13,70 @@ if {!$held} {
 }
 
 # The router moves wires under dont_touch to make way, but never fixed ones.
+# A signal wire that it moves beside a clock leaf loads that leaf, so every
+# net that kept its wires is held while the touched nets route, but the nets
+# of the cells beside the moved buffers, whose fixed wires could shut in
+# their pins. Where they still do, the router stops before it routes, and the
+# next try holds only the clock nets.
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {round($eco_neighbour_margin * $dbu)}]
+set areas {}
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} { $net setWireType FIXED }
+    if {[$net getWire] ne "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend areas [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
 }
-set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
-detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -bottom_routing_layer [lindex $routing_layers 0] \
-    -top_routing_layer [lindex $routing_layers 1] -verbose 1
+proc beside_a_move {box} {
+    global areas
+    foreach area $areas {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} { return 1 }
+    }
+    return 0
+}
+proc hold_nets {level} {
+    global block
+    set free_nets {}
+    if {$level eq "neighbours"} {
+        foreach inst [$block getInsts] {
+            if {![beside_a_move [$inst getBBox]]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set free_nets [$net getName] 1 }
+            }
+        }
+    }
+    set fixed {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $free_nets [$net getName]]} continue
+        if {$level eq "clocks" && [$net getSigType] ne "CLOCK"} continue
+        $net setWireType FIXED
+        lappend fixed $net
+    }
+    puts "eco: [llength $fixed] nets held ($level)"
+    return $fixed
+}
 
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} { $net setWireType ROUTED }
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+foreach level {neighbours clocks} {
+    set fixed [hold_nets $level]
+    set failed [catch {
+        detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -bottom_routing_layer [lindex $routing_layers 0] \
+            -top_routing_layer [lindex $routing_layers 1] -verbose 1
+    } message]
+    foreach net $fixed {
+        $net setWireType ROUTED
+    }
+    if {!$failed} break
+    if {![string match *DRT-0073* $message] || $level eq "clocks"} { error $message }
+    puts "eco: pins shut in with the $level held free: $message"
 }
+set handle [open $::env(STAGE_DIR)/held.txt w]
+puts $handle "$level [llength $fixed]"
+close $handle
 
 # The router's antenna repair refills the room beside its diodes with decap
 # cells, which break rule M1.b, so they give way to fill cells.
