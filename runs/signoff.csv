@@ -37,14 +37,14 @@ trammel_srch_revb,die_aspect,2
 trammel_srch_revb,eco_cells_touched,97
 trammel_srch_revb,excepted_endpoints,40
 trammel_srch_revb,exceptions,6
-trammel_srch_revb,hold_slack_ns,0.08423
+trammel_srch_revb,hold_slack_ns,0.0842
 trammel_srch_revb,max_delays_ns,3
 trammel_srch_revb,period_ns,8.477
-trammel_srch_revb,power_mw,12.558
-trammel_srch_revb,setup_slack_ns,0.032329
+trammel_srch_revb,power_mw,12.5558
+trammel_srch_revb,setup_slack_ns,0.030657
 trammel_srch_revb,synth_cells,36779
 trammel_srch_revb,timed_endpoints,32993
-trammel_srch_revb,wire_length_um,2.76987e+06
+trammel_srch_revb,wire_length_um,2.77007e+06
 trammel_srch_revb_finger_limit,bench_drift_cycles,16728
 trammel_srch_revb_finger_limit,cell_area_um2,868415
 trammel_srch_revb_finger_limit,core_area_um2,3.16018e+06
