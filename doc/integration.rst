@@ -110,7 +110,7 @@ Clock
    * - fast (1.32 V, -40 C)
      - 0.808 ns
 
-The registers at the ports lie within 0.133 ns of the mean (sign-off), and the skew over all registers is 0.251 ns at the slow corner with the flow's extraction. Eight clock gates sit one gate from the root: three for sets of units and five for register enables inside the correlator array and the frequency combiner. The 78 spare flops sit on the free clock, ahead of every gate. The SRAM clock pins are on a branch of their own, from the centroid of their pins, that reaches them 0.618 ns (0.583 to 0.657) before the registers' mean arrival at the slow corner with the flow's extraction, which serves the SRAM read paths and the hold into the SRAMs. This branch is inside the block and needs nothing from the top. The Liberty views give every port's timing against the ``clk`` pin with the insertion delay included.
+The registers at the ports lie within 0.133 ns of the mean (sign-off), and the skew over all registers is 0.251 ns at the slow corner with the flow's extraction. Eight clock gates sit one gate from the root: three for sets of units and five for register enables inside the correlator array and the frequency combiner; release 1.4 adds 29 for register enables (Release 1.4 below). The 78 spare flops sit on the free clock, ahead of every gate. The SRAM clock pins are on a branch of their own, from the centroid of their pins, that reaches them 0.618 ns (0.583 to 0.657) before the registers' mean arrival at the slow corner with the flow's extraction, which serves the SRAM read paths and the hold into the SRAMs. This branch is inside the block and needs nothing from the top. The Liberty views give every port's timing against the ``clk`` pin with the insertion delay included.
 
 Supply
 ------
@@ -234,6 +234,42 @@ Hand-off views
 The check compares, for each revision, the pins of the LEF, the netlist, the GDS labels and the pin orders, the edge of the sample-bus outputs, the antenna figures against a count of their own from the final DEF, every port and a clock pin in each Liberty view (the fast view's clock-to-output below the slow view's), the port budgets read back from each SDC, and the supply pins of the second netlist. Its test (``make test-handoff-check``) feeds it broken views of both revisions, each of which it must reject.
 
 Not checked in the hand-off: the Liberty views' timing against a flat timing run of the block inside a top, the abstract's blockages against the GDS, and partial metal areas on the pins. The Liberty views are written from the sign-off layout with the flow's extraction, and their figures rest on the SRAMs' own Liberty views.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new stepping of all layers. For a top it changes the following:
+
+- the pins, their layers and places, the supply pins and the outline are release 1.3's in each revision. ``make handoff`` checks the new LEF against tables written from release 1.3's (351 pin shapes each, none moved, resized or on another layer);
+- every view is new: GDS, netlist, LEF (blockages), Liberty, SPEF and SDC. The SDC keeps its budgets;
+- the clock is deeper, since 29 more gates stand between the root and their banks. The mean arrival at the registers is 1.987 ns at the slow corner, 1.293 ns at the typical and 0.886 ns at the fast one (release 1.3: 1.724, 1.143 and 0.808 ns), the registers at the ports lie within 0.125 ns of the mean, and the skew over all registers is 0.200 ns at the slow corner (sign-off, run r13.4). A top that balanced its tree to release 1.3's latency must do so again;
+- workload power is 12.56 mW in either revision, and the block's own static drop 0.40 mV (0.033%).
+
+Power by group and by phase of the workload, revision A (revision B within 0.01 mW), at the typical corner with extracted parasitics (runs r13.1 and r13.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - time
+     - power (mW)
+     - release 1.3 (mW)
+   * - whole workload (214,784 edges)
+     - 1,820,948 ns
+     - 12.557: clock 4.63, registers 6.54, logic 1.28, SRAMs 0.11
+     - 18.864: clock 6.24, registers 11.23, logic 1.28, SRAMs 0.11
+   * - capture, from the accepted wake to the last snapshot word
+     - 1,666,600 ns
+     - 7.564
+     - 13.962
+   * - search, from the last snapshot word to ``slp_corr_req``
+     - 141,900 ns
+     - 77.207
+     - 83.196
+
+Outside a wake every gate but those of the DSP link's traffic stays shut, and the 717 registers on the free clock with their tree take most of the block's power (3.41 and 3.67 mW over the workload): the sample bus stages, which must repeat ``rx_in_data`` at every edge, the DSP link's configuration, copies and counters, the search controller's line tokens, the sleep interface and the 78 spare flops.
+
+The clock gates (``sg13g2_slgcp_1``) each take ``clk`` directly, so every gated register is one gate from the root. Their test enable is ``scan_en`` for the 34 register-enable gates and ``test_mode`` for the three unit gates, so scan shift clocks every register and capture acts as in functional operation. ``runs/r13_gates.png`` draws each gate with its registers over the layout.
 
 Release 1.3
 -----------

@@ -367,7 +367,7 @@ Registers are 32 bits wide. Bits not listed read as zero and ignore writes. A wr
 
 The search number is 1 for the first search after reset and counts up by one at each search start, wrapping from 255 to 0.
 
-``FINGER_LIMIT`` was added in release 1.3, in revision A and revision B alike.
+``FINGER_LIMIT`` was added in release 1.3, in revision A and revision B alike, by a metal-only change; from release 1.4 it is part of the RTL, with the same behaviour.
 
 Offset list and PN-state table
 ------------------------------

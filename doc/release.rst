@@ -1,6 +1,206 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 7b08102. It is a new stepping of all layers: ``FINGER_LIMIT`` moves from release 1.3's metal-only change into the RTL, and the stepping is used to recover workload power. Function, clock, outline, pins, spare plan and sign-off limits are those of release 1.3. 29 register banks that held at most of their edges are now behind clock gates (Specification, Power plan), and the workload power fell from 18.86 to 12.56 mW on each revision, 33% lower, against the target of 15.0 mW (run record r13). The testbench and its 20 case files are release 1.3's, with ``finger_limit`` among the ten runs of ``design.json``. Commit be9af5a adds the record runs' figures to ``runs/signoff.csv``. A first release run at bb89612 found revision B's clock 16.0 ps from A's on six registers, and 7b08102 holds the ECO's untouched nets while it routes (run r13.5); its layout of revision A is the same, and revision B's figures stay within the record's bounds. The commits between add the window runs' checks and the survivor proof's harness for the new capture unit; the commits after 7b08102 add documents, pictures, recorded sums and revision B's new record figures, and change no design, flow, constraint or sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - sign-off configuration
+     - verdict
+   * - A, first stepping
+     - ``signoff/trammel_srch.toml``
+     - SIGNOFF PASS with ``--release`` (30 checks, run r13.6); SIGNOFF PASS (29 checks, record run r13.4)
+   * - B, second stepping, ECO on A
+     - ``signoff/trammel_srch_revb.toml``
+     - SIGNOFF PASS with ``--release`` (31 checks, run r13.6); SIGNOFF PASS (30 checks, record runs r13.4 and r13.6)
+
+The tree signs off these two configurations. Release 1.3's change configurations need release 1.2's base layouts and are rebuilt from commit 27cf88a (``make rebuild-release RELEASE=1.3 COMMIT=27cf88a RELEASE_TARGETS="layout layout-revb change"``, run r13.1).
+
+Power
+~~~~~
+
+The sign-off command's power check on the locked workload (typical corner, extracted parasitics), and the same check in the capture and search windows of the workload (``make power-windows``; Specification, Power plan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW)
+     - 1.3, A
+     - 1.3, B
+     - 1.4, A
+     - 1.4, B
+   * - workload
+     - 18.864
+     - 18.861
+     - 12.557
+     - 12.556
+   * - clock, registers, logic, SRAMs
+     - 6.24, 11.23, 1.28, 0.11
+     - 6.24, 11.23, 1.28, 0.11
+     - 4.63, 6.54, 1.28, 0.11
+     - 4.63, 6.54, 1.27, 0.11
+   * - capture window (edges 1,306 to 197,894)
+     - 13.962
+     - 13.959
+     - 7.564
+     - 7.564
+   * - search window (edges 197,894 to 214,622)
+     - 83.196
+     - 83.194
+     - 77.207
+     - 77.213
+   * - workload energy (nJ)
+     - 34,351
+     - 34,345
+     - 22,866
+     - 22,867
+
+Each fix was measured one run after another, each on a fresh layout of revision A at 4 threads with the whole power check (run r13.2). The clock tree is built anew at each step, so a step's saving also carries the tree builder's variation; the saving by unit comes from ``scripts/power_breakdown.py`` on the same runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - commit
+     - gates added, bits
+     - workload power (mW)
+     - saving (mW)
+     - of it in the fix's units; in the clock tree
+   * - release 1.3 (metal-only change on release 1.2)
+     - 27cf88a
+     - \-
+     - 18.864
+     - \-
+     - \-
+   * - ``FINGER_LIMIT`` in the RTL, fresh layout
+     - 3623012
+     - \-
+     - 19.024
+     - -0.160
+     - \-
+   * - P1, SRAM read registers
+     - 9bb02fb
+     - 10, 399
+     - 17.192
+     - 1.832
+     - 1.84; 0.04
+   * - P2, DSP link
+     - e367fed
+     - 10, 346
+     - 14.563
+     - 2.629
+     - 1.73; 0.79
+   * - P3, PN generator and search controller
+     - 26298ff
+     - 6, 162
+     - 12.871
+     - 1.692
+     - 0.76; 0.96
+   * - P4, capture unit
+     - af58a20
+     - 3, 86
+     - 12.648
+     - 0.223
+     - 0.29; -0.08
+   * - release layout (packed send slots, 8 threads)
+     - 7b08102
+     - 29, 993
+     - 12.557
+     - \-
+     - \-
+
+The analysis predicted 7.5 mW for the four fixes, and they gave 6.4 mW from the fold (19.02 to 12.65 mW). A first set of layouts for P2 to P4, with the DSP link's input word still gated, gave 3.08, 0.63 and 1.08 mW for the three steps. The 717 registers left on the free clock take 3.41 mW and its tree and gates 3.67 mW: the sample bus (194 registers, 0.77 mW), the DSP link's configuration, copies, counters and input word (1.24 mW in all for the unit), the search controller's line tokens, the 78 spare flops (0.40 mW) and the sleep interface.
+
+Figures
+~~~~~~~
+
+From the record runs of r13.4, and for revision B's setup, power and ECO bars the release run r13.6, beside release 1.3 (r12). Timing is sign-off's, with extracted parasitics, 5% OCV, 0.25 ns setup and 0.05 ns hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3, A / B
+     - 1.4, A
+     - 1.4, B
+   * - setup, func, slow / typical / fast (ns)
+     - +0.147 / +1.196 / +1.757; B +0.220 at slow
+     - +0.035 / +1.091 / +1.711
+     - +0.031 (r13.6); +0.032 / +1.089 / +1.710 before the ECO route held its nets
+   * - worst setup path, func, slow
+     - ``fa_ready`` to ``fa_left[2]`` (A), ``slp_corr_ack`` to its synchronizer (B)
+     - ``slp_corr_ack`` to its synchronizer, a 3.0 ns max delay
+     - the same
+   * - hold, func, slow / typical / fast (ns)
+     - +0.271 / +0.152 / +0.073
+     - +0.274 / +0.152 / +0.084
+     - +0.274 / +0.152 / +0.084
+   * - recovery, shift, slow / typical / fast (ns)
+     - +16.567 / +19.312 / +20.890 (A)
+     - +16.293 / +19.136 / +20.717
+     - +16.281 / +19.130 / +20.713
+   * - clock insertion delay, slow / typical / fast (ns); skew; port-register skew (slow)
+     - 1.724 / 1.143 / 0.808; \-; 0.135 ns
+     - 1.987 / 1.293 / 0.886; 0.200 ns; 0.125 ns
+     - 1.989 / 1.294 / 0.886; 0.201 ns; 0.126 ns
+   * - logic cells (sign-off count); registers; synthesized cells
+     - 36,468; 7,540; 37,573
+     - 35,711; 7,550; 36,779
+     - the same
+   * - routed standard-cell area; placed cells; utilization
+     - 868,415 um2; 46,731; 53.68%
+     - 866,389 um2 (-0.2%); 46,771; 53.62%
+     - the same
+   * - wire length; vias
+     - 2,796,256 um; 360,353 (A)
+     - 2,788,375 um; 355,019
+     - 2,769,869 um; 356,323
+   * - static IR drop
+     - 0.055% (0.66 mV)
+     - 0.033% (0.40 mV)
+     - 0.033%
+   * - function: bench, mutants, coverage
+     - 10 of 10; 28 of 30 and 19 of 20; 99.3% and 98.6%
+     - 10 of 10; 28 of 30 and 19 of 20; 99.3% and 98.6%
+     - the same RTL
+   * - DRC (kit's main rules, sign-off), LVS, antennas
+     - 0 markers, clean, 0 violations
+     - 0 markers, clean, 0 violations
+     - 0 markers, clean, 0 violations
+   * - ECO of revision B against A (sign-off, ``make eco-check-signoff``)
+     - 97 cells moved (port buffers)
+     - \-
+     - 97 cells moved, 0 added, removed or resized; 0 clock cells or nets changed; clock arrivals within 15 ps (run r13.6)
+
+The setup margin at the slow corner is now set by the asynchronous inputs of the sleep controller, whose paths to their synchronizers are held to a 3.0 ns maximum delay from the port budget's reference. On both revisions the hold repair put a delay cell (0.32 ns) on each of them, and their margins are +0.035 and +0.058 ns on A. The first synchronous path, the correlator lanes into the combiner's rotation, has +0.422 ns.
+
+What changed from release 1.3, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``eco/finger_limit/rtl.patch`` is part of ``rtl/``, and the bench runs the ``finger_limit`` case (ten runs).
+- 29 clock gates on register enables (Specification, Clocks, resets and test, and Power plan), each on the free clock with ``scan_en`` as its test enable; the DSP link's send slots as packed words, so that the mutant check's proofs can model them.
+- Sign-off: each revision's configuration carries a power goal of 15.0 mW (``signoff/trammel_srch.toml`` over ``signoff/revision_a.toml``, the same for B); window configurations under ``signoff/power/`` carry release 1.3's window figures as goals; the hand-off LEF pins are checked against release 1.3's (``flow/pins/release13_revA.pins`` and ``_revB.pins``).
+- Checks added: the gated units proved against release 1.3, the SRAM read register's assertion and its bad input, the same-edge register write tests, the power breakdown and its bad input, the gate picture, the LEF pin check and its bad input. The metal-only change flow takes ``CHANGE=name`` on release 1.4's base.
+- Design review rows E1 to E5 came from the review of the power plan.
+
+Open or not run at this release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The metal-only change flow was not tried on release 1.4's base; its targets take ``CHANGE=name``, and the spare plan, spare check and spare procedure are those of release 1.3, with the spare flops still on the free clock.
+- The stricter antenna deck was not run. The kit's full DRC deck and antenna deck ran on revision A's GDS only (run r13.7).
+- Mutant 11 (the correlator lane sums' gate enable held high) is a new survivor, whose reason was not analysed; mutants 23 and 101 are release 1.3's survivors 22 and 101.
+- The open items of release 1.3 stand: 35,711 logic cells, 12% above the requirements' estimate (``signoff/pending``); no metal or active fill; no partial metal areas in the abstract; mutant 101's reason not proved.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.4: a clean checkout of 7b08102 and ``make signoff SIGNOFF_FLAGS=--release`` (8 threads), which builds both revisions and signs them off, and ``make handoff``. ``runs/release_sums/1.4.sha256`` records the sums of the final DEF, netlist and database of both, and ``make rebuild-release RELEASE=1.4 COMMIT=7b08102`` rebuilds them from that commit.
+
 Release 1.3
 -----------
 

@@ -326,9 +326,9 @@ Release 1.4 keeps the function, the clock, the outline, the pins and the sign-of
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-Analysis of release 1.3's revision A layout (run r13.1): the sign-off power check of the release configuration, the same check in two analysis configurations with a time window of the workload run (``signoff/power/finger_limit_capture.toml`` and ``finger_limit_search.toml``), and ``scripts/power_breakdown.py``, which splits ``power/instances.tsv`` by unit and by clock branch (the free clock, or the clock gate whose network reaches a register's clock pin) and each register's power by the share of its edges at which Q changes.
+Analysis of release 1.3's revision A layout (run r13.1): the sign-off power check of the release configuration, the same check in analysis configurations with a time window of the workload run (``signoff/power/release13/``, for both revisions), and ``scripts/power_breakdown.py``, which splits ``power/instances.tsv`` by unit and by clock branch (the free clock, or the clock gate whose network reaches a register's clock pin) and each register's power by the share of its edges at which Q changes.
 
-The workload runs 214,784 edges (1.821 ms). The capture takes the bench's edges 1,306 to 197,895, 91.5% of the run; the search edges 200,895 to 214,622, 6.4%.
+The workload runs 214,784 edges (1.821 ms). The capture takes the bench's edges 1,306 to 197,894, 91.5% of the run, and the search the edges from there to 214,622, at which ``slp_corr_req`` rises, 7.8%. The first windows below began the search at edge 200,895, where the bench's script moves on; after design review E4 the windows follow the block's events, capture 11,100 to 1,677,700 ns and search 1,677,700 to 1,819,600 ns, which give 13.962 and 83.196 mW on revision A and 13.959 and 83.194 mW on revision B (run r13.1). These are the figures that release 1.4 must not exceed.
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +355,7 @@ The workload runs 214,784 edges (1.821 ms). The capture takes the bench's edges 
      - 8.442
      - 0.191
      - 0.006
-   * - search, 1,703,100 to 1,819,400 ns
+   * - search, 1,703,100 to 1,819,400 ns (first windows)
      - 116,300 ns
      - 83.302 mW
      - 17.172

@@ -240,7 +240,7 @@ Three mutants survive. They change internal state that never reaches a port, and
      - reason it survives
    * - 9 (7)
      - test enable (``SCE``) of the capture clock gate stuck at 1
-     - The capture clock then runs on every edge. On an edge that the real gate blocks, ``wake_accept`` and the clock hold were low in the cycle before, so the capture unit loads nothing and its wake count holds. No register of ``snap_capture`` can change on such an edge. Proved (``formal/capture_gate_hold.sv``): with ``rtl/snap_capture.sv`` on the free clock, on every edge after a cycle in which neither ``wake_accept`` nor ``clock_hold`` was high, all 120 register bits of the unit keep their values. The gate's enable in the top level is ``wake_accept | capture_clock_hold``, the same two terms. The proof covers the unit, not the gate cell: that the kit's latch-based gate passes an edge only when its enable was high before that edge is the cell's own function and is taken as given. Until release 1.1 a k-induction proof of this kind had been run only on a copy of the unit outside the repository; it now stands in the project.
+     - The capture clock then runs on every edge. On an edge that the real gate blocks, ``wake_accept`` and the clock hold were low in the cycle before, so the capture unit loads nothing and its wake count holds. No register of ``snap_capture`` can change on such an edge. Proved (``formal/capture_gate_hold.sv``): with ``rtl/snap_capture.sv`` on the free clock, on every edge after a cycle in which neither ``wake_accept`` nor ``clock_hold`` was high, all 120 register bits of the unit keep their values. The gate's enable in the top level is ``wake_accept | capture_clock_hold``, the same two terms. The proof covers the unit, not the gate cell: that the kit's latch-based gate passes an edge only when its enable was high before that edge is the cell's own function and is taken as given. Until release 1.1 a k-induction proof of this kind had been run only on a copy of the unit outside the repository; it now stands in the project. From release 1.4 the capture unit has clock gates of its own. The proof gives them the unit's clock with the unit's enable high, models the gate cell as a latch on the clock's low phase (``formal/clock_gate_model.sv``), and runs on several clocks at depth 8.
    * - 22 (22)
      - the held value of ``rank_out`` in ``peak_track`` with bit 0 stuck at 0
      - ``rank_out`` counts the four writes of a pilot's peaks and is held only on an edge without ``cand_end``, ``flush`` or ``writing``. Proved (``formal/peak_rank_hold.sv``): in ``rtl/peak_track.sv``, ``rank_out`` is 0 whenever ``writing`` is low. Bit 0 of the held value is therefore 0 whenever it is selected, and the mutant changes nothing. The sign-off command proved the mutant itself equivalent in r09.3 but not in r10 (above).
@@ -376,6 +376,7 @@ What the gates may change is checked as follows:
 - ``make equivalence-units`` proves the PN generator, the search controller, the DSP link and the capture unit of release 1.4 equal to release 1.3's (its commit with the metal-only change's patch applied), each in seconds with the control rule on. Each unit stands in a wrapper with release 1.3's ports, ``scan_en`` tied low, and the capture unit's gates take the unit's clock with the unit's enable high. ``make test-equivalence-units`` removes the step term from the PN generator's next-pilot gate and the proof finds the unit not equivalent.
 - The SRAM read registers cannot be proved so, because the macros are black boxes to the proof and the old register loaded at every edge. An assertion in ``sram_sp`` checks in every run of ``make bench-sim`` that an edge which the gate stops would have loaded the value that the register holds, from the wrapper's first read on. ``make test-sram-read-gate`` opens the gate one edge late in a copy of the RTL and passes only when the assertion stops the run.
 - Scan: each new gate's test enable is ``scan_en``, so shift clocks every register. The scan shift check flushes the 8 chains of both final netlists, and the four-state reset check passes on both.
+- Pins: ``scripts/lef_pins.py`` compares every pin shape of a hand-off LEF (name, direction, layer, rectangle) with a table written from release 1.3's LEF of the same revision (``flow/pins/release13_revA.pins``, ``release13_revB.pins``, 351 pins each), and ``make handoff`` runs it on both revisions. ``tests/lef_pins_bad_input.sh`` (in ``make test-handoff-check``) shows it failing on a pin moved by one track, a pin on another layer, a pin removed, a cut LEF, no macro, no pin, a polygon pin, a missing LEF and an empty or missing table, and passing on the unchanged LEF (11 of 11).
 
 ``tools/finger_limit_edge.sh`` (``make finger-limit-edge``, in CI) tests the write of a register on the edge at which a search starts, which the testbench cannot place. A unit bench of the DSP link sends a register-write packet whose data word is taken one edge before ``search_start`` rises, checks that the write and the start fall on one edge, and checks for ``FINGER_LIMIT`` and ``THRESHOLD`` that the search's copy keeps the old value, the register takes the new one, a read returns it, and the next search copies it (28 checks). ``tools/finger_limit_edge_top.sh`` makes the same write through the ports: the testbench runs case files of its own, a probe module reports the edges of writes and starts, a first run measures how far the data word lands from the start, and each run is checked to put the write on the intended edge (8 checks). ``make test-finger-limit-edge`` shows both failing on copies of the RTL whose search copy takes the value being written (6 of 6 cases as expected).
 

@@ -377,3 +377,63 @@ Each row is a run that decided something. Slack is at the slow corner (1.08 V, 1
      - \-
      - \-
      - `r12 <r12_release13.rst>`_
+   * - r13.1
+     - 27cf88a
+     - release 1.3's power analysed by unit, clock branch and window (A 18.864 mW, capture 13.962, search 83.196); release 1.3 rebuilt from its commit, 12 of 12 sums equal
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 868,415
+     - `r13 <r13_release14.rst>`_
+   * - r13.2
+     - 3623012 to af58a20
+     - the power plan's fixes one layout after another (4 threads): 19.024, 17.192, 14.563, 12.871, 12.648 mW
+     - -0.009 to +0.177 (sign-off)
+     - \-
+     - +0.071 to +0.094 (fast, sign-off)
+     - none
+     - \-
+     - \-
+     - `r13 <r13_release14.rst>`_
+   * - r13.3
+     - af58a20
+     - first sign-off of the release layouts: mutants 25 of 30 (a memory that the prover cannot model), and four checks without a synthesized netlist removed by a concurrent run
+     - +0.119 (B, sign-off)
+     - \-
+     - +0.088 (B, fast, sign-off)
+     - none
+     - 0
+     - 869,370
+     - `r13 <r13_release14.rst>`_
+   * - r13.4
+     - e7e663a
+     - record runs of both revisions (SIGNOFF PASS, 29 and 30 checks; 12.557 and 12.558 mW), figures committed as be9af5a; windows below release 1.3's
+     - +0.035 / +0.032 (sign-off)
+     - 0.00
+     - +0.084 (fast, sign-off)
+     - none
+     - 0
+     - 866,389
+     - `r13 <r13_release14.rst>`_
+   * - r13.5
+     - bb89612
+     - first release run from a clean checkout: SIGNOFF PASS with --release on both; revision B's clock 16.0 ps from A on 6 registers (own check failed, 13 of 14)
+     - +0.035 / +0.032 (sign-off)
+     - 0.00
+     - +0.084 (fast, sign-off)
+     - none
+     - 0
+     - 866,389
+     - `r13 <r13_release14.rst>`_
+   * - r13.6
+     - 7b08102
+     - release 1.4: make signoff --release from a clean checkout, both SIGNOFF PASS, 14 of 14 steps (clock of B within +5.4 ps of A); B's record figures committed as 8d856be
+     - +0.035 / +0.031 (sign-off)
+     - 0.00
+     - +0.084 (fast, sign-off)
+     - none
+     - 0
+     - 866,389
+     - `r13 <r13_release14.rst>`_
