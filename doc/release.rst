@@ -48,12 +48,12 @@ The sign-off command's power check on the locked workload (typical corner, extra
      - 13.962
      - 13.959
      - 7.564
-     - 7.564
+     - 7.562
    * - search window (edges 197,894 to 214,622)
      - 83.196
      - 83.194
      - 77.207
-     - 77.213
+     - 77.206
    * - workload energy (nJ)
      - 34,351
      - 34,345
@@ -192,7 +192,7 @@ Open or not run at this release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The metal-only change flow was not tried on release 1.4's base; its targets take ``CHANGE=name``, and the spare plan, spare check and spare procedure are those of release 1.3, with the spare flops still on the free clock.
-- The stricter antenna deck was not run. The kit's full DRC deck and antenna deck ran on revision A's GDS only (run r13.7).
+- The stricter antenna deck was not run. The kit's full DRC deck (0 errors of the maximum rule set; density and the SRAMs' pin shapes listed) and its antenna deck (0 markers) ran on revision A's GDS only, in the work tree on a layout equal to the release's (run r13.7).
 - Mutant 11 (the correlator lane sums' gate enable held high) is a new survivor, whose reason was not analysed; mutants 23 and 101 are release 1.3's survivors 22 and 101.
 - The open items of release 1.3 stand: 35,711 logic cells, 12% above the requirements' estimate (``signoff/pending``); no metal or active fill; no partial metal areas in the abstract; mutant 101's reason not proved.
 

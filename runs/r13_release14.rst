@@ -211,3 +211,32 @@ The power check's figures of revision A in the release run::
 
    figures: power_mw=12.5575 internal 9.238, switching 3.307, leakage 0.012 (mW)
    clock 4.633, sequential 6.544, combinational 1.275, macro 0.106 (mW); workload 1,820,948 ns, 22,866 nJ
+
+r13.7: the kit's decks on revision A
+------------------------------------
+
+On revision A's GDS of r13.4 (the same layout as the release's; its GDS differs from the release checkout's only in the date fields), in the work tree, beside the other runs:
+
+- the full deck in deep mode with its extra and density rules (``make drc-full``, four parts, 2 h 46 min): ``Number of DRC errors for maximum rule set: 0``. The runner's own verdict fails on the density rules of a block without fill and on the SRAM layouts' pin shapes, as in releases 1.1 and 1.2, and ``scripts/drc_summary.py`` judged the markers against the listed rules::
+
+     AFil.g                        1           32.9  listed: global Activ density under 35%: no active fill in the block
+     M2Fil.h                      18    6.8 to 19.9  listed: Metal2 density in 800 um windows: no fill in the block
+     metal1_pin_Offgrid         5120                 listed: Metal1 pin shapes inside the kit's SRAM layouts (not the block's)
+     drc summary: PASS (5206 markers in 14 rules, all listed)
+
+- the antenna deck (``make antenna-deck``, 20 minutes): ``drc summary: PASS (0 markers in 0 rules, all listed)``.
+
+The stricter antenna deck was not run, and neither deck ran on revision B.
+
+r13.8: hand-off, windows of revision B, CI
+------------------------------------------
+
+``make handoff`` in the release checkout of r13.6 built and checked the views of both revisions (12 minutes): ``0 failed`` for each, and ``lef pins: PASS (351 pins equal)`` against release 1.3's tables on each. ``make test-handoff-check`` there ended 5, 11, 16 and 16 passed with none failed (the abstract's antenna areas, the LEF pins on broken copies, and the views of A and B). ``make release-sums RELEASE=1.4`` there wrote ``runs/release_sums/1.4.sha256``.
+
+The window runs of revision B on the layout of 7b08102 gave 7.562 mW for the capture and 77.206 mW for the search, against 13.959 and 83.194 mW (goals passed).
+
+``.ci/run`` with an empty HOME and ``CI=true`` on clean clones:
+
+- bb89612 (2 threads): ``17 passed, 2 failed``. The survivor proof of the capture gate and its bad-input test did not elaborate the capture unit's new ports; commit 6a79adf gives the proof the unit's gates under a latch model of the cell, on several clocks (depth 8).
+- f95d70e (2 threads): ``19 passed, 0 failed``.
+- 1897ae3, the release record (4 threads): ``19 passed, 0 failed`` in 11 min 47 s. The commits after it change records and documents only.

@@ -437,3 +437,23 @@ Each row is a run that decided something. Slack is at the slow corner (1.08 V, 1
      - 0
      - 866,389
      - `r13 <r13_release14.rst>`_
+   * - r13.7
+     - e7e663a (revision A's layout equal to 7b08102's)
+     - the kit's full deck with extra and density rules on revision A (0 errors of the maximum rule set; density and SRAM pin shapes listed) and its antenna deck (0 markers)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 of the main and extra rules; density and SRAM pin shapes listed
+     - 866,389
+     - `r13 <r13_release14.rst>`_
+   * - r13.8
+     - 7b08102 and 1897ae3
+     - hand-off views of both revisions in the release checkout (0 failed, pins as in release 1.3); revision B's windows; CI
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r13 <r13_release14.rst>`_

@@ -19,7 +19,7 @@ Every figure below is release 1.4's, from the record runs of r13.4 (commit e7e66
 | target (specification) | revision A | revision B | check |
 |---|---|---|---|
 | workload power at most 15.0 mW (release 1.3: 18.86 mW) | 12.557 mW: clock 4.63, registers 6.54, logic 1.28, SRAMs 0.11 | 12.556 mW (r13.6) | sign-off power and goal |
-| neither window above release 1.3's (capture 13.962 and 13.959 mW, search 83.196 and 83.194 mW) | capture 7.564 mW, search 77.207 mW | capture 7.564 mW, search 77.213 mW | `make power-windows` (r13.4) |
+| neither window above release 1.3's (capture 13.962 and 13.959 mW, search 83.196 and 83.194 mW) | capture 7.564 mW, search 77.207 mW (r13.4) | capture 7.562 mW, search 77.206 mW (r13.8) | `make power-windows` |
 | clock 8.477 ns, setup at the slow corner with 5% OCV and 0.25 ns uncertainty | +0.035 ns (func; 1.3: +0.147), on `slp_corr_ack` to its synchronizer (3.0 ns max delay); +16.3 ns (shift, reset recovery) | +0.031 ns (func; 1.3: +0.220; r13.6) | sign-off |
 | hold at every corner, 0.05 ns uncertainty | +0.084 ns (fast, func) | +0.084 ns (fast, func) | sign-off |
 | DSP budgets: A 3.4 ns in and out, B 4.4 ns in and 4.2 ns out | +1.310 ns (inputs), +3.270 ns (outputs) setup | +0.301 ns (inputs at 4.4 ns), +2.470 ns (outputs at 4.2 ns; r13.6) | sign-off, `make paths`, `make paths-revb` |
@@ -32,7 +32,7 @@ Every figure below is release 1.4's, from the record runs of r13.4 (commit e7e66
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met | met | sign-off |
 | static IR drop at most 3% per rail | 0.033% (0.40 mV) | 0.033% | sign-off |
 | DRC (kit's main rules), LVS, antennas | 0 markers, clean, 0 violations | 0 markers, clean, 0 violations | sign-off |
-| kit's full DRC deck with extra and density rules; kit's antenna deck | see run r13.7; antenna deck 0 markers | not run | `make drc-full`, `make antenna-deck` |
+| kit's full DRC deck with extra and density rules; kit's antenna deck | 0 errors of the maximum rule set, density (no fill) and the SRAMs' pin shapes listed; antenna deck 0 markers (r13.7) | not run | `make drc-full`, `make antenna-deck` |
 | 90% of lines and branches covered | 99.3% of lines, 98.6% of branches | same RTL | sign-off |
 | mutants: 85% of 30, 70% of 20 in control logic | 93.3% and 95% (survivors 11, 23 and 101) | same RTL | sign-off |
 | routed netlist equal to the RTL | equiv and rtl passed; routed = stitched, stitched = RTL | the same | sign-off, `make equivalence-final`, `make equivalence-revb` |
@@ -43,7 +43,7 @@ Every figure below is release 1.4's, from the record runs of r13.4 (commit e7e66
 
 ## What is closed and what is open
 
-Closed in release 1.4: the power target (12.56 mW on each revision, at most 15.0 mW) with both windows below release 1.3's, SIGNOFF PASS on both revisions with `--release` from one clean checkout, revision B within the ECO bars (97 cells moved, no clock cell or net changed, clocks within +5.4 ps of A), the gated units proved against release 1.3, the SRAM read registers checked by assertion, the register write on the edge at which a search starts tested outside the locked testbench (`make finger-limit-edge`), the hand-off pins held to release 1.3's, and release 1.3 rebuilt from its commit.
+Closed in release 1.4: the power target (12.56 mW on each revision, at most 15.0 mW) with both windows below release 1.3's, SIGNOFF PASS on both revisions with `--release` from one clean checkout, revision B within the ECO bars (97 cells moved, no clock cell or net changed, clocks within +5.4 ps of A), the gated units proved against release 1.3, the SRAM read registers checked by assertion, the register write on the edge at which a search starts tested outside the locked testbench (`make finger-limit-edge`), the hand-off views of both revisions built and checked in the release checkout (0 failed each, every pin as in release 1.3's LEF), the kit's full DRC deck and antenna deck on revision A (no error of the maximum rule set but the listed density and SRAM pin shapes, 0 antenna markers), the release's layout sums recorded (`runs/release_sums/1.4.sha256`), and release 1.3 rebuilt from its commit.
 
 Open:
 
@@ -59,6 +59,6 @@ Open:
 
 The project needs the installed `signoff` command for sign-off: only its verdict SIGNOFF PASS counts as signed off, and it is not wrapped or copied here. Synthesis, place and route, equivalence and four-state simulation run through the tools named in [tools/](tools/README.rst), which also gives their versions and which tool runs each step. The open tools used are Verilator, OpenROAD (pictures), KLayout with the kit's DRC runner, and Yosys with sby and Yices (the survivor proofs), and the PDK is IHP SG13G2 under `$PDK_ROOT`.
 
-The test command is `make ci` (run by `.ci/run` on a clean checkout). It runs the sign-off command's function checks (lock, design, bench of ten runs, mutants, coverage), the flow through the spare cells and scan stitching with the floorplan check and its bad-input test, equivalence of the stitched netlist against the RTL, the early sign-off run on the stitched layout, the scan shift check and the four-state reset check, the bench runs in the simulator with the RTL's assertions checked (the SRAM read registers' among them), the proofs of the changed units against release 1.0 and of the gated units against release 1.3, the proofs behind two surviving mutants (the solver's k-induction), the mutants of the finger limit's lines, the register write on the edge at which a search starts, and the bad-input tests of the equivalence, survivor, DRC summary, same-edge, SRAM read gate and power breakdown checks; it ends with a line counting passed and failed steps. Its figures for this commit are in run r13.7. `.ci/run` also checks that the commands it needs are installed (Verilator, the sign-off command, KLayout, OpenROAD, Yosys, sby, Yices, patch). `make signoff` builds both revisions from a clean checkout (revision A, then the ECO), runs the whole sign-off on both configurations side by side (about 40 minutes at 14 cores; `SIGNOFF_FLAGS=--release` applies the release bars) and the project's own checks on both layouts, and ends with a line counting passed and failed steps. A step passes on SIGNOFF OPEN too, since the sign-off command exits 0 when all that fails is on the pending list.
+The test command is `make ci` (run by `.ci/run` on a clean checkout). It runs the sign-off command's function checks (lock, design, bench of ten runs, mutants, coverage), the flow through the spare cells and scan stitching with the floorplan check and its bad-input test, equivalence of the stitched netlist against the RTL, the early sign-off run on the stitched layout, the scan shift check and the four-state reset check, the bench runs in the simulator with the RTL's assertions checked (the SRAM read registers' among them), the proofs of the changed units against release 1.0 and of the gated units against release 1.3, the proofs behind two surviving mutants (the solver's k-induction), the mutants of the finger limit's lines, the register write on the edge at which a search starts, and the bad-input tests of the equivalence, survivor, DRC summary, same-edge, SRAM read gate and power breakdown checks; it ends with a line counting passed and failed steps. It ended `19 passed, 0 failed` in 11 min 47 s at 4 threads on a clean clone of 1897ae3 with an empty HOME (run r13.8); the commits after 1897ae3 change records and documents only. `.ci/run` also checks that the commands it needs are installed (Verilator, the sign-off command, KLayout, OpenROAD, Yosys, sby, Yices, patch). `make signoff` builds both revisions from a clean checkout (revision A, then the ECO), runs the whole sign-off on both configurations side by side (about 40 minutes at 14 cores; `SIGNOFF_FLAGS=--release` applies the release bars) and the project's own checks on both layouts, and ends with a line counting passed and failed steps. A step passes on SIGNOFF OPEN too, since the sign-off command exits 0 when all that fails is on the pending list.
 
 Other targets: `make layout` (flow to the final DEF, netlist and GDS), `make layout-revb` (the ECO of revision B on that database), `make change CHANGE=name` (a metal-only change on release 1.4's routed databases: the RTL patch `eco/name/rtl.patch`, its synthesis and the spliced reference netlist, and the change on both revisions; `make change-rtl`, `make change-synth`, `make change-revA`, `make change-revB` for parts, and `make spares-change-a`, `make spares-change-b`, `make base-xor-a`, `make base-xor-b`, `make clock-change-a`, `make clock-change-b`, `make eco-check-change`, `make change-picture`, `make handoff-fa`, `make handoff-fb` for its checks and views), `make handoff`, `make handoff-a`, `make handoff-b` (the hand-off views of both revisions or of one, checked, with the pins against release 1.3's; `make test-handoff-check` feeds the checks broken views), `make power-breakdown` (power by unit, clock branch and register activity from a sign-off run), `make power-windows` (the capture and search windows of both revisions against release 1.3's), `make gate-picture` (the clock gates and their registers over the layout), `make measure` and `make measure-revb` (utilization, clock skew, SRAM clock lead, revision B's DSP paths), `make eco-check` (instances touched, clock network and clock arrivals of the ECO), `make spares` and `make spares-revb` (the spare cells against the plan, and the list of spares that a metal-only change uses), `make spare-picture` (the map of the spare groups), `make rebuild-release RELEASE=1.4 COMMIT=7b08102` (a release's layouts rebuilt from its commit and compared with its recorded sums; `make release-sums` and `make release-sums-change` record them), `make paths` and `make paths-revb` (worst setup and hold path by class on the sign-off parasitics), `make equivalence-revb`, `make drc-full`, `make drc-full-revb`, `make antenna-deck`, `make antenna-deck-revb` (the kit's full DRC deck and its antenna deck on a final GDS, about two hours and 20 minutes each, judged by `scripts/drc_summary.py` against the listed rules), `make test-measure` (the measurement scripts on broken inputs; every test runs and the last line counts them), `make place`, `make timing-revb` (placed timing against revision B's DSP budgets), `make synth-units` (cell counts by unit), `scripts/run_bench.sh` and `scripts/run_lanes.sh` (bench runs at 16, 14 and 20 lanes), `python3 model/gen_cases.py` (regenerates tests/cases). `build/` holds every generated file and may be a link to a cache folder.
