@@ -231,7 +231,7 @@ The stricter antenna deck was not run, and neither deck ran on revision B.
 r13.8: hand-off, windows of revision B, CI
 ------------------------------------------
 
-``make handoff`` in the release checkout of r13.6 built and checked the views of both revisions (12 minutes): ``0 failed`` for each, and ``lef pins: PASS (351 pins equal)`` against release 1.3's tables on each. ``make test-handoff-check`` there ended 5, 11, 16 and 16 passed with none failed (the abstract's antenna areas, the LEF pins on broken copies, and the views of A and B). ``make release-sums RELEASE=1.4`` there wrote ``runs/release_sums/1.4.sha256``.
+``make handoff`` in the release checkout of r13.6 built and checked the views of both revisions (12 minutes): ``0 failed`` for each, and ``lef pins: PASS (351 pins equal)`` against release 1.3's tables on each. ``make test-handoff-check`` there ended 5, 11, 16 and 16 passed with none failed (the abstract's antenna areas, the LEF pins on broken copies, and the views of A and B). ``make release-sums RELEASE=1.4`` there wrote ``runs/release_sums/1.4.sha256``. ``make rebuild-release RELEASE=1.4 COMMIT=7b08102`` in the working checkout then rebuilt both revisions from that commit's files (about 7 minutes) and matched all six sums.
 
 The window runs of revision B on the layout of 7b08102 gave 7.562 mW for the capture and 77.206 mW for the search, against 13.959 and 83.194 mW (goals passed).
 

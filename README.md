@@ -43,7 +43,7 @@ Every figure below is release 1.4's, from the record runs of r13.4 (commit e7e66
 
 ## What is closed and what is open
 
-Closed in release 1.4: the power target (12.56 mW on each revision, at most 15.0 mW) with both windows below release 1.3's, SIGNOFF PASS on both revisions with `--release` from one clean checkout, revision B within the ECO bars (97 cells moved, no clock cell or net changed, clocks within +5.4 ps of A), the gated units proved against release 1.3, the SRAM read registers checked by assertion, the register write on the edge at which a search starts tested outside the locked testbench (`make finger-limit-edge`), the hand-off views of both revisions built and checked in the release checkout (0 failed each, every pin as in release 1.3's LEF), the kit's full DRC deck and antenna deck on revision A (no error of the maximum rule set but the listed density and SRAM pin shapes, 0 antenna markers), the release's layout sums recorded (`runs/release_sums/1.4.sha256`), and release 1.3 rebuilt from its commit.
+Closed in release 1.4: the power target (12.56 mW on each revision, at most 15.0 mW) with both windows below release 1.3's, SIGNOFF PASS on both revisions with `--release` from one clean checkout, revision B within the ECO bars (97 cells moved, no clock cell or net changed, clocks within +5.4 ps of A), the gated units proved against release 1.3, the SRAM read registers checked by assertion, the register write on the edge at which a search starts tested outside the locked testbench (`make finger-limit-edge`), the hand-off views of both revisions built and checked in the release checkout (0 failed each, every pin as in release 1.3's LEF), the kit's full DRC deck and antenna deck on revision A (no error of the maximum rule set but the listed density and SRAM pin shapes, 0 antenna markers), the release's layout sums recorded (`runs/release_sums/1.4.sha256`, 6 of 6 matched by `make rebuild-release RELEASE=1.4 COMMIT=7b08102`, run r13.8), and release 1.3 rebuilt from its commit.
 
 Open:
 
