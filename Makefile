@@ -10,7 +10,9 @@ include tools/tools.mk
 include flow/handoff.mk
 include tools/patch.mk
 
-COMMON_INPUTS := flow/load.tcl flow/settings.tcl $(wildcard constraints/*.sdc) tools/tools.mk $(PNR_OPTIONS)
+# A speed grade other than 117.96 MHz gives its settings file (flow/grade_*.tcl).
+GRADE_SETTINGS ?=
+COMMON_INPUTS := flow/load.tcl flow/settings.tcl $(wildcard constraints/*.sdc) tools/tools.mk $(PNR_OPTIONS) $(GRADE_SETTINGS)
 
 .PHONY: all synth synth-units floorplan scan_swap pdn global_place spares scan_stitch place cts global_route route final layout layout-revb pictures pictures-revb timing-revb ci-flow check-floorplan test-floorplan-check clean FORCE
 all: place
@@ -58,7 +60,7 @@ $(BUILD)/$(1)/inputs.sha256: $(2) FORCE
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
 	@rm -f $$@
-	$$(call timed_run,$(1),env THREADS=$(THREADS) SDC=$(SDC) STAGE_INPUT=$(2) STAGE_DIR=$(BUILD)/$(1) ECO_HOOKS=$(ECO_HOOKS) $(PNR_RUN) flow/$(1).tcl)
+	$$(call timed_run,$(1),env THREADS=$(THREADS) SDC=$(SDC) GRADE_SETTINGS=$(GRADE_SETTINGS) STAGE_INPUT=$(2) STAGE_DIR=$(BUILD)/$(1) ECO_HOOKS=$(ECO_HOOKS) $(PNR_RUN) flow/$(1).tcl)
 
 $(1): $(BUILD)/$(1)/$(DESIGN).odb
 endef
@@ -333,8 +335,8 @@ SIGNOFF_CONFIG_REVB := signoff/trammel_srch_revb.toml
 SIGNOFF_FLAGS ?=
 SIGNOFF_SPEF = $(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_STEPS := signoff-release measure measure-revb spares spares-revb paths paths-revb eco-check-signoff equivalence-final equivalence-revb \
-    scan-check-a scan-check-b reset-check-a reset-check-b
-signoff: layout layout-revb
+    scan-check-a scan-check-b reset-check-a reset-check-b measure-fast spares-fast paths-fast equivalence-fast scan-check-fast reset-check-fast
+signoff: layout layout-revb layout-fast
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "== $$step"; \
@@ -344,10 +346,10 @@ signoff: layout layout-revb
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the two configurations of a release side by side, each with its share of the cores
-SIGNOFF_THREADS ?= 7
+# the configurations of a release side by side, each with its share of the cores
+SIGNOFF_THREADS ?= 5
 signoff-release:
-	$(MAKE) --no-print-directory -j2 signoff-a signoff-b THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory -j3 signoff-a signoff-b signoff-fast THREADS=$(SIGNOFF_THREADS)
 
 signoff-a:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -620,7 +622,7 @@ power-breakdown:
 
 # the workload's capture and search windows on both revisions, each against
 # release 1.3's figure for the same window
-POWER_WINDOWS := capture search revb_capture revb_search
+POWER_WINDOWS := capture search revb_capture revb_search fast_capture fast_search
 power-windows:
 	@passed=0; failed=0; \
 	for window in $(POWER_WINDOWS); do \
@@ -640,3 +642,55 @@ gate-picture: $(FINAL_DEF)
 	    --table $(BUILD)/final/gates.tsv
 
 .PHONY: power-breakdown power-windows test-power-breakdown gate-picture
+
+# The 157.29 MHz grade of revision A (Specification, The 157.29 MHz grade): the
+# same flow in a build folder of its own, with the grade's constraints and
+# settings. Its sign-off configuration reads build/fast/.
+FAST := $(BUILD)/fast
+FAST_MAKE := $(MAKE) --no-print-directory BUILD=$(FAST) SDC=constraints/func_fast.sdc GRADE_SETTINGS=flow/grade_fast.tcl
+SIGNOFF_CONFIG_FAST := signoff/trammel_srch_fast.toml
+.PHONY: layout-fast place-fast signoff-fast measure-fast spares-fast paths-fast equivalence-fast scan-check-fast reset-check-fast \
+    pictures-fast
+layout-fast:
+	$(FAST_MAKE) layout
+
+place-fast:
+	$(FAST_MAKE) place
+
+pictures-fast:
+	$(FAST_MAKE) pictures
+
+signoff-fast:
+	signoff run $(SIGNOFF_CONFIG_FAST) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+measure-fast:
+	$(PYTHON) scripts/measure/utilization.py $(FAST)/final/$(DESIGN).def --band 50 58
+	$(PYTHON) scripts/measure/clock_skew.py $(FAST)/final/$(DESIGN).def --sdc constraints/func_fast.sdc --parasitics extract \
+	    --work $(FAST)/measure/clock
+	$(PYTHON) scripts/measure/sram_clock_offset.py --arrivals $(FAST)/measure/clock/arrivals.tsv --min-lead 0.5
+
+spares-fast:
+	$(FAST_MAKE) spares
+
+paths-fast:
+	$(MAKE) --no-print-directory paths PATHS_DEF=$(FAST)/final/$(DESIGN).def PATHS_SDC=constraints/func_fast.sdc \
+	    PATHS_RUN=trammel_srch_fast PATHS_WORK=$(FAST)/measure/paths
+
+equivalence-fast:
+	$(FAST_MAKE) equivalence-final
+
+scan-check-fast:
+	$(FAST_MAKE) scan-check-a
+
+reset-check-fast:
+	$(FAST_MAKE) reset-check-a
+
+# release 1.4's flow settings at the grade's clock, to the clock tree, and the
+# worst paths by class and unit with their depth and wire share (run r14.1)
+analysis-fast:
+	$(MAKE) --no-print-directory BUILD=$(BUILD)/fast_analysis SDC=constraints/func_fast.sdc cts
+	$(PYTHON) scripts/measure/path_depth.py $(BUILD)/fast_analysis/cts/$(DESIGN).def --sdc constraints/func_fast.sdc \
+	    --work $(BUILD)/fast_analysis/paths --paths 5000 > $(BUILD)/fast_analysis/paths.txt
+	@head -n 40 $(BUILD)/fast_analysis/paths.txt
+
+.PHONY: analysis-fast

@@ -1,4 +1,7 @@
-set clock_period 8.477
+# A speed grade sets its period and port budgets before it sources this file
+# (constraints/func_fast.sdc); the defaults are the 117.96 MHz grade's.
+if {![info exists clock_period]} { set clock_period 8.477 }
+if {![info exists port_budget]} { set port_budget 3.8 }
 source constraints/common.sdc
 
 # scan held off in functional operation
@@ -10,17 +13,17 @@ if {![info exists dsp_input_delay]} { set dsp_input_delay 3.4 }
 if {![info exists dsp_output_delay]} { set dsp_output_delay 3.4 }
 
 # west, sample bus in
-set_input_delay {*}$outside -max 3.8 [get_ports {rx_in_data[*] rx_in_valid}]
+set_input_delay {*}$outside -max $port_budget [get_ports {rx_in_data[*] rx_in_valid}]
 set_input_delay {*}$outside -min 0.0 [get_ports {rx_in_data[*] rx_in_valid}]
 
 # east, sample bus out
-set_output_delay {*}$outside -max 3.8 [get_ports {rx_out_data[*] rx_out_valid}]
+set_output_delay {*}$outside -max $port_budget [get_ports {rx_out_data[*] rx_out_valid}]
 set_output_delay {*}$outside -min 0.0 [get_ports {rx_out_data[*] rx_out_valid}]
 
 # east, finger assignment
-set_input_delay {*}$outside -max 3.8 [get_ports fa_ready]
+set_input_delay {*}$outside -max $port_budget [get_ports fa_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports fa_ready]
-set_output_delay {*}$outside -max 3.8 [get_ports {fa_data[*] fa_valid}]
+set_output_delay {*}$outside -max $port_budget [get_ports {fa_data[*] fa_valid}]
 set_output_delay {*}$outside -min 0.0 [get_ports {fa_data[*] fa_valid}]
 
 # north, dsp link
@@ -32,9 +35,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {dsp_in_ready dsp_out_data[*] d
 # south, scan chain ends
 # The chains carry no traffic in functional operation. Their ends take the
 # sample bus budget so that every endpoint stays constrained without an exception.
-set_input_delay {*}$outside -max 3.8 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $port_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 3.8 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $port_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # south, sleep controller and reset

@@ -31,15 +31,24 @@ HANDOFF_FB_WORK := $(HANDOFF_WORK)/revB_$(CHANGE)
 LAYOUT_FB := $(BUILD)/$(CHANGE)/revB/final
 FUNC_SDC_FB := $(FUNC_SDC_B)
 PIN_ORDERS_FB := $(PIN_ORDERS_B)
+
+# the 157.29 MHz grade of revision A, with revision A's pins
+HANDOFF_FAST := $(HANDOFF)/fast
+HANDOFF_FAST_WORK := $(HANDOFF_WORK)/fast
+LAYOUT_FAST := $(BUILD)/fast/final
+FUNC_SDC_FAST := constraints/func_fast.sdc
+PIN_ORDERS_FAST := $(PIN_ORDERS_A)
 PORTS_OF_A := A
 PORTS_OF_B := B
+PORTS_OF_FAST := A
 PORTS_OF_FA := A
 PORTS_OF_FB := B
 
-.PHONY: handoff handoff-a handoff-b handoff-fa handoff-fb check-handoff check-handoff-a check-handoff-b check-handoff-fa check-handoff-fb test-handoff-check
+.PHONY: handoff handoff-a handoff-b handoff-fa handoff-fb handoff-fast check-handoff check-handoff-a check-handoff-b check-handoff-fa check-handoff-fb \
+    check-handoff-fast test-handoff-check
 
 # one openroad session at a time, since each reads the whole routed block
-.NOTPARALLEL: handoff handoff-a handoff-b handoff-fa handoff-fb
+.NOTPARALLEL: handoff handoff-a handoff-b handoff-fa handoff-fb handoff-fast
 
 # one openroad session: name, environment, script, revision
 define handoff_run
@@ -104,13 +113,13 @@ $(HANDOFF_$(1))/$(DESIGN)_$(3).lib: $(HANDOFF_$(1)_WORK)/views.sdc $(HANDOFF_$(1
 	$$(call handoff_run,timing_$(2),HANDOFF_CORNER=$(2) HANDOFF_SDC=$$<,flow/handoff_timing.tcl,$(1))
 endef
 
-$(foreach revision,A B FA FB,\
+$(foreach revision,A B FA FB FAST,\
     $(eval $(call handoff_revision,$(revision)))\
     $(eval $(call handoff_copy,$(HANDOFF_$(revision))/$(DESIGN).gds,$(LAYOUT_$(revision))/$(DESIGN).gds))\
     $(eval $(call handoff_copy,$(HANDOFF_$(revision))/$(DESIGN).v,$(LAYOUT_$(revision))/$(DESIGN).v))\
     $(foreach order,$(PIN_ORDERS_$(revision)),\
         $(eval $(call handoff_copy,$(HANDOFF_$(revision))/pins/$(notdir $(order)),$(order)))))
-$(foreach revision,A B FA FB,\
+$(foreach revision,A B FA FB FAST,\
     $(eval $(call handoff_view,$(revision),slow,slow_1p08V_125C))\
     $(eval $(call handoff_view,$(revision),typ,typ_1p20V_25C))\
     $(eval $(call handoff_view,$(revision),fast,fast_1p32V_m40C)))
@@ -123,6 +132,7 @@ LEF_PINS_A := flow/pins/release13_revA.pins
 LEF_PINS_B := flow/pins/release13_revB.pins
 LEF_PINS_CHECK_A = $(PYTHON) scripts/lef_pins.py compare $(LEF_PINS_A) $(HANDOFF_A)/$(DESIGN).lef
 LEF_PINS_CHECK_B = $(PYTHON) scripts/lef_pins.py compare $(LEF_PINS_B) $(HANDOFF_B)/$(DESIGN).lef
+LEF_PINS_CHECK_FAST = $(PYTHON) scripts/lef_pins.py compare $(LEF_PINS_A) $(HANDOFF_FAST)/$(DESIGN).lef
 
 handoff-a: $(HANDOFF_VIEWS_A)
 	$(HANDOFF_CHECK_A)
@@ -131,6 +141,10 @@ handoff-a: $(HANDOFF_VIEWS_A)
 handoff-b: $(HANDOFF_VIEWS_B)
 	$(HANDOFF_CHECK_B)
 	$(LEF_PINS_CHECK_B)
+
+handoff-fast: $(HANDOFF_VIEWS_FAST)
+	$(HANDOFF_CHECK_FAST)
+	$(LEF_PINS_CHECK_FAST)
 
 handoff-fa: $(HANDOFF_VIEWS_FA)
 	$(HANDOFF_CHECK_FA)
@@ -147,6 +161,10 @@ check-handoff-a:
 check-handoff-b:
 	$(HANDOFF_CHECK_B)
 	$(LEF_PINS_CHECK_B)
+
+check-handoff-fast:
+	$(HANDOFF_CHECK_FAST)
+	$(LEF_PINS_CHECK_FAST)
 
 check-handoff-fa:
 	$(HANDOFF_CHECK_FA)

@@ -74,6 +74,11 @@ set clock_skew_limit 0.1
 set clock_trunk_spacing 2
 set sram_clock_lead 0.65
 set sram_clock_tolerance 0.1
+# a grade that needs a longer lead for some macros names them here (cts.tcl)
+set sram_early_masters {}
+set sram_early_lead 0.0
+set register_tree_delays_max 12
+set sram_branch_delays_max 4
 set hold_margin 0.1
 
 # scan
@@ -81,3 +86,9 @@ set scan_chains 8
 set scan_enable_fanout 8
 set asynchronous_inputs {slp_wake_req slp_corr_ack rst_n}
 set scan_band_row 30.0
+
+# A speed grade other than the 117.96 MHz one changes some of the settings
+# above in a file of its own (Makefile, GRADE_SETTINGS).
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}
