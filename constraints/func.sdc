@@ -43,7 +43,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # south, sleep controller and reset
 set sleep_inputs [get_ports {slp_wake_req slp_corr_ack rst_n}]
 set sleep_outputs [get_ports {slp_wake_ack slp_corr_req slp_corr_timing[*] slp_corr_bin[*] slp_corr_found}]
-set_input_delay {*}$outside 0.0 $sleep_inputs
+# The inputs are asynchronous, so their bound below counts from the clock's
+# edge at the port and not from the registers' mean arrival, which moves with
+# the depth of the tree.
+set_input_delay -clock clk 0.0 $sleep_inputs
 set_output_delay {*}$outside 0.0 $sleep_outputs
 
 # The wake request and the result acknowledge come from the 32.768 kHz sleep
