@@ -14,7 +14,7 @@ include tools/patch.mk
 GRADE_SETTINGS ?=
 COMMON_INPUTS := flow/load.tcl flow/settings.tcl $(wildcard constraints/*.sdc) tools/tools.mk $(PNR_OPTIONS) $(GRADE_SETTINGS)
 
-.PHONY: all synth synth-units floorplan scan_swap pdn global_place spares scan_stitch place cts global_route route final layout layout-revb pictures pictures-revb timing-revb ci-flow check-floorplan test-floorplan-check clean FORCE
+.PHONY: all synth synth-units floorplan scan_swap pdn global_place spares scan_stitch place cts global_route route route_repair final layout layout-revb pictures pictures-revb timing-revb ci-flow check-floorplan test-floorplan-check clean FORCE
 all: place
 
 # A stage runs again only when the hash of its inputs changes. The hash file
@@ -37,13 +37,20 @@ $(BUILD)/rtl.f: FORCE
 	@ls rtl/*.sv > $@.new 2>/dev/null || { echo "no RTL in rtl/"; rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# defines that a speed grade gives its RTL, in a file so that a change starts synthesis
+RTL_DEFINES ?=
+$(BUILD)/rtl_defines.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(RTL_DEFINES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # synthesis
-$(BUILD)/synth/inputs.sha256: $(RTL_LIST) FORCE
-	$(call update_hash,$(RTL_LIST) $$(grep -v '^ *#' $(RTL_LIST)) tools/synth.tcl $(COMMON_INPUTS))
+$(BUILD)/synth/inputs.sha256: $(RTL_LIST) $(BUILD)/rtl_defines.txt FORCE
+	$(call update_hash,$(RTL_LIST) $$(grep -v '^ *#' $(RTL_LIST)) $(BUILD)/rtl_defines.txt tools/synth.tcl $(COMMON_INPUTS))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 	@rm -f $@
-	$(call timed_run,synth,$(SYNTH_RUN) $(RTL_LIST) $(SDC) $(BUILD)/synth $(THREADS))
+	$(call timed_run,synth,env RTL_DEFINES="$(RTL_DEFINES)" $(SYNTH_RUN) $(RTL_LIST) $(SDC) $(BUILD)/synth $(THREADS))
 
 synth: $(BUILD)/synth/$(DESIGN).v
 
@@ -75,7 +82,8 @@ $(eval $(call layout_stage,place,$(BUILD)/scan_stitch/$(DESIGN).odb))
 $(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts/$(DESIGN).odb,eco/settings.tcl $(ECO_HOOKS) $(wildcard flow/pins/revb/*.txt)))
 $(eval $(call layout_stage,route,$(BUILD)/global_route/$(DESIGN).odb))
-$(eval $(call layout_stage,final,$(BUILD)/route/$(DESIGN).odb))
+$(eval $(call layout_stage,route_repair,$(BUILD)/route/$(DESIGN).odb))
+$(eval $(call layout_stage,final,$(BUILD)/route_repair/$(DESIGN).odb))
 
 $(BUILD)/%/$(DESIGN).def: $(BUILD)/%/$(DESIGN).odb ;
 
@@ -160,7 +168,7 @@ ci-flow: scan_stitch check-floorplan test-floorplan-check
 
 clean:
 	rm -rf $(BUILD)/rtl.f $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/timing_revb $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn \
-	    $(BUILD)/global_place $(BUILD)/spares $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/route \
+	    $(BUILD)/global_place $(BUILD)/spares $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/route $(BUILD)/route_repair \
 	    $(BUILD)/final $(BUILD)/handoff $(BUILD)/handoff_work $(EQUIVALENCE_DIR)
 
 # checks of the project's own on netlists
@@ -194,14 +202,19 @@ SIGNOFF_CONFIG := signoff/trammel_srch.toml
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_function -j $(THREADS)
 
+# the 157.29 MHz grade's design description and bench at 6.357 ns
+ci-function-fast:
+	signoff run $(SIGNOFF_CONFIG_FAST) --only lock,design,bench --out $(BUILD)/signoff/ci_function_fast -j $(THREADS)
+
 ci-early: $(BUILD)/scan_stitch/$(DESIGN).def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/ci_early -j $(THREADS)
 
 # the test command of the README: every step runs, and the last line counts them
-CI_STEPS := ci-function bench-sim test-bench-sim equivalence-units test-equivalence-units \
+CI_STEPS := ci-function ci-function-fast bench-sim test-bench-sim equivalence-units test-equivalence-units \
     prove-survivors test-prove-survivors test-drc-summary ci-flow equivalence \
     test-equivalence-paired ci-early scan-check reset-check test-change-mutants finger-limit-edge \
-    test-finger-limit-edge test-sram-read-gate test-power-breakdown
+    test-finger-limit-edge test-sram-read-gate test-power-breakdown gate-activity test-gate-activity test-strict-antenna \
+    records-check test-records-check
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -212,7 +225,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: scan-check test-scan-check reset-check test-reset-check ci-function ci-early ci
+.PHONY: scan-check test-scan-check reset-check test-reset-check ci-function ci-function-fast ci-early ci
 
 # figures that the sign-off command does not measure, on a final layout
 FINAL_DEF := $(BUILD)/final/$(DESIGN).def
@@ -293,7 +306,7 @@ define kit_drc
 	-python3 $(KIT_DRC) --path=$(abspath $(1)) --topcell=$(DESIGN) --run_dir=$(abspath $(2))/run $(3) > $(2)/drc.log 2>&1
 	$(PYTHON) scripts/drc_summary.py $(2)/run $(2)/drc.log --expect $(4) --csv $(2)/summary.csv
 endef
-.PHONY: drc-full drc-full-revb antenna-deck antenna-deck-revb test-drc-summary
+.PHONY: drc-full drc-full-revb drc-full-fast antenna-deck antenna-deck-revb antenna-deck-fast test-drc-summary
 drc-full: $(BUILD)/final/$(DESIGN).gds
 	$(call kit_drc,$<,$(BUILD)/drc_full/revA,--mp=4 --density_thr=2,scripts/drc_expected.txt)
 
@@ -305,6 +318,12 @@ antenna-deck: $(BUILD)/final/$(DESIGN).gds
 
 antenna-deck-revb: $(REVB)/final/$(DESIGN).gds
 	$(call kit_drc,$<,$(BUILD)/antenna_deck/revB,--antenna_only --density_thr=1,scripts/antenna_expected.txt)
+
+drc-full-fast:
+	$(call kit_drc,$(FAST)/final/$(DESIGN).gds,$(BUILD)/drc_full/fast,--mp=4 --density_thr=2,scripts/drc_expected.txt)
+
+antenna-deck-fast:
+	$(call kit_drc,$(FAST)/final/$(DESIGN).gds,$(BUILD)/antenna_deck/fast,--antenna_only --density_thr=1,scripts/antenna_expected.txt)
 
 test-drc-summary:
 	tests/drc_summary_bad_input.sh
@@ -647,7 +666,8 @@ gate-picture: $(FINAL_DEF)
 # same flow in a build folder of its own, with the grade's constraints and
 # settings. Its sign-off configuration reads build/fast/.
 FAST := $(BUILD)/fast
-FAST_MAKE := $(MAKE) --no-print-directory BUILD=$(FAST) SDC=constraints/func_fast.sdc GRADE_SETTINGS=flow/grade_fast.tcl
+FAST_MAKE := $(MAKE) --no-print-directory BUILD=$(FAST) SDC=constraints/func_fast.sdc GRADE_SETTINGS=flow/grade_fast.tcl \
+    RTL_DEFINES=TRAMMEL_FAST_GRADE
 SIGNOFF_CONFIG_FAST := signoff/trammel_srch_fast.toml
 .PHONY: layout-fast place-fast signoff-fast measure-fast spares-fast paths-fast equivalence-fast scan-check-fast reset-check-fast \
     pictures-fast
@@ -694,3 +714,45 @@ analysis-fast:
 	@head -n 40 $(BUILD)/fast_analysis/paths.txt
 
 .PHONY: analysis-fast
+
+# The kit's antenna deck made strict: a gate's ratio counts at each step where
+# no diode of over 0.16 um2 joins its net, so no gate is exempt for a driver
+# that a higher metal joins. About 22 minutes on one thread; the copy of the
+# deck stays in the run folder with its report.
+.PHONY: antenna-strict antenna-strict-revb antenna-strict-fast test-strict-antenna records-check test-records-check
+antenna-strict: $(BUILD)/final/$(DESIGN).gds
+	$(PYTHON) scripts/strict_antenna_deck.py $< $(BUILD)/antenna_strict/revA
+
+antenna-strict-revb: $(REVB)/final/$(DESIGN).gds
+	$(PYTHON) scripts/strict_antenna_deck.py $< $(BUILD)/antenna_strict/revB
+
+antenna-strict-fast:
+	$(PYTHON) scripts/strict_antenna_deck.py $(FAST)/final/$(DESIGN).gds $(BUILD)/antenna_strict/fast
+
+test-strict-antenna:
+	tests/strict_antenna_bad_input.sh
+
+# every configuration named in runs/signoff.csv still has its file
+records-check:
+	$(PYTHON) scripts/signoff_rows.py --check
+
+test-records-check:
+	tests/signoff_rows_bad_input.sh
+
+# clock-gate activity of the workload against the power plan's figures, and
+# of another RTL folder or a speed grade's defines (NAME or NAME=VALUE)
+GATE_ACTIVITY_DIR = $(abspath $(BUILD))/gate_activity
+GATE_ACTIVITY_RTL ?= rtl
+GATE_ACTIVITY_DEFINES ?=
+GATE_ACTIVITY_EXPECTED ?= tests/gate_activity/expected.tsv
+
+# The check runs whatever the simulation's exit, because it reads that exit
+# from the counts and fails a run that crashed or was cut short.
+.PHONY: gate-activity test-gate-activity
+gate-activity:
+	rm -f $(GATE_ACTIVITY_DIR)/counts.tsv
+	GATE_ACTIVITY_DIR=$(GATE_ACTIVITY_DIR) tools/gate_activity.sh $(GATE_ACTIVITY_RTL) $(GATE_ACTIVITY_DEFINES); \
+	$(PYTHON) scripts/gate_activity.py $(GATE_ACTIVITY_DIR)/counts.tsv $(GATE_ACTIVITY_EXPECTED)
+
+test-gate-activity:
+	GATE_ACTIVITY_BAD_DIR=$(abspath $(BUILD))/tests/gate_activity tests/gate_activity_bad_input.sh

@@ -472,6 +472,280 @@ Rules for the new clock gates
 - A bank has at least 13 bits but for the SRAM read registers' own read flag; the gate drives only its bank, so placement puts it among its registers, and the tree builder builds the bank's tree behind it.
 - The enable paths into the gates are timed as a class of their own (``make paths``).
 
+Gate activity in the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every one of the 37 clock gates passes the clock at a number of edges of the workload test that follows from the test's parameters and from the enable as the RTL writes it. A gate passes an edge when its enable or its test enable is high as the latch of ``sg13g2_slgcp_1`` closes at the rising edge. ``scan_en`` and ``test_mode`` stay low throughout the workload, so the enable alone decides. A gate held open by a fault changes power alone, and only the count of its edges shows it.
+
+The 37 gates are the instances of ``clock_gate`` in the hierarchy of ``trammel_srch``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - module
+     - gates
+     - instances
+   * - ``trammel_srch``
+     - 3
+     - ``u_gate_capture``, ``u_gate_array``, ``u_gate_peak``
+   * - ``snap_capture``
+     - 3
+     - ``u_gate_sample``, ``u_gate_pack``, ``u_gate_word``
+   * - ``search_ctrl``
+     - 3
+     - ``u_gate_next``, ``u_gate_current``, ``u_gate_copy``
+   * - ``pn_gen``
+     - 3
+     - ``u_gate_next``, ``u_gate_seed``, ``u_gate_run``
+   * - ``corr_array``
+     - 3
+     - ``u_gate_window``, ``u_gate_acc``, ``u_gate_seg``
+   * - ``freq_comb``
+     - 2
+     - ``u_gate_part``, ``u_gate_word``
+   * - ``dsp_link``
+     - 10
+     - ``u_gate_low_word``, ``u_gate_entry``, ``u_gate_reply``, ``u_gate_wait``, ``u_gate_report``, ``u_gate_out_data``, and ``g_slot[0]`` to ``g_slot[3]`` of the slot loop, each with its ``u_gate_slot``
+   * - ``sram_sp``
+     - 1 in each of 10
+     - ``u_gate_dout`` in ``u_snap0`` to ``u_snap3``, ``u_energy0`` to ``u_energy2``, ``u_offsets``, ``u_pnstate`` and ``u_peaks``
+
+Each of these modules but ``sram_sp`` is instantiated once. The simulation finds the same 37 instances.
+
+Workload
+^^^^^^^^
+
+The workload test loads the tables, reads the identity register, wakes the block once and runs one search to its result, its finger words and its report. The figures use these quantities of the test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - symbol
+     - quantity
+     - value
+   * - ``P``
+     - pilots searched, the flagged entries of the offset list (all 64 entries are written, and 32 carry the flag)
+     - 32
+   * - ``R``
+     - rounds per pilot at 16 lanes
+     - 4
+   * - ``N``
+     - snapshot lines issued, ``P x R x 129``. A round issues one fill line and 128 compute lines (``LAST_LINE`` is 128 at 16 lanes), and the next pilot is always ready when a pilot ends, so the lines follow one another without a gap
+     - 16,512
+   * - ``f0``, ``w0``
+     - offset-list index of the first flagged entry, and the low three bits of its window start (26)
+     - 1, 2
+   * - ``fL``
+     - index of the last flagged entry
+     - 58
+   * - ``S``
+     - sum over the 32 pilots of the low three bits of the window start (the window start is limited to 124 first)
+     - 87
+   * - ``F``
+     - finger words of the result, with ``fa_ready`` high throughout
+     - 4
+   * -
+     - bus words of the capture, one every 48 edges, the first 29 edges after the accepting edge
+     - 4,096
+   * -
+     - table entries: 512 PN-state entries of one word, 64 offset entries of two words
+     - 576
+   * -
+     - register reads (addresses 0x00, 0x12 twice, 0x11 and 0x10), each answered by a reply of two words
+     - 5
+   * -
+     - search reports, each a header and 128 entries read from the peak list
+     - 1
+   * -
+     - strongest path: bin +1 and off the edge positions (result register 0x00077BA5), so the drift estimator interpolates
+     -
+
+``f0``, ``w0``, ``fL`` and ``S`` are read from the offset-list packets of the test, the rest from its commands and expected results.
+
+Figures
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 28 22 14
+
+   * - gate
+     - bank
+     - enable
+     - formula
+     - edges
+   * - ``u_gate_capture``
+     - capture unit
+     - wake accepted, or capturing, sample valid, snapshot write, capture end or search start
+     - ``29 + 48 x 4,095 + 5``
+     - 196,594
+   * - ``u_gate_array``
+     - correlator array, frequency combiner
+     - search start or search busy, registered
+     - ``N + f0 + w0 + 42``
+     - 16,557
+   * - ``u_gate_peak``
+     - peak tracker, drift estimator
+     - the array's enable, or the drift estimator's clock request
+     - ``N + f0 + w0 + 42 + 4P + 2F + 36``
+     - 16,729
+   * - ``u_snap_capture.u_gate_sample``
+     - sample byte and index
+     - bus word taken
+     - ``4,096``
+     - 4,096
+   * - ``u_snap_capture.u_gate_pack``
+     - pack register
+     - sample valid
+     - ``4,096``
+     - 4,096
+   * - ``u_snap_capture.u_gate_word``
+     - snapshot word, bank and address
+     - fourth sample of a word
+     - ``4,096 / 4``
+     - 1,024
+   * - ``u_search_ctrl.u_gate_next``
+     - next pilot
+     - flagged entry captured from the offset list
+     - ``P``
+     - 32
+   * - ``u_search_ctrl.u_gate_current``
+     - current pilot and line address
+     - pilot switch, round end or line issued
+     - ``N + 1``
+     - 16,513
+   * - ``u_search_ctrl.u_gate_copy``
+     - search copies
+     - search start
+     - ``1``
+     - 1
+   * - ``u_pn_gen.u_gate_next``
+     - next pilot's generators
+     - PN-state entry loaded, or a step toward the window start
+     - ``P + S``
+     - 119
+   * - ``u_pn_gen.u_gate_seed``
+     - seed
+     - pilot switch
+     - ``P``
+     - 32
+   * - ``u_pn_gen.u_gate_run``
+     - running generators
+     - round start or group step, one of them for every line
+     - ``N``
+     - 16,512
+   * - ``u_corr_array.u_gate_window``
+     - sample window
+     - line valid
+     - ``N``
+     - 16,512
+   * - ``u_corr_array.u_gate_acc``
+     - lane sums
+     - compute line, two edges later
+     - ``P x R x 128``
+     - 16,384
+   * - ``u_corr_array.u_gate_seg``
+     - segment chain
+     - dump, or a shift out
+     - ``N``
+     - 16,512
+   * - ``u_freq_comb.u_gate_part``
+     - first-half queue
+     - position leaving the squarers, in both halves
+     - ``P x 64 x 2``
+     - 4,096
+   * - ``u_freq_comb.u_gate_word``
+     - held positions
+     - energy of the second half
+     - ``P x 64``
+     - 2,048
+   * - ``u_dsp_link.u_gate_low_word``
+     - low word of a table entry
+     - first word of an offset entry
+     - ``64``
+     - 64
+   * - ``u_dsp_link.u_gate_entry``
+     - table entry
+     - last word of an entry
+     - ``512 + 64``
+     - 576
+   * - ``u_dsp_link.u_gate_reply``
+     - register reply
+     - new register read
+     - ``5``
+     - 5
+   * - ``u_dsp_link.u_gate_wait``
+     - waiting report fields
+     - abort, result or cancel
+     - ``1``
+     - 1
+   * - ``u_dsp_link.u_gate_report``
+     - sending report fields
+     - report started
+     - ``1``
+     - 1
+   * - ``u_dsp_link.g_slot[0]`` to ``[3]``
+     - send slots
+     - slot allocated with a constant, or its peak-list read returns
+     - ``5 x 2 + 129 = 139`` words, dealt in turn from slot 0
+     - 35, 35, 35, 34
+   * - ``u_dsp_link.u_gate_out_data``
+     - output word
+     - a word waits in the slot at the pop pointer
+     - ``139``
+     - 139
+   * - ``u_snap0`` to ``u_snap3``, ``u_gate_dout``
+     - read register
+     - read at the previous edge
+     - ``N``
+     - 16,512 each
+   * - ``u_energy0``, ``u_energy1``, ``u_gate_dout``
+     - read register
+     - read at the previous edge
+     - ``0``
+     - 0 each
+   * - ``u_energy2.u_gate_dout``
+     - read register
+     - read at the previous edge
+     - ``2``
+     - 2
+   * - ``u_offsets.u_gate_dout``
+     - read register
+     - read at the previous edge
+     - ``fL + 1 + 2P + F``
+     - 127
+   * - ``u_pnstate.u_gate_dout``
+     - read register
+     - read at the previous edge
+     - ``P``
+     - 32
+   * - ``u_peaks.u_gate_dout``
+     - read register
+     - read at the previous edge
+     - ``4P + 4P``
+     - 256
+
+Every figure is exact, and the check demands each one exactly. The run's length is not a figure. It depends on the testbench's pacing of the DSP link and was 214,785 edges. Every gate must see the same number of edges, and every figure must lie below it.
+
+The event counts need no comment. The others follow from the register stages of the RTL:
+
+- Capture gate. The gate passes the accepting edge and every edge up to the one at which the last bus word enters register stage 1, ``29 + 48 x 4,095`` edges later. Four more follow: the edge that takes the word, and one edge each for sample valid, the last snapshot write with capture end, and search start.
+- Array gate. Its enable is a register loaded with search start or search busy, so it opens one edge after search start and closes one edge after busy falls. It passes ``8 + f0 + w0`` edges before the first line (the scan of the offset list to its first flagged entry, the PN-state read and ``w0`` generator steps), the ``N`` lines, and 34 edges after the last line. Of these, 32 take the last line through the window, the dump, the combiner's second squarer pass and the peak tracker to the pilot's last peak write, one counts the pilot in ``pilots_done``, and one ends the search.
+- Peak gate. The drift estimator keeps its clock request from search done until its last finger word is taken. After search done it scans ``4P`` peak-list entries in ``4P + 3`` edges, spends 28 edges from PICK to the timing result (four energy steps, the set-up and load, the timing step and two divisions of ten edges), reads ``F`` offset entries in ``F + 3`` edges, spends one edge in FINISH and ``F + 1`` edges sending the finger words. These add ``4P + 2F + 36`` edges to the array gate's.
+- Search controller's current pilot. At 16 lanes ``gap_cnt`` stays at zero, so the enable is high at every issued line. Only the first pilot switch falls on an edge without an active pilot. Every later switch falls on the last line of the previous pilot, because the next pilot is ready within about 80 edges of the switch before, against the 516 edges of a pilot.
+- Segment chain. A dump opens the gate for itself and the eight edges of its shift out. Dumps follow every eight lines within a pilot, and the fill line and the first seven compute lines of a round cover the eight edges after the last dump of the round before, so the gate stays open for ``N`` edges in one stretch, from the first dump to eight edges after the last.
+- Send slots and output word. Every word of a reply or a report takes the slot at the allocation pointer once, and the pointer steps from slot 0 after reset. With ``dsp_out_ready`` high throughout, each word waits at the pop pointer for exactly one edge.
+- Offset list. A flagged entry is captured two edges after its read, when the reads of the two entries after it are already made, and the scan reads those two again for the next pilot. The scan thus reads entries 0 to ``fL + 2`` once and two entries a second time for each pilot, and the drift estimator adds ``F`` reads for the fingers.
+- Energy memories. The drift estimator reads the early and late word of the strongest path's bin, here +1, so only ``u_energy2`` reads.
+
+The enable of each SRAM read register's gate (``read_q``) has no reset, so the first edge of the run finds it unknown, and the four-state simulation passes an unknown clock edge there. The check demands exactly one such edge at each of the ten SRAM gates and none at the other 27.
+
+``make gate-activity`` runs the workload in the simulator with a counting module bound to every ``clock_gate`` (``tests/gate_activity/``), and ``scripts/gate_activity.py`` compares each count with ``tests/gate_activity/expected.tsv``. The check fails on any gate off its figure, on a gate missing from the measurement or the table, and on a line it cannot read, and it cannot pass a run that crashed, ran out of time, was cut short or failed the testbench. ``make test-gate-activity`` holds every gate's enable high, then only ``u_corr_array.u_gate_acc`` (the surviving mutant of the lane sums' enable), and breaks the counts and the table, and each case must fail on the gates at fault.
+
+A speed grade that adds pipeline stages by a define is measured with the same command on its RTL folder and defines (``GATE_ACTIVITY_RTL``, ``GATE_ACTIVITY_DEFINES``), and its figures must be derived again. Figures that count events (words, entries, pilots, lines, positions, reads and packets) stay as they are while each event still happens once. A stage moves the figures that measure a stretch of edges: the capture gate (a stage between the last bus word and search start), the array and peak gates (any stage from the offset-list and PN-state reads through the line pipeline, the combiner and the peak tracker to ``pilots_done``, and in the drift estimator's sequence), and the offset list's reads (a longer read latency drops more reads in flight at each capture). A stage that adds a line to every round moves every figure built on ``N`` as well: the current pilot, the running generators, the sample window, the segment chain and the four snapshot read registers. The counts do not depend on the clock period, because the testbench paces the workload in edges. The current-pilot gate, the segment chain and the output word hold their figures only while the next pilot is ready at a pilot's end, the dumps come every eight edges and each word leaves the slots one edge after it is written.
+
 Floorplan
 ---------
 
@@ -780,3 +1054,114 @@ The ECO
 Nothing is repaired unless revision B's budgets break it. The DSP ports already meet the budgets of revision B in revision A's layout, and the moved pins are driven by their port buffers, so the ECO adds no logic.
 
 Instances touched are counted by class between revision A's final DEF and revision B's. Every standard cell that is added, removed, resized or moved counts, antenna diodes included. Fill cells (``sg13g2_fill_*``) are not counted against the 1,500. They carry no signal and are taken out only where a moved or new cell needs room, and the gaps are filled again. The run record reports the fill cells removed and added on a line of their own. The sign-off command's own figures of the frozen check count the cells of the netlist and leave fill and diodes out.
+
+The 157.29 MHz grade
+--------------------
+
+The next chip clocks the modem at 128 times the chip rate, 157.2864 MHz (6.357 ns), and places the block in revision A's slot. The 157.29 MHz grade is revision A at that clock: the same RTL, function, outline, pins, SRAM places and spare plan, so that a top can take either grade. It has its own locked limits (6.357 ns with 0.25 ns of setup and 0.05 ns of hold uncertainty, port budgets of 2.85 ns for the sample bus and the finger interface and 2.55 ns for the DSP link, the same drift deadline of 22,000 cycles) and its own sign-off configuration, ``signoff/trammel_srch_fast.toml``, whose bench runs at 6.357 ns. Its constraints are ``constraints/func_fast.sdc``, which sets the period and budgets and reads ``constraints/func.sdc``, and its flow settings are ``flow/grade_fast.tcl``, which the flow reads after ``flow/settings.tcl``. ``make layout-fast`` builds it in ``build/fast``.
+
+Analysis
+~~~~~~~~
+
+Release 1.4's RTL, floorplan and flow settings were placed and given their clock tree at 6.357 ns (``make analysis-fast``, run r14.1). ``scripts/measure/path_depth.py`` groups the worst path to every endpoint by class and by unit, with its logic depth (cells other than buffers and inverters) and the share of its delay that lies in wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 10 10 26
+
+   * - class, units
+     - endpoints failing
+     - worst slack (ns)
+     - depth
+     - wire share
+     - worst path
+   * - SRAM read, 512-word macros
+     - 222
+     - -0.528
+     - 1
+     - 0%
+     - ``u_energy2`` to its read register
+   * - register to register, correlator array to combiner
+     - 25
+     - -0.408
+     - 26
+     - 1%
+     - lane 8's segment output to a rotation register
+   * - register to register, correlator array
+     - 23
+     - -0.335
+     - 17
+     - 1%
+     - sample window to lane 13's sum
+   * - register to register, PN generator to correlator array
+     - 46
+     - -0.332
+     - 19
+     - 1%
+     - running generator to lane 7's sum
+   * - register to register, combiner
+     - 30
+     - -0.328
+     - 26
+     - 1%
+     - rotation sine to a rotation register
+   * - SRAM write
+     - 0
+     - +0.694
+     - 2
+     - 7%
+     - the search controller's line valid to ``u_snap0``'s enable
+   * - SRAM read, 256- and 64-word macros
+     - 0
+     - +0.771
+     - 1
+     - 0%
+     - ``u_peaks`` to its read register
+
+Everything else met at the tree. The 512-word reads fail by about their excess of access time over the period, and they bound the rest: the repair judges a target that no sizing reaches as out of reach and takes fewer steps on every path. No failing path has more than 3% of its delay in wires, so the failures are logic depth and the SRAMs' access, and nothing is to be gained from moving macros or logic.
+
+SRAM clocking
+~~~~~~~~~~~~~
+
+The SRAM read budget at the slow corner is the period plus the macro's clock lead, less the uncertainty, the derated clock to output at the read register's load (Memories) and the register's setup:
+
+.. code-block:: text
+
+   512-word read:  6.357 + lead - 0.25 - 6.6 x 1.05 - 0.33 = lead - 1.15 ns
+   256-word read:  6.357 + lead - 0.25 - 5.3 x 1.05 - 0.33 = lead + 0.21 ns
+
+so a 512-word macro needs a lead of at least 1.15 ns and the others need none, while every address and write-data path loses whatever lead its macro has. Run r14.1 measured -0.528 ns at 0.622 ns of lead and +0.77 to +0.90 ns on the other macros, as these give. The 5% derate on the clock paths that the branch and the register tree do not share takes a few hundredths more. Four schemes were judged against the reads and writes at both corners:
+
+- One longer lead for all ten macros. At 1.3 ns the writes into the snapshot banks (+0.69 ns at 0.65 ns of lead in run r14.1) keep about 0.05 ns.
+- Two branches (chosen): the 512-word macros (``u_energy0`` to ``u_energy2`` and ``u_pnstate``) lead by 1.30 ns on a branch of their own, which leaves their reads about 0.15 ns, and the other six keep release 1.4's 0.65 ns. The energy and PN-state writes come from the combiner, the drift estimator's addresses and the DSP link, and had +0.71 ns or more in run r14.1, so they keep about 0.06 ns more than the snapshot writes would in the first scheme. Hold into the early macros improves by the same 0.65 ns (0.30 + 1.30 - 1.03 - 0.05 = +0.52 ns at the slow corner), and the read registers' hold at the fast corner keeps the macro's clock to output less a lead of about 0.57 ns.
+- Two-cycle reads of the 512-word macros, with a multicycle path from the macro to its read register. The register would load at the second edge after a read, and no read may follow at the edge between. That needs a proof or an assertion and one cycle more in the drift estimator's energy reads and in the PN seed read. It is not needed while the lead meets.
+- Other macros: each 512 x 64 energy memory as two 256 x 64 macros and the PN-state table as two 256 x 32. The reads then meet at today's lead, but five macros more change the floorplan, the rows and the SRAM places. Rejected.
+
+The branch of the early macros starts at their centroid like the first. A branch can only be slowed by buffers at its root, and its natural lead is 0.6 to 0.9 ns, so the flow holds the register tree back instead: it puts ``sg13g2_buf_16`` buffers in front of the tree's first level until the early branch leads by 1.30 ns (six in run r14.3, about 0.55 ns at the slow corner), and then slows the first branch to 0.65 ns with delay buffers at its root (``flow/cts.tcl``). The register tree's insertion grows from about 2.0 to 2.35 ns at the slow corner. Port budgets count from the registers' mean arrival, so the deeper tree costs them nothing. Before the tree is built, ``constraints/func_fast.sdc`` gives each macro's clock pin its branch's lead as a negative latency, so that placement and its repair see the reads as they will be after the tree; it does so only inside the flow, which names ``sram_early_masters``, and never in sign-off.
+
+Pipeline
+~~~~~~~~
+
+With both leads in place the same RTL met at the tree: the repair, no longer held back by the reads, took the register-to-register paths from -0.41 ns to +0.13 ns by sizing and restructuring (run r14.2), and the routed layout of run r14.3 met setup everywhere but at the sleep-controller ports. No unit gets a pipeline stage, so the grade adds no cycle to a search, the drift deadline keeps the margin derived in `Drift deadline`_ (16,840 cycles planned, 16,732 measured, against 22,000), and the bench's cycle counts are release 1.4's. The peak tracker's insertion stays within one cycle, and the pass-through keeps exactly two register stages.
+
+Should a later RTL change lengthen a path beyond what the repair reaches, the first stages to add are, in this order: a register between the rotation's products and their sums in the combiner (one cycle more per segment pair, 64 in a search), and one between the despreaders and the accumulator of each lane (one cycle more per round, 128 in a search).
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The outline (2,546 x 1,273 um), the pin places of revision A, the SRAM places and orientations, the rows, the power grid and the 78 spare groups are revision A's. The paths are logic-bound (wire shares of 3% or less), so nothing in the floorplan was changed.
+
+Sleep-controller ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sleep inputs are bounded to 3.0 ns from their port to their first flop at this grade too (`Timing budgets`_).
+
+Power
+~~~~~
+
+The power target of the grade is release 1.4's 12.557 mW scaled by 128/96, plus 10%: 18.4 mW on the locked workload, with the capture and search windows reported. The locked bench drives the sample bus by cycles, one word every 48 cycles, so at 157.29 MHz the workload runs a third faster than at 117.96 MHz (1.365 ms for 214,784 edges, against 1.821 ms) and the capture takes 196,608 cycles as before. A modem at 128 times the chip rate delivers a word every 64 cycles, so a real capture lasts 262,144 cycles, a third longer than the bench's, with the same number of words. Energy per word and per cycle are the bench's, so the real capture draws less average power than the bench's capture window: its free-running clock and registers keep their power per cycle, while the capture unit's and the sample bus's switching spread over a third more cycles. The figure of the locked workload is therefore an upper bound for the capture.
+
+The 117.96 MHz configurations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both 117.96 MHz configurations keep their RTL, constraints, settings and sign-off configurations. ``constraints/func.sdc`` takes the period and the budgets only where a grade has not set them, the second SRAM branch and the register-tree buffers are made only where a grade names ``sram_early_masters``, and the grade's pre-tree latencies live in its own constraint file. Their layouts are built from the release commit and signed off beside the grade.

@@ -167,7 +167,7 @@ puts "clock trunk nets with wider spacing: $trunks"
 
 # setup, then hold in every scene
 repair_design {*}[options_of repair_design]
-repair_timing -setup
+repair_timing -setup {*}[setup_margin_option]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -51,7 +51,7 @@ report_corners $::env(STAGE_DIR)/corners_first.rpt
 # repair on the global routes, which are updated where cells change
 global_route -start_incremental
 repair_design {*}[options_of repair_design]
-repair_timing -setup
+repair_timing -setup {*}[setup_margin_option]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

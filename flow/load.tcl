@@ -136,6 +136,14 @@ proc report_corners {file} {
     close $handle
 }
 
+# the setup margin of the repairs after the tree, where a grade asks for one
+proc setup_margin_option {} {
+    if {$::setup_margin > 0} {
+        return [list -setup_margin $::setup_margin]
+    }
+    return {}
+}
+
 # lead of the SRAM clock pins over the registers' mean arrival, by corner
 proc clock_arrival {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }

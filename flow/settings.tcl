@@ -80,6 +80,11 @@ set sram_early_lead 0.0
 set register_tree_delays_max 12
 set sram_branch_delays_max 4
 set hold_margin 0.1
+# setup slack that the repairs after the tree aim to keep in hand
+set setup_margin 0.0
+# a routed layout below this setup slack, or with any hold miss, is repaired in place
+set route_repair_setup_margin 0.0
+set route_repair_hold_margin 0.02
 
 # scan
 set scan_chains 8
