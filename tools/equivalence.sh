@@ -27,8 +27,14 @@ while read -r line; do
     [[ $line == /* ]] && sources+=("$line") || sources+=("$root/$line")
 done < "$rtl_list"
 
+# a speed grade's RTL defines
+defines=()
+for name in ${RTL_DEFINES:-}; do
+    defines+=(-D "$name")
+done
+
 # reference without the scan outputs, which the RTL ties low
-gatesyn ref --top trammel_srch $(printf -- '--lib %s ' "${libraries[@]}") \
+gatesyn ref --top trammel_srch $(printf -- '--lib %s ' "${libraries[@]}") "${defines[@]}" \
     --remove-port scan_out --findings "$work/in/reference.found" \
     -o "$work/in/reference.v" "${sources[@]}"
 

@@ -35,7 +35,14 @@ foreach line [split [read $handle] \n] {
     lappend sources $line
 }
 close $handle
-read_rtl -top trammel_srch {*}$sources
+# a speed grade's RTL defines (RTL_DEFINES in the Makefile)
+set defines {}
+if {[info exists env(RTL_DEFINES)]} {
+    foreach name $env(RTL_DEFINES) {
+        lappend defines -define $name
+    }
+}
+read_rtl -top trammel_srch {*}$defines {*}$sources
 
 # The unit count keeps every module apart. Its netlist is not for layout.
 if {$purpose eq "units"} {

@@ -18,7 +18,7 @@ EQUIVALENCE_DIR = $(abspath $(BUILD))/equivalence
 
 .PHONY: equivalence
 equivalence: $(BUILD)/scan_stitch/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
-	tools/equivalence.sh $(EQUIVALENCE_DIR) $(RTL_LIST) $(BUILD)/scan_stitch/$(DESIGN).v $(BUILD)/synth/stages $(THREADS)
+	RTL_DEFINES="$(RTL_DEFINES)" tools/equivalence.sh $(EQUIVALENCE_DIR) $(RTL_LIST) $(BUILD)/scan_stitch/$(DESIGN).v $(BUILD)/synth/stages $(THREADS)
 
 .PHONY: tool-versions
 tool-versions:
