@@ -14,21 +14,6 @@ trammel_srch,setup_slack_ns,0.0348
 trammel_srch,synth_cells,36779
 trammel_srch,timed_endpoints,32993
 trammel_srch,wire_length_um,2.78837e+06
-trammel_srch_finger_limit,bench_drift_cycles,16728
-trammel_srch_finger_limit,cell_area_um2,868415
-trammel_srch_finger_limit,core_area_um2,3.16018e+06
-trammel_srch_finger_limit,die_area_um2,3.24106e+06
-trammel_srch_finger_limit,die_aspect,2
-trammel_srch_finger_limit,excepted_endpoints,40
-trammel_srch_finger_limit,exceptions,6
-trammel_srch_finger_limit,hold_slack_ns,0.072915
-trammel_srch_finger_limit,max_delays_ns,3
-trammel_srch_finger_limit,period_ns,8.477
-trammel_srch_finger_limit,power_mw,18.8644
-trammel_srch_finger_limit,setup_slack_ns,0.147188
-trammel_srch_finger_limit,synth_cells,37573
-trammel_srch_finger_limit,timed_endpoints,32889
-trammel_srch_finger_limit,wire_length_um,2.79626e+06
 trammel_srch_revb,bench_drift_cycles,16728
 trammel_srch_revb,cell_area_um2,866389
 trammel_srch_revb,core_area_um2,3.16018e+06
@@ -45,19 +30,3 @@ trammel_srch_revb,setup_slack_ns,0.030657
 trammel_srch_revb,synth_cells,36779
 trammel_srch_revb,timed_endpoints,32993
 trammel_srch_revb,wire_length_um,2.77007e+06
-trammel_srch_revb_finger_limit,bench_drift_cycles,16728
-trammel_srch_revb_finger_limit,cell_area_um2,868415
-trammel_srch_revb_finger_limit,core_area_um2,3.16018e+06
-trammel_srch_revb_finger_limit,die_area_um2,3.24106e+06
-trammel_srch_revb_finger_limit,die_aspect,2
-trammel_srch_revb_finger_limit,eco_cells_touched,0
-trammel_srch_revb_finger_limit,excepted_endpoints,40
-trammel_srch_revb_finger_limit,exceptions,6
-trammel_srch_revb_finger_limit,hold_slack_ns,0.072664
-trammel_srch_revb_finger_limit,max_delays_ns,3
-trammel_srch_revb_finger_limit,period_ns,8.477
-trammel_srch_revb_finger_limit,power_mw,18.8611
-trammel_srch_revb_finger_limit,setup_slack_ns,0.220184
-trammel_srch_revb_finger_limit,synth_cells,37573
-trammel_srch_revb_finger_limit,timed_endpoints,32889
-trammel_srch_revb_finger_limit,wire_length_um,2.76694e+06
