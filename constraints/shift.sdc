@@ -3,6 +3,9 @@ source constraints/common.sdc
 
 # scan enable and test mode held on while shifting
 set_case_analysis 1 [get_ports {scan_en test_mode}]
+# In test mode rst_n clears every flop directly, so the tester holds it high
+# for the whole shift and releases it before the first shift clock.
+set_case_analysis 1 [get_ports rst_n]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
