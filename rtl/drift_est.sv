@@ -7,6 +7,9 @@ module drift_est (
   input  logic [5:0]   pilots_done,
   input  logic [15:0]  threshold,
   input  logic [1:0]   finger_limit,
+`ifdef TRAMMEL_FAST_GRADE
+  input  logic         clock_rate,
+`endif
   input  logic [7:0]   wake_count,
 
   output logic         peak_rd_req,
@@ -88,10 +91,16 @@ module drift_est (
   logic [3:0]  divide_count;
   logic        numerator_negative;
   logic signed [6:0]  drift;
+`ifdef TRAMMEL_FAST_GRADE
+  logic        [13:0] timing_base;
+  logic        [13:0] drift_term;
+  logic        [13:0] timing_dividend;
+`else
   logic signed [12:0] position_term;
   logic signed [12:0] count_term;
   logic signed [12:0] drift_term;
   logic signed [12:0] t96;
+`endif
   logic        divide_fits;
   logic [17:0] denominator;
   logic [15:0] difference;
@@ -246,10 +255,15 @@ module drift_est (
   end
 
   // sequence
+`ifdef TRAMMEL_FAST_GRADE
+  assign drift_term = 14'(drift) << 2;
+  assign timing_dividend = timing_base - drift_term;
+`else
   assign position_term = signed'(13'(entry_pos[0]) * 13'd48);
   assign count_term = signed'({5'd0, wake_count});
   assign drift_term = 13'(drift);
   assign t96 = 13'sd1536 - position_term - drift_term - count_term;
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -387,8 +401,13 @@ module drift_est (
       quotient <= '0;
       divide_count <= 4'd9;
     end else if (state == TIMING) begin
+`ifdef TRAMMEL_FAST_GRADE
+      remainder <= 26'(timing_dividend);
+      divisor <= 26'd12288;
+`else
       remainder <= 26'(t96 + 13'sd1770);
       divisor <= 26'd3072;
+`endif
       quotient <= '0;
       divide_count <= 4'd9;
     end else if ((state == DIVIDE_DRIFT || state == DIVIDE_TIMING) && divide_count != 4'd0) begin
@@ -401,6 +420,19 @@ module drift_est (
     end
   end
 
+`ifdef TRAMMEL_FAST_GRADE
+  // In 1/384 chip floor((t384 + 24) / 48) is taken as (t384 + 7080) / 48 - 147,
+  // with t384 = 4 * (1536 - 48k - d) - m * count and m = 4 at 96 or 3 at 128
+  // cycles a chip. All but 4d is summed while the path is picked, so that the
+  // timing state subtracts one term only.
+  always_ff @(posedge clk) begin
+    if (state == PICK) begin
+      timing_base <= 14'd13224 - 14'(entry_pos[0]) * 14'd192 - 14'({wake_count, 2'b00})
+                   + (clock_rate ? 14'(wake_count) : 14'd0);
+    end
+  end
+
+`endif
   assign finish_valid = state == FINISH;
 
   // finger output register

@@ -43,7 +43,12 @@ module dsp_link (
   output logic [7:0]  cfg_phase_step,
   output logic [4:0]  cfg_energy_shift,
   output logic [15:0] search_threshold,
+`ifdef TRAMMEL_FAST_GRADE
+  output logic [1:0]  search_finger_limit,
+  output logic        search_clock_rate
+`else
   output logic [1:0]  search_finger_limit
+`endif
 );
 
   localparam logic [7:0]  MARKER = 8'hA5;
@@ -69,6 +74,9 @@ module dsp_link (
   // registers
   logic [15:0] threshold;
   logic [1:0]  finger_limit;
+`ifdef TRAMMEL_FAST_GRADE
+  logic        clock_rate;
+`endif
   logic [15:0] packet_timeout;
   logic [7:0]  search_number;
   logic [7:0]  lost_reports;
@@ -428,6 +436,10 @@ module dsp_link (
       search_threshold <= 16'h0100;
       finger_limit <= '0;
       search_finger_limit <= '0;
+`ifdef TRAMMEL_FAST_GRADE
+      clock_rate <= 1'b0;
+      search_clock_rate <= 1'b0;
+`endif
       search_number <= '0;
       result <= '0;
     end else begin
@@ -437,6 +449,9 @@ module dsp_link (
           8'h02: cfg_phase_step <= in_data[7:0];
           8'h03: cfg_energy_shift <= in_data[4:0];
           8'h04: packet_timeout <= in_data[15:0];
+`ifdef TRAMMEL_FAST_GRADE
+          8'h05: clock_rate <= in_data[0];
+`endif
           8'h06: finger_limit <= in_data[1:0];
           default: ;
         endcase
@@ -444,6 +459,9 @@ module dsp_link (
       if (search_start) begin
         search_threshold <= threshold;
         search_finger_limit <= finger_limit;
+`ifdef TRAMMEL_FAST_GRADE
+        search_clock_rate <= clock_rate;
+`endif
         search_number <= search_number + 8'd1;
       end
       if (finish_valid && !wake_accept) begin
@@ -479,6 +497,9 @@ module dsp_link (
       8'h02: return {24'd0, cfg_phase_step};
       8'h03: return {27'd0, cfg_energy_shift};
       8'h04: return {16'd0, packet_timeout};
+`ifdef TRAMMEL_FAST_GRADE
+      8'h05: return {31'd0, clock_rate};
+`endif
       8'h06: return {30'd0, finger_limit};
       8'h10: return {truncated_packets, bad_packets, lost_reports, search_number};
       8'h11: return {10'd0, result};

@@ -103,6 +103,9 @@ module trammel_srch #(
   logic         drift_clock_request;
   logic [15:0]  search_threshold;
   logic [1:0]   search_finger_limit;
+`ifdef TRAMMEL_FAST_GRADE
+  logic         search_clock_rate;
+`endif
 
   // dsp link
   logic         report_rd_req;
@@ -375,6 +378,9 @@ module trammel_srch #(
     .pilots_done    (pilots_done),
     .threshold      (search_threshold),
     .finger_limit   (search_finger_limit),
+`ifdef TRAMMEL_FAST_GRADE
+    .clock_rate     (search_clock_rate),
+`endif
     .wake_count     (wake_count),
     .peak_rd_req    (drift_peak_req),
     .peak_rd_addr   (drift_peak_addr),
@@ -439,7 +445,12 @@ module trammel_srch #(
     .cfg_phase_step   (cfg_phase_step),
     .cfg_energy_shift (cfg_energy_shift),
     .search_threshold (search_threshold),
+`ifdef TRAMMEL_FAST_GRADE
+    .search_finger_limit (search_finger_limit),
+    .search_clock_rate (search_clock_rate)
+`else
     .search_finger_limit (search_finger_limit)
+`endif
   );
 
   // snapshot banks
