@@ -214,7 +214,7 @@ CI_STEPS := ci-function ci-function-fast bench-sim test-bench-sim equivalence-un
     prove-survivors test-prove-survivors test-drc-summary ci-flow equivalence \
     test-equivalence-paired ci-early scan-check reset-check test-change-mutants finger-limit-edge \
     test-finger-limit-edge test-sram-read-gate test-power-breakdown gate-activity test-gate-activity test-strict-antenna \
-    records-check test-records-check
+    records-check clock-rate test-clock-rate
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -67,3 +67,13 @@ test-finger-limit-edge:
 # the SRAM read register's assertion on a gate that opens one edge late
 test-sram-read-gate:
 	SRAM_READ_GATE_BAD_DIR=$(abspath $(BUILD))/tests/sram_read_gate tests/sram_read_gate_bad_input.sh
+
+# CLOCK_RATE of the 157.29 MHz grade: unit benches of the drift estimator's
+# timing and of the DSP link's register, with and without the grade's define,
+# and a case of its own in the locked testbench on the grade's RTL
+.PHONY: clock-rate test-clock-rate
+clock-rate:
+	CLOCK_RATE_DIR=$(abspath $(BUILD))/tests/clock_rate tools/clock_rate.sh rtl
+
+test-clock-rate:
+	CLOCK_RATE_DIR=$(abspath $(BUILD))/tests/clock_rate tests/clock_rate_bad_input.sh
