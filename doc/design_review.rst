@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of TRAMMEL-SRCH was reviewed against TRAMMEL-SRCH implementation requirements before design work started. Every finding was shown with a concrete failing case, and the plan was fixed for each one without easing a requirement. Findings R1 to R10 come from that review. C1 to C4 were found later by reading the plan again and were fixed in the same way. S1 and S2 come from working the spare-cell plan of release 1.2 (Specification, Spare cells) through the floorplan, the library limits and the clock tree in the same way. F1 to F7 come from a review of the plan of release 1.3, the register ``FINGER_LIMIT`` made in the metal layers alone, by a reviewer who had only the requirements and that plan. It found no fault in the function itself for any limit and number of qualifying paths. The fixes are part of the Specification, Interface and Search arithmetic chapters. E1 to E5 come from a review of the power plan of release 1.4 (Specification, Power plan) by a reviewer who had only the requirements and the specification, before the RTL changed. It found the plan's figures consistent and no rejected alternative that should have been taken.
+The plan of TRAMMEL-SRCH was reviewed against TRAMMEL-SRCH implementation requirements before design work started. Every finding was shown with a concrete failing case, and the plan was fixed for each one without easing a requirement. Findings R1 to R10 come from that review. C1 to C4 were found later by reading the plan again and were fixed in the same way. S1 and S2 come from working the spare-cell plan of release 1.2 (Specification, Spare cells) through the floorplan, the library limits and the clock tree in the same way. F1 to F7 come from a review of the plan of release 1.3, the register ``FINGER_LIMIT`` made in the metal layers alone, by a reviewer who had only the requirements and that plan. It found no fault in the function itself for any limit and number of qualifying paths. The fixes are part of the Specification, Interface and Search arithmetic chapters. E1 to E5 come from a review of the power plan of release 1.4 (Specification, Power plan) by a reviewer who had only the requirements and the specification, before the RTL changed. It found the plan's figures consistent and no rejected alternative that should have been taken. G1 to G15 come from a review of the plan of the 157.29 MHz grade (Specification, The 157.29 MHz grade) by a reviewer who had only the requirements, the specification, the interface and the grade's locked limits, before the grade's RTL changed. It recomputed the port budgets, the drift deadline at the new clock, the hold into the early macros and the power target and found them sound, and it found the fault of G1 in the function.
 
 The review also recomputed the following and found them sound: the bus format and word rate, the capture length, the bank layout and 128-bit read, the fixed lane taps at 16 lanes, 130 cycles a round and 16,840 cycles a search, the PN-state table, the energy and peak-list sizes, SRAM clock to output and the read budget, the port budgets of both revisions, the row widths against the core, the pin counts of every edge, the one-cycle 2.8 mm hop, the clock fanout, IR drop with a TopMetal1 feed, the reset values of every port, and about 300 of the 1,500 ECO instances for the pin move.
 
@@ -156,3 +156,78 @@ The last column names the testbench run or the layout run that covers a finding 
      - medium
      - Each release 1.4 configuration carries a goal ``power_mw`` of at most 15.0, and each window configuration a goal at release 1.3's figure for the same window and revision. The locked limits are unchanged.
      - The sign-off goals check of the record runs and ``make power-windows``.
+   * - G1
+     - The wake count is in cycles and the correction in 1/8 chip, and the RTL converts one into the other at 96 cycles a chip. At 128 cycles a chip a word comes every 64 cycles and the count runs to 63. Two wakes with the same drift at counts 0 and 63 then got corrections 1 or 2 units apart, because 63 cycles were taken as 63/12 units where the snapshot moved 63/16. The locked testbench drives a word every 48 cycles at any clock, so it cannot show this.
+     - high
+     - The grade has the register ``CLOCK_RATE`` (Interface, Registers): 0 after reset for 96 cycles a chip, as release 1.4, and 1 for 128. The drift estimator takes a copy at search start and subtracts the count in 1/384 chip, ``m x count`` with ``m`` 4 or 3 (Search arithmetic, Drift result). At 0 the result is release 1.4's for every input, so the locked testbench runs unchanged at 6.357 ns. The DSP must write 1 before the first wake of a modem at 128 times the chip rate.
+     - ``make clock-rate`` (the drift estimator's arithmetic at both rates against a reference written from Search arithmetic, counts 0, 1, 47, 48, 63 and 255, and the register) and ``make test-clock-rate`` (broken copies of the RTL).
+   * - G2
+     - Run r14.3 missed setup at the sleep-controller ports, by 0.026 ns on ``slp_corr_ack`` and 0.057 ns in recovery on ``rst_n``, and hold at the fast corner in shift on ``slp_wake_req``. The 3.0 ns bound counted from the registers' mean clock arrival, which the grade's deeper tree had moved 0.44 ns later, and shift timed the hold of the two asynchronous requests.
+     - high
+     - The bound counts from the clock edge at the port, in every configuration, and shift treats the two requests as ``func`` does. The bound is derived in Timing budgets. The hold delay cells that shift asked for are gone.
+     - The sign-off timing of all three configurations (run record r14).
+   * - G3
+     - The early branch leads by 1.30 ns, where the 512-word reads and the writes into the same macros keep about 0.1 ns each. A tree that stopped one buffer beyond could break the writes, and no check looks at each macro.
+     - medium
+     - The flow stops when the early branch's mean lead is more than 0.1 ns off 1.30 ns. The sign-off timing judges every read and write into every macro, and ``make measure-fast`` reports each macro's lead.
+     - The record run of the grade, its SRAM read and write classes (``make paths-fast``) and the leads (run record r14).
+   * - G4
+     - The grade keeps revision A's grid at up to 1.47 times release 1.4's power, and static drop grows with current.
+     - medium
+     - None needed: release 1.4's drop was 0.033%, so even 1.5 times that lies far under 3%.
+     - The sign-off IR check of the grade.
+   * - G5
+     - The plan took "no pipeline stage" from estimates at the tree and at route, without the sign-off extraction, OCV or hold.
+     - high
+     - The decision stands or falls on SIGNOFF PASS of the grade, and the routed layout is repaired in place below 0.05 ns (``flow/route_repair.tcl``). Equivalence of the routed netlist with the RTL shows that no register moved across the peak tracker's loop or into the pass-through.
+     - The record and release runs of the grade, with the path classes beside release 1.4's (run record r14).
+   * - G6
+     - The read budgets took 6.42 and 5.13 ns of access, under the 6.6 and 5.3 ns of Memories at the register's load, and left out the derate on the unshared clock paths. They were 0.2 to 0.3 ns kinder than run r14.1 measured.
+     - medium
+     - The budgets take 6.6 and 5.3 ns and name the derate, and now match run r14.1.
+     - Run r14.1.
+   * - G7
+     - Shared scripts and constraints change, but nothing showed that the 117.96 MHz configurations still meet their bars when built at the new commit.
+     - medium
+     - Both are built and signed off at the release commit, with every bar of release 1.4 (power, windows, area, the ECO bars of revision B, pins, spares, scan and reset checks). The constraint change of G2 moves their layouts, so they are re-closed rather than kept.
+     - ``make signoff`` at the release commit and ``make power-windows`` (run record r14).
+   * - G8
+     - The repair at 6.357 ns adds area on the same outline, and no utilization was given.
+     - low
+     - The grade's utilization is measured and held to a band of 50 to 58%.
+     - ``make measure-fast``.
+   * - G9
+     - The 18.4 mW target and the windows had no check, and release 1.4's windows in nanoseconds end after the faster run does.
+     - medium
+     - The grade's configuration has the goal ``power_mw`` at most 18.4. Its windows come from the bench's events at 6.357 ns (``tools/window_events.sh``), which at 8.477 ns give release 1.4's windows within 66 ns.
+     - The sign-off goals check and ``make power-windows``.
+   * - G10
+     - The deeper tree moves the port registers' clock, and the reference of the port budgets and the grade's insertion delay were not stated for a top.
+     - medium
+     - Integration gives the grade's insertion delay at each corner and repeats that the budgets count from the registers' mean arrival.
+     - The hand-off views of the grade (``make handoff-fast``).
+   * - G11
+     - The pre-tree latencies of the macro clock pins could reach sign-off or the hand-off constraints and hide a read miss.
+     - medium
+     - They are set only where the flow's settings name the early macros, which neither sign-off nor the hand-off reads. The constraints that sign-off used (its ``effective.sdc``) hold no clock latency.
+     - The sign-off record run of the grade.
+   * - G12
+     - The plan did not say which of the project's own checks run on the grade.
+     - medium
+     - ``make signoff`` runs the measurements, spares, path classes, equivalence, scan shift and four-state reset checks on the grade. CI runs its design description and bench; its flow and early sign-off are not in CI, for time.
+     - ``make signoff`` and ``make ci``.
+   * - G13
+     - Both leads were given only at the slow corner, while the tree's buffers and the branch's delay buffers scale differently between corners.
+     - low
+     - The leads are measured at both corners, and sign-off checks hold into and out of every macro at the fast corner.
+     - The sign-off hold of the grade and ``make measure-fast``.
+   * - G14
+     - Interface and Timing budgets gave only 117.96 MHz figures, and ``PKT_TIMEOUT`` counts cycles, so its reset value is 6.5 us at the grade.
+     - low
+     - Interface and Timing budgets give the grade's word rate, wake count, budgets and the time of ``PKT_TIMEOUT``.
+     - Reading of Interface and Timing budgets.
+   * - G15
+     - The locked workload bounds the average power of a real capture but not its energy, since a real capture at the grade lasts a third longer than the bench's.
+     - low
+     - The Power section of the grade gives the energy of a real capture from the measured figures.
+     - Run record r14.

@@ -1,7 +1,7 @@
 Interface
 =========
 
-TRAMMEL-SRCH has one clock, ``clk`` (117.96 MHz, 8.477 ns), and one reset, ``rst_n``. Every port except the two sleep-controller inputs is synchronous to the rising edge of ``clk``. Every data input is captured by a flip-flop and every output comes straight from a flip-flop. A cycle below means one period of ``clk``, and an edge means a rising edge of ``clk``.
+TRAMMEL-SRCH has one clock, ``clk`` (117.96 MHz, 8.477 ns, or 157.29 MHz, 6.357 ns, in the 157.29 MHz grade), and one reset, ``rst_n``. Every port except the two sleep-controller inputs is synchronous to the rising edge of ``clk``. Every data input is captured by a flip-flop and every output comes straight from a flip-flop. A cycle below means one period of ``clk``, and an edge means a rising edge of ``clk``.
 
 Ports
 -----
@@ -180,9 +180,16 @@ A wake accepted while a capture is running restarts the capture: the words alrea
 Search timing
 -------------
 
-Capture takes the first word sampled from ``rx_in_data`` with ``rx_in_valid`` high on or after the edge that raises ``slp_wake_ack``, and the 4,095 words that follow. The wake count is the number of edges from the edge that raises ``slp_wake_ack`` to the edge that samples the first captured word (0 to 47 at the nominal rate, held at 255 if it would be larger).
+Capture takes the first word sampled from ``rx_in_data`` with ``rx_in_valid`` high on or after the edge that raises ``slp_wake_ack``, and the 4,095 words that follow. The wake count is the number of edges from the edge that raises ``slp_wake_ack`` to the edge that samples the first captured word (0 to 47 at the nominal rate of 117.96 MHz and 0 to 63 at that of 157.29 MHz, held at 255 if it would be larger). The wake count and its field of ``RESULT`` stay in cycles at either rate.
 
 The drift deadline counts edges from the edge that samples the last (4,096th) captured word at ``rx_in_data`` to the edge that raises ``slp_corr_req``. It is at most 22,000 cycles in every case: a search starts as soon as the last snapshot word is written, whatever the DSP link, ``fa_ready`` or a table-write packet are doing, and nothing between capture end and ``slp_corr_req`` waits on them. The count assumes that the sleep controller has lowered the acknowledge of the previous result, since only an acknowledge that is still high delays ``slp_corr_req``.
+
+The 157.29 MHz grade
+~~~~~~~~~~~~~~~~~~~~
+
+The 157.29 MHz grade has the ports, packets and behaviour of revision A, counted in cycles of its own clock, 128 to a chip. At the nominal rate the sample bus brings a word every 64 cycles, so a capture lasts 262,144 cycles (1.667 ms as at 117.96 MHz) and the wake count runs from 0 to 63. The drift deadline stays 22,000 cycles, which is 139.9 us at this clock. ``PKT_TIMEOUT`` counts cycles, so its reset value of 1,024 cycles is 6.5 us here, against 8.7 us at 117.96 MHz.
+
+The drift estimator subtracts the wake count at the rate that ``CLOCK_RATE`` names (`Registers`_). It resets to 96 cycles a chip, which is release 1.4's arithmetic, and the DSP must write 1 (128 cycles a chip) before the first wake of a modem clocked at 128 times the chip rate. Left at its reset value, a correction would come out smaller than it should by up to 63/12 - 63/16 = 1.3 units of ``slp_corr_timing`` (0.16 chip), the more the later the first word follows the wake.
 
 Finger assignments
 ------------------
@@ -258,7 +265,7 @@ The offset list and the PN-state table are read by the search, so table writes a
 - A table-write packet whose header arrives while the block is not idle is held: its header is taken, and ``dsp_in_ready`` stays low until the block is next idle.
 - A table-write packet that is still open at capture end is held from capture end until the block is next idle. The search runs on the tables as they stand, and its report has the ``tables_open`` flag set.
 
-A held packet cannot time out. Register packets are never held. A write to ``THRESHOLD``, ``PHASE_STEP``, ``ENERGY_SHIFT`` or ``FINGER_LIMIT`` during a search takes effect at the next search, because the search copies these four registers when it starts. A write made on the edge at which a search starts is not in that search's copy. A read returns the register as written, not the copy. A register read whose header is taken while the reply of the previous read has not yet been sent waits: ``dsp_in_ready`` stays low after its header until that reply has been sent, and the words after it wait with it.
+A held packet cannot time out. Register packets are never held. A write to ``THRESHOLD``, ``PHASE_STEP``, ``ENERGY_SHIFT`` or ``FINGER_LIMIT`` (and ``CLOCK_RATE`` in the 157.29 MHz grade) during a search takes effect at the next search, because the search copies these registers when it starts. A write made on the edge at which a search starts is not in that search's copy. A read returns the register as written, not the copy. A register read whose header is taken while the reply of the previous read has not yet been sent waits: ``dsp_in_ready`` stays low after its header until that reply has been sent, and the words after it wait with it.
 
 Packets to the DSP
 ~~~~~~~~~~~~~~~~~~
@@ -344,6 +351,11 @@ Registers are 32 bits wide. Bits not listed read as zero and ignore writes. A wr
      - RW
      - 0x00000400
      - 15:0 cycles a packet may pause before it counts as truncated
+   * - 0x05
+     - ``CLOCK_RATE``
+     - RW
+     - 0x00000000
+     - 0 cycles of ``clk`` per chip, by which the wake count is converted: 0 for 96 (117.96 MHz), 1 for 128 (157.29 MHz). In the 157.29 MHz grade only
    * - 0x06
      - ``FINGER_LIMIT``
      - RW
@@ -366,6 +378,8 @@ Registers are 32 bits wide. Bits not listed read as zero and ignore writes. A wr
      - 1:0 activity (0 idle, 1 capture, 2 search, 3 result computation)
 
 The search number is 1 for the first search after reset and counts up by one at each search start, wrapping from 255 to 0.
+
+``CLOCK_RATE`` exists in the 157.29 MHz grade, whose RTL is elaborated with ``TRAMMEL_FAST_GRADE``. At its reset value the grade computes as release 1.4. In the 117.96 MHz configurations address 0x05 is unused: writes do nothing and reads return zero.
 
 ``FINGER_LIMIT`` was added in release 1.3, in revision A and revision B alike, by a metal-only change; from release 1.4 it is part of the RTL, with the same behaviour.
 
@@ -402,7 +416,7 @@ Requests on one resource
      - the order is free, and neither changes the other's data
    * - wake against a capture, search, result computation or result handshake
      - see `Wake during capture or search`_ and Wake
-   * - write to ``THRESHOLD``, ``PHASE_STEP``, ``ENERGY_SHIFT`` or ``FINGER_LIMIT`` against a search
+   * - write to ``THRESHOLD``, ``PHASE_STEP``, ``ENERGY_SHIFT``, ``FINGER_LIMIT`` or ``CLOCK_RATE`` against a search
      - takes effect at the next search
    * - reply against report on ``dsp_out``
      - whole packets in the order they became ready, the reply first when both became ready together

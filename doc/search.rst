@@ -90,13 +90,13 @@ The strongest path is the valid peak-list entry of the search with the highest e
 
 .. code-block:: text
 
-   d   = trunc(24 * (l - e) / (2P - e - l))       (in 1/96 chip, -24 to 24)
-   t96 = 1536 - 48k - d - count
-   timing = floor((t96 + 6) / 12)
+   d      = trunc(24 * (l - e) / (2P - e - l))       (in 1/96 chip, -24 to 24)
+   t384   = 4 * (1536 - 48k - d) - m * count         (in 1/384 chip)
+   timing = floor((t384 + 24) / 48)
 
-where ``count`` is the wake count. A path at position 0 or 63 is an edge: ``d`` is 0 and the edge flag of ``RESULT`` is set. The denominator is positive for every other position, because a candidate lies strictly above its earlier neighbour and not below its later one.
+where ``count`` is the wake count and ``m`` the length of one cycle in 1/384 chip: 4 at 96 cycles a chip and 3 at 128, as ``CLOCK_RATE`` stood when the search started (Interface, Registers). In the 117.96 MHz configurations ``m`` is 4, and with ``m`` = 4 the result equals ``floor((t96 + 6) / 12)`` with ``t96 = 1536 - 48k - d - count``, the form of release 1.4, for every ``k``, ``d`` and ``count``. A path at position 0 or 63 is an edge: ``d`` is 0 and the edge flag of ``RESULT`` is set. The denominator is positive for every other position, because a candidate lies strictly above its earlier neighbour and not below its later one.
 
-``timing`` is the time by which the path arrived ahead of its window's centre (position 32), measured from the wake, in 1/8 chip. It lies between -145 and 128 and is presented on ``slp_corr_timing`` with the path's bin on ``slp_corr_bin`` and ``slp_corr_found`` high.
+``timing`` is the time by which the path arrived ahead of its window's centre (position 32), measured from the wake, in 1/8 chip. It lies between -145 and 128 at 96 cycles a chip and between -140 and 128 at 128, and is presented on ``slp_corr_timing`` with the path's bin on ``slp_corr_bin`` and ``slp_corr_found`` high.
 
 Fingers
 -------

@@ -923,6 +923,23 @@ Every data input goes straight to a flop and every output comes straight from a 
 
 Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty, must be within about 5% of the period (0.42 ns) before routing starts. Longer paths are fixed in the RTL.
 
+Sleep-controller inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``slp_wake_req`` and ``slp_corr_ack`` come from the sleep controller's 32.768 kHz clock, and ``rst_n`` is asserted asynchronously. None of them has a timing relation to ``clk``, so they have no port budget. Each goes through its port buffer to the first flop of a synchronizer, ``sync_2ff`` for the two handshake inputs and ``reset_sync`` for the release of ``rst_n``. A change can arrive at any point of the cycle, and a first flop that samples it inside its setup and hold window is resolved by the second flop, so hold is not checked on these paths, in ``func`` or, for the two handshake inputs, in ``shift``, where the scan flops take their scan input and a tester holds the two requests.
+
+The interface asks one thing of these paths. The block sees a change of a handshake input two or three edges after it occurs (Interface, Sleep-controller handshakes), so a change just before an edge must reach the first flop before the edge that follows:
+
+.. code-block:: text
+
+   d + t_su + u <= T
+
+where ``d`` is the delay from the pin to the first flop, ``t_su`` the flop's setup time (0.33 ns for ``sg13g2_sdfrbpq_2`` at the slow corner) and ``u`` the setup uncertainty of 0.25 ns. That is 7.90 ns at 117.96 MHz and 5.78 ns at 157.29 MHz. No other rule limits ``d``: each handshake is a single bit with four phases, so no skew between inputs matters, and the sleep controller reads the result outputs only after its own synchronizer has passed ``slp_corr_req``. One edge of synchronizer uncertainty is 1/96 chip at 117.96 MHz and 1/128 chip at 157.29 MHz, and 3 ns on the pin is 0.03 of the correction's 1/8-chip step.
+
+The constraints bound ``d`` tighter, to 3.0 ns from the clock edge at the port (``set_max_delay 3.0 -ignore_clock_latency`` with an input delay of 0 against ``clk`` itself), which leaves the path 3.0 - 0.33 = 2.67 ns with the flop's setup. The bound is a choice, not a figure that the interface derives: it keeps each first flop beside its pin, with the port buffer as the only cell between them, so that the net that a synchronizer samples stays short. It is the same at both grades, because the sleep controller and its handshakes are, and it lies well inside the interface's limit at both.
+
+Up to release 1.4 the input delay of these inputs counted from the registers' mean clock arrival, so the 3.0 ns held the tree's insertion too (about 2.0 ns at the slow corner) and left the path about 0.6 ns. The shift constraints also timed the two requests' hold against that arrival, which gave each a hold delay cell of about 0.32 ns at the fast corner, and release 1.4's worst setup path (+0.035 ns) was ``slp_corr_ack`` through that cell. The 157.29 MHz grade's deeper tree (about 2.35 ns) left 0.2 ns, and run r14.3 missed the bound by 0.026 ns. The delay cells were asked for by the hold repair in ``shift`` at the fast corner: hold at the D pins of the two synchronizers' first flops (-0.073 and -0.071 ns before repair) and removal at the reset synchronizer's clear (-0.055 ns). None of these checks stands for a real case. While shifting every scan flop takes its scan input, and the kit's Liberty puts no condition on its D checks, so the timer checks the unused D pins anyway. In test mode ``rst_n`` clears every flop directly, so the tester holds it high for the whole shift. From release 1.5 the bound counts from the port in every configuration, ``shift`` leaves the two requests' hold unchecked, as ``func`` does, and holds ``rst_n`` high by case analysis. ``rst_n``'s recovery and removal stay checked in ``func``.
+
 Sizes and margins
 -----------------
 
@@ -1058,7 +1075,7 @@ Instances touched are counted by class between revision A's final DEF and revisi
 The 157.29 MHz grade
 --------------------
 
-The next chip clocks the modem at 128 times the chip rate, 157.2864 MHz (6.357 ns), and places the block in revision A's slot. The 157.29 MHz grade is revision A at that clock: the same RTL, function, outline, pins, SRAM places and spare plan, so that a top can take either grade. It has its own locked limits (6.357 ns with 0.25 ns of setup and 0.05 ns of hold uncertainty, port budgets of 2.85 ns for the sample bus and the finger interface and 2.55 ns for the DSP link, the same drift deadline of 22,000 cycles) and its own sign-off configuration, ``signoff/trammel_srch_fast.toml``, whose bench runs at 6.357 ns. Its constraints are ``constraints/func_fast.sdc``, which sets the period and budgets and reads ``constraints/func.sdc``, and its flow settings are ``flow/grade_fast.tcl``, which the flow reads after ``flow/settings.tcl``. ``make layout-fast`` builds it in ``build/fast``.
+The next chip clocks the modem at 128 times the chip rate, 157.2864 MHz (6.357 ns), and places the block in revision A's slot. The 157.29 MHz grade is revision A at that clock: the same function, outline, pins, SRAM places and spare plan, so that a top can take either grade. Its RTL is the block's RTL elaborated with the define ``TRAMMEL_FAST_GRADE``, which adds one register (`Clock rate`_); without the define the RTL synthesizes to release 1.4's netlist byte for byte. It has its own locked limits (6.357 ns with 0.25 ns of setup and 0.05 ns of hold uncertainty, port budgets of 2.85 ns for the sample bus and the finger interface and 2.55 ns for the DSP link, the same drift deadline of 22,000 cycles) and its own sign-off configuration, ``signoff/trammel_srch_fast.toml``, whose bench runs at 6.357 ns. Its constraints are ``constraints/func_fast.sdc``, which sets the period and budgets and reads ``constraints/func.sdc``, and its flow settings are ``flow/grade_fast.tcl``, which the flow reads after ``flow/settings.tcl``. ``make layout-fast`` builds it in ``build/fast``.
 
 Analysis
 ~~~~~~~~
@@ -1142,9 +1159,14 @@ The branch of the early macros starts at their centroid like the first. A branch
 Pipeline
 ~~~~~~~~
 
-With both leads in place the same RTL met at the tree: the repair, no longer held back by the reads, took the register-to-register paths from -0.41 ns to +0.13 ns by sizing and restructuring (run r14.2), and the routed layout of run r14.3 met setup everywhere but at the sleep-controller ports. No unit gets a pipeline stage, so the grade adds no cycle to a search, the drift deadline keeps the margin derived in `Drift deadline`_ (16,840 cycles planned, 16,732 measured, against 22,000), and the bench's cycle counts are release 1.4's. The peak tracker's insertion stays within one cycle, and the pass-through keeps exactly two register stages.
+With both leads in place the same RTL met at the tree: the repair, no longer held back by the reads, took the register-to-register paths from -0.41 ns to +0.13 ns by sizing and restructuring (run r14.2), and the routed layout of run r14.3 met setup everywhere but at the sleep-controller ports. The routed register paths then moved by up to 0.25 ns against the global route's estimate from one layout to the next (runs r14.3 and r14.4), so the repairs after the tree keep 0.25 ns in hand at this grade, and the routed layout is repaired in place below 0.05 ns (``flow/route_repair.tcl``, run r14.5). No unit gets a pipeline stage, so the grade adds no cycle to a search, the drift deadline keeps the margin derived in `Drift deadline`_ (16,840 cycles planned, 16,732 measured, against 22,000), and the bench's cycle counts are release 1.4's. The peak tracker's insertion stays within one cycle, and the pass-through keeps exactly two register stages.
 
 Should a later RTL change lengthen a path beyond what the repair reaches, the first stages to add are, in this order: a register between the rotation's products and their sums in the combiner (one cycle more per segment pair, 64 in a search), and one between the despreaders and the accumulator of each lane (one cycle more per round, 128 in a search).
+
+Clock rate
+~~~~~~~~~~
+
+The wake count is in cycles, and the drift estimator subtracts it from the path's time before it rounds the correction (Search arithmetic, Drift result). Release 1.4 takes a cycle as 1/96 chip. At 128 cycles a chip a word comes every 64 cycles and the count runs to 63, so a count of 63 would be taken as 5.25 units of the correction where the snapshot moved 3.94, and two wakes with the same drift could be reported 1 or 2 units apart (design review G1). The grade therefore has the register ``CLOCK_RATE`` (Interface, Registers), which names 96 or 128 cycles a chip, and the drift estimator converts in 1/384 chip, where one cycle is 4 or 3 units. The register resets to 96 cycles a chip, at which the grade computes exactly as release 1.4, so the locked testbench, which drives a word every 48 cycles at any clock, runs the grade unchanged. The DSP writes 1 before the first wake of a modem at 128 times the chip rate. The estimator sums the position, count and rate terms into a register of its own while it picks the path, so that the divider's first step takes one subtraction as before.
 
 Floorplan and pins
 ~~~~~~~~~~~~~~~~~~
@@ -1154,7 +1176,7 @@ The outline (2,546 x 1,273 um), the pin places of revision A, the SRAM places an
 Sleep-controller ports
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The sleep inputs are bounded to 3.0 ns from their port to their first flop at this grade too (`Timing budgets`_).
+The sleep inputs are bounded to 3.0 ns from their port to their first flop at this grade too, derived in `Sleep-controller inputs`_. With the bound counted from the port, the deeper tree costs these paths nothing.
 
 Power
 ~~~~~
@@ -1164,4 +1186,4 @@ The power target of the grade is release 1.4's 12.557 mW scaled by 128/96, plus 
 The 117.96 MHz configurations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both 117.96 MHz configurations keep their RTL, constraints, settings and sign-off configurations. ``constraints/func.sdc`` takes the period and the budgets only where a grade has not set them, the second SRAM branch and the register-tree buffers are made only where a grade names ``sram_early_masters``, and the grade's pre-tree latencies live in its own constraint file. Their layouts are built from the release commit and signed off beside the grade.
+Both 117.96 MHz configurations keep their RTL (the define is not set), settings and sign-off configurations. ``constraints/func.sdc`` takes the period and the budgets only where a grade has not set them, the second SRAM branch and the register-tree buffers are made only where a grade names ``sram_early_masters``, the grade's pre-tree latencies live in its own constraint file, and the routed layout is repaired in place only on a miss. The sleep-controller constraints changed for every configuration (`Sleep-controller inputs`_), so their layouts change too, and they are re-closed to every bar of release 1.4 at the release commit, beside the grade.

@@ -380,6 +380,21 @@ What the gates may change is checked as follows:
 
 ``tools/finger_limit_edge.sh`` (``make finger-limit-edge``, in CI) tests the write of a register on the edge at which a search starts, which the testbench cannot place. A unit bench of the DSP link sends a register-write packet whose data word is taken one edge before ``search_start`` rises, checks that the write and the start fall on one edge, and checks for ``FINGER_LIMIT`` and ``THRESHOLD`` that the search's copy keeps the old value, the register takes the new one, a read returns it, and the next search copies it (28 checks). ``tools/finger_limit_edge_top.sh`` makes the same write through the ports: the testbench runs case files of its own, a probe module reports the edges of writes and starts, a first run measures how far the data word lands from the start, and each run is checked to put the write on the intended edge (8 checks). ``make test-finger-limit-edge`` shows both failing on copies of the RTL whose search copy takes the value being written (6 of 6 cases as expected).
 
+Release 1.5
+-----------
+
+Release 1.5 adds the 157.29 MHz grade. The testbench and the case files are release 1.4's.
+
+The grade's RTL is elaborated with ``TRAMMEL_FAST_GRADE``, which ``design_fast.json`` names, and ``CLOCK_RATE`` is 0 after reset. The locked testbench therefore runs the grade as release 1.4: its ten runs pass in the sign-off command at 6.357 ns and in the simulator with the RTL's assertions, with the drift counts of release 1.4. Without the define the RTL synthesizes to release 1.4's netlist byte for byte.
+
+``tools/clock_rate.sh`` (``make clock-rate``) tests ``CLOCK_RATE`` outside the locked testbench. A unit bench of the drift estimator reads 236 cases from ``tests/clock_rate/drift_cases.txt``, each a peak-list entry with its early and late energies, a wake count and a clock rate, and compares ``finish_found``, ``finish_edge``, ``finish_bin`` and ``finish_timing`` with the reference of ``model/gen_clock_rate_cases.py``, which follows Search arithmetic, Drift result. The cases cover wake counts 0, 1, 47, 48, 63 and 255 at both rates, edge positions 0 and 63, the extremes of ``d`` and of the correction, both sides of a rounding step for positive and negative ``t384``, a path below the threshold, and 120 random cases. Three pairs place one path at a fixed time after the wake in a world of 128 cycles a chip and capture it at wake counts 0 and 63. The bench checks that each pair gives one correction at 128 cycles a chip and two different ones at 96. The same bench runs the cases at 96 cycles a chip on the RTL without the define. A unit bench of the DSP link checks the reset value, bit 0 alone, a read during a search, the copy taken at search start, a write during the search and on the start edge, and the decode of 0x05 against its neighbours and its aliases, and without the define that 0x05 reads zero. The locked testbench then runs a case of its own (``tests/clock_rate/cases``) on the grade's RTL at 6.357 ns. It writes ``CLOCK_RATE`` to 1, captures one path at wake counts 0, 1, 47, 48, 63, 255 and 300 in a world of 128 cycles a chip (correction 6 at every count up to 255, and 9 at 300, which the wake count holds at 255), writes 0 while a search runs, and captures the path at counts 0 and 63 at the new rate (corrections 6 and 5).
+
+``make test-clock-rate`` (``tests/clock_rate_bad_input.sh``) runs the same script on broken copies of the RTL and of the case file: a count step held at 4 or swapped between the rates, a rounding offset, a copy that follows writes, that takes a write on the start edge or is never taken, the register written at 0x07 or read at 0x15, a write of any bit, a read with another bit set, a reset value of 1, address 0x05 read without the define, the release's rounding changed, the rate not wired to the drift estimator, an expected correction changed, a short case line, a missing case file and a missing simulator. Each must fail the runs named for it while the others pass (19 of 19 as expected).
+
+The clock gates' activity is checked in the workload (``make gate-activity``, in CI). ``tests/gate_activity/gate_activity.sv`` is bound to every ``clock_gate`` and counts the edges at which its enable or test enable is high as the cell's latch closes, and ``scripts/gate_activity.py`` compares each of the 37 counts with the figure that Specification, Gate activity in the workload derives from the workload's parameters and the enables as the RTL writes them. Every figure is exact, and the check fails on a gate off its figure, a gate missing on either side, an unreadable line, a count file without the simulator's exit line, a non-zero exit or a run that did not pass. ``make test-gate-activity`` holds every gate's enable high (all 37 are flagged; the testbench also fails, at its watchdog), holds only the correlator lane sums' gate high (that gate alone is flagged while the testbench passes), and feeds the check missing, cut and broken files (15 of 15 cases as expected). Held open one at a time, 26 of the 37 gates pass the testbench, so those faults change power alone, and the count is the only test that sees them. The figures were also met with two other simulator seeds and on the grade's RTL at 6.357 ns.
+
+Mutant 11 of release 1.4 holds the correlator lane sums' gate enable (``u_corr_array.u_gate_acc``) at 1. The lane accumulators then load at every edge instead of at each group. Outside a group the despread input holds its last sum, so the accumulators take values that no output reads: within a round the groups of a segment come on consecutive edges, and the first group of each segment loads the accumulator afresh (``acc_first``) before the segment's sum is dumped. The mutant therefore changes no port and survives the testbench, which sees only ports. ``make gate-activity`` catches it: the gate passes all 214,785 edges of the workload against its figure of 16,384, and ``make test-gate-activity`` runs that case.
+
 Revision B
 ----------
 
@@ -406,7 +421,8 @@ Known weaknesses
 - The proof of each routed netlist goes through the stitched netlist. No single proof of a routed netlist against the RTL ended in release 1.1.
 - ``tests/measure/sram_clock_offset_bad_input.sh`` reads the SRAM lead on the router's placement estimates of the clock-tree DEF, 0.046 ns below the 0.618 ns of the final layout with extraction (run r12). The lead of the final layout is held to 0.5 ns by ``make measure`` alone. The flow's own lead check counts the SRAM clock pins in its register mean, which lowers its reading by 0.001 ns.
 - A register write on the edge at which a search starts is tested outside the testbench only (``make finger-limit-edge``). The unit bench drives ``search_start`` itself, and the run through the ports finds the edge by a probe inside the design, since Interface does not name the edge at which a search starts.
-- A gate held open by a fault changes power alone, so no function test sees it: the SRAM read flag stuck at one, for example, passes every run. Only the power figure and its goal of 15.0 mW would show a fault that holds many gates open.
+- A gate held open by a fault changes power alone, so the testbench does not see it (26 of the 37 gates pass it held open). ``make gate-activity`` sees each of them in the workload; a gate that opens too often only in a state that the workload never reaches is not seen.
+- The locked testbench runs the 157.29 MHz grade at ``CLOCK_RATE`` = 0 only, so the sign-off command's coverage and mutants of that grade do not reach the 128-cycle branch; ``make clock-rate`` tests it outside sign-off.
 - No cover counts the three cases of design review E3 (an edge that the read register's gate stops after a write to the same macro, a reset in the cycle after a read, a read in the first cycle after reset), because the testbench is locked. The assertion was checked in the ten runs, and whether those cases occurred there is not known.
 - The savings of the power plan's fixes were measured one run after another on fresh layouts (run r13.2), so each step also carries the clock tree builder's variation between layouts: a first set of the same steps gave 0.63 and 1.08 mW where the table gives 1.69 and 0.22 mW for P3 and P4. The total from the fold to all four fixes agreed within 0.3 mW.
 - The finger words of successive searches are checked as one queue. Every search of the ``finger_limit`` case uses the same snapshot, so a word is tied to its search only by its index and the last-word flag.
