@@ -14,6 +14,21 @@ trammel_srch,setup_slack_ns,0.829342
 trammel_srch,synth_cells,36779
 trammel_srch,timed_endpoints,32188
 trammel_srch,wire_length_um,2.81758e+06
+trammel_srch_fast,bench_drift_cycles,16728
+trammel_srch_fast,cell_area_um2,883150
+trammel_srch_fast,core_area_um2,3.16018e+06
+trammel_srch_fast,die_area_um2,3.24106e+06
+trammel_srch_fast,die_aspect,2
+trammel_srch_fast,excepted_endpoints,44
+trammel_srch_fast,exceptions,9
+trammel_srch_fast,hold_slack_ns,0.098442
+trammel_srch_fast,max_delays_ns,3
+trammel_srch_fast,period_ns,6.357
+trammel_srch_fast,power_mw,17.2023
+trammel_srch_fast,setup_slack_ns,0.176197
+trammel_srch_fast,synth_cells,37285
+trammel_srch_fast,timed_endpoints,32254
+trammel_srch_fast,wire_length_um,2.90079e+06
 trammel_srch_revb,bench_drift_cycles,16728
 trammel_srch_revb,cell_area_um2,871106
 trammel_srch_revb,core_area_um2,3.16018e+06
