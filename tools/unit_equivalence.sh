@@ -19,7 +19,11 @@ units=${*:-peak_track corr_lane pn_gen search_ctrl dsp_link snap_capture}
 threads=${THREADS:-8}
 work=${UNIT_EQUIVALENCE_DIR:-$root/build/equivalence_units}
 library=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-period=$(sed -n 's/^set clock_period //p' constraints/func.sdc)
+period=$(grep -o 'set clock_period [0-9.]*' constraints/func.sdc | head -n 1 | cut -d ' ' -f 3)
+if [[ -z $period ]]; then
+    echo "unit equivalence: no clock period in constraints/func.sdc"
+    exit 1
+fi
 
 # the checker refuses links, so it runs in the resolved folder
 mkdir -p "$work"
