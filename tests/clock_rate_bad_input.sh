@@ -64,6 +64,7 @@ mutants=(
     "copy_takes_start_edge_write@dsp_link.sv@search_clock_rate <= clock_rate;@search_clock_rate <= (reg_write && reg_addr == 8'h05) ? in_data[0] : clock_rate;@dsp_link_grade@$default_units drift_est_grade top_grade"
     "copy_never_taken@dsp_link.sv@search_clock_rate <= clock_rate;@search_clock_rate <= search_clock_rate;@dsp_link_grade top_grade@$default_units drift_est_grade"
     "write_at_0x07@dsp_link.sv@8'h05: clock_rate <= in_data[0];@8'h07: clock_rate <= in_data[0];@dsp_link_grade top_grade@$default_units drift_est_grade"
+    "write_never_taken@dsp_link.sv@8'h05: clock_rate <= in_data[0];@8'h05: ;@dsp_link_grade top_grade@$default_units drift_est_grade"
     "read_at_0x15@dsp_link.sv@8'h05: return {31'd0, clock_rate};@8'h15: return {31'd0, clock_rate};@dsp_link_grade top_grade@$default_units drift_est_grade"
     "write_any_bit@dsp_link.sv@8'h05: clock_rate <= in_data[0];@8'h05: clock_rate <= |in_data;@dsp_link_grade@$default_units drift_est_grade top_grade"
     "read_bit_4@dsp_link.sv@8'h05: return {31'd0, clock_rate};@8'h05: return {27'd0, clock_rate, 4'd0} | {31'd0, clock_rate};@dsp_link_grade top_grade@$default_units drift_est_grade"
