@@ -187,10 +187,13 @@ test-reset-check:
 	tests/reset_x/bad_input.sh
 
 # k-induction proofs behind the reasons of surviving mutants (9: the capture
-# gate's test enable; 22: the held write rank of the peak tracker)
+# gate's test enable; 22: the held write rank of the peak tracker; 101: the DSP
+# input register's load condition, with the table write grant on the top level)
 prove-survivors:
 	scripts/prove_survivor.sh capture_gate_hold
 	scripts/prove_survivor.sh peak_rank_hold
+	scripts/prove_survivor.sh dsp_take_hold
+	scripts/prove_survivor.sh table_write_grant
 
 test-prove-survivors:
 	tests/prove_survivor_bad_input.sh
@@ -331,19 +334,21 @@ test-drc-summary:
 # A release's base layout, rebuilt from its commit in a folder of its own and
 # compared with the sums that the release recorded (runs/release_sums/*.sha256).
 RELEASE_SUMS = runs/release_sums/$(RELEASE).sha256
-# a release with a metal-only change rebuilds it too: RELEASE_TARGETS="layout layout-revb change"
+# a release with a metal-only change rebuilds it too: RELEASE_TARGETS="layout layout-revb change";
+# from release 1.5 a release rebuilds its grade: RELEASE_TARGETS="layout layout-revb layout-fast"
 RELEASE_TARGETS ?= layout layout-revb
 .PHONY: rebuild-release release-sums
 rebuild-release:
 	@test -n "$(RELEASE)" -a -n "$(COMMIT)" || { echo "usage: make rebuild-release RELEASE=1.2 COMMIT=<commit>"; exit 2; }
 	scripts/rebuild_release.sh $(COMMIT) $(BUILD)/release_$(RELEASE) $(RELEASE_SUMS) "$(RELEASE_TARGETS)"
 
-release-sums: layout layout-revb
-	@test -n "$(RELEASE)" || { echo "usage: make release-sums RELEASE=1.2"; exit 2; }
+release-sums: layout layout-revb layout-fast
+	@test -n "$(RELEASE)" || { echo "usage: make release-sums RELEASE=1.5"; exit 2; }
 	@mkdir -p $(dir $(RELEASE_SUMS))
 	@{ echo "# release $(RELEASE): written by make release-sums from a build of the release commit"; \
 	    cd $(BUILD) && sha256sum final/$(DESIGN).def final/$(DESIGN).v final/$(DESIGN).odb \
-	        revb/final/$(DESIGN).def revb/final/$(DESIGN).v revb/final/$(DESIGN).odb; } > $(abspath $(RELEASE_SUMS))
+	        revb/final/$(DESIGN).def revb/final/$(DESIGN).v revb/final/$(DESIGN).odb \
+	        fast/final/$(DESIGN).def fast/final/$(DESIGN).v fast/final/$(DESIGN).odb; } > $(abspath $(RELEASE_SUMS))
 	@cat $(RELEASE_SUMS)
 
 # The whole sign-off: both revisions from a clean checkout, the command on

@@ -229,7 +229,7 @@ The sign-off command draws single mutants of the RTL and runs the testbench agai
 
 Both figures are from the release runs of release 1.1 (run r10, commit c2b2b3a; the same in both revisions and in every sign-off run of r10). The draw follows the RTL, so its numbers differ from release 1.0's, whose run at commit 36372de caught 28 of 30 and 19 of 20. In run r09.3, on the same RTL and the same draw, the sign-off command proved mutant 22 equivalent and the figure was 29 of 30 (96.7%). In the runs of r10 its proof of that mutant did not end within the command's own limit, so mutant 22 counted as a survivor. The mutated netlists and models that the command wrote were the same, byte for byte, in r09.3 and r10; the problem that its solver logged differed from the first frames on. The project's own proof of the reason (below) passes.
 
-Three mutants survive. They change internal state that never reaches a port, and the testbench, which sees only ports, cannot catch them. Each keeps the reason that it had in release 1.0 under its old number, given in brackets. Two reasons are proved by ``make prove-survivors`` (``scripts/prove_survivor.sh``): a k-induction proof with the solver (depth 4, base case and induction step) on the unit's own RTL file, with reset low in the first cycle and high after it and every other input free. ``make test-prove-survivors`` shows each proof failing on a changed copy of its unit that breaks the property (two for the capture unit, one for the peak tracker), and the script failing when the solver or the source is missing or the proof name is unknown. Both targets run in ``make ci``.
+Three mutants survive. They change internal state that never reaches a port, and the testbench, which sees only ports, cannot catch them. Each keeps the reason that it had in release 1.0 under its old number, given in brackets. All three reasons are proved by ``make prove-survivors`` (``scripts/prove_survivor.sh``): a k-induction proof with the solver (base case and induction step) on the unit's own RTL file, with reset low in the first cycle and high after it and every other input free but where a proof names an assumption, which a further proof on the top level then shows (mutant 101, from release 1.5). ``make test-prove-survivors`` shows each proof failing on a changed copy of its unit that breaks the property (two for the capture unit, one for the peak tracker, two for the DSP link and two for the top level's grant) and passing on the unchanged units, and the script failing when the solver or the source is missing or the proof name is unknown (14 cases). Both targets run in ``make ci``.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,7 @@ Three mutants survive. They change internal state that never reaches a port, and
      - ``rank_out`` counts the four writes of a pilot's peaks and is held only on an edge without ``cand_end``, ``flush`` or ``writing``. Proved (``formal/peak_rank_hold.sv``): in ``rtl/peak_track.sv``, ``rank_out`` is 0 whenever ``writing`` is low. Bit 0 of the held value is therefore 0 whenever it is selected, and the mutant changes nothing. The sign-off command proved the mutant itself equivalent in r09.3 but not in r10 (above).
    * - 101 (102)
      - load condition of the DSP input data register (``take``) stuck at 1
-     - The register is used only while its word is valid. A word could wait in it only when a completed table entry meets a table write still pending, which needs a refused write grant. The grant is refused only while the search or the drift estimator reads the tables, and table words are held then. Coverage shows that this stall branch is never reached. This reason rests on the RTL and on coverage and is not proved.
+     - The register then loads on every edge and always holds the word that ``dsp_in_data`` carried at the edge before. Every reader of ``in_data`` in ``dsp_link`` (header decode, register write, the low word and table entry through ``consume``, the reply address through ``reply_new``) acts only while ``in_valid`` is high. Proved (``formal/dsp_take_hold.sv``): in ``rtl/dsp_link.sv`` a valid word is consumed in its first cycle, so ``in_valid`` is high only after an edge that took a word, and ``in_data`` then holds the word of the edge before. Wherever the register is read the mutant gives it the same value, and the mutant changes no output. The proof assumes that a table write request is granted in its own cycle; without that assumption a completed entry can meet a pending write and its word waits. The assumption is proved on the top level (``formal/table_write_grant.sv``): the grant yields only to the search's offset and PN-state reads and to the drift estimator's offset reads, and each of them falls in a cycle in which the link is frozen and requests no write. That proof keeps the RTL of the capture unit, search controller, drift estimator, DSP link, sleep interface and reset synchronizer with the clock gates modelled, and leaves the outputs of the other units and of the SRAMs free. Both proofs run on several clocks at depth 8 with ``scan_en`` low, as the testbench holds it, and pass with ``TRAMMEL_FAST_GRADE`` defined too (run by hand, not in the script).
 
 The sign-off command set aside mutant 8 (read enable of the PN-state macro stuck at 1, release 1.0's survivor 9) by its rule for a RAM's idle pins. Two more mutants of release 1.0, the energy step of the drift estimator (all modules) and the condition that keeps a result from loading on the edge of an accepted wake (control logic), survived until the ``handshake`` run gained its wakes around the result edge.
 
@@ -393,6 +393,8 @@ The grade's RTL is elaborated with ``TRAMMEL_FAST_GRADE``, which ``design_fast.j
 
 The clock gates' activity is checked in the workload (``make gate-activity``, in CI). ``tests/gate_activity/gate_activity.sv`` is bound to every ``clock_gate`` and counts the edges at which its enable or test enable is high as the cell's latch closes, and ``scripts/gate_activity.py`` compares each of the 37 counts with the figure that Specification, Gate activity in the workload derives from the workload's parameters and the enables as the RTL writes them. Every figure is exact, and the check fails on a gate off its figure, a gate missing on either side, an unreadable line, a count file without the simulator's exit line, a non-zero exit or a run that did not pass. ``make test-gate-activity`` holds every gate's enable high (all 37 are flagged; the testbench also fails, at its watchdog), holds only the correlator lane sums' gate high (that gate alone is flagged while the testbench passes), and feeds the check missing, cut and broken files (15 of 15 cases as expected). Held open one at a time, 26 of the 37 gates pass the testbench, so those faults change power alone, and the count is the only test that sees them. The figures were also met with two other simulator seeds and on the grade's RTL at 6.357 ns.
 
+The three configurations draw the same 30 and 20 mutants, with one exception in the grade's control draw. Revisions A and B keep release 1.4's survivors 11, 23 and 101 (run r14.6); 23 and 101 are proved to change no output (below), and 11 is answered by the gate activity check. The grade has them too, and a fourth, 105: the case match of ``CLOCK_RATE``'s write stuck at 0, so that the register is never written. The locked testbench never writes the register and cannot see it; ``make clock-rate`` does, and ``make test-clock-rate`` runs that fault (``write_never_taken``), which the DSP link's unit bench and the case through the ports both catch. With it the grade's control draw catches 18 of 20 (90%, against 70%).
+
 Mutant 11 of release 1.4 holds the correlator lane sums' gate enable (``u_corr_array.u_gate_acc``) at 1. The lane accumulators then load at every edge instead of at each group. Outside a group the despread input holds its last sum, so the accumulators take values that no output reads: within a round the groups of a segment come on consecutive edges, and the first group of each segment loads the accumulator afresh (``acc_first``) before the segment's sum is dumped. The mutant therefore changes no port and survives the testbench, which sees only ports. ``make gate-activity`` catches it: the gate passes all 214,785 edges of the workload against its figure of 16,384, and ``make test-gate-activity`` runs that case.
 
 Revision B
@@ -416,7 +418,7 @@ Known weaknesses
 - ``fa_data`` and ``dsp_out_data`` are not checked while their valid is low, and ``scan_out`` is not checked.
 - A search is aborted at one point only (``handshake``).
 - Sign-off runs the testbench in Verilator, which is two-state. The same runs pass in four states in the simulator (``make bench-sim``), and the reset check runs in four states.
-- Mutant 101 survives on a reason that rests on the RTL and on coverage, without a proof. The proofs behind mutants 9 and 22 prove a property of one unit each; they do not run the mutant through the whole block. Whether the sign-off command proves mutant 22 equivalent varied between runs on the same inputs (r09.3 and r10), so the mutant figure of a sign-off run is 28 or 29 of 30.
+- The proofs behind mutants 9, 22 and 101 prove properties of one unit each, and mutant 101's assumption is proved on a top level whose correlator array, combiner, PN generator, peak tracker, sample pass and SRAMs are cut out with free outputs; they do not run the mutant through the whole block. Whether the sign-off command proves mutant 22 equivalent varied between runs on the same inputs (r09.3 and r10), so the mutant figure of a sign-off run is 28 or 29 of 30.
 - The combiner's schedule assertion is checked in the simulator's runs only, not in sign-off's Verilator runs. It checks that the two squarer passes never meet; that the second pass reads the right lap of the ring is checked only through the energies at the ports.
 - The proof of each routed netlist goes through the stitched netlist. No single proof of a routed netlist against the RTL ended in release 1.1.
 - ``tests/measure/sram_clock_offset_bad_input.sh`` reads the SRAM lead on the router's placement estimates of the clock-tree DEF, 0.046 ns below the 0.618 ns of the final layout with extraction (run r12). The lead of the final layout is held to 0.5 ns by ``make measure`` alone. The flow's own lead check counts the SRAM clock pins in its register mean, which lowers its reading by 0.001 ns.
