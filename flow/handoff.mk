@@ -38,6 +38,12 @@ HANDOFF_FAST_WORK := $(HANDOFF_WORK)/fast
 LAYOUT_FAST := $(BUILD)/fast/final
 FUNC_SDC_FAST := constraints/func_fast.sdc
 PIN_ORDERS_FAST := $(PIN_ORDERS_A)
+# the speed grade that each folder's constraints are checked at (MHz)
+GRADE_OF_A := 117.96
+GRADE_OF_B := 117.96
+GRADE_OF_FAST := 157.29
+GRADE_OF_FA := 117.96
+GRADE_OF_FB := 117.96
 PORTS_OF_A := A
 PORTS_OF_B := B
 PORTS_OF_FAST := A
@@ -102,7 +108,7 @@ $(HANDOFF_$(1)_WORK)/views.sdc: $(HANDOFF_$(1))/$(DESIGN)_func.sdc
 	@mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $$< > $$@
 
-HANDOFF_CHECK_$(1) = $(PYTHON) scripts/check_handoff.py $(HANDOFF_$(1)) --revision $(PORTS_OF_$(1)) --final $(LAYOUT_$(1)) \
+HANDOFF_CHECK_$(1) = $(PYTHON) scripts/check_handoff.py $(HANDOFF_$(1)) --revision $(PORTS_OF_$(1)) --grade $(GRADE_OF_$(1)) --final $(LAYOUT_$(1)) \
     --pins $(PIN_ORDERS_$(1))
 endef
 
@@ -179,3 +185,4 @@ test-handoff-check:
 	tests/lef_pins_bad_input.sh $(HANDOFF_A)/$(DESIGN).lef $(LEF_PINS_A)
 	tests/handoff_bad_input.sh A $(HANDOFF_A) $(LAYOUT_A) $(PIN_ORDERS_A)
 	tests/handoff_bad_input.sh B $(HANDOFF_B) $(LAYOUT_B) $(PIN_ORDERS_B)
+	GRADE=$(GRADE_OF_FAST) tests/handoff_bad_input.sh A $(HANDOFF_FAST) $(LAYOUT_FAST) $(PIN_ORDERS_FAST)

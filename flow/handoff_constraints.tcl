@@ -55,6 +55,29 @@ proc resolve {file} {
 
 set text [resolve $source]
 
+# A block that runs only inside the layout flow, guarded by flow settings
+# whose condition is false in this session (the grade's SRAM latencies before
+# the clock tree is built), does nothing here and is left out of the view.
+set kept ""
+set depth 0
+foreach line [split [string trimright $text] \n] {
+    if {$depth == 0 && [regexp {^\s*if\s+\{(.*info exists ::(\w+).*)\}\s+\{\s*$} $line -> condition name]
+        && ![uplevel #0 [list expr $condition]]} {
+        set depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        append kept "# (a block of the layout flow, guarded by ::$name, left out)\n"
+        continue
+    }
+    if {$depth > 0} {
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        continue
+    }
+    append kept $line\n
+}
+if {$depth != 0} {
+    error "unbalanced braces in a flow block of $source"
+}
+set text $kept
+
 # A default that a constraint file gives a variable is written out as a plain
 # value, so that a variable of the same name in the reader's session does not
 # change the budget.

@@ -34,9 +34,18 @@ REVISIONS = {
     "A": {"edges": {"west": 97, "east": 147, "north": 68, "south": 37}, "sample_bus_out": "east", "dsp": (3.4, 3.4)},
     "B": {"edges": {"west": 97, "east": 50, "north": 68, "south": 134}, "sample_bus_out": "south", "dsp": (4.4, 4.2)},
 }
+# each speed grade's functional period and port budgets (ns); the DSP link's
+# budgets are the revision's unless the grade sets its own, and scan shift is
+# 40 ns in every grade
+GRADES = {
+    "117.96": {"period": 8.477, "port": 3.8},
+    "157.29": {"period": 6.357, "port": 2.85, "dsp": (2.55, 2.55), "revisions": ("A",)},
+}
+SHIFT_PERIOD = 40.0
 SAMPLE_BUS_OUT = re.compile(r"rx_out_(data\[\d+\]|valid)$")
 DSP_PORTS = re.compile(r"dsp_(in|out)_(data\[\d+\]|valid|ready)$")
 SLEEP_PORTS = re.compile(r"(slp_\w+(\[\d+\])?|rst_n)$")
+SHIFT_ASYNC_PORTS = re.compile(r"slp_(wake_req|corr_ack)$")
 UNTIMED_PORTS = {"clk", "scan_en", "test_mode"}
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\\\S+|\w+)\s*\(\s*([^)]*?)\s*\)")
@@ -405,17 +414,31 @@ def run_sta(script, work):
     return result.returncode, result.stdout + result.stderr
 
 
-def port_budget(name, direction, mode, revision):
+def port_budget(name, direction, mode, revision, grade="117.96"):
     """Largest input or output delay that the constraints give a port, or None."""
     if name in UNTIMED_PORTS:
         return None
     if mode == "shift":
-        return 16.0
+        # shift keeps the sleep controller's requests asynchronous, at the functional bound
+        return 0.0 if SHIFT_ASYNC_PORTS.match(name) else 16.0
     if SLEEP_PORTS.match(name):
         return 0.0
     if DSP_PORTS.match(name):
-        return REVISIONS[revision]["dsp"][0 if direction == "input" else 1]
-    return 3.8
+        return dsp_budgets(revision, grade)[0 if direction == "input" else 1]
+    return GRADES[grade]["port"]
+
+
+def dsp_budgets(revision, grade):
+    return GRADES[grade].get("dsp", REVISIONS[revision]["dsp"])
+
+
+def written_period(path):
+    """Period of clk in a file written by write_sdc, or None."""
+    for line in path.read_text().splitlines():
+        match = re.match(r"create_clock\s+-name\s+clk\s+-period\s+([0-9.]+)", line)
+        if match:
+            return float(match.group(1))
+    return None
 
 
 def written_budgets(path):
@@ -431,9 +454,10 @@ def written_budgets(path):
 
 
 class Checker:
-    def __init__(self, folder, revision, final, orders, settings):
+    def __init__(self, folder, revision, final, orders, settings, grade="117.96"):
         self.folder = folder
         self.revision = revision
+        self.grade = grade
         self.final = final
         self.orders = orders
         self.settings = settings
@@ -452,7 +476,7 @@ class Checker:
         return path
 
     def run(self):
-        print(f"revision {self.revision}: {self.folder}")
+        print(f"revision {self.revision}, {self.grade} MHz grade: {self.folder}")
         netlist = self.view(f"{DESIGN}.v")
         ports = netlist_ports(netlist) if netlist else {}
         if netlist:
@@ -744,6 +768,7 @@ class Checker:
                 try:
                     status, output = run_sta(script, Path(work))
                     budgets = written_budgets(written) if written.is_file() else None
+                    period = written_period(written) if written.is_file() else None
                 except (Unreadable, OSError, subprocess.TimeoutExpired) as error:
                     self.result(False, f"OpenSTA reads {path.name}: {error}")
                     continue
@@ -758,12 +783,15 @@ class Checker:
                 continue
             wrong = []
             for name, direction in sorted(ports.items()):
-                expected = port_budget(name, direction, mode, self.revision)
+                expected = port_budget(name, direction, mode, self.revision, self.grade)
                 found = budgets.get(name)
                 if (expected is None) != (found is None) or expected is not None and abs(found - expected) > 1e-6:
                     wrong.append(f"{name} {found} ({expected} expected)")
-            dsp_in, dsp_out = REVISIONS[self.revision]["dsp"]
-            self.result(not wrong, f"port budgets of {path.name} are revision {self.revision}'s"
+            expected_period = GRADES[self.grade]["period"] if mode == "func" else SHIFT_PERIOD
+            self.result(period is not None and abs(period - expected_period) < 1e-6,
+                        f"{path.name} clocks clk at {period} ns, {expected_period} expected")
+            dsp_in, dsp_out = dsp_budgets(self.revision, self.grade)
+            self.result(not wrong, f"port budgets of {path.name} are revision {self.revision}'s at {self.grade} MHz"
                         + (f" (DSP link {dsp_in} ns in, {dsp_out} ns out)" if mode == "func" else "")
                         + (f", not {'; '.join(wrong[:5])}" + (f" and {len(wrong) - 5} more" if len(wrong) > 5 else "")
                            if wrong else ""))
@@ -776,8 +804,11 @@ def main():
     parser.add_argument("--final", required=True, type=Path, help="folder of the final layout that the views were made from")
     parser.add_argument("--pins", required=True, nargs="+", type=Path, help="pin order of each edge, named EDGE.txt")
     parser.add_argument("--settings", default=ROOT / "flow" / "settings.tcl", type=Path)
+    parser.add_argument("--grade", default="117.96", choices=sorted(GRADES), help="speed grade in MHz")
     arguments = parser.parse_args()
     try:
+        if arguments.revision not in GRADES[arguments.grade].get("revisions", REVISIONS):
+            raise Unreadable(f"the {arguments.grade} MHz grade has no revision {arguments.revision}")
         if not arguments.folder.is_dir():
             raise Unreadable(f"{arguments.folder} is not a folder")
         for name in (f"{DESIGN}.def", f"{DESIGN}.v", f"{DESIGN}.gds"):
@@ -790,7 +821,7 @@ def main():
             if not path.is_file():
                 raise Unreadable(f"no pin order {path}")
         settings = read_settings(arguments.settings)
-        return Checker(arguments.folder, arguments.revision, arguments.final, orders, settings).run()
+        return Checker(arguments.folder, arguments.revision, arguments.final, orders, settings, arguments.grade).run()
     except (OSError, Unreadable) as error:
         print(f"hand-off check cannot run: {error}")
         return 2

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: handoff_bad_input.sh REVISION HANDOFF_FOLDER LAYOUT_FOLDER WEST EAST NORTH SOUTH
+# usage: [GRADE=157.29] handoff_bad_input.sh REVISION HANDOFF_FOLDER LAYOUT_FOLDER WEST EAST NORTH SOUTH
 # Each copy of the hand-off folder breaks one view, and the check of the
 # revision must reject it with the expected message.
 set -uo pipefail
@@ -10,6 +10,7 @@ layout=$3
 shift 3
 orders=("$@")
 python=${PYTHON:-python3}
+grade=${GRADE:-117.96}
 design=trammel_srch
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -17,7 +18,7 @@ passed=0
 failed=0
 
 check() {
-    $python scripts/check_handoff.py "$1" --revision "$revision" --final "$layout" --pins "${orders[@]}"
+    $python scripts/check_handoff.py "$1" --revision "$revision" --grade "$grade" --final "$layout" --pins "${orders[@]}"
 }
 
 # a folder of links to the good views, in which one view is replaced
@@ -94,11 +95,19 @@ rm "$folder/$design.lef"
 awk '/^  PIN rx_in_valid$/ {pin = 1} pin && /ANTENNAGATEAREA/ {next} /^  END rx_in_valid$/ {pin = 0} {print}' "$good/$design.lef" > "$folder/$design.lef"
 expect_failure gate_area_missing "FAIL  LEF antenna figures, one ANTENNAGATEAREA and one ANTENNADIFFAREA, on every signal pin, rx_in_valid has 0 and 1" "$folder"
 
-# the diode of rx_in_valid left out of its diffusion area
+# the diode of the first input pin that has one left out of its diffusion
+# area (which pins have a diode depends on the layout)
 folder=$(copy_views diffusion_area_wrong)
 rm "$folder/$design.lef"
-awk '/^  PIN rx_in_valid$/ {pin = 1} pin && /ANTENNADIFFAREA/ {sub(/[0-9.]+ ;/, "0.0 ;")} /^  END rx_in_valid$/ {pin = 0} {print}' "$good/$design.lef" > "$folder/$design.lef"
-expect_failure diffusion_area_wrong "differ (gate/diffusion um2) rx_in_valid" "$folder"
+diode_pin=$(awk '/^  PIN / {pin = $2} /^    DIRECTION INPUT/ {input = pin} /ANTENNADIFFAREA/ && pin == input && $2 + 0 > 0 {print pin; exit}' "$good/$design.lef")
+if [[ -z $diode_pin ]]; then
+    echo "not ok $revision diffusion_area_wrong: no input pin of $good/$design.lef has a diffusion area"
+    failed=$((failed + 1))
+else
+    awk -v name="$diode_pin" '$1 == "PIN" && $2 == name {pin = 1} pin && /ANTENNADIFFAREA/ {sub(/[0-9.]+ ;/, "0.0 ;")} $1 == "END" && $2 == name {pin = 0} {print}' \
+        "$good/$design.lef" > "$folder/$design.lef"
+    expect_failure diffusion_area_wrong "differ (gate/diffusion um2) ${diode_pin//[/\\[}" "$folder"
+fi
 
 # two DSP pins exchanged on the north edge
 folder=$(copy_views pins_exchanged)
@@ -161,12 +170,27 @@ rm "$folder/${design}_shift.sdc"
 { echo "source constraints/common.sdc"; cat "$good/${design}_shift.sdc"; } > "$folder/${design}_shift.sdc"
 expect_failure sourced_sdc "FAIL  ${design}_shift.sdc sources nothing, has source constraints/common.sdc" "$folder"
 
-# the DSP budgets of the other revision
+# the DSP budgets of another revision or grade
 folder=$(copy_views other_dsp_budget)
 rm "$folder/${design}_func.sdc"
-other=$([[ $revision == A ]] && echo 4.4 || echo 3.4)
+other=$([[ $revision == A && $grade == 117.96 ]] && echo 4.4 || echo 3.4)
 sed -E "s/set dsp_input_delay [0-9.]+/set dsp_input_delay $other/" "$good/${design}_func.sdc" > "$folder/${design}_func.sdc"
 expect_failure other_dsp_budget "FAIL  port budgets of ${design}_func.sdc are revision $revision's .*, not dsp_in_data\[0\] $other" "$folder"
+
+# the other grade's period
+folder=$(copy_views other_period)
+rm "$folder/${design}_func.sdc"
+period=$([[ $grade == 117.96 ]] && echo 6.357 || echo 8.477)
+expected=$([[ $grade == 117.96 ]] && echo 8.477 || echo 6.357)
+sed -E "s/^set clock_period [0-9.]+/set clock_period $period/" "$good/${design}_func.sdc" > "$folder/${design}_func.sdc"
+expect_failure other_period "FAIL  ${design}_func.sdc clocks clk at $period ns, $expected expected" "$folder"
+
+# the sleep controller's requests timed at the tester's budget in shift
+folder=$(copy_views shift_sleep_budget)
+rm "$folder/${design}_shift.sdc"
+sed -E 's/^set_input_delay -clock clk 0.0 \$sleep_requests$/set_input_delay -clock clk 16.0 $sleep_requests/' \
+    "$good/${design}_shift.sdc" > "$folder/${design}_shift.sdc"
+expect_failure shift_sleep_budget "FAIL  port budgets of ${design}_shift.sdc are revision $revision's .*, not slp_corr_ack 16.0 (0.0 expected); slp_wake_req 16.0 (0.0 expected)" "$folder"
 
 # a missing view
 folder=$(copy_views missing_shift_sdc)
