@@ -675,7 +675,7 @@ FAST_MAKE := $(MAKE) --no-print-directory BUILD=$(FAST) SDC=constraints/func_fas
     RTL_DEFINES=TRAMMEL_FAST_GRADE
 SIGNOFF_CONFIG_FAST := signoff/trammel_srch_fast.toml
 .PHONY: layout-fast place-fast signoff-fast measure-fast spares-fast paths-fast equivalence-fast scan-check-fast reset-check-fast \
-    pictures-fast
+    pictures-fast sram-lead-fast
 layout-fast:
 	$(FAST_MAKE) layout
 
@@ -693,6 +693,12 @@ measure-fast:
 	$(PYTHON) scripts/measure/clock_skew.py $(FAST)/final/$(DESIGN).def --sdc constraints/func_fast.sdc --parasitics extract \
 	    --work $(FAST)/measure/clock
 	$(PYTHON) scripts/measure/sram_clock_offset.py --arrivals $(FAST)/measure/clock/arrivals.tsv --min-lead 0.5
+
+# the grade's SRAM leads at the fast corner, on sign-off's fast-corner
+# parasitics of the grade (run make signoff-fast first); design review G13
+sram-lead-fast:
+	$(PYTHON) scripts/measure/sram_clock_offset.py $(FAST)/final/$(DESIGN).def --sdc constraints/func_fast.sdc --corner fast \
+	    --parasitics $(BUILD)/signoff/trammel_srch_fast/parasitics/fast_1p32V_m40C.spef --min-lead 0 --work $(FAST)/measure/clock_fast
 
 spares-fast:
 	$(FAST_MAKE) spares

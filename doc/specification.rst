@@ -1183,6 +1183,8 @@ Power
 
 The power target of the grade is release 1.4's 12.557 mW scaled by 128/96, plus 10%: 18.4 mW on the locked workload, with the capture and search windows reported. The locked bench drives the sample bus by cycles, one word every 48 cycles, so at 157.29 MHz the workload runs a third faster than at 117.96 MHz (1.365 ms for 214,784 edges, against 1.821 ms) and the capture takes 196,608 cycles as before. A modem at 128 times the chip rate delivers a word every 64 cycles, so a real capture lasts 262,144 cycles, a third longer than the bench's, with the same number of words. Energy per word and per cycle are the bench's, so the real capture draws less average power than the bench's capture window: its free-running clock and registers keep their power per cycle, while the capture unit's and the sample bus's switching spread over a third more cycles. The figure of the locked workload is therefore an upper bound for the capture.
 
+In energy the bound goes the other way (design review G15). The bench's capture window of the grade draws 10.406 mW for 1.2499 ms, 13.0 uJ (run r14.6). A real capture has the same words and a third more cycles, so it takes at least those 13.0 uJ and at most 10.406 mW over its 1.6665 ms, 17.3 uJ, the figure if every cycle cost what a bench cycle costs. In release 1.4 the free-running clock's tree, gates and registers took about 7.1 mW of the 7.56 mW capture window (run record r13), and their energy grows with the cycles, so a real capture lies near the upper figure.
+
 The 117.96 MHz configurations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

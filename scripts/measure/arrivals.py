@@ -24,7 +24,8 @@ def add_arguments(parser):
     parser.add_argument("layout", nargs="?", help="DEF after the clock tree")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--parasitics", default="placement",
-                        help="placement (estimates), extract (routed layouts only) or a slow-corner SPEF")
+                        help="placement (estimates), extract (routed layouts only) or a SPEF of the corner")
+    parser.add_argument("--corner", default="slow", help="a corner of the flow's settings (slow or fast)")
     parser.add_argument("--arrivals", help="an arrival table already written by clock_arrivals.tcl")
     parser.add_argument("--work", default=str(ROOT / "build/measure/clock"))
     parser.add_argument("--timeout", type=float, default=1200, help="seconds")
@@ -49,7 +50,8 @@ def measure(args):
         table = Path(args.work) / "arrivals.tsv"
         table.unlink(missing_ok=True)
         variables = {"LAYOUT": Path(args.layout).resolve(), "SDC": args.sdc, "OUTPUT": table,
-                     "PARASITICS": parasitics, "CLOCK_GATES": " ".join(GATES)}
+                     "PARASITICS": parasitics, "CLOCK_GATES": " ".join(GATES),
+                     "CORNER": args.corner}
         run("clock_arrivals.tcl", args.work, variables, args.timeout, args.threads)
     return read(table)
 

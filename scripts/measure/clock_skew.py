@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Register clock arrival, skew and insertion delay at the slow corner after the clock tree.
+"""Register clock arrival, skew and insertion delay after the clock tree, at the slow corner unless another is named.
 
 Exits with 1 when the skew exceeds --max-skew and with 2 when it cannot measure.
 """
@@ -41,7 +41,8 @@ def main():
     early_pin = min(registers, key=lambda pin: arrivals.middle(registers[pin]))
     late_pin = max(registers, key=lambda pin: arrivals.middle(registers[pin]))
     print(f"source        {args.arrivals or args.layout} (parasitics {'from the table' if args.arrivals else args.parasitics})")
-    print("arrival       rising clk edge at the slow corner, midway between early and late (ns)")
+    corner = "the table's corner" if args.arrivals else f"the {args.corner} corner"
+    print(f"arrival       rising clk edge at {corner}, midway between early and late (ns)")
     print(f"registers     {len(registers)}")
     print(f"earliest      {earliest:.3f}  {early_pin}")
     print(f"latest        {latest:.3f}  {late_pin}")

@@ -22,8 +22,12 @@ foreach {name folder} $views {
     }
 }
 
-# slow corner only
-lassign [dict get $corners slow] cell_view macro_view
+# one corner, the slow one unless CORNER names another of the flow's corners
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+if {![dict exists $corners $corner]} {
+    error "measure: CORNER is $corner, not one of [dict keys $corners]"
+}
+lassign [dict get $corners $corner] cell_view macro_view
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
 foreach master $macro_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_$macro_view.lib

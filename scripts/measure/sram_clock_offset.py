@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lead of the SRAM clock pins over the registers' mean clock arrival at the slow corner.
+"""Lead of the SRAM clock pins over the registers' mean clock arrival (slow corner unless named).
 
 Exits with 1 when the SRAMs lead by less than --min-lead and with 2 when it
 cannot measure.
@@ -36,7 +36,7 @@ def main():
 
     registers = statistics.fmean(arrivals.middle(entry) for entry in found["register"].values())
     print(f"source     {args.arrivals or args.layout} (parasitics {'from the table' if args.arrivals else args.parasitics})")
-    print(f"registers  {len(found['register'])}, mean arrival {registers:.3f} ns (slow corner)")
+    print(f"registers  {len(found['register'])}, mean arrival {registers:.3f} ns ({'corner of the table' if args.arrivals else args.corner + ' corner'})")
     print()
     print(f"{'SRAM':10} {'arrival':>8} {'lead':>7}")
     leads = []

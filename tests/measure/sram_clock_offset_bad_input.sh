@@ -40,5 +40,9 @@ expect missing_sram 2 "missing \['u_peaks" --arrivals "$work/nine.tsv"
 
 expect no_table 2 "no arrival table" --arrivals "$work/none.tsv"
 
+# the fast corner measures; a corner that the flow's settings do not have does not
+expect fast_corner 0 "mean arrival [0-9.]+ ns \(fast corner\)" "$good" --corner fast --min-lead 0 --work "$work/fast"
+expect unknown_corner 2 "CORNER is typical, not one of slow fast" "$good" --corner typical --work "$work/typical"
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
