@@ -457,3 +457,103 @@ Each row is a run that decided something. Slack is at the slow corner (1.08 V, 1
      - \-
      - \-
      - `r13 <r13_release14.rst>`_
+   * - r14.1
+     - 63de569 (``make analysis-fast``)
+     - release 1.4's RTL and settings at 6.357 ns, to the clock tree: 346 of 4,823 endpoints failing, 512-word SRAM reads -0.528, register paths -0.408 (26 levels, 1% wire)
+     - -0.528 (cts)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r14 <r14_release15.rst>`_
+   * - r14.2
+     - before 63de569
+     - second SRAM branch at 1.30 ns for the 512-word macros, register tree held back by 6 buffers: 2 endpoints failing at the tree (rst_n, -0.004), register paths +0.128
+     - -0.004 (cts)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r14 <r14_release15.rst>`_
+   * - r14.3
+     - 63de569
+     - the macros' leads as latency before the tree; routed; sign-off slack failed on the sleep ports alone (-0.057 recovery, -0.026 setup, -0.019 hold in shift); 17.846 mW
+     - -0.057 (sign-off)
+     - \-
+     - -0.019 (shift, fast)
+     - none
+     - 0
+     - 889,070
+     - `r14 <r14_release15.rst>`_
+   * - r14.4
+     - b7cdfdc
+     - sleep inputs' bound from the port, their shift hold cut: sleep ports met, two lane sums -0.112 in sign-off (routed +0.25 ns off global route's estimate); the router's own repair of the routed layout took its setup changes back
+     - -0.112 (sign-off)
+     - \-
+     - +0.063
+     - none
+     - 0
+     - \-
+     - `r14 <r14_release15.rst>`_
+   * - r14.5
+     - 5c927e2
+     - 0.25 ns in hand after the tree and repair in place below 0.05 ns: routed -0.071, 77 cells repaired, sign-off slack passed
+     - +0.089 (sign-off)
+     - 0.00
+     - +0.082
+     - none
+     - 0
+     - \-
+     - `r14 <r14_release15.rst>`_
+   * - r14.6
+     - ef0833a (the grade with the RTL of 40db8d7)
+     - record runs of the three configurations: SIGNOFF PASS on each (29, 30 and 29 checks); A 12.540 mW, B 12.540 mW, grade 17.202 mW
+     - +0.829 / +0.503 / +0.176 (sign-off)
+     - 0.00
+     - +0.058 / +0.058 / +0.098
+     - none
+     - 0
+     - 871,106 / 871,106 / 883,150
+     - `r14 <r14_release15.rst>`_
+   * - r14.7
+     - 6d3f0db
+     - first release run of the three configurations: SIGNOFF PASS with ``--release`` on each, 20 of 20 steps; the hand-off check then failed on shift's sleep-request budgets (the check's fault, fixed in a2012d3)
+     - +0.829 / +0.503 / +0.176 (sign-off)
+     - 0.00
+     - +0.058 / +0.058 / +0.098
+     - none
+     - 0
+     - 871,106 / 871,106 / 883,150
+     - `r14 <r14_release15.rst>`_
+   * - r14.8
+     - a2012d3
+     - release run from a clean clone: SIGNOFF PASS with ``--release`` on A (30 checks), B (31) and the grade (30), 20 of 20 steps; A and B 12.540 mW, grade 17.202 mW
+     - +0.829 / +0.503 / +0.176 (sign-off)
+     - 0.00
+     - +0.058 / +0.058 / +0.098
+     - none
+     - 0
+     - 871,106 / 871,106 / 883,150
+     - `r14 <r14_release15.rst>`_
+   * - r14.9
+     - a2012d3 (layouts)
+     - the kit's full DRC deck, antenna deck and strict antenna deck on revision B's and the grade's GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (maximum rule set); antennas 0
+     - \-
+     - `r14 <r14_release15.rst>`_
+   * - r14.10
+     - a2012d3
+     - hand-off views of the three configurations checked in the release checkout, release sums, release 1.4 rebuilt from 7b08102 (6 of 6 sums), CI
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r14 <r14_release15.rst>`_
