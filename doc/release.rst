@@ -1,6 +1,356 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is commit a2012d3. It adds the 157.29 MHz grade of revision A (``signoff/trammel_srch_fast.toml``), which closes at 157.2864 MHz (6.357 ns, 128 times the chip rate) in revision A's outline and pins, so that a top can take either grade in revision A's slot (Specification, The 157.29 MHz grade; Integration, The 157.29 MHz grade). The grade's RTL is the block's RTL with the define ``TRAMMEL_FAST_GRADE``, which adds the register ``CLOCK_RATE``; without the define the RTL synthesizes to release 1.4's netlist byte for byte. No pipeline stage was added, so a search and the drift deadline take release 1.4's cycles. The 512-word SRAMs get a clock branch of their own that leads the registers by 1.31 to 1.35 ns. The sleep-controller inputs' bound now counts from the port in every configuration, which moved the layouts of both 117.96 MHz configurations, so they are re-closed at this commit to every bar of release 1.4. The commits after a2012d3 add the fast-corner SRAM lead measurement, documents, pictures and records; they change no design, flow, constraint or sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - sign-off configuration
+     - verdict
+   * - A, 117.96 MHz
+     - ``signoff/trammel_srch.toml``
+     - SIGNOFF PASS with ``--release`` (30 checks, run r14.8); SIGNOFF PASS (29 checks, record run r14.6)
+   * - B, 117.96 MHz, ECO on A
+     - ``signoff/trammel_srch_revb.toml``
+     - SIGNOFF PASS with ``--release`` (31 checks, run r14.8); SIGNOFF PASS (30 checks, record run r14.6)
+   * - A, 157.29 MHz grade
+     - ``signoff/trammel_srch_fast.toml``
+     - SIGNOFF PASS with ``--release`` (30 checks, run r14.8); SIGNOFF PASS (29 checks, record run r14.6)
+
+The tree signs off these three configurations. Release 1.4's layouts are rebuilt from its own commit (``make rebuild-release RELEASE=1.4 COMMIT=7b08102``, run r14.10).
+
+Power
+~~~~~
+
+The sign-off command's power check on the locked workload (typical corner, extracted parasitics), and the same check in the capture and search windows of the workload (``make power-windows``; record runs r14.6). The split is ``scripts/power_breakdown.py`` on the release run's power files (r14.8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW)
+     - 1.4, A
+     - 1.5, A
+     - 1.5, B
+     - 1.5, grade
+   * - workload
+     - 12.557
+     - 12.540
+     - 12.540
+     - 17.202 (goal at most 18.4)
+   * - clock, registers, logic, SRAMs
+     - 4.63, 6.54, 1.28, 0.11
+     - 4.62, 6.54, 1.28, 0.11
+     - the same
+     - 6.41, 8.78, 1.88, 0.14
+   * - capture window
+     - 7.564
+     - 7.476
+     - 7.476
+     - 10.406
+   * - search window
+     - 77.207
+     - 78.015
+     - 78.016
+     - 105.06
+   * - workload energy (nJ)
+     - 22,866
+     - 22,835
+     - 22,835
+     - 23,491
+
+Release 1.3's windows (13.962 and 83.196 mW on A, 13.959 and 83.194 mW on B) bound those of A and B, and both are met. The grade's figures are those of the locked workload, which drives the sample bus by cycles: at 6.357 ns it runs a third faster than real time (1.366 ms for 214,784 edges), so its power per cycle is that of 117.96 MHz and its power 4/3 of it (16.72 mW from A's 12.540 mW); the rest is the grade's deeper clock tree (6.07 against 4.52 mW, with 0.21 mW in the register tree's held-back root and the SRAM branches' delay buffers) and larger repaired logic. A real capture at 128 cycles a chip lasts 262,144 cycles with the same words, so it draws less average power than the bench's capture window and takes between 13.0 and 17.3 uJ (Specification, The 157.29 MHz grade, Power).
+
+Figures
+~~~~~~~
+
+From the release run r14.8 at a2012d3, beside release 1.4 (r13). Timing is sign-off's, with extracted parasitics, 5% OCV, 0.25 ns setup and 0.05 ns hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.4, A
+     - 1.5, A
+     - 1.5, B
+     - 1.5, grade
+   * - clock
+     - 8.477 ns
+     - 8.477 ns
+     - 8.477 ns
+     - 6.357 ns
+   * - setup, func, slow / typical / fast (ns)
+     - +0.035 / +1.091 / +1.711
+     - +0.829 / +2.659 / +2.824
+     - +0.503 / +1.797 / +2.514
+     - +0.176 / +1.766 / +2.371
+   * - worst setup path, func, slow
+     - ``slp_corr_ack`` to its synchronizer, a 3.0 ns max delay
+     - ``u_drift_est.entry_pos`` to ``u_energy0``'s address
+     - ``dsp_in_valid`` at 4.4 ns to ``u_dsp_link.truncated_packets``
+     - ``u_pn_gen.run_i[6]`` to lane 12's ``sum_i_q[7]``
+   * - hold, func, slow / typical / fast (ns)
+     - +0.274 / +0.152 / +0.084
+     - +0.256 / +0.135 / +0.058
+     - +0.256 / +0.135 / +0.058
+     - +0.323 / +0.185 / +0.098
+   * - reset recovery and removal, func (ns)
+     - +0.145 / +0.342
+     - +1.156 / +0.384
+     - +1.154 / +0.385
+     - +1.911 / +0.346
+   * - clock insertion delay at the port registers, slow / typical / fast (ns); their skew (slow)
+     - 1.987 / 1.293 / 0.886; 0.125
+     - 1.806 / 1.200 / 0.845; 0.088
+     - 1.807 / 1.200 / 0.845; 0.087
+     - 2.395 / 1.552 / 1.064; 0.090
+   * - register skew, slow (``make measure``)
+     - 0.200
+     - 0.173
+     - 0.172
+     - 0.168
+   * - logic cells (sign-off count); synthesized cells
+     - 35,711; 36,779
+     - 35,711; 36,779
+     - the same
+     - 36,548; 37,285
+   * - routed standard-cell area; utilization
+     - 866,389 um2; 53.62%
+     - 871,106 um2; 53.76%
+     - the same
+     - 883,150 um2; 54.15%
+   * - wire length
+     - 2,788,375 um
+     - 2,817,580 um
+     - 2,800,710 um
+     - 2,900,790 um
+   * - static IR drop
+     - 0.033%
+     - 0.036% (0.43 mV)
+     - 0.036%
+     - 0.081% (0.97 mV)
+   * - function: bench, mutants, coverage
+     - 10 of 10; 28 of 30 and 19 of 20; 99.3% and 98.6%
+     - 10 of 10; 28 of 30 and 19 of 20; 99.3% and 98.6%
+     - the same RTL
+     - 10 of 10 at 6.357 ns; 28 of 30 and 18 of 20; 99.25% and 98.38%
+   * - DRC (kit's main rules, sign-off), LVS, antennas
+     - 0 markers, clean, 0 violations
+     - the same
+     - the same
+     - the same
+   * - ECO of revision B against A (``make eco-check-signoff``)
+     - 97 moved; 0 of 1,498 clock cells; +5.4 ps
+     - \-
+     - 97 moved, 0 added, removed or resized; 0 of 1,422 clock cells and 0 of 1,423 clock nets changed; largest clock difference +9.7 ps
+     - \-
+
+Path classes
+~~~~~~~~~~~~
+
+``make paths`` and ``make paths-fast`` on the release run's sign-off parasitics: the worst setup path of each class at the slow corner and the worst hold path at the fast corner (ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - 1.4, A
+     - 1.5, A
+     - 1.5, grade
+     - the grade's worst setup path
+   * - register to register
+     - +0.422 / +0.087
+     - +0.872 / +0.064
+     - +0.176 / +0.098
+     - ``u_pn_gen.run_i[6]`` to lane 12's ``sum_i_q[7]``
+   * - register to clock gate
+     - +1.937 / +0.321
+     - +2.852 / +0.290
+     - +0.982 / +0.333
+     - ``u_dsp_link.in_data[2]`` to the reply gate's enable
+   * - SRAM read
+     - +1.685 / +1.405
+     - +1.685 / +1.379
+     - +0.194 / +1.463
+     - ``u_energy0`` output to its read register
+   * - SRAM write
+     - +1.336 / +0.084
+     - +0.829 / +0.058
+     - +0.448 / +0.136
+     - ``u_drift_est.entry_bin`` to ``u_energy0``'s enable
+   * - reset recovery and removal
+     - +0.145 / +0.342
+     - +1.156 / +0.384
+     - +1.911 / +0.346
+     - the reset synchronizer to a spare flop
+   * - sample bus inputs, outputs
+     - \-
+     - +2.609 / +0.148, +1.712 / +0.342
+     - +1.390 / +0.113, +1.476 / +0.188
+     - ``rx_in_data[14]`` to the first stage
+   * - ``fa`` ports
+     - +1.687 / +0.136
+     - +1.466 / +0.130
+     - +0.992 / +0.180
+     - ``fa_ready`` to ``u_drift_est.fa_left[2]``
+   * - DSP inputs, outputs
+     - +1.310, +3.270 (3.4 ns)
+     - +1.500 / +0.141, +3.379 / +0.297 (3.4 ns)
+     - +0.685 / +0.235, +1.951 / +0.336 (2.55 ns)
+     - ``dsp_out_ready`` to ``u_dsp_link.alloc_count[2]``
+   * - sleep-controller ports
+     - +0.035 / not timed
+     - +2.386 / not timed
+     - +2.154 / not timed
+     - ``u_slp_if.slp_corr_timing[0]`` to its port (3.0 ns)
+   * - scan ports
+     - \-
+     - +1.338 / +0.204
+     - +1.202 / +0.188
+     - ``u_dsp_link.table_wr_data[18]`` to ``scan_out[2]``
+
+The only class of the grade under +0.10 ns is the hold of register to register, +0.098 ns at the fast corner from ``u_dsp_link.wait_number[7]`` to the scan input of ``u_dsp_link.reply_value[18]``: a scan-chain hop that the layout flow's hold repair brought to its margin of 0.10 ns (``flow/settings.tcl``) on its own parasitics, and that sign-off's extraction reads 2 ps lower. Its setup classes all keep more than +0.17 ns, the SRAM reads of the 512-word macros +0.19 ns at their 1.31 to 1.35 ns lead. In revision A the classes under +0.10 ns are hold at the fast corner on a scan hop (+0.064 ns) and on the snapshot macros' write data (+0.058 ns), the class that held release 1.4's worst hold (+0.084 ns).
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Lead of each macro's clock over the registers' mean clock arrival, midway between early and late: at the slow corner from ``make measure-fast`` in the release run (flow extraction; register mean 2.322 ns), and at the fast corner from ``make sram-lead-fast`` on the release run's sign-off parasitics (register mean 1.062 ns). Revision A's leads are from ``make measure`` (register mean 1.744 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size
+     - grade branch
+     - grade lead, slow (ns)
+     - grade lead, fast (ns)
+     - revision A lead, slow (ns)
+   * - ``u_energy0``, ``u_energy1``, ``u_energy2``
+     - 512 x 64
+     - early
+     - 1.310, 1.341, 1.310
+     - 0.573, 0.575, 0.572
+     - 0.679, 0.696, 0.678
+   * - ``u_pnstate``
+     - 512 x 32
+     - early
+     - 1.348
+     - 0.582
+     - 0.737
+   * - ``u_snap0`` to ``u_snap3``
+     - 256 x 32
+     - first
+     - 0.627, 0.628, 0.656, 0.654
+     - 0.274, 0.275, 0.288, 0.287
+     - 0.683, 0.684, 0.676, 0.678
+   * - ``u_peaks``
+     - 256 x 32
+     - first
+     - 0.675
+     - 0.276
+     - 0.696
+   * - ``u_offsets``
+     - 64 x 64
+     - first
+     - 0.675
+     - 0.275
+     - 0.726
+
+The early branch keeps the 512-word reads at +0.194 ns of setup and their writes at +0.448 ns; at the fast corner its lead falls to 0.57 ns with the rest of the clock, and the hold of the writes into those macros and of their read registers keeps +0.136 ns or more.
+
+Bench
+~~~~~
+
+The ten runs of the locked testbench in sign-off: release 1.4 (the bench check of 7b08102 at 8.477 ns, run r14.10), revision A of 1.5 and the grade at 6.357 ns (run r14.8). Per run: the results given, the smallest and largest count of cycles from the end of capture to the result (the largest is sign-off's drift figure), and the run's length in edges. Revision B has A's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - results
+     - cycles, capture end to result
+     - edges
+   * - ``backpressure``
+     - 9
+     - 16,725 to 16,725
+     - 238,074
+   * - ``dsp``
+     - 3
+     - 2,171
+     - 22,668
+   * - ``finger_limit``
+     - 14
+     - 2,139 to 2,173
+     - 96,350
+   * - ``handshake``
+     - 50
+     - 1,130 to 16,732
+     - 498,628
+   * - ``paths``
+     - 9
+     - 615 to 2,162
+     - 50,060
+   * - ``phase``
+     - 49
+     - 607
+     - 233,477
+   * - ``pilots``
+     - 10
+     - 76 to 16,727
+     - 179,418
+   * - ``resets``
+     - 8
+     - 2,173
+     - 61,037
+   * - ``rxbus``
+     - 4
+     - 2,173
+     - 39,301
+   * - ``workload``
+     - 1
+     - 16,728
+     - 214,784
+
+Every figure of the table is the same in all three: the grade adds no cycle, and the largest, 16,732 cycles, is 5,268 cycles inside the drift deadline of 22,000 (139.9 us at 6.357 ns, 186.5 us at 8.477 ns).
+
+What changed from release 1.4, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The 157.29 MHz grade (run record r14): its locked limits, constraints (``constraints/func_fast.sdc``, which sets the period and budgets before it reads ``constraints/func.sdc``), flow settings (``flow/grade_fast.tcl``), sign-off configuration with a power goal of 18.4 mW and its windows, design description at 6.357 ns, and make targets (``make layout-fast`` and the checks and views of the grade).
+- SRAM clocking: a second branch for the 512-word macros, made only where a grade names them, with the register tree held back by buffers at its root (``flow/cts.tcl``); before the tree the layout flow models both leads as clock latency of the macros' pins (Specification, The 157.29 MHz grade, SRAM clocking).
+- ``route_repair``: a layout stage that repairs a routed layout in place below a grade's margin or on any hold miss, routing again only the changed cells' nets. It runs in the 117.96 MHz configurations only on a miss, and had none there.
+- ``CLOCK_RATE`` in the grade's RTL (define ``TRAMMEL_FAST_GRADE``; design review G1), with its unit benches, a case through the ports and broken copies (``make clock-rate``, ``make test-clock-rate``).
+- The sleep-controller inputs: their 3.0 ns bound counts from the port, shift leaves the two requests' hold unchecked and holds ``rst_n`` by case analysis, so no hold delay cell is placed on them; this moved both 117.96 MHz layouts, which are re-closed to every bar of release 1.4.
+- Checks added: the clock gates' activity in the workload (``make gate-activity``), the kit's antenna deck made strict at run time (``make antenna-strict*``), the records check (``make records-check``), the proofs behind mutant 101 (``make prove-survivors``), the path depth analysis (``make analysis-fast``), the hand-off check by speed grade (a2012d3), and the SRAM lead at the fast corner (``make sram-lead-fast``).
+- Records: the rows of release 1.3's change configurations moved from ``runs/signoff.csv`` to ``runs/signoff_retired.csv``.
+- Design review rows G1 to G15 came from the review of the grade's plan.
+
+The open items of release 1.4's review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Mutant 11 (the correlator lane sums' gate enable held at 1) changes no port: outside a group the accumulators take values that no output reads (Verification, Release 1.5). ``make gate-activity`` catches it, as the only gate off its figure (214,785 enabled edges against 16,384). Mutant 23 (peak tracker) and mutant 101 (DSP link input register) are proved by the project's own k-induction proofs to change no output (``make prove-survivors``). The grade's survivor 105 (``CLOCK_RATE`` never written) is caught by ``make clock-rate``, whose bad input runs that fault.
+- Clock-gate efficiency: each of the 37 gates' enabled edges in the workload equals the figure that Specification, Gate activity in the workload derives; the check runs in CI and fails on every gate's enable held high (all 37 flagged).
+- Sleep inputs: the hold delay cells were asked for by the hold repair of ``shift`` at the fast corner (hold at the two synchronizers' D pins, removal at the reset synchronizer). The fix is at that cause, and the 3.0 ns bound is derived in Specification, Sleep-controller inputs, and kept at the grade.
+- Kit decks: the full DRC deck, the antenna deck and the strict antenna deck on the grade's and revision B's GDS (run r14.9).
+- Records: done, with ``make records-check`` in CI failing on a row whose configuration is not in the tree.
+
+Open or not run at this release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The metal-only change flow was not tried on release 1.5's bases and is not part of this release.
+- The kit's full DRC and antenna decks did not run on revision A's layout of this release; they ran on release 1.4's (r13.7).
+- The locked testbench runs the grade at ``CLOCK_RATE`` = 0 only; the 128-cycle branch is tested by ``make clock-rate`` outside sign-off.
+- The open items of release 1.4 stand where not answered above: 35,711 logic cells (the grade 36,548), 12% and 14% above the requirements' estimate (``signoff/pending``); no metal or active fill; no partial metal areas in the abstract; the spare flops on the free clock.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.5: a clean checkout of a2012d3 and ``make signoff SIGNOFF_FLAGS=--release`` (8 threads for the layouts), which builds the three configurations and signs them off, then ``make handoff-a handoff-b handoff-fast``. ``runs/release_sums/1.5.sha256`` records the sums of the final DEF, netlist and database of all three, and ``make rebuild-release RELEASE=1.5 COMMIT=a2012d3 RELEASE_TARGETS="layout layout-revb layout-fast"`` rebuilds them from that commit.
+
 Release 1.4
 -----------
 
