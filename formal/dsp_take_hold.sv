@@ -6,13 +6,14 @@
 // consume, the reply address through reply_new). The register of sign-off
 // mutant 101, which loads on every edge, always holds the word of the edge
 // before, so with this property it gives every reader the same value and the
-// unit the same outputs. Assumptions: reset low in the first cycle and high
-// after it, scan_en low, and a table write request granted in its own cycle,
+// unit the same outputs. Assumptions: both resets low in the first cycle and
+// high after it, scan_en low, and a table write request granted in its own cycle,
 // which formal/table_write_grant.sv proves on the top level. Every other input
 // is free.
 module dsp_take_hold (
   input logic        clk,
   input logic        rst_n,
+  input logic        rst_table_n,
   input logic [31:0] dsp_in_data,
   input logic        dsp_in_valid,
   input logic        dsp_out_ready,
@@ -68,9 +69,9 @@ module dsp_take_hold (
 
   always_comb begin
     if (!started)
-      assume (!rst_n);
+      assume (!rst_n && !rst_table_n);
     else
-      assume (rst_n);
+      assume (rst_n && rst_table_n);
     assume (!table_wr_req || table_wr_gnt);
     if (started) begin
       // strengthening invariants for the induction: ready only with no word
@@ -80,6 +81,8 @@ module dsp_take_hold (
       assert (!dut.dsp_in_ready || header_state || register_state || (table_state && !dut.frozen));
       assert (!dut.in_valid || header_state || register_state || table_state);
       assert (!dut.in_valid || !table_state || !dut.wr_pending);
+      // the registered write request follows the slot and the freeze
+      assert (dut.table_wr_req == (dut.wr_pending && !dut.frozen));
       // no stall: a valid word is consumed in its first cycle
       assert (!dut.in_valid || dut.consume);
       // the property

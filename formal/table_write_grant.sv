@@ -9,7 +9,9 @@
 // (formal/clock_gate_model.sv). The correlator array, combiner, PN generator,
 // peak tracker, sample pass and SRAMs are cut out, so their outputs are free
 // (formal/top_cut_units.sv). Assumptions: rst_n low in the first cycle and high
-// after it, scan_en and test_mode low. Every other port is free.
+// after it, with the table reset's synchronizer empty in that cycle, as after
+// rst_n has been low for three edges, and scan_en and test_mode low. Every
+// other port is free.
 module table_write_grant (
   input logic        clk,
   input logic        rst_n,
@@ -56,10 +58,12 @@ module table_write_grant (
   assign link_estimating = dut.u_dsp_link.phase == 2'd3;
 
   always_comb begin
-    if (!started)
+    if (!started) begin
       assume (!rst_n);
-    else
+      assume (dut.u_reset_sync.table_stages == 3'b000);
+    end else begin
       assume (rst_n);
+    end
     if (started) begin
       // strengthening invariants for the induction
       // capture: the last sample ends it, and the search start follows alone
@@ -83,6 +87,14 @@ module table_write_grant (
       // an estimate: the link is estimating and frozen
       assert (drift_idle || (link_estimating && link_frozen && !search_busy && !search_done));
       assert (!dut.u_drift_est.cancel || drift_idle);
+      // both synchronizers fill with ones from the first stage
+      assert (!dut.u_reset_sync.stages[1] || dut.u_reset_sync.stages[0]);
+      assert (!dut.u_reset_sync.table_stages[1] || dut.u_reset_sync.table_stages[0]);
+      assert (!dut.u_reset_sync.table_stages[2] || dut.u_reset_sync.table_stages[1]);
+      // the registered requests: the estimator's only in its offset state, the
+      // link's from the slot and the freeze
+      assert (!dut.drift_off_req || dut.u_drift_est.state == 4'd9);   // OFFSETS
+      assert (dut.table_wr_req == (dut.u_dsp_link.wr_pending && !link_frozen));
       // every table read meets a frozen link
       assert (!(dut.off_rd_en || dut.pn_rd_en || dut.drift_off_req) || link_frozen);
       // the property

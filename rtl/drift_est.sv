@@ -1,6 +1,8 @@
 module drift_est (
   input  logic         clk,
+  input  logic         clk_free,
   input  logic         rst_n,
+  input  logic         rst_table_n,
   input  logic         wake_accept,
   input  logic         search_done,
   input  logic         search_half,
@@ -236,9 +238,30 @@ module drift_est (
   end
 
   // finger table lookups
-  assign off_rd_req = (state == OFFSETS) && (offset_issue != entry_count);
-  assign off_rd_addr = entry_index[offset_issue[1:0]];
+  // The request and its address are registers, and the request takes the table
+  // reset on the free clock, so that rst_n never moves the offset list's inputs
+  // inside a cycle and a reset that stops this unit's clock still drops it.
+  logic       offset_load;
+  logic [1:0] offset_slot;
+
+  assign offset_load = (state == OFFSETS) & (offset_issue != entry_count) & ~wake_accept
+                     & (~off_rd_req | off_rd_gnt);
   assign window_read = (off_rd_data[15:9] > 7'd124) ? 7'd124 : off_rd_data[15:9];
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_table_n) begin
+      off_rd_req <= 1'b0;
+    end else begin
+      off_rd_req <= offset_load | (off_rd_req & ~off_rd_gnt & ~wake_accept & (state == OFFSETS));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (offset_load) begin
+      off_rd_addr <= entry_index[offset_issue[1:0]];
+      offset_slot <= offset_issue[1:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -248,7 +271,7 @@ module drift_est (
       offset2_index <= '0;
     end else begin
       offset1_valid <= off_rd_req & off_rd_gnt & ~wake_accept;
-      offset1_index <= offset_issue[1:0];
+      offset1_index <= offset_slot;
       offset2_valid <= offset1_valid & ~wake_accept;
       offset2_index <= offset1_index;
     end
@@ -366,10 +389,10 @@ module drift_est (
           end
 
           OFFSETS: begin
-            if (off_rd_req && off_rd_gnt) begin
+            if (offset_load) begin
               offset_issue <= offset_issue + 3'd1;
             end
-            if (offset_issue == entry_count && !offset1_valid && !offset2_valid) begin
+            if (offset_issue == entry_count && !off_rd_req && !offset1_valid && !offset2_valid) begin
               state <= FINISH;
             end
           end

@@ -1,6 +1,7 @@
 module dsp_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_table_n,
   input  logic        scan_en,
 
   input  logic [31:0] dsp_in_data,
@@ -361,8 +362,9 @@ module dsp_link (
         end
       end
 
-      // pause timer, truncation on the idle cycle that finds it at zero
-      if (take || frozen || !packet_open) begin
+      // pause timer, truncation on the idle cycle that finds it at zero; only a
+      // held table packet stops it, and a hold starts the count again
+      if (take || !packet_open || (rx_state == RX_TABLE && frozen)) begin
         idle_left <= packet_timeout;
         idle_zero <= packet_timeout == 16'd0;
       end else if (idle_cycle && !idle_zero) begin
@@ -394,22 +396,33 @@ module dsp_link (
   end
 
   // table write slot
-  assign table_wr_req = wr_pending & ~frozen;
+  // A complete entry is written even when rst_n falls while it waits, so the
+  // slot and its request take the table reset, which is late and on edges.
+  logic entry_load;
+  logic wr_pending_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wr_pending <= 1'b0;
-    end else if (rx_state == RX_TABLE && consume && entry_complete) begin
-      wr_pending <= 1'b1;
+  assign entry_load = (rx_state == RX_TABLE) & consume & entry_complete;
+
+  always_comb begin
+    wr_pending_next = wr_pending;
+    if (entry_load) begin
+      wr_pending_next = 1'b1;
     end else if (table_wr_req && table_wr_gnt) begin
-      wr_pending <= 1'b0;
+      wr_pending_next = 1'b0;
     end
   end
 
-  logic entry_load;
-  logic clk_entry;
+  always_ff @(posedge clk) begin
+    if (!rst_table_n) begin
+      wr_pending <= 1'b0;
+      table_wr_req <= 1'b0;
+    end else begin
+      wr_pending <= wr_pending_next;
+      table_wr_req <= wr_pending_next & ~frozen_next;
+    end
+  end
 
-  assign entry_load = (rx_state == RX_TABLE) & consume & entry_complete;
+  logic clk_entry;
 
   clock_gate u_gate_entry (
     .clk_in      (clk),
@@ -551,7 +564,9 @@ module dsp_link (
   assign report_event = search_abort | finish_valid | drift_cancel;
   assign report_found = finish_valid & finish_found & ~wake_accept;
   assign start_reply = (tx_state == TX_IDLE) & reply_busy & ~reply_started & (~wait_valid | reply_first);
-  assign start_report = (tx_state == TX_IDLE) & wait_valid & ~start_reply;
+  // a waiting report stays replaceable until the packet ahead has been taken whole
+  assign start_report = (tx_state == TX_IDLE) & wait_valid & ~start_reply
+                      & (alloc_count == 3'd0) & ~dsp_out_valid;
 
   logic clk_wait;
 

@@ -3,6 +3,7 @@ module search_ctrl #(
 ) (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        rst_table_n,
   input  logic        scan_en,
   input  logic        search_start,
   input  logic        search_abort,
@@ -111,29 +112,36 @@ module search_ctrl #(
     if (!rst_sync_n) begin
       scan_idx <= '0;
       found <= '0;
-      off_rd_en <= 1'b0;
       off_v1 <= 1'b0;
       off_v2 <= 1'b0;
     end else if (search_start || search_abort) begin
       scan_idx <= '0;
       found <= '0;
-      off_rd_en <= 1'b0;
       off_v1 <= 1'b0;
       off_v2 <= 1'b0;
     end else if (capture) begin
       // reads already in flight are dropped and issued again later
       scan_idx <= {1'b0, off_i2} + 7'd1;
       found <= found + 6'd1;
-      off_rd_en <= 1'b0;
       off_v1 <= 1'b0;
       off_v2 <= 1'b0;
     end else begin
       if (scan_open) begin
         scan_idx <= scan_idx + 7'd1;
       end
-      off_rd_en <= scan_open;
       off_v1 <= off_rd_en;
       off_v2 <= off_v1;
+    end
+  end
+
+  // table read enables take the table reset, so that rst_n never moves them inside a cycle
+  always_ff @(posedge clk) begin
+    if (!rst_table_n) begin
+      off_rd_en <= 1'b0;
+      pn_rd_en <= 1'b0;
+    end else begin
+      off_rd_en <= scan_open & ~search_start & ~search_abort & ~capture;
+      pn_rd_en <= capture & ~search_start & ~search_abort;
     end
   end
 
@@ -151,20 +159,17 @@ module search_ctrl #(
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       next_hold <= 1'b0;
-      pn_rd_en <= 1'b0;
       pn_v1 <= 1'b0;
       pn_v2 <= 1'b0;
       seeded <= 1'b0;
       step_left <= '0;
     end else if (search_start || search_abort) begin
       next_hold <= 1'b0;
-      pn_rd_en <= 1'b0;
       pn_v1 <= 1'b0;
       pn_v2 <= 1'b0;
       seeded <= 1'b0;
       step_left <= '0;
     end else begin
-      pn_rd_en <= capture;
       pn_v1 <= pn_rd_en;
       pn_v2 <= pn_v1;
       if (capture) begin

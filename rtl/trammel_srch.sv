@@ -36,6 +36,7 @@ module trammel_srch #(
 
   // clocks and reset
   logic rst_sync_n;
+  logic rst_table_n;
   logic clk_capture;
   logic clk_array;
   logic clk_peak;
@@ -124,10 +125,11 @@ module trammel_srch #(
   assign scan_out = 8'h00;
 
   reset_sync u_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (rst_sync_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (rst_sync_n),
+    .rst_table_n (rst_table_n)
   );
 
   // gated clocks
@@ -248,6 +250,7 @@ module trammel_srch #(
   ) u_search_ctrl (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
+    .rst_table_n        (rst_table_n),
     .scan_en            (scan_en),
     .search_start       (search_start),
     .search_abort       (search_abort),
@@ -371,7 +374,9 @@ module trammel_srch #(
   // drift estimator
   drift_est u_drift_est (
     .clk            (clk_peak),
+    .clk_free       (clk),
     .rst_n          (rst_sync_n),
+    .rst_table_n    (rst_table_n),
     .wake_accept    (wake_accept),
     .search_done    (search_done),
     .search_half    (search_half),
@@ -409,6 +414,7 @@ module trammel_srch #(
   dsp_link u_dsp_link (
     .clk              (clk),
     .rst_n            (rst_sync_n),
+    .rst_table_n      (rst_table_n),
     .scan_en          (scan_en),
     .dsp_in_data      (dsp_in_data),
     .dsp_in_valid     (dsp_in_valid),

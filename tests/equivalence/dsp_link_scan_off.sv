@@ -1,6 +1,7 @@
 module dsp_link_scan_off (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_table_n,
   input  logic [31:0] dsp_in_data,
   input  logic dsp_in_valid,
   output logic dsp_in_ready,
@@ -39,10 +40,11 @@ module dsp_link_scan_off (
   output logic [1:0] search_finger_limit
 );
 
-  // the unit with scan off, on the ports of release 1.3
+  // the unit with scan off, on the ports of release 1.3 with the table reset
   dsp_link u_unit (
     .clk             (clk),
     .rst_n           (rst_n),
+    .rst_table_n     (rst_table_n),
     .scan_en         (1'b0),
     .dsp_in_data     (dsp_in_data),
     .dsp_in_valid    (dsp_in_valid),

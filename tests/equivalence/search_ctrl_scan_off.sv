@@ -3,6 +3,7 @@ module search_ctrl_scan_off #(
 ) (
   input  logic clk,
   input  logic rst_sync_n,
+  input  logic rst_table_n,
   input  logic search_start,
   input  logic search_abort,
   input  logic [7:0] cfg_phase_step,
@@ -36,12 +37,13 @@ module search_ctrl_scan_off #(
   output logic pn_group_step
 );
 
-  // the unit with scan off, on the ports of release 1.3
+  // the unit with scan off, on the ports of release 1.3 with the table reset
   search_ctrl #(
     .LANES (LANES)
   ) u_unit (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
+    .rst_table_n     (rst_table_n),
     .scan_en         (1'b0),
     .search_start    (search_start),
     .search_abort    (search_abort),
