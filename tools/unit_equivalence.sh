@@ -86,6 +86,7 @@ prove() {
 
     if ! git archive "$release" rtl ${release_patch:+eco} | tar -x -C "$folder/release" ||
        { [[ -n $release_patch ]] && ! patch --quiet -d "$folder/release" -p1 < "$folder/release/$release_patch"; } ||
+       { [[ -n $mend_patch ]] && ! patch --quiet -d "$folder/release" -p1 < "$root/$mend_patch"; } ||
        ! cp "$folder/release/rtl/$unit.sv" "$folder/release/$unit.sv"; then
         printf '%-11s %s\n' "$unit" "no source in release $release"
         failed=$((failed + 1))
@@ -132,13 +133,17 @@ YAML
 
 for unit in $units; do
     # release 1.0 for release 1.1's units; release 1.3 with its metal-only
-    # change for the gates of release 1.4
+    # change for the gates of release 1.4, and with the later mend of the DSP
+    # link's timeout, report order and table writes across a reset, which
+    # changed the function of dsp_link and search_ctrl
     release=27cf88a
     release_patch=eco/finger_limit/rtl.patch
+    mend_patch=tests/equivalence/release13_mend.patch
     case $unit in
         peak_track|corr_lane)
             release=ed4d445
-            release_patch= ;;
+            release_patch=
+            mend_patch= ;;
     esac
     case $unit in
         # The wrapper reads only the first of the two candidates, and the
