@@ -186,6 +186,15 @@ reset-check:
 test-reset-check:
 	tests/reset_x/bad_input.sh
 
+# every input of the offset list and the PN-state table comes from registers
+# that rst_n cannot move inside a cycle (Interface, Reset)
+.PHONY: table-ports test-table-ports
+table-ports:
+	scripts/table_ports.sh rtl
+
+test-table-ports:
+	tests/table_ports_bad_input.sh
+
 # k-induction proofs behind the reasons of surviving mutants (9: the capture
 # gate's test enable; 22: the held write rank of the peak tracker; 101: the DSP
 # input register's load condition, with the table write grant on the top level)
@@ -217,7 +226,7 @@ CI_STEPS := ci-function ci-function-fast bench-sim test-bench-sim equivalence-un
     prove-survivors test-prove-survivors test-drc-summary ci-flow equivalence \
     test-equivalence-paired ci-early scan-check reset-check test-change-mutants finger-limit-edge \
     test-finger-limit-edge test-sram-read-gate test-power-breakdown gate-activity test-gate-activity test-strict-antenna \
-    records-check clock-rate test-clock-rate
+    records-check clock-rate test-clock-rate table-ports test-table-ports
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
