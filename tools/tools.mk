@@ -77,3 +77,13 @@ clock-rate:
 
 test-clock-rate:
 	CLOCK_RATE_DIR=$(abspath $(BUILD))/tests/clock_rate tests/clock_rate_bad_input.sh
+
+# the DSP link's faults through the ports: a register packet paused during a
+# search, a waiting report behind a held packet, and a complete table entry
+# across a reset (Interface, Packets from the DSP, Packets to the DSP, Reset)
+.PHONY: dsp-link-faults test-dsp-link-faults
+dsp-link-faults:
+	DSP_LINK_FAULTS_DIR=$(abspath $(BUILD))/tests/dsp_link_faults tools/dsp_link_faults.sh rtl
+
+test-dsp-link-faults:
+	DSP_LINK_FAULTS_DIR=$(abspath $(BUILD))/tests/dsp_link_faults tests/dsp_link_faults_bad_input.sh
