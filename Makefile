@@ -188,7 +188,8 @@ test-reset-check:
 
 # every input of the offset list and the PN-state table comes from registers
 # that rst_n cannot move inside a cycle (Interface, Reset)
-.PHONY: table-ports test-table-ports
+.PHONY: table-ports test-table-ports \
+    dsp-link-faults test-dsp-link-faults
 table-ports:
 	scripts/table_ports.sh rtl
 
@@ -226,7 +227,8 @@ CI_STEPS := ci-function ci-function-fast bench-sim test-bench-sim equivalence-un
     prove-survivors test-prove-survivors test-drc-summary ci-flow equivalence \
     test-equivalence-paired ci-early scan-check reset-check test-change-mutants finger-limit-edge \
     test-finger-limit-edge test-sram-read-gate test-power-breakdown gate-activity test-gate-activity test-strict-antenna \
-    records-check clock-rate test-clock-rate table-ports test-table-ports
+    records-check clock-rate test-clock-rate table-ports test-table-ports \
+    dsp-link-faults test-dsp-link-faults
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -1,0 +1,367 @@
+#!/usr/bin/env python3
+"""Read a fault case's run: the probe's lines and the bench's verdict.
+
+check_faults.py measure CASE.json LOG
+    prints "KNOB DELTA" for each knob of the case, the cycles to add to it so
+    that the run puts its event on the intended edge
+check_faults.py taken CASE.json LOG
+    prints yes or no: whether the held case's data word was taken on the
+    edge on which it was offered
+check_faults.py check CASE.json LOG STATUS
+    prints one PASS or FAIL line a check; STATUS is the simulator's exit code
+
+A log that lacks an event that a check needs fails that check.
+"""
+
+import json
+import re
+import sys
+
+LINE = re.compile(r"^PROBE (\w+) edge (\d+)(.*)$")
+
+
+class Unparsed(Exception):
+    pass
+
+
+class Run:
+    def __init__(self, path):
+        self.events = []
+        self.lines = []
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                line = line.rstrip("\n")
+                self.lines.append(line)
+                match = LINE.match(line)
+                if match:
+                    fields = match.group(3).split()
+                    extra = dict(zip(fields[0::2], fields[1::2]))
+                    self.events.append((match.group(1), int(match.group(2)), extra))
+
+    def edges(self, kind, after=-1, before=None):
+        return [e for k, e, _ in self.events
+                if k == kind and e > after and (before is None or e < before)]
+
+    def items(self, kind, after=-1, before=None):
+        return [(e, x) for k, e, x in self.events
+                if k == kind and e > after and (before is None or e < before)]
+
+    def first(self, kind, what, after=-1):
+        found = self.edges(kind, after)
+        if not found:
+            raise Unparsed("no %s in the log" % what)
+        return found[0]
+
+    def nth(self, kind, n, what):
+        found = self.edges(kind)
+        if len(found) < n:
+            raise Unparsed("only %d %s in the log, not %d" % (len(found), what, n))
+        return found[n - 1]
+
+    def taken(self, data, after=-1):
+        return [(e, x) for e, x in self.items("in", after) if x.get("data") == data]
+
+    def packets(self):
+        """dsp_out packets in order: (header edge, last edge, kind, words)."""
+        result = []
+        current = None
+        left = 0
+        for kind, edge, extra in self.events:
+            if kind == "rst_low":
+                left = 0
+            if kind != "out":
+                continue
+            word = extra["data"]
+            if left == 0:
+                if word[:2] != "a5":
+                    kind, left = "bad:" + word, 0
+                elif word[2] == "9":
+                    kind, left = "reply:" + word[6:8], 1
+                elif word[2] == "8":
+                    kind, left = "report:" + word[3:5], 128
+                else:
+                    kind, left = "bad:" + word, 0
+                current = [edge, edge, kind, [word]]
+                result.append(current)
+            else:
+                current[1] = edge
+                current[3].append(word)
+                left -= 1
+        return result
+
+    def replies(self):
+        return ["%s=%s" % (p[2][6:], p[3][1]) for p in self.packets()
+                if p[2].startswith("reply:") and len(p[3]) == 2]
+
+    def report_headers(self):
+        return [p[3][0] for p in self.packets() if p[2].startswith("report:")]
+
+    def results(self):
+        return ["%s/%s/%s" % (x["found"], x["bin"], x["timing"]) for _, x in self.items("corr")]
+
+
+def last_ready(run):
+    rises = run.edges("out_ready")
+    if not rises:
+        raise Unparsed("no rise of dsp_out_ready in the log")
+    return rises[-1]
+
+
+def held_capend(run):
+    ack = run.first("ack", "wake acknowledge")
+    return ack, run.first("capend", "capture end", ack)
+
+
+def held_offer(run, meta):
+    ack, capend = held_capend(run)
+    offers = [e for e, x in run.items("offer", ack) if x.get("data") == meta["data_word"]]
+    if not offers:
+        raise Unparsed("the data word %s is never offered after the wake" % meta["data_word"])
+    return capend, offers[0]
+
+
+def held_reset(run, capend):
+    return run.first("rst_low", "reset after capture end", capend)
+
+
+def sequence(run):
+    """Edges of the first register-write header a5100001 and of the last STATUS read."""
+    heads = [e for e, x in run.items("in") if x.get("data") == "a5100001"]
+    if not heads:
+        raise Unparsed("no register-write header a5100001 taken")
+    ends = [e for e, x in run.items("in") if x.get("data") == "a5200010"]
+    if not ends:
+        raise Unparsed("no STATUS read header a5200010 taken")
+    return heads[0], ends[-1]
+
+
+def measure(meta, run):
+    deltas = {}
+    knobs = meta["knobs"]
+    if "LEAD" in knobs:
+        start, _ = sequence(run)
+        capend = run.first("capend", "capture end")
+        deltas["LEAD"] = meta["header_after_capend"] - (start - capend)
+    if "READY_LEAD" in knobs:
+        n, lead = meta["ready_after_corr"]
+        deltas["READY_LEAD"] = run.nth("corr", n, "results") + lead - last_ready(run)
+    if "DRAIN_LEAD" in knobs:
+        n, lead = meta["last_word_after_corr"]
+        held = [p for p in run.packets() if p[3][0] == meta["held_header"]]
+        if not held or len(held[0][3]) != 129:
+            raise Unparsed("the held report %s is not sent whole" % meta["held_header"])
+        deltas["DRAIN_LEAD"] = run.nth("corr", n, "results") + lead - held[0][1]
+    if "WAKE_LEAD" in knobs:
+        capend, offer = held_offer(run, meta)
+        deltas["WAKE_LEAD"] = offer - capend - meta["offer_after_capend"]
+        deltas["RESET_LEAD"] = capend + meta["reset_after_capend"] - held_reset(run, capend)
+    return deltas
+
+
+def word_taken_at_offer(run, meta):
+    _, offer = held_offer(run, meta)
+    return any(e == offer for e, _ in run.taken(meta["data_word"]))
+
+
+class Report:
+    def __init__(self, name, complete):
+        self.name = name
+        self.complete = complete
+
+    def line(self, ok, text):
+        print("%s %s: %s" % ("PASS" if ok else "FAIL", self.name, text))
+
+    def check(self, text, function):
+        try:
+            if not self.complete:
+                raise Unparsed("the run did not reach the bench's verdict")
+            ok, detail = function()
+        except Unparsed as error:
+            ok, detail = False, "log not understood: %s" % error
+        self.line(ok, text + (" (%s)" % detail if detail else ""))
+
+
+def same(observed, expected):
+    if observed == expected:
+        return True, ""
+    return False, "seen %s, expected %s" % (" ".join(observed) or "none", " ".join(expected) or "none")
+
+
+def check(name, meta, run, status):
+    out = Report(name, any(line in ("BENCH PASS", "BENCH FAIL") for line in run.lines) and bool(run.events))
+    family = meta["family"]
+
+    def bench():
+        errors = [line for line in run.lines if line.startswith("ERROR")]
+        last = run.lines[-1] if run.lines else ""
+        if status == 0 and last == "BENCH PASS" and not errors:
+            return True, ""
+        detail = "exit %d, last line '%s'" % (status, last)
+        if errors:
+            detail += "; " + " | ".join(errors[:3])
+        return False, detail
+
+    out.check("the bench's expectations from the model all met", bench)
+    out.check("register replies in order", lambda: same(run.replies(), meta["replies"]))
+    out.check("results on slp_corr_* (found/bin/timing)", lambda: same(run.results(), meta["results"]))
+    out.check("report headers in order", lambda: same(run.report_headers(), meta["reports"]))
+
+    if family == "truncation":
+        state = meta["state"]
+
+        def window():
+            start, end = sequence(run)
+            if state == "idle":
+                ok = not run.edges("ack", before=end)
+                where = "no wake before it"
+            elif state == "capture":
+                ack = run.first("ack", "wake acknowledge")
+                capend = run.first("capend", "capture end")
+                ok = ack < start and end < capend
+                where = "wake %d, capture end %d" % (ack, capend)
+            elif state == "search":
+                capend = run.first("capend", "capture end")
+                corr = run.first("corr", "result", capend)
+                ok = capend < start and end < corr
+                where = "capture end %d, slp_corr_req %d" % (capend, corr)
+            else:
+                corr = run.first("corr", "result")
+                fall = run.first("corr_fall", "fall of slp_corr_req", corr)
+                ok = corr < start and end < fall
+                where = "slp_corr_req from %d to %d" % (corr, fall)
+            return ok, "words taken from edge %d to %d, %s" % (start, end, where)
+
+        out.check("the packets lie in the state (%s)" % state, window)
+
+        def pauses():
+            start, end = sequence(run)
+            seen = []
+            for data, pick, want in (("a5200000", 0, 200), ("00000100", 0, 40), ("a5200001", -1, 41)):
+                words = [x["pause"] for e, x in run.taken(data, start - 1) if e <= end]
+                if not words:
+                    raise Unparsed("no %s taken in the sequence" % data)
+                seen.append((data, int(words[pick]), want))
+            ok = all(got == want for _, got, want in seen)
+            return ok, ", ".join("%s after %d idle cycles (meant %d)" % s for s in seen)
+
+        out.check("pauses with dsp_in_ready high and dsp_in_valid low", pauses)
+        if "header_after_capend" in meta:
+            def placed():
+                start, _ = sequence(run)
+                capend = run.first("capend", "capture end")
+                return start - capend == meta["header_after_capend"], \
+                    "header a5100001 taken %d edges after capture end" % (start - capend)
+            out.check("header placed %d edges after capture end" % meta["header_after_capend"], placed)
+
+    elif family == "replace":
+        def presented():
+            corr = run.nth("corr", meta["held_before_corr"], "results")
+            shown = [e for e, x in run.items("out_valid") if x.get("data") == meta["held_header"]]
+            taken = [p[0] for p in run.packets() if p[3][0] == meta["held_header"]]
+            if not shown or not taken:
+                raise Unparsed("header %s not presented or never taken" % meta["held_header"])
+            ready = last_ready(run)
+            return shown[0] < corr and taken[0] >= ready, \
+                "presented on edge %d, before result %d on %d; taken on %d, dsp_out_ready high from %d" % (
+                    shown[0], meta["held_before_corr"], corr, taken[0], ready)
+        out.check("header %s presented and held" % meta["held_header"], presented)
+
+        if "ready_after_corr" in meta:
+            n, lead = meta["ready_after_corr"]
+
+            def ready_placed():
+                corr = run.nth("corr", n, "results")
+                return last_ready(run) - corr == lead, \
+                    "dsp_out_ready rises %d edges after result %d" % (last_ready(run) - corr, n)
+            out.check("dsp_out_ready high %d edges after result %d" % (lead, n), ready_placed)
+        if "last_word_after_corr" in meta:
+            n, lead = meta["last_word_after_corr"]
+
+            def drain_placed():
+                corr = run.nth("corr", n, "results")
+                held = [p for p in run.packets() if p[3][0] == meta["held_header"]]
+                if not held or len(held[0][3]) != 129:
+                    raise Unparsed("the held report is not sent whole")
+                return held[0][1] - corr == lead, \
+                    "its last word taken %d edges after result %d" % (held[0][1] - corr, n)
+            out.check("held report's last word taken %d edges after result %d" % (lead, n), drain_placed)
+
+        def order():
+            ready = last_ready(run)
+            return same([p[2] for p in run.packets() if p[0] >= ready], meta["packets"])
+        out.check("packets sent once dsp_out_ready is high", order)
+
+        def lost():
+            status = [value for value in run.replies() if value.startswith("10=")]
+            if not status:
+                raise Unparsed("no STATUS reply")
+            seen = int(status[-1][3:], 16) >> 8 & 0xFF
+            return seen == meta["status_lost"], "lost_reports %d, expected %d" % (seen, meta["status_lost"])
+        out.check("lost_reports in STATUS", lost)
+
+    elif family == "held":
+        lead = meta["offer_after_capend"]
+
+        def header_idle():
+            ack = run.first("ack", "wake acknowledge")
+            heads = run.taken(meta["header_word"])
+            if not heads:
+                raise Unparsed("header %s never taken" % meta["header_word"])
+            return heads[0][0] < ack, "taken on edge %d, wake on %d" % (heads[0][0], ack)
+        out.check("header %s taken while idle, before the wake" % meta["header_word"], header_idle)
+
+        def offered():
+            capend, offer = held_offer(run, meta)
+            return offer - capend == lead, "first offered %d edges after capture end" % (offer - capend)
+        out.check("data word %s offered on capture end + %d" % (meta["data_word"], lead), offered)
+
+        def taken():
+            capend, offer = held_offer(run, meta)
+            takes = [e - capend for e, _ in run.taken(meta["data_word"], capend)]
+            ready = [(e - capend, x["value"]) for e, x in run.items("in_ready", capend - 1, capend + 6)]
+            detail = "taken on capture end + %s; dsp_in_ready changes %s" % (
+                ",".join(str(t) for t in takes) or "never",
+                " ".join("+%d:%s" % r for r in ready) or "none")
+            on_edge = lead in takes
+            if meta["must_take"]:
+                return on_edge, detail
+            return on_edge == (meta["outcome"] == "new"), detail + "; case expects the entry " + (
+                "written" if meta["outcome"] == "new" else "kept")
+        out.check("data word taken on capture end + %d" % lead if meta["must_take"]
+                  else "data word on capture end + %d and the entry's outcome agree" % lead, taken)
+
+        def reset_placed():
+            capend, _ = held_offer(run, meta)
+            low = held_reset(run, capend)
+            high = run.first("rst_high", "release of rst_n", low)
+            results = run.edges("corr", capend, low)
+            return low - capend == meta["reset_after_capend"] and high - low == 3 and not results, \
+                "rst_n low on %d edges from capture end + %d, %d results between" % (
+                    high - low, low - capend, len(results))
+        out.check("rst_n low for 3 cycles during the search, from capture end + %d"
+                  % meta["reset_after_capend"], reset_placed)
+
+
+def main():
+    if len(sys.argv) < 4 or sys.argv[1] not in ("measure", "taken", "check"):
+        sys.exit(__doc__)
+    mode, meta_path, log_path = sys.argv[1:4]
+    with open(meta_path) as handle:
+        meta = json.load(handle)
+    run = Run(log_path)
+    name = meta_path.rsplit("/", 1)[-1].rsplit(".", 1)[0]
+    try:
+        if mode == "measure":
+            for knob, delta in measure(meta, run).items():
+                print(knob, delta)
+        elif mode == "taken":
+            print("yes" if word_taken_at_offer(run, meta) else "no")
+        else:
+            check(name, meta, run, int(sys.argv[4]))
+    except Unparsed as error:
+        print("ERROR log not understood: %s" % error)
+        sys.exit(2)
+
+
+if __name__ == "__main__":
+    main()

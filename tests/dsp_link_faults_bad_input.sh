@@ -1,0 +1,98 @@
+#!/bin/bash
+# usage: tests/dsp_link_faults_bad_input.sh
+# tools/dsp_link_faults.sh must fail, with its closing line, on a missing RTL
+# folder, on a PATH without the simulator, on RTL that does not build, on the
+# RTL before the mend (tests/dsp_link_faults/before_mend.patch, written by git
+# diff from the mend's commit) and on runs that exceed their time limit.
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+unset DSP_LINK_FAULTS_SIM DSP_LINK_FAULTS_TIMEOUT DSP_LINK_FAULTS_JOBS
+root=$PWD
+work=${DSP_LINK_FAULTS_DIR:-$root/build/tests/dsp_link_faults}/bad_input
+passed=0
+failed=0
+
+rm -rf "$work"
+mkdir -p "$work" || { echo "FAIL work folder: cannot make $work"; echo "dsp_link_faults_bad_input: 0 passed, 1 failed"; exit 1; }
+
+expect_failure() {  # name, expected FAIL line (grep -E), then the command
+    local name=$1 expected=$2 log=$work/$1.log status
+    shift 2
+    "$@" > "$log" 2>&1
+    status=$?
+    if [[ $status -ne 0 ]] && grep -qE "$expected" "$log" \
+       && grep -qE "^dsp_link_faults: [0-9]+ passed, [1-9][0-9]* failed$" "$log"; then
+        echo "PASS $name: $(grep -m 1 -E "$expected" "$log"); $(tail -n 1 "$log")"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name: not failed as expected (exit $status, log $log)"
+        tail -n 3 "$log"
+        failed=$((failed + 1))
+    fi
+}
+
+expect_failure missing_rtl "^FAIL sources: no RTL folder " \
+    env DSP_LINK_FAULTS_DIR="$work/missing_rtl" tools/dsp_link_faults.sh "$work/no_such_folder"
+
+# a PATH without any folder that holds the simulator that the runner names
+sim=$(sed -n 's/^sim=\${DSP_LINK_FAULTS_SIM:-\(.*\)}$/\1/p' tools/dsp_link_faults.sh)
+sim_path=
+IFS=: read -r -a folders <<< "$PATH"
+for folder in "${folders[@]}"; do
+    [[ -n $folder && -x $folder/$sim ]] && continue
+    sim_path+=${sim_path:+:}$folder
+done
+if [[ -z $sim ]]; then
+    echo "FAIL no_simulator: the runner names no simulator"
+    failed=$((failed + 1))
+else
+    expect_failure no_simulator "^FAIL simulator: $sim is not on PATH" \
+        env PATH="$sim_path" DSP_LINK_FAULTS_DIR="$work/no_simulator" tools/dsp_link_faults.sh
+fi
+
+# RTL that does not build: every check fails, none is skipped
+mkdir -p "$work/broken/rtl"
+cp rtl/*.sv "$work/broken/rtl/"
+echo "module dsp_link_broken (" >> "$work/broken/rtl/dsp_link.sv"
+expect_failure broken_rtl "^FAIL trunc_idle: the bench's expectations from the model all met" \
+    env DSP_LINK_FAULTS_DIR="$work/broken" tools/dsp_link_faults.sh "$work/broken/rtl"
+if grep -q "^PASS " "$work/broken_rtl.log"; then
+    echo "FAIL broken_rtl: a check passed on RTL that does not build (log $work/broken_rtl.log)"
+    failed=$((failed + 1))
+fi
+
+# the RTL before the mend: each fault's own checks fail, and the side cases pass
+mkdir -p "$work/before"
+cp -r rtl "$work/before/"
+if patch -s -d "$work/before" -p1 < tests/dsp_link_faults/before_mend.patch; then
+    expect_failure before_mend "^FAIL trunc_search" \
+        env DSP_LINK_FAULTS_DIR="$work/before" tools/dsp_link_faults.sh "$work/before/rtl"
+    for name in trunc_search replace_reply replace_report held_pn_ce2_new held_offset_ce2_new; do
+        if grep -q "^FAIL $name" "$work/before_mend.log"; then
+            echo "PASS before_mend: $name fails"
+            passed=$((passed + 1))
+        else
+            echo "FAIL before_mend: $name does not fail on the RTL before the mend"
+            failed=$((failed + 1))
+        fi
+    done
+    for name in trunc_idle trunc_capture trunc_result held_pn_ce1_new held_offset_ce1_new; do
+        if grep -q "^FAIL $name" "$work/before_mend.log"; then
+            echo "FAIL before_mend: side case $name fails (log $work/before_mend.log)"
+            failed=$((failed + 1))
+        else
+            echo "PASS before_mend: side case $name passes"
+            passed=$((passed + 1))
+        fi
+    done
+else
+    echo "FAIL before_mend: tests/dsp_link_faults/before_mend.patch does not apply to rtl/"
+    failed=$((failed + 1))
+fi
+
+expect_failure time_out "^FAIL [a-z_0-9]+: run 1 stopped after 0.1 s" \
+    env DSP_LINK_FAULTS_DIR="$work/time_out" DSP_LINK_FAULTS_TIMEOUT=0.1 tools/dsp_link_faults.sh
+
+echo "dsp_link_faults_bad_input: $passed passed, $failed failed"
+[[ $failed -eq 0 && $passed -gt 0 ]]
