@@ -2,8 +2,9 @@
 # usage: tools/dsp_link_faults.sh [RTL_FOLDER]
 # Port-level regression tests of three faults of the DSP link: a register
 # packet that pauses during a search (trunc_*), a waiting report queued before
-# the packet ahead of it has left (replace_*), and a complete table entry taken
-# at capture end and lost by a reset (held_*). The locked testbench runs case
+# the packet ahead of it has left (replace_*, keep_*), and a complete table
+# entry taken at capture end and lost by a reset (held_*). report_wait_* measure
+# the longest wait between two words of a report. The locked testbench runs case
 # files that tests/dsp_link_faults/gen_faults.py writes from the reference
 # model, with tests/dsp_link_faults/link_probe.sv as a second top. A case whose
 # event must fall on a given edge is run, measured and run again with its knob
@@ -171,22 +172,70 @@ settle_either() {  # case without its outcome
     esac
 }
 
-cases=(trunc_idle trunc_capture trunc_search trunc_result replace_reply replace_report
-       held_pn_ce1_new held_pn_ce2_new held_pn_ce3 held_offset_ce1_new held_offset_ce2_new held_offset_ce3)
-started=$(date +%s)
-for name in "${cases[@]}"; do
+# The estimator scans the peak list for 4P cycles and ends some 40 edges
+# before slp_corr_req, and the held report drains in about 4P cycles, so
+# releases up to 8P + 64 edges ahead leave report words for every part of the scan.
+pilots=$("$python" -c 'import json, sys; print(json.load(open(sys.argv[1]))["pilots"])' "$work/gen/report_wait.json")
+[[ $pilots =~ ^[0-9]+$ ]] || { fail "report_wait: no pilot count in $work/gen/report_wait.json"; finish; }
+offsets=()
+points=()
+for ((offset = 8; offset <= 8 * pilots + 64; offset += 8)); do
+    offsets+=("$offset")
+    points+=("report_wait_$offset")
+    cp "$work/gen/report_wait.txt" "$work/gen/report_wait_$offset.txt" || { fail "report_wait: cannot copy its case"; finish; }
+done
+anchor=${offsets[${#offsets[@]} / 2]}
+rest=()
+for name in "${points[@]}"; do
+    [[ $name != "report_wait_$anchor" ]] && rest+=("$name")
+done
+if ! "$python" -c 'import json, sys
+folder = sys.argv[1]
+for offset in sys.argv[2:]:
+    meta = json.load(open(folder + "/report_wait.json"))
+    meta["ready_before_corr"][1] = int(offset)
+    json.dump(meta, open("%s/report_wait_%s.json" % (folder, offset), "w"), indent=1)' "$work/gen" "${offsets[@]}"; then
+    fail "report_wait: release points not written"
+    finish
+fi
+
+launch() {  # case [knob values]
     while (( $(jobs -rp | wc -l) >= jobs )); do
         wait -n
     done
-    if [[ $name == held_*_ce3 ]]; then
-        settle_either "$name" > "$work/out/$name.txt" 2>&1 &
+    if [[ $1 == held_*_ce3 ]]; then
+        settle_either "$1" > "$work/out/$1.txt" 2>&1 &
     else
-        settle "$name" > "$work/out/$name.txt" 2>&1 &
+        settle "$@" > "$work/out/$1.txt" 2>&1 &
     fi
+}
+
+# the anchor point goes first, and the other points start from its calibrated knob
+cases=(report_wait_$anchor trunc_idle trunc_capture trunc_search trunc_result replace_reply replace_report
+       replace_report_on_result keep_report_before_result
+       held_pn_ce1_new held_pn_ce2_new held_pn_ce3 held_offset_ce1_new held_offset_ce2_new held_offset_ce3)
+started=$(date +%s)
+launch "${cases[0]}"
+anchor_job=$!
+for name in "${cases[@]:1}"; do
+    launch "$name"
 done
+wait "$anchor_job"
+
+release=$(sed -n "s/^knobs report_wait_$anchor RELEASE=//p" "$work/out/report_wait_$anchor.txt")
+if [[ -n $release ]]; then
+    for name in "${rest[@]}"; do
+        offset=${name#report_wait_}
+        launch "$name" "RELEASE=$((release + anchor - offset))"
+    done
+fi
 wait
 
-for name in "${cases[@]}"; do
+for name in "${cases[@]}" "${rest[@]}"; do
+    if [[ $name == report_wait_* && -z $release && $name != "report_wait_$anchor" ]]; then
+        fail "$name: not run, the anchor point report_wait_$anchor was not placed"
+        continue
+    fi
     out=$work/out/$name.txt
     if [[ ! -s $out ]]; then
         fail "$name: no result"
@@ -201,5 +250,43 @@ for name in "${cases[@]}"; do
     done < "$out"
     grep -q "^PASS \|^FAIL " "$out" || fail "$name: no check ran (output $out)"
 done
+
+logged() {  # case; the log of its checked run
+    sed -n "s/^log $1 //p" "$work/out/$1.txt" 2> /dev/null
+}
+
+on=$(logged replace_report_on_result)
+before=$(logged keep_report_before_result)
+if [[ -z $on || -z $before ]]; then
+    fail "replace_boundary: a boundary case has no checked run"
+else
+    line=$("$python" "$tests/check_faults.py" boundary "$work/gen/replace_report_on_result.json" "$on" \
+           "$work/gen/keep_report_before_result.json" "$before" 2>&1 | tail -n 1)
+    case $line in
+        "PASS "*) pass "${line#PASS }" ;;
+        "FAIL "*) fail "${line#FAIL }" ;;
+        *) fail "replace_boundary: not checked: $line" ;;
+    esac
+fi
+
+measured=()
+for name in "${points[@]}"; do
+    log=$(logged "$name")
+    [[ -n $log ]] && measured+=("$work/gen/$name.json" "$log")
+done
+if [[ ${#measured[@]} -ne $((2 * ${#points[@]})) ]]; then
+    missing=$(( ${#points[@]} - ${#measured[@]} / 2 ))
+    fail "report_wait: measurement not made, $missing of ${#points[@]} release points have no checked run"
+else
+    found=0
+    while IFS= read -r line; do
+        case $line in
+            "MEASURE "*) echo "$line" ;;
+            "PASS "*) pass "${line#PASS }"; found=1 ;;
+            "FAIL "*) fail "${line#FAIL }"; found=1 ;;
+        esac
+    done < <("$python" "$tests/check_faults.py" wait "${measured[@]}" 2>&1)
+    [[ $found -eq 1 ]] || fail "report_wait: the measurement printed no verdict"
+fi
 echo "dsp_link_faults: $design, $(( $(date +%s) - started )) s, logs in $work/logs"
 finish
