@@ -3,7 +3,8 @@
 # tools/dsp_link_faults.sh must fail, with its closing line, on a missing RTL
 # folder, on a PATH without the simulator, on RTL that does not build, on the
 # RTL before the mend (tests/dsp_link_faults/before_mend.patch, written by git
-# diff from the mend's commit) and on runs that exceed their time limit.
+# diff from the mend's commit), on RTL whose report reads wait for the whole
+# drift estimation and on runs that exceed their time limit.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -68,8 +69,9 @@ cp -r rtl "$work/before/"
 if patch -s -d "$work/before" -p1 < tests/dsp_link_faults/before_mend.patch; then
     expect_failure before_mend "^FAIL trunc_search" \
         env DSP_LINK_FAULTS_DIR="$work/before" tools/dsp_link_faults.sh "$work/before/rtl"
-    for name in trunc_search replace_reply replace_report held_pn_ce2_new held_offset_ce2_new; do
-        if grep -q "^FAIL $name" "$work/before_mend.log"; then
+    for name in trunc_search replace_reply replace_report replace_report_on_result replace_boundary \
+                held_pn_ce2_new held_offset_ce2_new; do
+        if grep -q "^FAIL $name:" "$work/before_mend.log"; then
             echo "PASS before_mend: $name fails"
             passed=$((passed + 1))
         else
@@ -77,8 +79,9 @@ if patch -s -d "$work/before" -p1 < tests/dsp_link_faults/before_mend.patch; the
             failed=$((failed + 1))
         fi
     done
-    for name in trunc_idle trunc_capture trunc_result held_pn_ce1_new held_offset_ce1_new; do
-        if grep -q "^FAIL $name" "$work/before_mend.log"; then
+    for name in trunc_idle trunc_capture trunc_result keep_report_before_result held_pn_ce1_new held_offset_ce1_new \
+                report_wait; do
+        if grep -q "^FAIL $name:" "$work/before_mend.log"; then
             echo "FAIL before_mend: side case $name fails (log $work/before_mend.log)"
             failed=$((failed + 1))
         else
@@ -91,8 +94,36 @@ else
     failed=$((failed + 1))
 fi
 
+# report reads held off from the end of the search to the result: the wait
+# between two report words exceeds 4P + 3
+mkdir -p "$work/slow_reads"
+cp -r rtl "$work/slow_reads/"
+sed -i 's/^\(  assign report_rd_gnt = report_rd_req & ~peak_wr_en & ~drift_peak_req\);$/\1 \& ~drift_clock_request;/' \
+    "$work/slow_reads/rtl/trammel_srch.sv"
+if grep -q "~drift_peak_req & ~drift_clock_request;" "$work/slow_reads/rtl/trammel_srch.sv"; then
+    expect_failure slow_reads "^FAIL report_wait: longest wait between two words of a report [0-9]+ cycles, bound 4P \+ 3" \
+        env DSP_LINK_FAULTS_DIR="$work/slow_reads" tools/dsp_link_faults.sh "$work/slow_reads/rtl"
+    if grep -q "^MEASURE report_wait_max " "$work/slow_reads.log"; then
+        echo "PASS slow_reads: $(grep -m 1 "^MEASURE" "$work/slow_reads.log")"
+        passed=$((passed + 1))
+    else
+        echo "FAIL slow_reads: no MEASURE line (log $work/slow_reads.log)"
+        failed=$((failed + 1))
+    fi
+else
+    echo "FAIL slow_reads: the report read grant of rtl/trammel_srch.sv was not found"
+    failed=$((failed + 1))
+fi
+
 expect_failure time_out "^FAIL [a-z_0-9]+: run 1 stopped after 0.1 s" \
     env DSP_LINK_FAULTS_DIR="$work/time_out" DSP_LINK_FAULTS_TIMEOUT=0.1 tools/dsp_link_faults.sh
+if grep -q "^FAIL report_wait: measurement not made" "$work/time_out.log"; then
+    echo "PASS time_out: $(grep -m 1 "^FAIL report_wait: measurement not made" "$work/time_out.log")"
+    passed=$((passed + 1))
+else
+    echo "FAIL time_out: the wait measurement did not fail when no run finished (log $work/time_out.log)"
+    failed=$((failed + 1))
+fi
 
 echo "dsp_link_faults_bad_input: $passed passed, $failed failed"
 [[ $failed -eq 0 && $passed -gt 0 ]]

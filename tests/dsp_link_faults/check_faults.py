@@ -9,6 +9,13 @@ check_faults.py taken CASE.json LOG
     edge on which it was offered
 check_faults.py check CASE.json LOG STATUS
     prints one PASS or FAIL line a check; STATUS is the simulator's exit code
+check_faults.py boundary ON.json ON_LOG BEFORE.json BEFORE_LOG
+    prints one line: whether a waiting report is replaced when the last word
+    ahead of it is taken on the result edge, and sent when it is taken one
+    edge before
+check_faults.py wait CASE.json LOG [CASE.json LOG ...]
+    prints the longest wait between two words of a report over the runs, as a
+    MEASURE line, and one line that checks it against 4P + 3 cycles
 
 A log that lacks an event that a check needs fails that check.
 """
@@ -62,7 +69,7 @@ class Run:
         return [(e, x) for e, x in self.items("in", after) if x.get("data") == data]
 
     def packets(self):
-        """dsp_out packets in order: (header edge, last edge, kind, words)."""
+        """dsp_out packets in order: (header edge, last edge, kind, words, edges)."""
         result = []
         current = None
         left = 0
@@ -81,11 +88,12 @@ class Run:
                     kind, left = "report:" + word[3:5], 128
                 else:
                     kind, left = "bad:" + word, 0
-                current = [edge, edge, kind, [word]]
+                current = [edge, edge, kind, [word], [edge]]
                 result.append(current)
             else:
                 current[1] = edge
                 current[3].append(word)
+                current[4].append(edge)
                 left -= 1
         return result
 
@@ -147,15 +155,77 @@ def measure(meta, run):
         deltas["READY_LEAD"] = run.nth("corr", n, "results") + lead - last_ready(run)
     if "DRAIN_LEAD" in knobs:
         n, lead = meta["last_word_after_corr"]
-        held = [p for p in run.packets() if p[3][0] == meta["held_header"]]
-        if not held or len(held[0][3]) != 129:
-            raise Unparsed("the held report %s is not sent whole" % meta["held_header"])
-        deltas["DRAIN_LEAD"] = run.nth("corr", n, "results") + lead - held[0][1]
+        deltas["DRAIN_LEAD"] = run.nth("corr", n, "results") + lead - held_report(run, meta)[1]
+    if "RELEASE" in knobs:
+        n, before = meta["ready_before_corr"]
+        deltas["RELEASE"] = run.nth("corr", n, "results") - before - last_ready(run)
     if "WAKE_LEAD" in knobs:
         capend, offer = held_offer(run, meta)
         deltas["WAKE_LEAD"] = offer - capend - meta["offer_after_capend"]
         deltas["RESET_LEAD"] = capend + meta["reset_after_capend"] - held_reset(run, capend)
     return deltas
+
+
+def status_lost(run):
+    status = [value for value in run.replies() if value.startswith("10=")]
+    if not status:
+        raise Unparsed("no STATUS reply")
+    return int(status[-1][3:], 16) >> 8 & 0xFF
+
+
+def sent_after_ready(run):
+    ready = last_ready(run)
+    return [p[2] for p in run.packets() if p[0] >= ready]
+
+
+def longest_wait(run):
+    """Longest run of cycles with dsp_out_valid low and dsp_out_ready high
+    between two words of one report: (cycles, packet kind, word number)."""
+    ready = last_ready(run)
+    falls = run.edges("out_ready_low", ready)
+    best = (0, "", 0)
+    for _, _, kind, _, edges in run.packets():
+        if not kind.startswith("report:"):
+            continue
+        for number in range(1, len(edges)):
+            early, late = edges[number - 1], edges[number]
+            if early < ready or any(early < fall < late for fall in falls):
+                continue
+            if late - early - 1 > best[0]:
+                best = (late - early - 1, kind, number)
+    return best
+
+
+def spans(values):
+    """8 16 24 40 as 8..24 every 8, 40"""
+    parts = []
+    start = 0
+    while start < len(values):
+        end = start
+        step = values[start + 1] - values[start] if start + 1 < len(values) else 0
+        while end + 1 < len(values) and values[end + 1] - values[end] == step:
+            end += 1
+        if end - start >= 2:
+            parts.append("%d..%d every %d" % (values[start], values[end], step))
+        else:
+            end = start
+            parts.append(str(values[start]))
+        start = end + 1
+    return ", ".join(parts)
+
+
+def relative(lead, n):
+    if lead == 0:
+        return "on the edge of result %d" % n
+    return "%d edge%s %s result %d" % (abs(lead), "" if abs(lead) == 1 else "s",
+                                       "after" if lead > 0 else "before", n)
+
+
+def held_report(run, meta):
+    held = [p for p in run.packets() if p[3][0] == meta["held_header"]]
+    if not held or len(held[0][3]) != 129:
+        raise Unparsed("the held report %s is not sent whole" % meta["held_header"])
+    return held[0]
 
 
 def word_taken_at_offer(run, meta):
@@ -187,8 +257,12 @@ def same(observed, expected):
     return False, "seen %s, expected %s" % (" ".join(observed) or "none", " ".join(expected) or "none")
 
 
+def finished(run):
+    return any(line in ("BENCH PASS", "BENCH FAIL") for line in run.lines) and bool(run.events)
+
+
 def check(name, meta, run, status):
-    out = Report(name, any(line in ("BENCH PASS", "BENCH FAIL") for line in run.lines) and bool(run.events))
+    out = Report(name, finished(run))
     family = meta["family"]
 
     def bench():
@@ -200,6 +274,28 @@ def check(name, meta, run, status):
         if errors:
             detail += "; " + " | ".join(errors[:3])
         return False, detail
+
+    # one line for each release point of the wait sweep
+    if family == "wait":
+        n, before = meta["ready_before_corr"]
+
+        def point():
+            problems = []
+            lead = run.nth("corr", n, "results") - last_ready(run)
+            if lead != before:
+                problems.append("dsp_out_ready rises %d edges before result %d" % (lead, n))
+            for what, (ok, detail) in (("bench", bench()),
+                                       ("report headers", same(run.report_headers(), meta["reports"])),
+                                       ("packets", same(sent_after_ready(run), meta["packets"]))):
+                if not ok:
+                    problems.append("%s: %s" % (what, detail))
+            held_report(run, meta)
+            wait, kind, number = longest_wait(run)
+            return not problems, "; ".join(problems) or \
+                "longest wait %d cycles, before word %d of %s" % (wait, number, kind)
+        out.check("dsp_out_ready high %d edges before result %d, the bench's expectations met, packets in order"
+                  % (before, n), point)
+        return
 
     out.check("the bench's expectations from the model all met", bench)
     out.check("register replies in order", lambda: same(run.replies(), meta["replies"]))
@@ -279,23 +375,16 @@ def check(name, meta, run, status):
 
             def drain_placed():
                 corr = run.nth("corr", n, "results")
-                held = [p for p in run.packets() if p[3][0] == meta["held_header"]]
-                if not held or len(held[0][3]) != 129:
-                    raise Unparsed("the held report is not sent whole")
-                return held[0][1] - corr == lead, \
-                    "its last word taken %d edges after result %d" % (held[0][1] - corr, n)
-            out.check("held report's last word taken %d edges after result %d" % (lead, n), drain_placed)
+                last = held_report(run, meta)[1]
+                return last - corr == lead, "its last word taken %s" % relative(last - corr, n)
+            out.check("held report's last word taken %s" % relative(lead, n), drain_placed)
 
         def order():
-            ready = last_ready(run)
-            return same([p[2] for p in run.packets() if p[0] >= ready], meta["packets"])
+            return same(sent_after_ready(run), meta["packets"])
         out.check("packets sent once dsp_out_ready is high", order)
 
         def lost():
-            status = [value for value in run.replies() if value.startswith("10=")]
-            if not status:
-                raise Unparsed("no STATUS reply")
-            seen = int(status[-1][3:], 16) >> 8 & 0xFF
+            seen = status_lost(run)
             return seen == meta["status_lost"], "lost_reports %d, expected %d" % (seen, meta["status_lost"])
         out.check("lost_reports in STATUS", lost)
 
@@ -342,7 +431,77 @@ def check(name, meta, run, status):
                   % meta["reset_after_capend"], reset_placed)
 
 
+def boundary(on_meta, on_run, before_meta, before_run):
+    out = Report("replace_boundary", finished(on_run) and finished(before_run))
+
+    def outcome(meta, run):
+        n, _ = meta["last_word_after_corr"]
+        placed = held_report(run, meta)[1] - run.nth("corr", n, "results")
+        return placed, meta["waiting"] in sent_after_ready(run), status_lost(run)
+
+    def contrast():
+        on = outcome(on_meta, on_run)
+        before = outcome(before_meta, before_run)
+        ok = on[0] == 0 and before[0] == -1 and not on[1] and before[1] and on[2] == before[2] + 1
+        text = []
+        for placed, sent, lost in (on, before):
+            text.append("last word %s: %s %s, lost_reports %d" % (
+                relative(placed, on_meta["last_word_after_corr"][0]), on_meta["waiting"],
+                "sent" if sent else "replaced", lost))
+        return ok, "; ".join(text)
+    out.check("the waiting report is replaced up to the edge that takes the last word ahead of it", contrast)
+
+
+def wait(pairs):
+    problems = []
+    points = []
+    pilots = None
+    for meta_path, log_path in pairs:
+        with open(meta_path) as handle:
+            meta = json.load(handle)
+        run = Run(log_path)
+        n, before = meta["ready_before_corr"]
+        pilots = meta["pilots"]
+        try:
+            if not finished(run):
+                raise Unparsed("the run did not reach the bench's verdict")
+            lead = run.nth("corr", n, "results") - last_ready(run)
+            if lead != before:
+                raise Unparsed("dsp_out_ready rises %d edges before result %d" % (lead, n))
+            held_report(run, meta)
+            points.append((before,) + longest_wait(run))
+        except Unparsed as error:
+            problems.append("offset %d: %s" % (before, error))
+    out = Report("report_wait", True)
+    if pilots is None:
+        out.line(False, "no release point ran")
+        return
+    bound = 4 * pilots + 3
+    if problems or not points:
+        out.line(False, "measurement not made: %s" % ("; ".join(problems) or "no points"))
+        return
+    longest = max(point[1] for point in points)
+    offsets = sorted(point[0] for point in points)
+    at = sorted(point[0] for point in points if point[1] == longest)
+    print("MEASURE report_wait_max %d cycles (%d pilots, release offsets %s edges before slp_corr_req, "
+          "longest at %s)" % (longest, pilots, spans(offsets), spans(at)))
+    _, _, kind, number = [point for point in points if point[1] == longest][0]
+    out.line(0 < longest <= bound,
+             "longest wait between two words of a report %d cycles, bound 4P + 3 = %d (before word %d of %s)"
+             % (longest, bound, number, kind))
+
+
 def main():
+    if len(sys.argv) >= 6 and sys.argv[1] == "boundary":
+        runs = [(json.load(open(sys.argv[n])), Run(sys.argv[n + 1])) for n in (2, 4)]
+        try:
+            boundary(runs[0][0], runs[0][1], runs[1][0], runs[1][1])
+        except (KeyError, ValueError) as error:
+            print("FAIL replace_boundary: case facts not read (%s)" % error)
+        return
+    if len(sys.argv) >= 4 and sys.argv[1] == "wait" and len(sys.argv) % 2 == 0:
+        wait(list(zip(sys.argv[2::2], sys.argv[3::2])))
+        return
     if len(sys.argv) < 4 or sys.argv[1] not in ("measure", "taken", "check"):
         sys.exit(__doc__)
     mode, meta_path, log_path = sys.argv[1:4]

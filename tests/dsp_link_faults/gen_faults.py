@@ -184,8 +184,13 @@ def replaced_behind_reply():
     return s
 
 
-def replaced_behind_report():
-    s = Case("replace_report", 2202)
+def replaced_behind_report(name, seed, after):
+    """Report 2's last word is taken the given number of edges after search 4
+    raises slp_corr_req. The report event falls on that same edge, because the
+    estimator's finish state raises slp_corr_req once the previous acknowledge
+    is low, which the bench ensures long before."""
+    replaced = after >= 0
+    s = Case(name, seed)
     s.command("limit", 400000)
     count = 11
     bases = report_setup(s, count, 4)
@@ -200,21 +205,60 @@ def replaced_behind_report():
     s.fact("held_before_corr", 3)
     s.command("wait_capture")
     s.command("wait_corr")
-    # report 3 waits behind it, and search 4 replaces it
-    s.search_expected(bases[2], count, report=False)
+
+    # report 3 waits behind it, and search 4 replaces it unless it has left the wait
+    s.search_expected(bases[2], count, report=not replaced)
     s.command("wait_capture")
     s.command("wait_corr")
-    s.lost_reports += 2
+    s.lost_reports += 2 if replaced else 1
     s.search_expected(bases[3], count)
     s.command("wait_capture")
-    # report 2's last word is taken two edges after search 4 raises slp_corr_req
-    s.fact("last_word_after_corr", [4, 2])
-    s.fact("packets", ["report:02", "report:04", "reply:10"])
-    s.fact("status_lost", 2)
-    s.command("idle", s.knob("DRAIN_LEAD", 1200))
+    s.fact("last_word_after_corr", [4, after])
+    s.fact("waiting", "report:03")
+    s.fact("packets", ["report:02", "report:04", "reply:10"] if replaced
+           else ["report:02", "report:03", "report:04", "reply:10"])
+    s.fact("status_lost", s.lost_reports)
+    s.command("idle", s.knob("DRAIN_LEAD", 1198 + after))
     s.command("out_ready", 1)
     s.command("wait_corr")
     s.finish()
+    s.register_read(tm.REG_STATUS)
+    s.finish()
+    return s
+
+
+# longest wait between two words of a report
+
+def report_wait():
+    """Report 1 is held at its header while search 2 runs. dsp_out_ready rises
+    a knob number of edges before search 2 raises slp_corr_req, and the runner
+    moves that point over the drift estimator's scan of the peak list."""
+    s = Case("report_wait", 2301)
+    s.command("limit", 200000)
+    count = 13
+    pilots, paths = gc.realistic_pilots(s.rng, count)
+    gc.standard_setup(s, pilots)
+    base = s.capture(paths, 4.0, count)
+
+    s.command("out_ready", 0)
+    s.fact("family", "wait")
+    result = s.search_expected(base, count)
+    assert len(result.pilots) == 32
+    s.fact("pilots", len(result.pilots))
+    s.fact("held_header", s.meta["reports"][-1])
+    s.command("wait_capture")
+    s.command("wait_corr")
+
+    # search 2 writes the other half of the peak list, so report 1 loses no entry
+    s.search_expected(base, count)
+    s.command("wait_capture")
+    s.fact("ready_before_corr", [2, 64])
+    s.command("idle", s.knob("RELEASE", 16600))
+    s.command("out_ready", 1)
+    s.command("wait_corr")
+    s.finish()
+    s.fact("packets", ["report:01", "report:02", "reply:10"])
+    s.fact("status_lost", 0)
     s.register_read(tm.REG_STATUS)
     s.finish()
     return s
@@ -314,7 +358,9 @@ def main():
         sys.exit("usage: gen_faults.py FOLDER")
     folder = sys.argv[1]
     cases = [truncation(state, 1100 + n) for n, state in enumerate(("idle", "capture", "search", "result"))]
-    cases += [replaced_behind_reply(), replaced_behind_report()]
+    cases += [replaced_behind_reply(), replaced_behind_report("replace_report", 2202, 2),
+              replaced_behind_report("replace_report_on_result", 2202, 0),
+              replaced_behind_report("keep_report_before_result", 2202, -1), report_wait()]
     for kind in ("pn", "offset"):
         for lead in (1, 2, 3):
             outcomes = ("new",) if lead <= 2 else ("new", "old")

@@ -74,6 +74,8 @@ module link_probe;
       $display("PROBE out_valid edge %0d data %08h", edge_number, out_data);
     if (out_ready && !last_out_ready)
       $display("PROBE out_ready edge %0d", edge_number);
+    if (!out_ready && last_out_ready)
+      $display("PROBE out_ready_low edge %0d", edge_number);
     if (out_valid && out_ready)
       $display("PROBE out edge %0d data %08h", edge_number, out_data);
 
