@@ -98,7 +98,7 @@ grep -v '^u_freq_comb\.u_gate_part\s' "$expected" > "$work/no_part.tsv"
 check gate_not_expected "$good" "$work/no_part.tsv"
 expect gate_not_expected 1 $? "u_freq_comb.u_gate_part"
 
-sed 's/^\(u_pnstate\.u_gate_dout\t32\t\)1$/\10/' "$expected" > "$work/unknown.tsv"
+sed 's/^\(u_pnstate\.u_gate_dout\t32\t\)5$/\10/' "$expected" > "$work/unknown.tsv"
 check unknown_edges "$good" "$work/unknown.tsv"
 expect unknown_edges 1 $? "u_pnstate.u_gate_dout"
 

@@ -41,7 +41,9 @@ module drift_est_rate_tb;
 
   drift_est dut (
     .clk            (clk),
+    .clk_free       (clk),
     .rst_n          (rst_n),
+    .rst_table_n    (rst_n),
     .wake_accept    (1'b0),
     .search_done    (search_done),
     .search_half    (search_half),

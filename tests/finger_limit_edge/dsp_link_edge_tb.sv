@@ -43,6 +43,7 @@ module dsp_link_edge_tb;
   dsp_link dut (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .rst_table_n         (rst_n),
     .scan_en             (1'b0),
     .dsp_in_data         (dsp_in_data),
     .dsp_in_valid        (dsp_in_valid),
