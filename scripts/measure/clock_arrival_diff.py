@@ -54,7 +54,7 @@ def main():
             sources[side] = f"table {table}" if table else f"{layout} (parasitics {parasitics}, constraints {args.sdc})"
             side_args = argparse.Namespace(layout=layout, arrivals=table, parasitics=parasitics, sdc=args.sdc,
                                            work=str(Path(args.work) / side), timeout=args.timeout,
-                                           threads=args.threads)
+                                           threads=args.threads, corner="slow")
             tables[side] = {(kind, pin): entry for kind, pins in arrivals.measure(side_args).items()
                             for pin, entry in pins.items()}
         missing = sorted(tables["start"].keys() - tables["final"].keys())
