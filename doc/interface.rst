@@ -119,19 +119,19 @@ Ports
      - 8
      - scan chain outputs
 
-The valid/ready ports follow the usual rule: once ``fa_valid`` or ``dsp_out_valid`` is high, it stays high and the data stays unchanged until the word is taken. The block never waits for ``dsp_in_valid`` to be taken back, and ``dsp_in_ready`` may fall while ``dsp_in_valid`` is high. ``dsp_in_ready``, ``fa_valid`` and ``dsp_out_valid`` are flip-flop outputs, and ``fa_ready`` and ``dsp_out_ready`` drive only the select of an output register stage.
+The valid/ready ports follow the usual rule: once ``fa_valid`` or ``dsp_out_valid`` is high, it stays high and the data stays unchanged until the word is taken. The block never waits for ``dsp_in_valid`` to be taken back, and ``dsp_in_ready`` may fall while ``dsp_in_valid`` is high. ``dsp_in_ready``, ``fa_valid`` and ``dsp_out_valid`` are flip-flop outputs, and ``fa_ready`` and ``dsp_out_ready`` drive only the select of an output register stage. The block takes at most one word every second edge: ``dsp_in_ready`` is low in the cycle after each word that it takes.
 
 Sample bus
 ----------
 
 A bus word carries four consecutive samples of each antenna at chip x8. Sample ``j`` (0 is the oldest) of antenna ``a`` lies at bits ``[48a + 12j + 11 : 48a + 12j]``, with I in the upper six bits and Q in the lower six, both two's complement. At the nominal rate a word arrives every 48 cycles, but the block takes a word in any cycle in which ``rx_in_valid`` is high.
 
-``rx_out_data`` and ``rx_out_valid`` repeat ``rx_in_data`` and ``rx_in_valid`` exactly two edges later, whatever the block is doing. Both stages are reset with the block, so ``rx_out_valid`` is low while the block is in reset and words that arrive then are not passed on.
+``rx_out_data`` and ``rx_out_valid`` repeat ``rx_in_data`` and ``rx_in_valid`` exactly two edges later, whatever the block is doing. Both stages are reset with the block, so ``rx_out_valid`` is low while the block is in reset, and words sampled up to the second edge after ``rst_n`` rises are not passed on.
 
 Sleep-controller handshakes
 ---------------------------
 
-``slp_wake_req`` and ``slp_corr_ack`` are asynchronous and pass through two-flop synchronizers, so the block sees a change two or three edges after it occurs. Both handshakes are four-phase. The outputs ``slp_corr_timing``, ``slp_corr_bin`` and ``slp_corr_found`` are registers that do not change while ``slp_corr_req`` is high.
+``slp_wake_req`` and ``slp_corr_ack`` are asynchronous and pass through two-flop synchronizers, so the block sees a change two or three edges after it occurs. Both handshakes are four-phase. The outputs ``slp_corr_timing``, ``slp_corr_bin`` and ``slp_corr_found`` are registers that do not change while ``slp_corr_req`` is high. While ``slp_corr_req`` is low their values carry no meaning.
 
 Wake
 ~~~~
@@ -143,6 +143,7 @@ Accepting a wake has these effects, all on the edge that raises ``slp_wake_ack``
 - a capture starts, and any capture or search in progress is abandoned (see `Wake during capture or search`_);
 - if ``slp_corr_req`` is high it falls, ``slp_corr_found`` is cleared, and ``slp_corr_timing`` and ``slp_corr_bin`` are cleared;
 - a result that the drift estimator is still computing is discarded, and can raise neither ``slp_corr_req`` nor ``fa_valid``;
+- a result that waits for the acknowledge of the previous result is discarded, and never raises ``slp_corr_req``;
 - finger assignment words not yet presented on ``fa_data`` are discarded. A word already presented stays until it is taken.
 
 Result
@@ -182,7 +183,9 @@ Search timing
 
 Capture takes the first word sampled from ``rx_in_data`` with ``rx_in_valid`` high on or after the edge that raises ``slp_wake_ack``, and the 4,095 words that follow. The wake count is the number of edges from the edge that raises ``slp_wake_ack`` to the edge that samples the first captured word (0 to 47 at the nominal rate of 117.96 MHz and 0 to 63 at that of 157.29 MHz, held at 255 if it would be larger). The wake count and its field of ``RESULT`` stay in cycles at either rate.
 
-The drift deadline counts edges from the edge that samples the last (4,096th) captured word at ``rx_in_data`` to the edge that raises ``slp_corr_req``. It is at most 22,000 cycles in every case: a search starts as soon as the last snapshot word is written, whatever the DSP link, ``fa_ready`` or a table-write packet are doing, and nothing between capture end and ``slp_corr_req`` waits on them. The count assumes that the sleep controller has lowered the acknowledge of the previous result, since only an acknowledge that is still high delays ``slp_corr_req``.
+Capture end is the edge that samples the last (4,096th) captured word at ``rx_in_data``. The search starts on the fourth edge after capture end, and on that edge it copies the registers that it uses (see `Table writes and searches`_). A wake accepted on or before that edge restarts the capture, and a wake accepted later aborts the search.
+
+The drift deadline counts edges from capture end to the edge that raises ``slp_corr_req``. It is at most 22,000 cycles in every case: a search starts as soon as the last snapshot word is written, whatever the DSP link, ``fa_ready`` or a table-write packet are doing, and nothing between capture end and ``slp_corr_req`` waits on them. The count assumes that the sleep controller has lowered the acknowledge of the previous result, since only an acknowledge that is still high delays ``slp_corr_req``. Within the deadline, the length of a search is free.
 
 The 157.29 MHz grade
 ~~~~~~~~~~~~~~~~~~~~
@@ -194,7 +197,7 @@ The drift estimator subtracts the wake count at the rate that ``CLOCK_RATE`` nam
 Finger assignments
 ------------------
 
-After a completed search, the block sends one finger assignment word on ``fa_data`` for each of the fingers, the strongest paths at or above the threshold (see Search arithmetic, Fingers), strongest first. If ``FINGER_LIMIT`` was 0 when the search started, it sends every finger, up to four. If it was 1 to 3, it sends at most that many, the strongest ones, so a search with fewer fingers than the limit sends all of them. The last word that a search sends has bit 45 set. A search with no path at or above the threshold sends none. The words do not wait for ``slp_corr_req`` or its acknowledge, and nothing else waits for them.
+After a completed search, the block sends one finger assignment word on ``fa_data`` for each of the fingers, the strongest paths at or above the threshold (see Search arithmetic, Fingers), strongest first. If ``FINGER_LIMIT`` was 0 when the search started, it sends every finger, up to four. If it was 1 to 3, it sends at most that many, the strongest ones, so a search with fewer fingers than the limit sends all of them. The last word of a search's list has bit 45 set. When a wake discards the rest of the list, no word of that search carries it. A search with no path at or above the threshold sends none. The words do not wait for ``slp_corr_req`` or its acknowledge, and nothing else waits for them.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +257,7 @@ Packets from the DSP
 
 A header is malformed when its marker is not ``0xA5``, its type is none of the above, a bit that must be zero is set, or a table write runs past the end of its table (64 offset-list entries, 512 PN-state entries). A malformed header is taken and discarded alone, the ``bad_packets`` counter is incremented, and the next word is taken as a header. The block cannot tell data words from headers, so a DSP that sends more data words than its header announced will have each surplus word judged as a header.
 
-A packet is truncated when, between two of its words, ``dsp_in_ready`` is high and ``dsp_in_valid`` low for more than ``PKT_TIMEOUT`` cycles. The packet is then closed, the ``truncated_packets`` counter is incremented, and the next word is taken as a header. Table entries whose words all arrived are written, and a partly received entry is not. A register write whose data word does not arrive is not made.
+A packet is truncated when, between two of its words, ``dsp_in_ready`` is high and ``dsp_in_valid`` low for more than ``PKT_TIMEOUT`` cycles. The packet is then closed, the ``truncated_packets`` counter is incremented, and the next word is taken as a header. The count runs in every state of the block, and stops only while a table-write packet is held (see below). A hold starts the count again. Table entries whose words all arrived are written, and a partly received entry is not. A register write whose data word does not arrive is not made.
 
 Table writes and searches
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,9 +266,9 @@ The offset list and the PN-state table are read by the search, so table writes a
 
 - A table-write packet whose header arrives while the block is idle (no capture, search or result computation in progress) is written as its words arrive, also when a wake is accepted before the packet ends.
 - A table-write packet whose header arrives while the block is not idle is held: its header is taken, and ``dsp_in_ready`` stays low until the block is next idle.
-- A table-write packet that is still open at capture end is held from capture end until the block is next idle. The search runs on the tables as they stand, and its report has the ``tables_open`` flag set.
+- A table-write packet that is still open at capture end is held from the second edge after capture end until the block is next idle. An entry whose last word is taken on or before the first edge after capture end is written before the search reads the tables. ``dsp_in_ready`` falls on the third edge after capture end, and an entry completed by a word taken on the second or third edge waits, with the rest of the packet, until the block is next idle. The search runs on the tables as they stand when it starts, and its report has the ``tables_open`` flag set.
 
-A held packet cannot time out. Register packets are never held. A write to ``THRESHOLD``, ``PHASE_STEP``, ``ENERGY_SHIFT`` or ``FINGER_LIMIT`` (and ``CLOCK_RATE`` in the 157.29 MHz grade) during a search takes effect at the next search, because the search copies these registers when it starts. A write made on the edge at which a search starts is not in that search's copy. A read returns the register as written, not the copy. A register read whose header is taken while the reply of the previous read has not yet been sent waits: ``dsp_in_ready`` stays low after its header until that reply has been sent, and the words after it wait with it.
+A held packet cannot time out. Register packets are never held. A register write is made on the edge after the one that takes its data word. A write to ``THRESHOLD``, ``PHASE_STEP``, ``ENERGY_SHIFT`` or ``FINGER_LIMIT`` (and ``CLOCK_RATE`` in the 157.29 MHz grade) during a search takes effect at the next search, because the search copies these registers when it starts. A write made on the edge at which a search starts is not in that search's copy, so a data word taken on the second edge after capture end is in the copy and one taken on the third is not. A read returns the register as written, not the copy. A register read whose header is taken while the reply of the previous read has not yet been sent waits: ``dsp_in_ready`` stays low after its header until that reply has been sent, and the words after it wait with it.
 
 Packets to the DSP
 ~~~~~~~~~~~~~~~~~~
@@ -287,9 +290,11 @@ Packets to the DSP
      - 19:12 search number, 11:6 pilots searched, 5 aborted, 4 ``tables_open``, 3 found, 2:0 zero
      - exactly 128 entry words
 
-Packets leave whole and in the order in which they became ready. When a reply and a report become ready together, the reply goes first. A search report becomes ready when the result computation of its search ends, when a wake cancels that computation, or when a wake aborts the search. Its found flag is ``slp_corr_found`` of that search, and is 0 when the search was aborted or its result cancelled. At most one report waits behind the packet being sent. A search that ends while a report is already waiting replaces the waiting report, and the replaced report is counted in ``lost_reports``.
+Packets leave whole and in the order in which they became ready. When a reply and a report become ready together, the reply goes first. A search report becomes ready when the result computation of its search ends, when a wake cancels that computation, or when a wake aborts the search. Its found flag is ``slp_corr_found`` of that search, and is 0 when the search was aborted or its result cancelled. At most one report waits behind the packet being sent. A search that ends while a report is already waiting replaces the waiting report, and the replaced report is counted in ``lost_reports``. A waiting report can be replaced up to the edge on which the last word of the packet ahead of it is taken, that edge included, and leaves the wait on the next edge.
 
 A report always holds 128 entry words, the peak-list half of its search in order: entry ``4s + r`` is rank ``r`` of the ``s``-th searched pilot. Entries of pilots that were not searched (``s`` at or above the pilots-searched count) are empty words.
+
+A report's entries are read from the peak list after the peak tracker's writes and the drift estimator's reads of a later search, so ``dsp_out_valid`` can be low between the words of a report that is still being sent when that search runs. The peak tracker writes for four cycles at the end of each pilot. After a search of P pilots the estimator reads the peak list for 4P cycles, so ``dsp_out_valid`` can be low for at most 4P + 3 cycles (131 at 32 pilots), the three being the edges from a read to ``dsp_out_data``. The longest wait measured at 32 pilots is 128 cycles (Verification, DSP link and table writes across a reset).
 
 .. list-table::
    :header-rows: 1
@@ -395,9 +400,9 @@ Reset
 
 ``rst_n`` resets the whole block. While the block is in reset, and until the second edge after ``rst_n`` rises, ``dsp_in_ready``, ``dsp_out_valid``, ``fa_valid``, ``rx_out_valid``, ``slp_wake_ack`` and ``slp_corr_req`` are low, so no port accepts or offers a transfer. Reset ends any capture, search, report or packet in progress. The registers return to their reset values, the counters to zero, and the search number to zero.
 
-The memories keep their contents through reset. The offset list and the PN-state table therefore need not be written again, except for entries of a table-write packet that the reset cut short, which must be sent again. Their contents after power-up are unknown, so both must be written before the first wake. The snapshot, energy memories and peak list are rewritten by the next capture and search.
+The memories keep their contents through reset. The offset list and the PN-state table therefore need not be written again, except for entries of a table-write packet that the reset cut short, which must be sent again. An entry whose words have all been taken is written even when ``rst_n`` falls before its write, also while it is held during a search, within three edges of ``rst_n`` falling. No input of these two memories changes inside a cycle when ``rst_n`` falls. Their contents after power-up are unknown, so both must be written before the first wake. The snapshot, energy memories and peak list are rewritten by the next capture and search.
 
-A reset of the sleep controller alone is described under Sleep-controller handshakes. A reset of the DSP alone appears to the block as a packet that stops (truncated after ``PKT_TIMEOUT``) and as ``dsp_out_ready`` held low. A report in progress then resumes when ``dsp_out_ready`` rises again. The paging demodulator's reset appears as ``fa_ready`` held low.
+A reset of the sleep controller alone is described under Sleep-controller handshakes. A reset of the DSP alone appears to the block as a packet that stops (truncated after ``PKT_TIMEOUT``) and as ``dsp_out_ready`` held low. A report in progress then resumes when ``dsp_out_ready`` rises again. A DSP that has lost count of the words of a packet in progress resets the block. The paging demodulator's reset appears as ``fa_ready`` held low.
 
 Requests on one resource
 ------------------------
@@ -409,7 +414,7 @@ Requests on one resource
    * - requests that meet
      - outcome
    * - offset-list or PN-state write against a search's read of the same entry
-     - never meet: writes are held from capture end until the block is next idle, and the search reads the table as it stood at capture end
+     - never meet: writes are held from the second edge after capture end until the block is next idle, and the search reads the tables as they stand when it starts
    * - report read against a peak-list write of the same half
      - the entries read before the write are sent, the rest as lost entries
    * - report read against the drift estimator's or peak tracker's access to the peak list
@@ -420,5 +425,7 @@ Requests on one resource
      - takes effect at the next search
    * - reply against report on ``dsp_out``
      - whole packets in the order they became ready, the reply first when both became ready together
+   * - ``STATUS`` write against a counter event on the edge of the write
+     - the event is counted after the clear
    * - ``rst_n`` in any state
      - everything stops, and the ports stay idle until the second edge after ``rst_n`` rises

@@ -23,7 +23,7 @@ The capture unit counts the cycles from the accepted wake to the first captured 
 Search
 ~~~~~~
 
-The search starts on the cycle after the last snapshot write. The search sequencer takes the flagged entries of the offset list in list order, at most 32 of them. For each pilot it reads one PN-state entry, seeds the PN generator and runs four rounds of 16 lanes. Lane ``l`` of round ``r`` correlates position ``16r + l`` of the pilot's 64 half-chip positions over 1,024 chips at 8 chips a cycle, so a round takes 128 cycles plus 2 cycles of fill.
+The search starts on the cycle after the last snapshot write. The search sequencer takes the flagged entries of the offset list in list order, at most 32 of them. For each pilot it reads one PN-state entry, seeds the PN generator and runs four rounds of 16 lanes. Lane ``l`` of round ``r`` correlates position ``16r + l`` of the pilot's 64 half-chip positions over 1,024 chips at 8 chips a cycle, so a round takes 129 cycles, one fill line and 128 compute lines.
 
 The snapshot words of a round are read once, 128 bits at a time from one address of all four banks, and shared by all lanes through a 256-bit sample window. All lanes use one PN sequence and differ only in the samples of the window that they take. A window starts on an 8-chip boundary, so each lane's slice of the window is fixed wiring. Every lane delivers a 64-chip segment sum (I and Q) every 8 cycles.
 
@@ -211,6 +211,8 @@ Clocks, resets and test
 The block has one clock domain, ``clk``. The sleep controller runs on an asynchronous 32.768 kHz clock, and its two inputs (``slp_wake_req``, ``slp_corr_ack``) enter only through ``sync_2ff`` two-flop synchronizers. The outputs to the sleep controller are registers, and the result registers are held stable while ``slp_corr_req`` is high.
 
 ``rst_n`` resets the whole block. It is asserted asynchronously and released through ``reset_sync``, a two-flop reset synchronizer. The port behaviour during and after reset is given in Interface, Reset. The memories keep their contents through reset.
+
+The registers that drive the offset list and the PN-state table take a reset of their own, which ``reset_sync`` makes from ``rst_n`` through three flops without a clear, so it is asserted and released on clock edges, three edges after ``rst_n``. These are the table-write slot and its request in the DSP link, the search's offset and PN-state read enables, and the drift estimator's offset request and address. Every input of the two memories therefore comes from registers that change only on a clock edge, and a table entry whose words have all been taken is written in the edges between ``rst_n`` falling and this reset, since the block's own reset has already cleared the search reads and the freeze that held it. ``make table-ports`` checks the first point on the RTL, and the second is tested through the ports (Verification).
 
 Full scan uses the scan flops of the PDK. They are swapped in after the floorplan and stitched by location after the first global placement into 8 chains of about equal length, from ``scan_in[7:0]`` to ``scan_out[7:0]``. ``scan_en`` selects shift. ``test_mode`` bypasses the reset synchronizer, so that reset is controlled from ``rst_n`` during test, and opens the test enable of the three unit clock gates.
 
@@ -589,8 +591,8 @@ Figures
    * - ``u_gate_peak``
      - peak tracker, drift estimator
      - the array's enable, or the drift estimator's clock request
-     - ``N + f0 + w0 + 42 + 4P + 2F + 36``
-     - 16,729
+     - ``N + f0 + w0 + 42 + 4P + 2F + 37``
+     - 16,730
    * - ``u_snap_capture.u_gate_sample``
      - sample byte and index
      - bus word taken
@@ -727,20 +729,20 @@ Figures
      - ``4P + 4P``
      - 256
 
-Every figure is exact, and the check demands each one exactly. The run's length is not a figure. It depends on the testbench's pacing of the DSP link and was 214,785 edges. Every gate must see the same number of edges, and every figure must lie below it.
+Every figure is exact, and the check demands each one exactly. The run's length is not a figure. It depends on the testbench's pacing of the DSP link and is 214,786 edges. Every gate must see the same number of edges, and every figure must lie below it.
 
 The event counts need no comment. The others follow from the register stages of the RTL:
 
 - Capture gate. The gate passes the accepting edge and every edge up to the one at which the last bus word enters register stage 1, ``29 + 48 x 4,095`` edges later. Four more follow: the edge that takes the word, and one edge each for sample valid, the last snapshot write with capture end, and search start.
 - Array gate. Its enable is a register loaded with search start or search busy, so it opens one edge after search start and closes one edge after busy falls. It passes ``8 + f0 + w0`` edges before the first line (the scan of the offset list to its first flagged entry, the PN-state read and ``w0`` generator steps), the ``N`` lines, and 34 edges after the last line. Of these, 32 take the last line through the window, the dump, the combiner's second squarer pass and the peak tracker to the pilot's last peak write, one counts the pilot in ``pilots_done``, and one ends the search.
-- Peak gate. The drift estimator keeps its clock request from search done until its last finger word is taken. After search done it scans ``4P`` peak-list entries in ``4P + 3`` edges, spends 28 edges from PICK to the timing result (four energy steps, the set-up and load, the timing step and two divisions of ten edges), reads ``F`` offset entries in ``F + 3`` edges, spends one edge in FINISH and ``F + 1`` edges sending the finger words. These add ``4P + 2F + 36`` edges to the array gate's.
+- Peak gate. The drift estimator keeps its clock request from search done until its last finger word is taken. After search done it scans ``4P`` peak-list entries in ``4P + 3`` edges, spends 28 edges from PICK to the timing result (four energy steps, the set-up and load, the timing step and two divisions of ten edges), reads ``F`` offset entries in ``F + 4`` edges (one to register the first request, then one a read and two for the last read's data), spends one edge in FINISH and ``F + 1`` edges sending the finger words. These add ``4P + 2F + 37`` edges to the array gate's.
 - Search controller's current pilot. At 16 lanes ``gap_cnt`` stays at zero, so the enable is high at every issued line. Only the first pilot switch falls on an edge without an active pilot. Every later switch falls on the last line of the previous pilot, because the next pilot is ready within about 80 edges of the switch before, against the 516 edges of a pilot.
 - Segment chain. A dump opens the gate for itself and the eight edges of its shift out. Dumps follow every eight lines within a pilot, and the fill line and the first seven compute lines of a round cover the eight edges after the last dump of the round before, so the gate stays open for ``N`` edges in one stretch, from the first dump to eight edges after the last.
 - Send slots and output word. Every word of a reply or a report takes the slot at the allocation pointer once, and the pointer steps from slot 0 after reset. With ``dsp_out_ready`` high throughout, each word waits at the pop pointer for exactly one edge.
 - Offset list. A flagged entry is captured two edges after its read, when the reads of the two entries after it are already made, and the scan reads those two again for the next pilot. The scan thus reads entries 0 to ``fL + 2`` once and two entries a second time for each pilot, and the drift estimator adds ``F`` reads for the fingers.
 - Energy memories. The drift estimator reads the early and late word of the strongest path's bin, here +1, so only ``u_energy2`` reads.
 
-The enable of each SRAM read register's gate (``read_q``) has no reset, so the first edge of the run finds it unknown, and the four-state simulation passes an unknown clock edge there. The check demands exactly one such edge at each of the ten SRAM gates and none at the other 27.
+The enable of each SRAM read register's gate (``read_q``) has no reset, so the first edge of the run finds it unknown, and the four-state simulation passes an unknown clock edge there. The offset list's and the PN-state table's requests come from registers that the table reset clears on the fourth edge, so these two gates pass five unknown edges. The check demands exactly five such edges at these two gates, one at each of the other eight SRAM gates and none at the other 27.
 
 ``make gate-activity`` runs the workload in the simulator with a counting module bound to every ``clock_gate`` (``tests/gate_activity/``), and ``scripts/gate_activity.py`` compares each count with ``tests/gate_activity/expected.tsv``. The check fails on any gate off its figure, on a gate missing from the measurement or the table, and on a line it cannot read, and it cannot pass a run that crashed, ran out of time, was cut short or failed the testbench. ``make test-gate-activity`` holds every gate's enable high, then only ``u_corr_array.u_gate_acc`` (the surviving mutant of the lane sums' enable), and breaks the counts and the table, and each case must fail on the gates at fault.
 
@@ -793,7 +795,7 @@ The ports are placed as follows:
 
 The eastern third of the south edge is kept free of macros, and the other south pins sit at its west end, so that revision B can place ``rx_out_data`` and ``rx_out_valid`` there in the same order, beside the frozen stage 2 registers. The pin order of every edge is a committed file.
 
-The block grid has Metal1 rails, Metal5 stripes (over the macros too, crossing their Metal4 supply pins) and TopMetal1 stripes, which are the block's supply pins. Signals are routed on Metal1 to Metal5. Nothing is drawn on TopMetal2, which belongs to the top. Static IR drop is at most 3% per rail.
+The block grid has Metal1 rails, Metal5 stripes over the SRAMs only (crossing their Metal4 supply pins) and TopMetal1 stripes, which are the block's supply pins. Signals are routed on Metal1 to Metal5. Nothing is drawn on TopMetal2, which belongs to the top. Static IR drop is at most 3% per rail.
 
 Spare cells
 ~~~~~~~~~~~
@@ -938,7 +940,7 @@ where ``d`` is the delay from the pin to the first flop, ``t_su`` the flop's set
 
 The constraints bound ``d`` tighter, to 3.0 ns from the clock edge at the port (``set_max_delay 3.0 -ignore_clock_latency`` with an input delay of 0 against ``clk`` itself), which leaves the path 3.0 - 0.33 = 2.67 ns with the flop's setup. The bound is a choice, not a figure that the interface derives: it keeps each first flop beside its pin, with the port buffer as the only cell between them, so that the net that a synchronizer samples stays short. It is the same at both grades, because the sleep controller and its handshakes are, and it lies well inside the interface's limit at both.
 
-Up to release 1.4 the input delay of these inputs counted from the registers' mean clock arrival, so the 3.0 ns held the tree's insertion too (about 2.0 ns at the slow corner) and left the path about 0.6 ns. The shift constraints also timed the two requests' hold against that arrival, which gave each a hold delay cell of about 0.32 ns at the fast corner, and release 1.4's worst setup path (+0.035 ns) was ``slp_corr_ack`` through that cell. The 157.29 MHz grade's deeper tree (about 2.35 ns) left 0.2 ns, and run r14.3 missed the bound by 0.026 ns. The delay cells were asked for by the hold repair in ``shift`` at the fast corner: hold at the D pins of the two synchronizers' first flops (-0.073 and -0.071 ns before repair) and removal at the reset synchronizer's clear (-0.055 ns). None of these checks stands for a real case. While shifting every scan flop takes its scan input, and the kit's Liberty puts no condition on its D checks, so the timer checks the unused D pins anyway. In test mode ``rst_n`` clears every flop directly, so the tester holds it high for the whole shift. From release 1.5 the bound counts from the port in every configuration, ``shift`` leaves the two requests' hold unchecked, as ``func`` does, and holds ``rst_n`` high by case analysis. ``rst_n``'s recovery and removal stay checked in ``func``.
+Up to release 1.4 the input delay of these inputs counted from the registers' mean clock arrival, so the 3.0 ns held the tree's insertion too (about 2.0 ns at the slow corner) and left the path about 0.6 ns. The shift constraints also timed the two requests' hold against that arrival, which gave each a hold delay cell of about 0.32 ns at the fast corner, and release 1.4's worst setup path (+0.035 ns) was ``slp_corr_ack`` through that cell. The 157.29 MHz grade's deeper tree (about 2.35 ns) left 0.2 ns, and run r14.3 missed the bound by 0.026 ns. The delay cells were asked for by the hold repair in ``shift`` at the fast corner: hold at the D pins of the two synchronizers' first flops (-0.073 and -0.071 ns before repair) and removal at the reset synchronizer's clear (-0.055 ns). None of these checks stands for a real case. While shifting every scan flop takes its scan input, and the kit's Liberty puts no condition on its D checks, so the timer checks the unused D pins anyway. In test mode ``rst_n`` clears every flop directly, so the tester holds it high for the whole shift. From release 1.5 the bound counts from the port in every configuration, ``shift`` leaves the two requests' hold unchecked, as ``func`` does, and holds ``rst_n`` high by case analysis. In ``func`` the 3.0 ns maximum delay bounds ``rst_n`` with the two requests in place of a recovery check, and its hold check, with removal, is left out as theirs is.
 
 Sizes and margins
 -----------------
@@ -985,16 +987,16 @@ The correction must reach the south pins within 22,000 cycles of capture end, be
 
 .. code-block:: text
 
-   32 pilots x 4 rounds x 130 cycles + about 200 cycles = 16,840 cycles
+   32 pilots x 4 rounds x 129 cycles + about 220 cycles = 16,730 cycles
 
-where the 200 cycles cover the end of the last round and the drift result. This leaves 5,160 cycles (23%) of margin, from which the few cycles between the last captured word at the pins and the last snapshot write are also taken. The testbench counts every completed search from capture end to the rising edge of ``slp_corr_req``, and each run prints ``FIGURE drift_cycles N`` once, with its largest count.
+where the 220 cycles cover the four edges from capture end to the search start, the end of the last round and the drift result. This leaves 5,270 cycles (24%) of margin. The testbench counts every completed search from capture end to the rising edge of ``slp_corr_req``, and each run prints ``FIGURE drift_cycles N`` once, with its largest count.
 
 Lane count
 ~~~~~~~~~~
 
 ``LANES`` is a parameter of ``trammel_srch``, and the RTL accepts 14 to 20. Round ``r`` of a pilot starts at position ``LANES x r``, the sample window shifts by that start modulo 16 samples, and lanes past position 63 are masked. A pilot thus takes 64 / ``LANES`` rounds, rounded up, and the results at the ports are the same for every value.
 
-With 14 or 15 lanes a pilot takes five rounds, and a search about 32 x 5 x 130 + 200 = 21,000 cycles, which is 95% of the deadline. With 16 to 20 lanes it takes four rounds. Only 16 lanes fill four rounds on 8-chip boundaries with no window shift, and each lane beyond 16 adds about 750 cells that buy no search time. ``LANES`` therefore stays 16, which is the value at which the deadline is measured. A first synthesis count away from 32,000 cells corrects the planned size and not the lane count. The other values are built and run once by a short testbench run outside sign-off.
+With 14 or 15 lanes a pilot takes five rounds, and a search about 32 x 5 x 129 + 220 = 20,860 cycles, which is 95% of the deadline. With 16 to 20 lanes it takes four rounds. Only 16 lanes fill four rounds on 8-chip boundaries with no window shift, and each lane beyond 16 adds about 750 cells that buy no search time. ``LANES`` therefore stays 16, which is the value at which the deadline is measured. A first synthesis count away from 32,000 cells corrects the planned size and not the lane count. The other values are built and run once by a short testbench run outside sign-off.
 
 Sign-off level
 --------------
@@ -1159,7 +1161,7 @@ The branch of the early macros starts at their centroid like the first. A branch
 Pipeline
 ~~~~~~~~
 
-With both leads in place the same RTL met at the tree: the repair, no longer held back by the reads, took the register-to-register paths from -0.41 ns to +0.13 ns by sizing and restructuring (run r14.2), and the routed layout of run r14.3 met setup everywhere but at the sleep-controller ports. The routed register paths then moved by up to 0.25 ns against the global route's estimate from one layout to the next (runs r14.3 and r14.4), so the repairs after the tree keep 0.25 ns in hand at this grade, and the routed layout is repaired in place below 0.05 ns (``flow/route_repair.tcl``, run r14.5). No unit gets a pipeline stage, so the grade adds no cycle to a search, the drift deadline keeps the margin derived in `Drift deadline`_ (16,840 cycles planned, 16,732 measured, against 22,000), and the bench's cycle counts are release 1.4's. The peak tracker's insertion stays within one cycle, and the pass-through keeps exactly two register stages.
+With both leads in place the same RTL met at the tree: the repair, no longer held back by the reads, took the register-to-register paths from -0.41 ns to +0.13 ns by sizing and restructuring (run r14.2), and the routed layout of run r14.3 met setup everywhere but at the sleep-controller ports. The routed register paths then moved by up to 0.25 ns against the global route's estimate from one layout to the next (runs r14.3 and r14.4), so the repairs after the tree keep 0.25 ns in hand at this grade, and the routed layout is repaired in place below 0.05 ns (``flow/route_repair.tcl``, run r14.5). No unit gets a pipeline stage, so the grade adds no cycle to a search, the drift deadline keeps the margin derived in `Drift deadline`_, and the bench's cycle counts are those of revision A at 117.96 MHz. The peak tracker's insertion stays within one cycle, and the pass-through keeps exactly two register stages.
 
 Should a later RTL change lengthen a path beyond what the repair reaches, the first stages to add are, in this order: a register between the rotation's products and their sums in the combiner (one cycle more per segment pair, 64 in a search), and one between the despreaders and the accumulator of each lane (one cycle more per round, 128 in a search).
 

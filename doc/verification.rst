@@ -397,6 +397,27 @@ The three configurations draw the same 30 and 20 mutants, with one exception in 
 
 Mutant 11 of release 1.4 holds the correlator lane sums' gate enable (``u_corr_array.u_gate_acc``) at 1. The lane accumulators then load at every edge instead of at each group. Outside a group the despread input holds its last sum, so the accumulators take values that no output reads: within a round the groups of a segment come on consecutive edges, and the first group of each segment loads the accumulator afresh (``acc_first``) before the segment's sum is dumped. The mutant therefore changes no port and survives the testbench, which sees only ports. ``make gate-activity`` catches it: the gate passes all 214,785 edges of the workload against its figure of 16,384, and ``make test-gate-activity`` runs that case.
 
+DSP link and table writes across a reset
+----------------------------------------
+
+After release 1.5 the RTL was mended for four faults of the DSP link (run record r15): a register packet that paused during a search was never truncated, a waiting report moved behind the packet ahead before that packet had been taken and could no longer be replaced, a complete table entry held at capture end was lost by a reset, and the enables and addresses of the offset list and the PN-state table could change inside a cycle when ``rst_n`` fell. The locked testbench cannot take cases for them, so they are tested beside it.
+
+``tools/dsp_link_faults.sh`` (``make dsp-link-faults``, in CI) runs the locked testbench on case files that ``tests/dsp_link_faults/gen_faults.py`` writes from the reference model, with ``tests/dsp_link_faults/link_probe.sv`` as a second top that prints the ports' events by edge. A case whose event must fall on a given edge is run, measured and run again with its timing moved until it does, and ``tests/dsp_link_faults/check_faults.py`` checks the last run. The cases are:
+
+- ``trunc_search``: ``PKT_TIMEOUT`` 40, a register-write header taken 200 edges after capture end and a pause of 200 cycles. The packet is truncated (a word after 40 idle cycles is still data, one after 41 is a header), ``truncated_packets`` is 1, ``THRESHOLD`` keeps its value, and an ``ID`` read and a ``STATUS`` read are answered in order. The same pause while idle, capturing and with a result waiting for its acknowledge is truncated the same way.
+- ``replace_reply``: a reply held by ``dsp_out_ready`` low while three searches end, and ``dsp_out_ready`` high 100 edges after the last result. The reply is followed by the last report alone, and ``lost_reports`` is 2.
+- ``replace_report``: a report held while a second search ends, and released so that its last word is taken two edges after the third search raises ``slp_corr_req``. The held report is followed by the third, the second is replaced, and ``lost_reports`` counts it. ``replace_report_on_result`` takes the last word on the edge that raises ``slp_corr_req``, with the same outcome, and ``keep_report_before_result`` one edge before it, where the second report is sent and ``lost_reports`` is one lower. The report event falls on the edge that raises ``slp_corr_req`` when the previous acknowledge is low.
+- ``report_wait``: a report held at its header while a search of 32 pilots runs, with ``dsp_out_ready`` rising 8 to 320 edges before that search's ``slp_corr_req`` in steps of 8, so that the report drains while the drift estimator reads the peak list. The check measures the longest run of cycles with ``dsp_out_valid`` low between two words of a report while ``dsp_out_ready`` is high, and passes when it is above 0 and at most 4P + 3. It measures 128 cycles, from every release point from 168 to 288 edges.
+- ``held_pn`` and ``held_offset``: a PN-state or offset-list entry whose last word is taken on the first, second or third edge after capture end, then ``rst_n`` low for three cycles during the search and no table written again. The next search gives the model's result, fingers and report for the new entry.
+
+The suite has 147 checks. On the RTL before the mend 28 of them fail, each in its fault's own cases and the boundary check among them, and the side cases pass. ``make test-dsp-link-faults`` runs that RTL (``tests/dsp_link_faults/before_mend.patch``), a copy whose report reads also wait for the whole estimate (the wait check alone fails, at 174 cycles), a missing RTL folder, no simulator, RTL that does not build and a time-out, and each must fail (22 of 22 as expected).
+
+``scripts/table_ports.sh`` (``make table-ports``, in CI) elaborates the RTL with Yosys, flattened and with the kit's cells and SRAMs as black boxes, and traces every input of ``u_offsets`` and ``u_pnstate`` but the clock back through combinational cells. The trace must end on constants, on registers without an asynchronous reset, set or load, or on ``scan_en``. On the RTL before the mend it finds 8 pins fed by asynchronously reset registers. ``make test-table-ports`` shows it failing on a combinational write request, an asynchronously reset read enable, RTL that does not elaborate, a missing folder, a missing Yosys, a missing instance and ``scan_en`` left off the list (8 of 8 as expected).
+
+The proofs follow the RTL. ``dsp_take_hold`` holds the table reset low with ``rst_n`` in its first cycle and adds, as an invariant, that the registered write request equals the slot and the freeze. ``table_write_grant`` starts from an empty table synchronizer, as after ``rst_n`` has been low for three edges, and adds the synchronizers' fill and the registered requests as invariants. Both pass, with the other two (``make prove-survivors``). ``make equivalence-units`` compares the search controller and the DSP link with release 1.3's units after the same mend (``tests/equivalence/release13_mend.patch``), so it keeps proving that release 1.4's gates change nothing.
+
+The drift estimator's offset request is now a register, which adds one cycle to every search with a finger. The ten runs pass in the sign-off command and in the simulator with the RTL's assertions, each with a drift count one higher than release 1.5's (workload 16,729, phase 608, paths 2,163, resets 2,174, handshake 16,733, backpressure 16,726, pilots 16,728, dsp 2,172, rxbus 2,174, finger_limit 2,174 cycles). The mutants of the sign-off command leave survivors 11, 23 and 101, as in release 1.5.
+
 Revision B
 ----------
 
@@ -426,6 +447,10 @@ Known weaknesses
 - A gate held open by a fault changes power alone, so the testbench does not see it (26 of the 37 gates pass it held open). ``make gate-activity`` sees each of them in the workload; a gate that opens too often only in a state that the workload never reaches is not seen.
 - The locked testbench runs the 157.29 MHz grade at ``CLOCK_RATE`` = 0 only, so the sign-off command's coverage and mutants of that grade do not reach the 128-cycle branch; ``make clock-rate`` tests it outside sign-off.
 - No cover counts the three cases of design review E3 (an edge that the read register's gate stops after a write to the same macro, a reset in the cycle after a read, a read in the first cycle after reset), because the testbench is locked. The assertion was checked in the ten runs, and whether those cases occurred there is not known.
+- A word taken on the last edge before ``rst_n`` falls is still in the DSP link's input register, which the reset clears, so an entry that this word completes is lost although the DSP saw it taken. The window is one cycle, and no test reaches it.
+- A register whose input changes near the edge at which ``rst_n`` falls can take either value on that edge, as with any asynchronous assertion. ``make table-ports`` shows only that no input of the two table memories changes between edges. It reads the RTL, and the netlists are tied to it by the equivalence proofs.
+- The wait between the words of a report is measured in one setting only: one seed, 32 pilots, ``fa_ready`` high and the acknowledge low. The RTL before the mend meets the bound too, so the check's failure is shown only on a constructed fault.
+- The DSP link fault cases check that a table entry survived a reset through the next search's result, fingers and report, not by reading the memory.
 - The savings of the power plan's fixes were measured one run after another on fresh layouts (run r13.2), so each step also carries the clock tree builder's variation between layouts: a first set of the same steps gave 0.63 and 1.08 mW where the table gives 1.69 and 0.22 mW for P3 and P4. The total from the fold to all four fixes agreed within 0.3 mW.
 - The finger words of successive searches are checked as one queue. Every search of the ``finger_limit`` case uses the same snapshot, so a word is tied to its search only by its index and the last-word flag.
 - The patch derivation finds the nets of a difference on simulated values and keeps them only where the SAT solver proves the result for every input, so a difference whose every form misses a rare input (an address match of 32 bits, say) is built from its registers instead. No check of the project's own proves the changed layouts against the patched RTL; sign-off's equiv and rtl checks do.
