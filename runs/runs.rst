@@ -557,3 +557,63 @@ Each row is a run that decided something. Slack is at the slow corner (1.08 V, 1
      - \-
      - \-
      - `r14 <r14_release15.rst>`_
+   * - r15.1
+     - a5d1051 to c1aed52
+     - the DSP link mend and its tests: fault cases through the ports (28 of 147 checks fail before the mend, 147 pass after), table port check (8 pins fail before, 28 pass after), proofs 4 of 4, unit proofs 6 of 6, bench drift counts +1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r15 <r15_dsp_link.rst>`_
+   * - r15.2
+     - a5d1051 (RTL)
+     - layouts of A, B and the grade from the mended RTL with release 1.5's flow
+     - +0.326 / \- / +0.088 (route repair)
+     - 0.00
+     - +0.057 / \- / +0.083
+     - none
+     - 0
+     - \-
+     - `r15 <r15_dsp_link.rst>`_
+   * - r15.3
+     - 0f0845f (tree)
+     - first sign-off: every check of the three passes but the record of release 1.5's figures; eco-check-signoff stopped on the arrival script's corner (fixed in ad600d2)
+     - +0.141 / +0.143 / +0.106 (sign-off)
+     - 0.00
+     - +0.092 / +0.092 / +0.094
+     - none
+     - 0
+     - 864,699 / 864,699 / 882,056
+     - `r15 <r15_dsp_link.rst>`_
+   * - r15.4
+     - c1aed52 (tree)
+     - record runs: SIGNOFF PASS on A (29 checks), B (30) and the grade (29), figures into runs/signoff.csv (fa8e0bf)
+     - +0.141 / +0.143 / +0.106 (sign-off)
+     - 0.00
+     - +0.092 / +0.092 / +0.094
+     - none
+     - 0
+     - 864,699 / 864,699 / 882,056
+     - `r15 <r15_dsp_link.rst>`_
+   * - r15.5
+     - fa8e0bf
+     - release run from a clean clone: SIGNOFF PASS with ``--release`` on A (30 checks), B (31) and the grade (30), 20 of 20 steps, 95 minutes; A and B 12.645 and 12.643 mW, grade 16.944 mW
+     - +0.141 / +0.143 / +0.106 (sign-off)
+     - 0.00
+     - +0.092 / +0.092 / +0.094
+     - none
+     - 0
+     - 864,699 / 864,699 / 882,056
+     - `r15 <r15_dsp_link.rst>`_
+   * - r15.6
+     - fa8e0bf
+     - hand-off views of the three configurations checked in the release checkout (0 failed, 351 of 351 pins), release sums, power windows, CI (30 passed at 3465e46)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r15 <r15_dsp_link.rst>`_
