@@ -1,6 +1,249 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 is commit fa8e0bf. It mends four faults of the DSP link and the table-write path, which broke rules of Interface in every configuration, and lays out revision A, revision B (the same ECO on A) and the 157.29 MHz grade again with release 1.5's flow, constraints and limits (run record r15):
+
+- A register packet that paused during a search was never truncated, because the pause timer was held from capture end until the block was next idle. Only a held table packet stops the count now (Interface, Packets from the DSP).
+- A waiting report moved into the send sequencer as soon as the last word of the packet ahead had a send slot, so a later search could not replace it. It now waits until the packet ahead has been taken (Interface, Packets to the DSP).
+- A complete table entry held at capture end was lost by a reset. The table-write slot now takes a reset that falls on a clock edge three edges after ``rst_n``, so the entry is written first (Interface, Reset).
+- The enables and addresses of the offset list and the PN-state table could change inside a cycle when ``rst_n`` fell. They now come from registers on that reset, which ``make table-ports`` checks (Specification, Clocks and resets).
+
+The registered offset request of the drift estimator adds one cycle to every search with a finger: the largest drift count is 16,733 cycles against 16,732. Ports, registers, packets, outline, pins, SRAM places and sign-off limits are release 1.5's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - sign-off configuration
+     - verdict
+   * - A, 117.96 MHz
+     - ``signoff/trammel_srch.toml``
+     - SIGNOFF PASS with ``--release`` (30 checks, run r15.5); SIGNOFF PASS (record run r15.4)
+   * - B, 117.96 MHz, ECO on A
+     - ``signoff/trammel_srch_revb.toml``
+     - SIGNOFF PASS with ``--release`` (31 checks, run r15.5); SIGNOFF PASS (record run r15.4)
+   * - A, 157.29 MHz grade
+     - ``signoff/trammel_srch_fast.toml``
+     - SIGNOFF PASS with ``--release`` (30 checks, run r15.5); SIGNOFF PASS (record run r15.4)
+
+Figures
+~~~~~~~
+
+From the release run r15.5 at fa8e0bf, beside release 1.5 (r14.8). Timing is sign-off's, with extracted parasitics, 5% OCV, 0.25 ns setup and 0.05 ns hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.5, A
+     - 1.6, A
+     - 1.6, B
+     - 1.5, grade
+     - 1.6, grade
+   * - setup, func, slow / typical / fast (ns)
+     - +0.829 / +2.659 / +2.824
+     - +0.141 / +2.509 / +2.705
+     - +0.143 / +1.609 / +2.395
+     - +0.176 / +1.766 / +2.371
+     - +0.106 / +1.817 / +2.409
+   * - worst setup path, func, slow
+     - ``u_drift_est.entry_pos`` to ``u_energy0``'s address
+     - ``u_drift_est.entry_bin`` to ``u_drift_est.late[15]``
+     - the same
+     - ``u_pn_gen.run_i[6]`` to lane 12's ``sum_i_q[7]``
+     - ``u_corr_array.win_b[17]`` to lane 5's ``sum_q_q[7]``
+   * - hold, func, slow / typical / fast (ns)
+     - +0.256 / +0.135 / +0.058
+     - +0.288 / +0.167 / +0.092
+     - +0.288 / +0.167 / +0.092
+     - +0.323 / +0.185 / +0.098
+     - +0.313 / +0.183 / +0.094
+   * - reset recovery and removal, func, slow (ns)
+     - +1.156 / +0.384
+     - +1.175 / +0.965
+     - +1.159 / +0.976
+     - +1.911 / +0.346
+     - +1.045 / +0.927
+   * - workload power (mW)
+     - 12.540
+     - 12.645
+     - 12.643
+     - 17.202
+     - 16.944
+   * - capture and search windows (mW, ``make power-windows``, run r15.6)
+     - 7.476, 78.015
+     - 7.689, 76.847
+     - 7.687, 76.847
+     - 10.406, 105.06
+     - 10.244, 103.69
+   * - clock, registers, logic, SRAMs (mW)
+     - 4.62, 6.54, 1.28, 0.11
+     - 4.65, 6.57, 1.32, 0.11
+     - the same
+     - 6.41, 8.78, 1.88, 0.14
+     - 6.15, 8.78, 1.87, 0.14
+   * - logic cells (sign-off count); synthesized cells
+     - 35,711; 36,779
+     - 35,679; 36,675
+     - the same
+     - 36,548; 37,285
+     - 36,703; 37,459
+   * - routed standard-cell area; utilization
+     - 871,106 um2; 53.76%
+     - 864,699 um2; 53.56%
+     - the same
+     - 883,150 um2; 54.15%
+     - 882,056 um2; 54.11%
+   * - wire length
+     - 2,817,580 um
+     - 2,834,693 um
+     - 2,810,939 um
+     - 2,900,790 um
+     - 2,843,883 um
+   * - static IR drop
+     - 0.036%
+     - 0.069% (0.82 mV)
+     - 0.068%
+     - 0.081%
+     - 0.065% (0.78 mV)
+   * - function: bench, mutants, coverage
+     - 10 of 10; 28 of 30 and 19 of 20; 99.3% and 98.6%
+     - 10 of 10; 28 of 30 and 19 of 20; 99.34% and 98.40%
+     - the same RTL
+     - 10 of 10 at 6.357 ns; 28 of 30 and 18 of 20; 99.25% and 98.38%
+     - 10 of 10 at 6.357 ns; 28 of 30 and 18 of 20; 99.26% and 98.18%
+   * - largest drift count (cycles)
+     - 16,732
+     - 16,733
+     - 16,733
+     - 16,732
+     - 16,733
+   * - DRC (kit's main rules, sign-off), LVS, antennas
+     - 0 markers, clean, 0 violations
+     - the same
+     - the same
+     - the same
+     - the same
+   * - ECO of revision B against A (``make eco-check-signoff``)
+     - \-
+     - \-
+     - 97 moved, 0 added, removed or resized; 0 of 1,408 clock cells and 0 of 1,409 clock nets changed; largest clock difference +8.0 ps
+     - \-
+     - \-
+
+A's and B's worst setup path is now the drift estimator's energy read into ``late``, a path that the mend does not touch, at +0.14 ns where release 1.5's layout had +0.83 ns on A. The mend's registers add little: the table reset's three flops, the write request and the estimator's registered offset request and address (ten flops). The rest of each difference is the layout flow's variation from one netlist to the next.
+
+Path classes
+~~~~~~~~~~~~
+
+``make paths``, ``make paths-revb`` and ``make paths-fast`` on the release run's sign-off parasitics: the worst setup path of each class at the slow corner and the worst hold path at the fast corner (ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - 1.5, A
+     - 1.6, A
+     - 1.6, B
+     - 1.5, grade
+     - 1.6, grade
+   * - register to register
+     - +0.872 / +0.064
+     - +0.141 / +0.092
+     - +0.143 / +0.092
+     - +0.176 / +0.098
+     - +0.106 / +0.094
+   * - register to clock gate
+     - +2.852 / +0.290
+     - +2.236 / +0.318
+     - +2.263 / +0.318
+     - +0.982 / +0.333
+     - +1.428 / +0.294
+   * - SRAM read
+     - +1.685 / +1.379
+     - +1.621 / +1.429
+     - +1.621 / +1.429
+     - +0.194 / +1.463
+     - +0.176 / +1.437
+   * - SRAM write
+     - +0.829 / +0.058
+     - +1.395 / +0.110
+     - +1.396 / +0.110
+     - +0.448 / +0.136
+     - +0.368 / +0.102
+   * - reset recovery and removal
+     - +1.156 / +0.384
+     - +1.175 / +0.339
+     - +1.159 / +0.343
+     - +1.911 / +0.346
+     - +1.045 / +0.308
+   * - sample bus inputs, outputs
+     - +2.609 / +0.148, +1.712 / +0.342
+     - +1.995 / +0.118, +1.592 / +0.339
+     - +1.995 / +0.119, +1.470 / +0.247
+     - +1.390 / +0.113, +1.476 / +0.188
+     - +0.862 / +0.140, +1.229 / +0.197
+   * - ``fa`` ports
+     - +1.466 / +0.130
+     - +1.209 / +0.135
+     - +1.207 / +0.135
+     - +0.992 / +0.180
+     - +1.050 / +0.189
+   * - DSP inputs, outputs
+     - +1.500 / +0.141, +3.379 / +0.297 (3.4 ns)
+     - +1.195 / +0.223, +2.910 / +0.291 (3.4 ns)
+     - +0.194 / +0.223, +2.114 / +0.291 (4.4 and 4.2 ns)
+     - +0.685 / +0.235, +1.951 / +0.336 (2.55 ns)
+     - +0.733 / +0.180, +2.009 / +0.355 (2.55 ns)
+   * - sleep-controller ports
+     - +2.386 / not timed
+     - +2.268 / not timed
+     - +2.265 / not timed
+     - +2.154 / not timed
+     - +2.285 / not timed
+   * - scan ports
+     - +1.338 / +0.204
+     - +1.836 / +0.202
+     - +1.818 / +0.201
+     - +1.202 / +0.188
+     - +1.328 / +0.158
+
+Revision B's DSP input margin (+0.194 ns, ``dsp_out_ready`` to the send queue's count at its 4.4 ns budget) is the smallest port figure; it was +0.503 ns in release 1.5's layout.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+At the slow corner (``make measure``, ``make measure-fast``, flow extraction) revision A's macros lead the registers' mean clock arrival by 0.607 to 0.672 ns, and the grade's 512-word macros by 1.273 to 1.302 ns and its other six by 0.683 to 0.716 ns. At the fast corner on sign-off's parasitics (``make sram-lead-fast``) the grade's leads are 0.530 to 0.539 ns and 0.281 to 0.291 ns.
+
+Bench
+~~~~~
+
+The ten runs of the locked testbench give the results of release 1.5. The count of cycles from capture end to the result of every search with a finger is one higher, because the drift estimator registers its offset request, and the largest count of each run rose by one. The largest, 16,733 cycles, is 5,267 cycles inside the drift deadline of 22,000.
+
+What changed from release 1.5, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL: the four faults above, in ``dsp_link``, ``search_ctrl``, ``drift_est``, ``reset_sync`` and the top level.
+- Tests: ``make dsp-link-faults`` (the faults through the ports, the report replacement at its boundary and the wait between report words, 147 checks) and ``make table-ports`` (the table memories' inputs on the RTL), both in CI with their bad-input tests. The survivor proofs, the unit proofs' reference (release 1.3's units with the same mend), the unit benches of the drift estimator and the DSP link, and the gate activity figures follow the RTL (Verification, DSP link and table writes across a reset).
+- ``scripts/measure/clock_arrival_diff.py`` names its corner, which ``make eco-check-signoff`` had lacked since db47752.
+- Interface and Specification: capture end and the edges of a search and a table hold, and the other sentences that the review of the two documents asked for.
+
+Open or not run at this release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A word taken on the last edge before ``rst_n`` falls is still in the DSP link's input register, which the reset clears, so an entry that it completes is lost although the DSP saw it taken (Verification, Known weaknesses).
+- The metal-only change flow (``make change``, ``eco/finger_limit`` and the spare-cell ECO scripts) runs on release 1.4's bases, from commit 7b08102's layouts, and was not tried on release 1.5's or 1.6's.
+- The kit's full DRC and antenna decks did not run on release 1.6's layouts (they ran on release 1.5's revision B and grade, r14.9).
+- The open items of release 1.5 stand: the grade's 128-cycle branch outside sign-off's bench, the cell count above the requirements' estimate (``signoff/pending``), no fill, no partial metal areas in the abstract, and the spare flops on the free clock.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.6: a clean checkout of fa8e0bf and ``make signoff SIGNOFF_FLAGS=--release`` (8 threads for the layouts), then ``make handoff-a handoff-b handoff-fast``. ``runs/release_sums/1.6.sha256`` records the sums of the final DEF, netlist and database of all three, and ``make rebuild-release RELEASE=1.6 COMMIT=fa8e0bf RELEASE_TARGETS="layout layout-revb layout-fast"`` rebuilds them from that commit.
+
 Release 1.5
 -----------
 

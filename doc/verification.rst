@@ -400,7 +400,7 @@ Mutant 11 of release 1.4 holds the correlator lane sums' gate enable (``u_corr_a
 DSP link and table writes across a reset
 ----------------------------------------
 
-After release 1.5 the RTL was mended for four faults of the DSP link (run record r15): a register packet that paused during a search was never truncated, a waiting report moved behind the packet ahead before that packet had been taken and could no longer be replaced, a complete table entry held at capture end was lost by a reset, and the enables and addresses of the offset list and the PN-state table could change inside a cycle when ``rst_n`` fell. The locked testbench cannot take cases for them, so they are tested beside it.
+Four rules of Interface are tested beside the locked testbench, which cannot take cases for them: a register packet that pauses during a search is truncated, a waiting report can be replaced until the packet ahead of it has been taken, a table entry whose words have all been taken survives a reset, and no input of the offset list or the PN-state table changes inside a cycle when ``rst_n`` falls. The RTL of release 1.5 and earlier broke all four (run record r15).
 
 ``tools/dsp_link_faults.sh`` (``make dsp-link-faults``, in CI) runs the locked testbench on case files that ``tests/dsp_link_faults/gen_faults.py`` writes from the reference model, with ``tests/dsp_link_faults/link_probe.sv`` as a second top that prints the ports' events by edge. A case whose event must fall on a given edge is run, measured and run again with its timing moved until it does, and ``tests/dsp_link_faults/check_faults.py`` checks the last run. The cases are:
 
@@ -416,7 +416,7 @@ The suite has 147 checks. On the RTL before the mend 28 of them fail, each in it
 
 The proofs follow the RTL. ``dsp_take_hold`` holds the table reset low with ``rst_n`` in its first cycle and adds, as an invariant, that the registered write request equals the slot and the freeze. ``table_write_grant`` starts from an empty table synchronizer, as after ``rst_n`` has been low for three edges, and adds the synchronizers' fill and the registered requests as invariants. Both pass, with the other two (``make prove-survivors``). ``make equivalence-units`` compares the search controller and the DSP link with release 1.3's units after the same mend (``tests/equivalence/release13_mend.patch``), so it keeps proving that release 1.4's gates change nothing.
 
-The drift estimator's offset request is now a register, which adds one cycle to every search with a finger. The ten runs pass in the sign-off command and in the simulator with the RTL's assertions, each with a drift count one higher than release 1.5's (workload 16,729, phase 608, paths 2,163, resets 2,174, handshake 16,733, backpressure 16,726, pilots 16,728, dsp 2,172, rxbus 2,174, finger_limit 2,174 cycles). The mutants of the sign-off command leave survivors 11, 23 and 101, as in release 1.5.
+The drift estimator's offset request is a register, which adds one cycle to every search with a finger against release 1.5. The ten runs pass in the sign-off command and in the simulator with the RTL's assertions, each with a drift count one higher than release 1.5's (workload 16,729, phase 608, paths 2,163, resets 2,174, handshake 16,733, backpressure 16,726, pilots 16,728, dsp 2,172, rxbus 2,174, finger_limit 2,174 cycles). The mutants of the sign-off command leave survivors 11, 23 and 101, as in release 1.5.
 
 Revision B
 ----------
