@@ -450,7 +450,8 @@ Known weaknesses
 - A word taken on the last edge before ``rst_n`` falls is still in the DSP link's input register, which the reset clears, so an entry that this word completes is lost although the DSP saw it taken. The window is one cycle, and no test reaches it.
 - A register whose input changes near the edge at which ``rst_n`` falls can take either value on that edge, as with any asynchronous assertion. ``make table-ports`` shows only that no input of the two table memories changes between edges. It reads the RTL, and the netlists are tied to it by the equivalence proofs.
 - The wait between the words of a report is measured in one setting only: one seed, 32 pilots, ``fa_ready`` high and the acknowledge low. The RTL before the mend meets the bound too, so the check's failure is shown only on a constructed fault.
-- The DSP link fault cases check that a table entry survived a reset through the next search's result, fingers and report, not by reading the memory.
+- The DSP link fault cases check that a table entry survived a reset through the next search's result, fingers and report, not by reading the memory. The truncation is seen at the ports only: a word after 40 idle cycles is taken as data and one after 41 as a header. In the offset-list case the entry's first word arrives during the capture, not while idle.
+- The report wait sweep covers 8 to 320 edges before ``slp_corr_req``, a window that rests on the drift estimator's timing (its scan ends about 37 edges before the result). The case writer uses the internals of ``model/gen_cases.py``'s case builder, so a change there can break it.
 - The savings of the power plan's fixes were measured one run after another on fresh layouts (run r13.2), so each step also carries the clock tree builder's variation between layouts: a first set of the same steps gave 0.63 and 1.08 mW where the table gives 1.69 and 0.22 mW for P3 and P4. The total from the fold to all four fixes agreed within 0.3 mW.
 - The finger words of successive searches are checked as one queue. Every search of the ``finger_limit`` case uses the same snapshot, so a word is tied to its search only by its index and the last-word flag.
 - The patch derivation finds the nets of a difference on simulated values and keeps them only where the SAT solver proves the result for every input, so a difference whose every form misses a rare input (an address match of 32 bits, say) is built from its registers instead. No check of the project's own proves the changed layouts against the patched RTL; sign-off's equiv and rtl checks do.
