@@ -326,8 +326,6 @@ module dsp_link (
       dsp_in_ready <= 1'b0;
       frozen <= 1'b0;
       reg_addr <= '0;
-      table_pn <= 1'b0;
-      table_addr <= '0;
       table_left <= '0;
       second_word <= 1'b0;
       idle_left <= '0;
@@ -345,19 +343,11 @@ module dsp_link (
 
       if (rx_state == RX_HEADER && in_valid) begin
         reg_addr <= in_data[7:0];
-        table_pn <= header_type == 4'd4;
         second_word <= 1'b0;
-        if (header_type == 4'd4) begin
-          table_addr <= in_data[8:0];
-          table_left <= in_data[17:9];
-        end else begin
-          table_addr <= {3'b000, in_data[5:0]};
-          table_left <= {3'b000, in_data[11:6]};
-        end
+        table_left <= (header_type == 4'd4) ? in_data[17:9] : {3'b000, in_data[11:6]};
       end else if (rx_state == RX_TABLE && consume) begin
         second_word <= ~table_pn & ~second_word;
         if (entry_complete) begin
-          table_addr <= table_addr + 9'd1;
           table_left <= table_left - 9'd1;
         end
       end
@@ -376,6 +366,19 @@ module dsp_link (
         tables_open <= (rx_state == RX_TABLE) | (rx_state == RX_HOLD) | wr_pending
                      | ((rx_state == RX_HEADER) & in_valid & ~header_bad & header_type[2]);
       end
+    end
+  end
+
+  // The table and the entry address have no reset: every header loads them
+  // before a table word reads them, and rst_n must not move them in the cycle
+  // after an entry's last word is taken, since the entry register loads them
+  // on the edge that ends it.
+  always_ff @(posedge clk) begin
+    if (rx_state == RX_HEADER && in_valid) begin
+      table_pn <= header_type == 4'd4;
+      table_addr <= (header_type == 4'd4) ? in_data[8:0] : {3'b000, in_data[5:0]};
+    end else if (rx_state == RX_TABLE && consume && entry_complete) begin
+      table_addr <= table_addr + 9'd1;
     end
   end
 
@@ -398,10 +401,20 @@ module dsp_link (
   // table write slot
   // A complete entry is written even when rst_n falls while it waits, so the
   // slot and its request take the table reset, which is late and on edges.
+  // The edge that takes an entry's last word records the entry in entry_load,
+  // which also takes the table reset, so that rst_n falling in the next cycle
+  // does not drop it. The slot is always free then: a pending write is
+  // granted in its own cycle, and a frozen link takes no word.
   logic entry_load;
   logic wr_pending_next;
 
-  assign entry_load = (rx_state == RX_TABLE) & consume & entry_complete;
+  always_ff @(posedge clk) begin
+    if (!rst_table_n) begin
+      entry_load <= 1'b0;
+    end else begin
+      entry_load <= take & (rx_state == RX_TABLE) & entry_complete;
+    end
+  end
 
   always_comb begin
     wr_pending_next = wr_pending;
