@@ -2,9 +2,11 @@
 # usage: tests/dsp_link_faults_bad_input.sh
 # tools/dsp_link_faults.sh must fail, with its closing line, on a missing RTL
 # folder, on a PATH without the simulator, on RTL that does not build, on the
-# RTL before the mend (tests/dsp_link_faults/before_mend.patch, written by git
-# diff from the mend's commit), on RTL whose report reads wait for the whole
-# drift estimation and on runs that exceed their time limit.
+# RTL before release 1.6's mend (tests/dsp_link_faults/before_mend.patch), on
+# the RTL before the mend of an entry cut by rst_n on the edge after its last
+# word (tests/dsp_link_faults/before_cut.patch), on RTL whose report reads wait
+# for the whole drift estimation and on runs that exceed their time limit. Both
+# patches are written by git diff from the mends' commits, as their first lines say.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -91,6 +93,42 @@ if patch -s -d "$work/before" -p1 < tests/dsp_link_faults/before_mend.patch; the
     done
 else
     echo "FAIL before_mend: tests/dsp_link_faults/before_mend.patch does not apply to rtl/"
+    failed=$((failed + 1))
+fi
+
+# the RTL before the mend of an entry cut by rst_n: the cut cases with rst_n
+# falling in the cycle after the last word fail, and every other case passes
+mkdir -p "$work/before_cut"
+cp -r rtl "$work/before_cut/"
+if patch -s -d "$work/before_cut" -p1 < tests/dsp_link_faults/before_cut.patch; then
+    expect_failure before_cut "^FAIL cut_pn_e0" \
+        env DSP_LINK_FAULTS_DIR="$work/before_cut" tools/dsp_link_faults.sh "$work/before_cut/rtl"
+    for name in cut_pn_e0 cut_pn_e0_low1 cut_offset_e0 cut_offset_e0_low1; do
+        if grep -q "^FAIL $name:" "$work/before_cut.log"; then
+            echo "PASS before_cut: $name fails"
+            passed=$((passed + 1))
+        else
+            echo "FAIL before_cut: $name does not fail on the RTL before the mend"
+            failed=$((failed + 1))
+        fi
+    done
+    for name in cut_pn_e1 cut_offset_e1 trunc_idle trunc_capture trunc_search trunc_result replace_reply \
+                replace_report replace_report_on_result keep_report_before_result replace_boundary \
+                held_pn_ce1_new held_pn_ce2_new held_pn_ce3 held_offset_ce1_new held_offset_ce2_new \
+                held_offset_ce3 report_wait; do
+        if grep -q "^FAIL $name[_:]" "$work/before_cut.log"; then
+            echo "FAIL before_cut: side case $name fails (log $work/before_cut.log)"
+            failed=$((failed + 1))
+        elif grep -q "^PASS $name[_:]" "$work/before_cut.log"; then
+            echo "PASS before_cut: side case $name passes"
+            passed=$((passed + 1))
+        else
+            echo "FAIL before_cut: side case $name has no result (log $work/before_cut.log)"
+            failed=$((failed + 1))
+        fi
+    done
+else
+    echo "FAIL before_cut: tests/dsp_link_faults/before_cut.patch does not apply to rtl/"
     failed=$((failed + 1))
 fi
 

@@ -132,6 +132,28 @@ def held_reset(run, capend):
     return run.first("rst_low", "reset after capture end", capend)
 
 
+def cut_take(run, meta):
+    """Edges of the cut case's header and of its last word taken."""
+    heads = [e for e, x in run.items("in") if x.get("data") == meta["header_word"]]
+    if not heads:
+        raise Unparsed("header %s never taken" % meta["header_word"])
+    words = run.items("in", heads[-1])[:len(meta["data_words"])]
+    seen = [x.get("data") for _, x in words]
+    if seen != meta["data_words"]:
+        raise Unparsed("words taken after header %s: %s, expected %s" % (
+            meta["header_word"], " ".join(seen) or "none", " ".join(meta["data_words"])))
+    return heads[-1], words[-1][0]
+
+
+def cut_reset(run, header):
+    low = run.first("rst_low", "rst_n low after the header", header)
+    high = run.first("rst_high", "release of rst_n", low)
+    falls = [(e, x) for e, x in run.items("rst_fall", header - 1) if e < low]
+    if not falls:
+        raise Unparsed("no fall of rst_n before edge %d" % low)
+    return low, high, falls[-1][0], int(falls[-1][1]["after_ps"])
+
+
 def sequence(run):
     """Edges of the first register-write header a5100001 and of the last STATUS read."""
     heads = [e for e, x in run.items("in") if x.get("data") == "a5100001"]
@@ -159,6 +181,10 @@ def measure(meta, run):
     if "RELEASE" in knobs:
         n, before = meta["ready_before_corr"]
         deltas["RELEASE"] = run.nth("corr", n, "results") - before - last_ready(run)
+    if meta.get("family") == "cut":
+        header, last = cut_take(run, meta)
+        low = run.first("rst_low", "rst_n low after the header", header)
+        deltas["RESET_LEAD"] = last + 1 + meta["reset_after_take"] - low
     if "WAKE_LEAD" in knobs:
         capend, offer = held_offer(run, meta)
         deltas["WAKE_LEAD"] = offer - capend - meta["offer_after_capend"]
@@ -429,6 +455,29 @@ def check(name, meta, run, status):
                     high - low, low - capend, len(results))
         out.check("rst_n low for 3 cycles during the search, from capture end + %d"
                   % meta["reset_after_capend"], reset_placed)
+
+
+    elif family == "cut":
+        delay = meta["reset_after_take"]
+
+        def placed():
+            header, last = cut_take(run, meta)
+            low, high, fall, after = cut_reset(run, header)
+            later = run.items("in", last, low)
+            return (low - last == 1 + delay and high - low == meta["low_edges"] and fall == last + delay
+                    and not later), \
+                "last word taken on edge %d; rst_n falls %d ps after edge %d and is low on %d edges; " \
+                "%d words taken between" % (last, after, fall, high - low, len(later))
+        out.check("rst_n falls in the cycle after the %s edge and is low on %d edge%s"
+                  % ("last word's" if delay == 0 else "next", meta["low_edges"],
+                     "" if meta["low_edges"] == 1 else "s"), placed)
+
+        def idle():
+            header, _ = cut_take(run, meta)
+            low = run.first("rst_low", "rst_n low after the header", header)
+            wakes = run.edges("ack", before=low)
+            return not wakes, "%d wakes before the reset" % len(wakes)
+        out.check("the link idle, no wake before the reset", idle)
 
 
 def boundary(on_meta, on_run, before_meta, before_run):

@@ -353,6 +353,80 @@ def held_entry(kind, lead, outcome):
     return s
 
 
+# fault 4: an entry whose last word is taken on the edge before rst_n falls
+
+CUT_GAP = 20
+OLD_PN_INDEX = 200
+
+
+def cut_entry(kind, delay, low_edges):
+    """kind pn or offset: a one-entry table packet sent while idle, whose last
+    word is taken on edge E; rst_n falls in the cycle after edge E + delay and
+    is low on low_edges edges; no table is written again, and the wake that
+    follows needs the entry."""
+    name = "cut_%s_e%d%s" % (kind, delay, "" if low_edges == 3 else "_low%d" % low_edges)
+    s = Case(name, 3700 + 100 * (kind == "offset") + 10 * delay + low_edges)
+    s.command("limit", 200000)
+    s.command("rx", gc.RATE_EVERY_CYCLE)
+    count = 5
+    table = tm.pn_state_table()
+    true_seed = table[PN_ENTRY]
+    right_offset = tm.offset_entry(PN_ENTRY, 0, 1)
+    offsets = gc.offsets_for([(0, PN_ENTRY, 0, 1), (1, 100, 8, 1)])
+
+    first_table = list(table)
+    first_offsets = list(offsets)
+    if kind == "pn":
+        first_table[PN_ENTRY] = true_seed ^ 0x01230457
+    else:
+        first_offsets[0] = tm.offset_entry(OLD_PN_INDEX, 0, 1)
+    s.write_pn_table(first_table)
+    s.write_offsets(first_offsets)
+    s.command("dsp_wait")
+
+    # pilot 0's path at position 56 under the true seed and entry, a weaker one of pilot 1
+    paths = [tm.Path(PN_ENTRY, gc.pilot_delay(56, count), 4.0, 0.3, 0.0),
+             tm.Path(100, gc.pilot_delay(21, count), 3.2, 0.7, 0.0)]
+    base = s.capture(paths, 3.0, count)
+
+    snap_i, snap_q = tm.snapshot_from_pairs(s.store, base)
+    new_table = list(first_table)
+    new_offsets = list(first_offsets)
+    if kind == "pn":
+        new_table[PN_ENTRY] = true_seed
+        words = tm.pn_write(PN_ENTRY, [true_seed])
+        assert words[0] == 0xA540012C
+    else:
+        new_offsets[0] = right_offset
+        words = tm.offset_write(0, [right_offset])
+        assert words == [0xA5300000, 0x0001012C, 0x00000000]
+    written = tm.search(snap_i, snap_q, new_offsets, new_table, tm.REGISTER_RESET, count)
+    kept = tm.search(snap_i, snap_q, first_offsets, first_table, tm.REGISTER_RESET, count)
+    assert written.found and kept.found
+    assert tm.decode_entry(written.entries[0])["position"] == 56
+    assert written.timing != kept.timing and written.entries != kept.entries
+    s.comment("search with the entry written: timing %d, without it: timing %d"
+              % (written.timing, kept.timing))
+
+    # header and data words each after CUT_GAP idle cycles with dsp_in_ready high
+    s.packet(words, gap=CUT_GAP)
+    s.fact("family", "cut")
+    s.fact("header_word", "%08x" % words[0])
+    s.fact("data_words", ["%08x" % w for w in words[1:]])
+    s.fact("reset_after_take", delay)
+    s.fact("low_edges", low_edges)
+    # the first try puts rst_n some cycles late, and the runner moves it
+    s.command("idle", s.knob("RESET_LEAD", len(words) * (CUT_GAP + 2) + 8 + delay))
+    s.reset(low_edges)
+    s.pn_table, s.offsets = new_table, new_offsets
+    result = s.search(base, count)
+    assert result.timing == written.timing
+    s.register_read(tm.REG_RESULT)
+    s.register_read(tm.REG_STATUS)
+    s.finish()
+    return s
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: gen_faults.py FOLDER")
@@ -365,6 +439,8 @@ def main():
         for lead in (1, 2, 3):
             outcomes = ("new",) if lead <= 2 else ("new", "old")
             cases += [held_entry(kind, lead, outcome) for outcome in outcomes]
+    for kind in ("pn", "offset"):
+        cases += [cut_entry(kind, 0, 3), cut_entry(kind, 0, 1), cut_entry(kind, 1, 3)]
     for case in cases:
         case.write(folder)
         print("wrote", case.name)

@@ -1,6 +1,8 @@
+`timescale 1ns/1ps
 // prints the ports' events by edge, from the values that each edge samples:
 // wake acknowledge, capture end, result request, reset, dsp_in_ready, and the
-// words of the DSP link offered and taken, with the pause before each word taken
+// words of the DSP link offered and taken, with the pause before each word taken;
+// and each fall of rst_n with the edge before it and its delay after that edge
 
 module link_probe;
 
@@ -18,10 +20,17 @@ module link_probe;
   int     words = 0;
   int     pause = 0;
 
+  // time of each fall of rst_n after the edge before it, in picoseconds
+  realtime last_edge_time = 0;
+
+  always @(negedge trammel_srch_tb.rst_n)
+    $display("PROBE rst_fall edge %0d after_ps %0d", edge_number, longint'(($realtime - last_edge_time) * 1000.0));
+
   always @(posedge trammel_srch_tb.clk) begin
     logic rst_n, rx_valid, ack, corr, in_valid, in_ready, out_valid, out_ready, in_take;
     logic [31:0] in_data, out_data;
     edge_number = edge_number + 1;
+    last_edge_time = $realtime;
     rst_n = trammel_srch_tb.rst_n;
     rx_valid = trammel_srch_tb.rx_in_valid;
     ack = trammel_srch_tb.slp_wake_ack;
