@@ -1,9 +1,10 @@
 #!/bin/bash
 # usage: tools/dsp_link_faults.sh [RTL_FOLDER]
-# Port-level regression tests of three faults of the DSP link: a register
+# Port-level regression tests of four faults of the DSP link: a register
 # packet that pauses during a search (trunc_*), a waiting report queued before
-# the packet ahead of it has left (replace_*, keep_*), and a complete table
-# entry taken at capture end and lost by a reset (held_*). report_wait_* measure
+# the packet ahead of it has left (replace_*, keep_*), a complete table entry
+# taken at capture end and lost by a reset (held_*), and a table entry whose
+# last word is taken on the edge before rst_n falls (cut_*). report_wait_* measure
 # the longest wait between two words of a report. The locked testbench runs case
 # files that tests/dsp_link_faults/gen_faults.py writes from the reference
 # model, with tests/dsp_link_faults/link_probe.sv as a second top. A case whose
@@ -213,7 +214,8 @@ launch() {  # case [knob values]
 # the anchor point goes first, and the other points start from its calibrated knob
 cases=(report_wait_$anchor trunc_idle trunc_capture trunc_search trunc_result replace_reply replace_report
        replace_report_on_result keep_report_before_result
-       held_pn_ce1_new held_pn_ce2_new held_pn_ce3 held_offset_ce1_new held_offset_ce2_new held_offset_ce3)
+       held_pn_ce1_new held_pn_ce2_new held_pn_ce3 held_offset_ce1_new held_offset_ce2_new held_offset_ce3
+       cut_pn_e0 cut_pn_e0_low1 cut_pn_e1 cut_offset_e0 cut_offset_e0_low1 cut_offset_e1)
 started=$(date +%s)
 launch "${cases[0]}"
 anchor_job=$!
