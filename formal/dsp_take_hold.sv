@@ -2,8 +2,9 @@
 // dsp_in_data carried at the edge before.
 //
 // Every reader of in_data in dsp_link is qualified by in_valid in the same
-// cycle (header decode, register write, low word and entry loads through
-// consume, the reply address through reply_new). The register of sign-off
+// cycle (header decode, register write and low word load through consume, the
+// reply address through reply_new, and the entry load through entry_load, which
+// the invariant below ties to in_valid). The register of sign-off
 // mutant 101, which loads on every edge, always holds the word of the edge
 // before, so with this property it gives every reader the same value and the
 // unit the same outputs. Assumptions: both resets low in the first cycle and
@@ -81,6 +82,9 @@ module dsp_take_hold (
       assert (!dut.dsp_in_ready || header_state || register_state || (table_state && !dut.frozen));
       assert (!dut.in_valid || header_state || register_state || table_state);
       assert (!dut.in_valid || !table_state || !dut.wr_pending);
+      // the entry recorded on the take edge is the word held in a table packet
+      // that completes an entry
+      assert (dut.entry_load == (dut.in_valid && table_state && dut.entry_complete));
       // the registered write request follows the slot and the freeze
       assert (dut.table_wr_req == (dut.wr_pending && !dut.frozen));
       // no stall: a valid word is consumed in its first cycle
