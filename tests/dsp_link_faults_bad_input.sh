@@ -96,14 +96,15 @@ else
     failed=$((failed + 1))
 fi
 
-# the RTL before the mend of an entry cut by rst_n: the cut cases with rst_n
-# falling in the cycle after the last word fail, and every other case passes
+# the RTL before the mend of an entry cut by rst_n: the cases with rst_n
+# falling in the cycle after the last word (idle, and on capture end + 2) fail,
+# and every other case passes
 mkdir -p "$work/before_cut"
 cp -r rtl "$work/before_cut/"
 if patch -s -d "$work/before_cut" -p1 < tests/dsp_link_faults/before_cut.patch; then
     expect_failure before_cut "^FAIL cut_pn_e0" \
         env DSP_LINK_FAULTS_DIR="$work/before_cut" tools/dsp_link_faults.sh "$work/before_cut/rtl"
-    for name in cut_pn_e0 cut_pn_e0_low1 cut_offset_e0 cut_offset_e0_low1; do
+    for name in cut_pn_e0 cut_pn_e0_low1 cut_offset_e0 cut_offset_e0_low1 held_pn_ce2_cut held_offset_ce2_cut; do
         if grep -q "^FAIL $name:" "$work/before_cut.log"; then
             echo "PASS before_cut: $name fails"
             passed=$((passed + 1))

@@ -270,10 +270,12 @@ PN_ENTRY = 300
 WRONG_ENTRY = 423
 
 
-def held_entry(kind, lead, outcome):
+def held_entry(kind, lead, outcome, reset_after=300):
     """kind pn or offset; the last data word is offered on capture end + lead;
-    outcome new (the entry is written) or old (it is not)."""
-    s = Case("held_%s_ce%d_%s" % (kind, lead, outcome), 3300 + lead)
+    outcome new (the entry is written) or old (it is not); rst_n is first low
+    on the edge reset_after edges after the word's (cut, for 1: it falls in the
+    cycle after the edge that takes the word)."""
+    s = Case("held_%s_ce%d_%s" % (kind, lead, "cut" if reset_after == 1 else outcome), 3300 + lead)
     s.command("limit", 200000)
     s.command("rx", gc.RATE_EVERY_CYCLE)
     count = 5
@@ -337,9 +339,9 @@ def held_entry(kind, lead, outcome):
     s.command("idle", s.knob("WAKE_LEAD", gap * len(words) - 4050 - count - lead))
     s.wake(base, count)
     s.command("wait_capture")
-    # rst_n falls 300 edges after the word's edge, during the search
-    s.fact("reset_after_capend", lead + 300)
-    s.command("idle", s.knob("RESET_LEAD", 300))
+    # rst_n is first low reset_after edges after the word's edge, during the search
+    s.fact("reset_after_capend", lead + reset_after)
+    s.command("idle", s.knob("RESET_LEAD", reset_after))
     s.reset(3)
     if outcome == "new":
         s.pn_table, s.offsets = new_table, new_offsets
@@ -439,6 +441,8 @@ def main():
         for lead in (1, 2, 3):
             outcomes = ("new",) if lead <= 2 else ("new", "old")
             cases += [held_entry(kind, lead, outcome) for outcome in outcomes]
+        # the bench's wait for capture end returns too late to cut the word of capture end + 1
+        cases.append(held_entry(kind, 2, "new", reset_after=1))
     for kind in ("pn", "offset"):
         cases += [cut_entry(kind, 0, 3), cut_entry(kind, 0, 1), cut_entry(kind, 1, 3)]
     for case in cases:
