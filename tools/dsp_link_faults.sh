@@ -215,6 +215,7 @@ launch() {  # case [knob values]
 cases=(report_wait_$anchor trunc_idle trunc_capture trunc_search trunc_result replace_reply replace_report
        replace_report_on_result keep_report_before_result
        held_pn_ce1_new held_pn_ce2_new held_pn_ce3 held_offset_ce1_new held_offset_ce2_new held_offset_ce3
+       held_pn_ce2_cut held_offset_ce2_cut
        cut_pn_e0 cut_pn_e0_low1 cut_pn_e1 cut_offset_e0 cut_offset_e0_low1 cut_offset_e1)
 started=$(date +%s)
 launch "${cases[0]}"
