@@ -212,7 +212,7 @@ The block has one clock domain, ``clk``. The sleep controller runs on an asynchr
 
 ``rst_n`` resets the whole block. It is asserted asynchronously and released through ``reset_sync``, a two-flop reset synchronizer. The port behaviour during and after reset is given in Interface, Reset. The memories keep their contents through reset.
 
-The registers that drive the offset list and the PN-state table take a reset of their own, which ``reset_sync`` makes from ``rst_n`` through three flops without a clear, so it is asserted and released on clock edges, three edges after ``rst_n``. These are the table-write slot and its request in the DSP link, the search's offset and PN-state read enables, and the drift estimator's offset request and address. Every input of the two memories therefore comes from registers that change only on a clock edge, and a table entry whose words have all been taken is written in the edges between ``rst_n`` falling and this reset, since the block's own reset has already cleared the search reads and the freeze that held it. ``make table-ports`` checks the first point on the RTL, and the second is tested through the ports (Verification).
+The registers that drive the offset list and the PN-state table take a reset of their own, which ``reset_sync`` makes from ``rst_n`` through three flops without a clear, so it is asserted and released on clock edges, three edges after ``rst_n``. These are, in the DSP link, the table-write slot, its request and ``entry_load``, which the edge that takes an entry's last word sets, and the search's offset and PN-state read enables and the drift estimator's offset request and address. The DSP link's table and entry address, which the entry register loads on the edge after that take, have no reset: every header loads them before a table word reads them. Every input of the two memories therefore comes from registers that change only on a clock edge, and a table entry whose words have all been taken is written in the edges between ``rst_n`` falling and this reset, also when its last word was taken on the edge before ``rst_n`` fell, since the block's own reset has already cleared the search reads and the freeze that held it. ``make table-ports`` checks the first point on the RTL, and the second is tested through the ports (Verification).
 
 Full scan uses the scan flops of the PDK. They are swapped in after the floorplan and stitched by location after the first global placement into 8 chains of about equal length, from ``scan_in[7:0]`` to ``scan_out[7:0]``. ``scan_en`` selects shift. ``test_mode`` bypasses the reset synchronizer, so that reset is controlled from ``rst_n`` during test, and opens the test enable of the three unit clock gates.
 
@@ -742,7 +742,7 @@ The event counts need no comment. The others follow from the register stages of 
 - Offset list. A flagged entry is captured two edges after its read, when the reads of the two entries after it are already made, and the scan reads those two again for the next pilot. The scan thus reads entries 0 to ``fL + 2`` once and two entries a second time for each pilot, and the drift estimator adds ``F`` reads for the fingers.
 - Energy memories. The drift estimator reads the early and late word of the strongest path's bin, here +1, so only ``u_energy2`` reads.
 
-The enable of each SRAM read register's gate (``read_q``) has no reset, so the first edge of the run finds it unknown, and the four-state simulation passes an unknown clock edge there. The offset list's and the PN-state table's requests come from registers that the table reset clears on the fourth edge, so these two gates pass five unknown edges. The check demands exactly five such edges at these two gates, one at each of the other eight SRAM gates and none at the other 27.
+The enable of each SRAM read register's gate (``read_q``) has no reset, so the first edge of the run finds it unknown, and the four-state simulation passes an unknown clock edge there. The offset list's and the PN-state table's requests come from registers that the table reset clears on the fourth edge, so these two gates pass five unknown edges. The DSP link's entry gate (``u_gate_entry``) takes its enable from ``entry_load``, a register on the table reset that the first edge finds unknown and loads with a take, which reset holds low, so that gate passes one unknown edge. The check demands exactly five such edges at the two table gates, one at each of the other eight SRAM gates and at the entry gate, and none at the other 26.
 
 ``make gate-activity`` runs the workload in the simulator with a counting module bound to every ``clock_gate`` (``tests/gate_activity/``), and ``scripts/gate_activity.py`` compares each count with ``tests/gate_activity/expected.tsv``. The check fails on any gate off its figure, on a gate missing from the measurement or the table, and on a line it cannot read, and it cannot pass a run that crashed, ran out of time, was cut short or failed the testbench. ``make test-gate-activity`` holds every gate's enable high, then only ``u_corr_array.u_gate_acc`` (the surviving mutant of the lane sums' enable), and breaks the counts and the table, and each case must fail on the gates at fault.
 

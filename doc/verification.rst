@@ -248,7 +248,7 @@ Three mutants survive. They change internal state that never reaches a port, and
      - load condition of the DSP input data register (``take``) stuck at 1
      - The register then loads on every edge and always holds the word that ``dsp_in_data`` carried at the edge before. Every reader of ``in_data`` in ``dsp_link`` (header decode, register write, the low word and table entry through ``consume``, the reply address through ``reply_new``) acts only while ``in_valid`` is high. Proved (``formal/dsp_take_hold.sv``): in ``rtl/dsp_link.sv`` a valid word is consumed in its first cycle, so ``in_valid`` is high only after an edge that took a word, and ``in_data`` then holds the word of the edge before. Wherever the register is read the mutant gives it the same value, and the mutant changes no output. The proof assumes that a table write request is granted in its own cycle; without that assumption a completed entry can meet a pending write and its word waits. The assumption is proved on the top level (``formal/table_write_grant.sv``): the grant yields only to the search's offset and PN-state reads and to the drift estimator's offset reads, and each of them falls in a cycle in which the link is frozen and requests no write. That proof keeps the RTL of the capture unit, search controller, drift estimator, DSP link, sleep interface and reset synchronizer with the clock gates modelled, and leaves the outputs of the other units and of the SRAMs free. Both proofs run on several clocks at depth 8 with ``scan_en`` low, as the testbench holds it, and pass with ``TRAMMEL_FAST_GRADE`` defined too (run by hand, not in the script).
 
-The sign-off command set aside mutant 8 (read enable of the PN-state macro stuck at 1, release 1.0's survivor 9) by its rule for a RAM's idle pins. Two more mutants of release 1.0, the energy step of the drift estimator (all modules) and the condition that keeps a result from loading on the edge of an accepted wake (control logic), survived until the ``handshake`` run gained its wakes around the result edge.
+The sign-off command set aside mutant 8 (read enable of the PN-state macro stuck at 1, release 1.0's survivor 9) by its rule for a RAM's idle pins. From release 1.7 it sets mutant 101 aside by the same rule and redraws it (DSP link and table writes across a reset, below); its proof stays in ``make prove-survivors``. Two more mutants of release 1.0, the energy step of the drift estimator (all modules) and the condition that keeps a result from loading on the edge of an accepted wake (control logic), survived until the ``handshake`` run gained its wakes around the result edge.
 
 Coverage
 --------
@@ -400,7 +400,7 @@ Mutant 11 of release 1.4 holds the correlator lane sums' gate enable (``u_corr_a
 DSP link and table writes across a reset
 ----------------------------------------
 
-Four rules of Interface are tested beside the locked testbench, which cannot take cases for them: a register packet that pauses during a search is truncated, a waiting report can be replaced until the packet ahead of it has been taken, a table entry whose words have all been taken survives a reset, and no input of the offset list or the PN-state table changes inside a cycle when ``rst_n`` falls. The RTL of release 1.5 and earlier broke all four (run record r15).
+Four rules of Interface are tested beside the locked testbench, which cannot take cases for them: a register packet that pauses during a search is truncated, a waiting report can be replaced until the packet ahead of it has been taken, a table entry whose words have all been taken survives a reset, and no input of the offset list or the PN-state table changes inside a cycle when ``rst_n`` falls. The RTL of release 1.5 and earlier broke all four (run record r15). The RTL of release 1.6 still lost an entry when ``rst_n`` fell in the cycle after the edge that took the entry's last word (run record r16).
 
 ``tools/dsp_link_faults.sh`` (``make dsp-link-faults``, in CI) runs the locked testbench on case files that ``tests/dsp_link_faults/gen_faults.py`` writes from the reference model, with ``tests/dsp_link_faults/link_probe.sv`` as a second top that prints the ports' events by edge. A case whose event must fall on a given edge is run, measured and run again with its timing moved until it does, and ``tests/dsp_link_faults/check_faults.py`` checks the last run. The cases are:
 
@@ -408,15 +408,18 @@ Four rules of Interface are tested beside the locked testbench, which cannot tak
 - ``replace_reply``: a reply held by ``dsp_out_ready`` low while three searches end, and ``dsp_out_ready`` high 100 edges after the last result. The reply is followed by the last report alone, and ``lost_reports`` is 2.
 - ``replace_report``: a report held while a second search ends, and released so that its last word is taken two edges after the third search raises ``slp_corr_req``. The held report is followed by the third, the second is replaced, and ``lost_reports`` counts it. ``replace_report_on_result`` takes the last word on the edge that raises ``slp_corr_req``, with the same outcome, and ``keep_report_before_result`` one edge before it, where the second report is sent and ``lost_reports`` is one lower. The report event falls on the edge that raises ``slp_corr_req`` when the previous acknowledge is low.
 - ``report_wait``: a report held at its header while a search of 32 pilots runs, with ``dsp_out_ready`` rising 8 to 320 edges before that search's ``slp_corr_req`` in steps of 8, so that the report drains while the drift estimator reads the peak list. The check measures the longest run of cycles with ``dsp_out_valid`` low between two words of a report while ``dsp_out_ready`` is high, and passes when it is above 0 and at most 4P + 3. It measures 128 cycles, from every release point from 168 to 288 edges.
-- ``held_pn`` and ``held_offset``: a PN-state or offset-list entry whose last word is taken on the first, second or third edge after capture end, then ``rst_n`` low for three cycles during the search and no table written again. The next search gives the model's result, fingers and report for the new entry.
+- ``held_pn`` and ``held_offset``: a PN-state or offset-list entry whose last word is taken on the first, second or third edge after capture end, then ``rst_n`` low for three cycles during the search and no table written again. The next search gives the model's result, fingers and report for the new entry. In ``held_pn_ce2_cut`` and ``held_offset_ce2_cut`` the word is taken on the second edge after capture end and ``rst_n`` falls in the next cycle, so that the edge after the word's is the first that samples it low.
+- ``cut_pn`` and ``cut_offset``: while idle, a one-entry PN-state packet (header 0xA540012C and the true seed of entry 300, which held a wrong one) or offset-list packet (header 0xA5300000 and the words 0x0001012C and 0x00000000 for entry 0, which held ``pn_index`` 200), each word after 20 idle cycles. ``rst_n`` falls in the cycle after the edge that takes the last word and is low on three edges (``_e0``) or on one (``_e0_low1``), or falls one cycle later (``_e1``). No table is written again, and the wake that follows finds pilot 0's path only with the new entry (result 1/0/3a0; without it, pilot 1's 1/0/02c). The check places the reset from the probe, which prints each fall of ``rst_n`` with its delay after the edge before it (5.7 to 7.4 ns into the 8.477 ns cycle in these cases, where the testbench's reset task puts it).
 
-The suite has 147 checks. On the RTL before the mend 28 of them fail, each in its fault's own cases and the boundary check among them, and the side cases pass. ``make test-dsp-link-faults`` runs that RTL (``tests/dsp_link_faults/before_mend.patch``), a copy whose report reads also wait for the whole estimate (the wait check alone fails, at 174 cycles), a missing RTL folder, no simulator, RTL that does not build and a time-out, and each must fail (22 of 22 as expected).
+The suite has 199 checks. On the RTL before release 1.6's mend 52 of them fail: 28 in the first three faults' own cases, the boundary check among them, and the 24 checks of the results, replies and bench of the eight cases that a reset cuts (that RTL loses the entry also a cycle later); the side cases pass. On the RTL of release 1.6 18 fail, the results, replies and bench of the six cases with ``rst_n`` falling in the cycle after the last word, and the rest pass, the ``_e1`` cases among them. ``make test-dsp-link-faults`` runs both RTLs (``tests/dsp_link_faults/before_mend.patch`` and ``before_cut.patch``, each written by ``git diff`` as its first line says), a copy whose report reads also wait for the whole estimate (the wait check alone fails, at 174 cycles), a missing RTL folder, no simulator, RTL that does not build and a time-out, and each must fail with its named cases failing and its side cases passing (47 of 47 as expected).
 
 ``scripts/table_ports.sh`` (``make table-ports``, in CI) elaborates the RTL with Yosys, flattened and with the kit's cells and SRAMs as black boxes, and traces every input of ``u_offsets`` and ``u_pnstate`` but the clock back through combinational cells. The trace must end on constants, on registers without an asynchronous reset, set or load, or on ``scan_en``. On the RTL before the mend it finds 8 pins fed by asynchronously reset registers. ``make test-table-ports`` shows it failing on a combinational write request, an asynchronously reset read enable, RTL that does not elaborate, a missing folder, a missing Yosys, a missing instance and ``scan_en`` left off the list (8 of 8 as expected).
 
-The proofs follow the RTL. ``dsp_take_hold`` holds the table reset low with ``rst_n`` in its first cycle and adds, as an invariant, that the registered write request equals the slot and the freeze. ``table_write_grant`` starts from an empty table synchronizer, as after ``rst_n`` has been low for three edges, and adds the synchronizers' fill and the registered requests as invariants. Both pass, with the other two (``make prove-survivors``). ``make equivalence-units`` compares the search controller and the DSP link with release 1.3's units after the same mend (``tests/equivalence/release13_mend.patch``), so it keeps proving that release 1.4's gates change nothing.
+The proofs follow the RTL. ``dsp_take_hold`` holds the table reset low with ``rst_n`` in its first cycle and adds, as invariants, that the registered write request equals the slot and the freeze, and that ``entry_load``, the register that the edge taking an entry's last word sets, equals a held table word that completes an entry. ``table_write_grant`` starts from an empty table synchronizer, as after ``rst_n`` has been low for three edges, and adds the synchronizers' fill and the registered requests as invariants. Both pass, with the other two (``make prove-survivors``). ``make equivalence-units`` compares the search controller and the DSP link with release 1.3's units after the same mends (``tests/equivalence/release13_mend.patch``, which also records the entry in ``entry_load`` and takes the reset off the table and entry address), so it keeps proving that release 1.4's gates change nothing.
 
-The drift estimator's offset request is a register, which adds one cycle to every search with a finger against release 1.5. The ten runs pass in the sign-off command and in the simulator with the RTL's assertions, each with a drift count one higher than release 1.5's (workload 16,729, phase 608, paths 2,163, resets 2,174, handshake 16,733, backpressure 16,726, pilots 16,728, dsp 2,172, rxbus 2,174, finger_limit 2,174 cycles). The mutants of the sign-off command leave survivors 11, 23 and 101, as in release 1.5.
+The drift estimator's offset request is a register, which adds one cycle to every search with a finger against release 1.5. The ten runs pass in the sign-off command and in the simulator with the RTL's assertions, each with a drift count one higher than release 1.5's (workload 16,729, phase 608, paths 2,163, resets 2,174, handshake 16,733, backpressure 16,726, pilots 16,728, dsp 2,172, rxbus 2,174, finger_limit 2,174 cycles). The mutants of the sign-off command left survivors 11, 23 and 101 in release 1.6, as in release 1.5.
+
+Release 1.7's mend records a completed entry in ``entry_load`` on the take edge and leaves the bench's results and drift counts as they were (ten runs in the sign-off command and in the simulator with the RTL's assertions). On its RTL the sign-off command sets mutant 101, the same load condition of the input register, aside by its rule for a RAM's idle pins, unused reads or order of words, and redraws it; the redrawn mutant (111, the SRAM read register's ``macro_men & macro_ren`` inverted) is caught by the ``dsp`` run. The figures are 28 of 30 with survivors 11 and 23, and 20 of 20 in control logic for A and B and 19 of 20 for the grade, with its survivor 105 (run r16.3). ``make prove-survivors`` still proves mutant 101's reason.
 
 Revision B
 ----------
@@ -447,7 +450,9 @@ Known weaknesses
 - A gate held open by a fault changes power alone, so the testbench does not see it (26 of the 37 gates pass it held open). ``make gate-activity`` sees each of them in the workload; a gate that opens too often only in a state that the workload never reaches is not seen.
 - The locked testbench runs the 157.29 MHz grade at ``CLOCK_RATE`` = 0 only, so the sign-off command's coverage and mutants of that grade do not reach the 128-cycle branch; ``make clock-rate`` tests it outside sign-off.
 - No cover counts the three cases of design review E3 (an edge that the read register's gate stops after a write to the same macro, a reset in the cycle after a read, a read in the first cycle after reset), because the testbench is locked. The assertion was checked in the ten runs, and whether those cases occurred there is not known.
-- A word taken on the last edge before ``rst_n`` falls is still in the DSP link's input register, which the reset clears, so an entry that this word completes is lost although the DSP saw it taken. The window is one cycle, and no test reaches it.
+- An entry whose last word is taken on the first edge after capture end and cut by ``rst_n`` in the next cycle is not tested: the testbench's wait for capture end returns too late to place that reset. The cases cut the word of capture end + 2 and a word taken while idle.
+- That no table word is taken before the table reset has released rests on the receive sequence (after ``rst_n`` rises, a header is taken on the second edge at the earliest and its first data word on the fourth, and the table reset is high from the third) and on the testbench's runs that write the tables after a reset. No proof starts from the release of ``rst_n`` with a word offered.
+- The cut cases put the fall of ``rst_n`` where the testbench's reset task puts it in its cycle; the RTL simulation does not depend on the point, and no gate-level run of these cases was made.
 - A register whose input changes near the edge at which ``rst_n`` falls can take either value on that edge, as with any asynchronous assertion. ``make table-ports`` shows only that no input of the two table memories changes between edges. It reads the RTL, and the netlists are tied to it by the equivalence proofs.
 - The wait between the words of a report is measured in one setting only: one seed, 32 pilots, ``fa_ready`` high and the acknowledge low. The RTL before the mend meets the bound too, so the check's failure is shown only on a constructed fault.
 - The DSP link fault cases check that a table entry survived a reset through the next search's result, fingers and report, not by reading the memory. The truncation is seen at the ports only: a word after 40 idle cycles is taken as data and one after 41 as a header. In the offset-list case the entry's first word arrives during the capture, not while idle.
