@@ -235,6 +235,16 @@ The check compares, for each revision, the pins of the LEF, the netlist, the GDS
 
 Not checked in the hand-off: the Liberty views' timing against a flat timing run of the block inside a top, the abstract's blockages against the GDS, and partial metal areas on the pins. The Liberty views are written from the sign-off layout with the flow's extraction, and their figures rest on the SRAMs' own Liberty views.
 
+Release 1.7
+-----------
+
+Release 1.7 changes the RTL of the DSP link's table-write path (Interface, Reset), so every view of every configuration is new: GDS, netlist, LEF (blockages), Liberty, SPEF and SDC. For a top it changes the following:
+
+- the pins, their layers and places, the supply pins, the outline and the budgets are release 1.6's. ``make handoff`` checks the new LEF against the tables of release 1.3's pins (351 pin shapes);
+- the mean clock arrival at revision A's registers is 1.899 ns at the slow corner, 1.227 ns at the typical and 0.837 ns at the fast one (release 1.6: 1.927, 1.250 and 0.854 ns), and the registers at the ports lie within 0.095 ns of the mean (sign-off, run r16.3). Revision B's mean arrival is within 3 ps of A's;
+- workload power is 12.63 mW in either revision, and the block's own static drop 0.55 mV (0.046%);
+- the DSP's software can rely on a table entry whose words have all been taken being written also when ``rst_n`` falls in the cycle after the edge that took its last word. Nothing else changes for the DSP.
+
 Release 1.6
 -----------
 
@@ -243,7 +253,7 @@ Release 1.6 changes the RTL of the DSP link and of the table-write path (Interfa
 - the pins, their layers and places, the supply pins, the outline and the budgets are release 1.5's. ``make handoff`` checks the new LEF against the tables of release 1.3's pins (351 pin shapes);
 - the mean clock arrival at revision A's registers is 1.927 ns at the slow corner, 1.250 ns at the typical and 0.854 ns at the fast one (release 1.5: 1.806, 1.200 and 0.845 ns), and the registers at the ports lie within 0.111 ns of the mean (sign-off, run r15.4). Revision B's mean arrival is within 1 ps of A's;
 - workload power is 12.64 mW in either revision, and the block's own static drop 0.82 mV (0.069%);
-- the DSP's software can rely on the four rules that the release mends: a register packet that pauses during a search is truncated, a report waiting behind a held packet is replaced by a later search, a table entry whose words have all been taken is written even when ``rst_n`` falls first (on one of the three edges of ``clk`` after it), and ``dsp_out_valid`` can fall inside a report for at most 4P + 3 cycles while a later search's drift estimator reads the peak list.
+- the DSP's software can rely on the four rules that the release mends: a register packet that pauses during a search is truncated, a report waiting behind a held packet is replaced by a later search, a table entry whose words have all been taken is written even when ``rst_n`` falls first (on one of the three edges of ``clk`` after it), except when ``rst_n`` falls in the cycle after the edge that took its last word, which release 1.7 mends, and ``dsp_out_valid`` can fall inside a report for at most 4P + 3 cycles while a later search's drift estimator reads the peak list.
 
 The 157.29 MHz grade
 --------------------
@@ -251,9 +261,9 @@ The 157.29 MHz grade
 Release 1.5 adds a grade of revision A at 157.2864 MHz (6.357 ns, 128 times the chip rate), for a chip that clocks the modem at that rate. It has revision A's outline, pins, layers, supply pins and ports, so a top can take either grade in revision A's slot; ``make handoff-fast`` builds and checks its views into ``build/handoff/fast`` and compares its LEF with the same 351 pin shapes as revision A's. For a top it differs from revision A as follows:
 
 - ``clk`` runs at 157.29 MHz in ``func`` (25 MHz in ``shift`` as before). The port budgets keep revision A's share of the period: 2.85 ns for the sample bus and the finger interface, 2.55 ns for the DSP link, counted from the mean clock arrival at the block's registers like revision A's. Every minimum delay is 0 ns.
-- The clock is deeper. Its register tree is held back by six buffers at its root, so that the 512-word SRAMs, on a branch of their own, are clocked 1.27 to 1.30 ns ahead of the registers; the other six macros lead by 0.68 to 0.72 ns (``make measure-fast``, release 1.6's layout, run r15.5; at the fast corner 0.53 to 0.54 ns and 0.28 to 0.29 ns, ``make sram-lead-fast``). The mean arrival at the registers is 2.277 ns at the slow corner, 1.464 ns at the typical and 1.000 ns at the fast one, and the registers at the ports lie within 0.067 ns of the mean (sign-off, run r15.4). A top that balanced its tree to revision A must balance again.
+- The clock is deeper. Its register tree is held back by six buffers at its root, so that the 512-word SRAMs, on a branch of their own, are clocked 1.29 to 1.34 ns ahead of the registers; the other six macros lead by 0.62 to 0.65 ns (``make measure-fast``, release 1.7's layout, run r16.3; at the fast corner 0.56 to 0.57 ns and 0.25 to 0.27 ns, ``make sram-lead-fast``). The mean arrival at the registers is 2.325 ns at the slow corner, 1.500 ns at the typical and 1.032 ns at the fast one, and the registers at the ports lie within 0.110 ns of the mean (sign-off, run r16.3). A top that balanced its tree to revision A must balance again.
 - Its RTL has the register ``CLOCK_RATE`` (Interface, Registers), which resets to release 1.4's arithmetic of 96 cycles a chip. The DSP must write 1 before the first wake, so that the correction refers to the wake at 128 cycles a chip. ``PKT_TIMEOUT`` counts cycles, so its reset value is 6.5 us at this clock.
-- Workload power is 16.94 mW in release 1.6 (the locked workload, whose sample bus brings a word every 48 cycles; Specification, The 157.29 MHz grade, Power), and the block's own static drop 0.78 mV (0.065%).
+- Workload power is 17.13 mW in release 1.7 (the locked workload, whose sample bus brings a word every 48 cycles; Specification, The 157.29 MHz grade, Power), and the block's own static drop 0.90 mV (0.075%).
 - The sleep-controller inputs keep their 3.0 ns bound from the pin, as in every configuration from release 1.5 (Specification, Sleep-controller inputs).
 
 Release 1.4
