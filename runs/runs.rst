@@ -617,3 +617,53 @@ Each row is a run that decided something. Slack is at the slow corner (1.08 V, 1
      - \-
      - \-
      - `r15 <r15_dsp_link.rst>`_
+   * - r16.1
+     - 11d536f to cd855b5
+     - the entry mend and its tests: fault cases through the ports (18 of 199 checks fail on release 1.6's RTL, 199 pass after), bad-input test 47 of 47, proofs 4 of 4, unit proofs 6 of 6, gate activity 37 of 37, bench drift counts of release 1.6
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r16 <r16_dsp_link_cut.rst>`_
+   * - r16.2
+     - 11d536f (RTL)
+     - layouts of A, B and the grade from the mended RTL with release 1.6's flow
+     - +0.556 / \- / +0.053 (route repair)
+     - 0.00
+     - +0.052 / \- / +0.093
+     - tightest window 102% / 105% of routable
+     - 0
+     - \-
+     - `r16 <r16_dsp_link_cut.rst>`_
+   * - r16.3
+     - 8ccacac to cd855b5 (tree)
+     - record runs: SIGNOFF PASS on A (29 checks), B (30) and the grade (29), figures into runs/signoff.csv (2228af8); the project's checks on the three layouts, 19 of 19; power windows
+     - +0.449 / +0.416 / +0.038 (sign-off)
+     - 0.00
+     - +0.060 / +0.060 / +0.096
+     - \-
+     - 0
+     - 861,793 / 861,793 / 880,830
+     - `r16 <r16_dsp_link_cut.rst>`_
+   * - r16.4
+     - 2228af8
+     - release run from a clean clone: SIGNOFF PASS with ``--release`` on A (30 checks), B (31) and the grade (30), 20 of 20 steps, 72 minutes; A and B 12.628 mW, grade 17.129 mW
+     - +0.449 / +0.416 / +0.038 (sign-off)
+     - 0.00
+     - +0.060 / +0.060 / +0.096
+     - \-
+     - 0
+     - 861,793 / 861,793 / 880,830
+     - `r16 <r16_dsp_link_cut.rst>`_
+   * - r16.5
+     - 2228af8
+     - hand-off views of the three configurations checked in the release checkout (0 failed, 351 of 351 pins), release sums, power windows, CI (30 passed at 8d996e6)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r16 <r16_dsp_link_cut.rst>`_
