@@ -1,6 +1,244 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 is commit 2228af8. It mends one fault of the DSP link, which broke a rule of Interface in every configuration, and lays out revision A, revision B (the same ECO on A) and the 157.29 MHz grade again with release 1.6's flow, constraints and limits (run record r16):
+
+- A table entry whose last word was taken on the edge just before ``rst_n`` fell was lost, although the DSP had seen the word taken: the entry was loaded into the write slot on the next edge from registers that ``rst_n`` clears. The edge that takes the last word now records the entry in a register on the table reset, so the entry is written within three edges of ``rst_n`` falling, also when it completes on capture end + 2 and is held during a search (Interface, Reset).
+
+Outside reset the entry is loaded on the same edge as before, so the bench's drift counts, the ports' timing, the pause count and the report rules are release 1.6's. Ports, registers, packets, outline, pins, SRAM places and sign-off limits are release 1.6's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - sign-off configuration
+     - verdict
+   * - A, 117.96 MHz
+     - ``signoff/trammel_srch.toml``
+     - SIGNOFF PASS with ``--release`` (30 checks, run r16.4); SIGNOFF PASS (record run r16.3)
+   * - B, 117.96 MHz, ECO on A
+     - ``signoff/trammel_srch_revb.toml``
+     - SIGNOFF PASS with ``--release`` (31 checks, run r16.4); SIGNOFF PASS (record run r16.3)
+   * - A, 157.29 MHz grade
+     - ``signoff/trammel_srch_fast.toml``
+     - SIGNOFF PASS with ``--release`` (30 checks, run r16.4); SIGNOFF PASS (record run r16.3)
+
+Figures
+~~~~~~~
+
+From the release run r16.4 at 2228af8, beside release 1.6 (r15.5). Timing is sign-off's, with extracted parasitics, 5% OCV, 0.25 ns setup and 0.05 ns hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.6, A
+     - 1.7, A
+     - 1.7, B
+     - 1.6, grade
+     - 1.7, grade
+   * - setup, func, slow / typical / fast (ns)
+     - +0.141 / +2.509 / +2.705
+     - +0.449 / +2.457 / +2.709
+     - +0.416 / +1.828 / +2.545
+     - +0.106 / +1.817 / +2.409
+     - +0.038 / +1.773 / +2.365
+   * - worst setup path, func, slow
+     - ``u_drift_est.entry_bin`` to ``u_drift_est.late[15]``
+     - ``u_peaks.dout[2]`` to ``u_drift_est.entry_bin[0][1]``
+     - the same
+     - ``u_corr_array.win_b[17]`` to lane 5's ``sum_q_q[7]``
+     - ``u_corr_array.win_a[22][4]`` to lane 12's ``sum_i_q[7]``
+   * - hold, func, slow / typical / fast (ns)
+     - +0.288 / +0.167 / +0.092
+     - +0.260 / +0.135 / +0.060
+     - +0.260 / +0.134 / +0.060
+     - +0.313 / +0.183 / +0.094
+     - +0.330 / +0.192 / +0.096
+   * - reset recovery and removal, func, slow (ns)
+     - +1.175 / +0.965
+     - +0.989 / +0.773
+     - +0.989 / +0.776
+     - +1.045 / +0.927
+     - +0.335 / +0.828
+   * - workload power (mW)
+     - 12.645
+     - 12.628
+     - 12.628
+     - 16.944
+     - 17.129
+   * - capture and search windows (mW, ``make power-windows``, run r16.3)
+     - 7.689, 76.847
+     - 7.652, 77.102
+     - 7.651, 77.105
+     - 10.244, 103.69
+     - 10.406, 104.14
+   * - clock, registers, logic, SRAMs (mW)
+     - 4.65, 6.57, 1.32, 0.11
+     - 4.63, 6.58, 1.31, 0.11
+     - the same
+     - 6.15, 8.78, 1.87, 0.14
+     - 6.31, 8.80, 1.87, 0.14
+   * - logic cells (sign-off count); synthesized cells
+     - 35,679; 36,675
+     - 35,358; 36,436
+     - the same
+     - 36,703; 37,459
+     - 36,374; 37,024
+   * - routed standard-cell area; utilization
+     - 864,699 um2; 53.56%
+     - 861,793 um2; 53.47%
+     - the same
+     - 882,056 um2; 54.11%
+     - 880,830 um2; 54.07%
+   * - wire length
+     - 2,834,693 um
+     - 2,747,540 um
+     - 2,739,303 um
+     - 2,843,883 um
+     - 2,846,165 um
+   * - static IR drop
+     - 0.069% (0.82 mV)
+     - 0.046% (0.55 mV)
+     - 0.046%
+     - 0.065% (0.78 mV)
+     - 0.075% (0.90 mV)
+   * - function: bench, mutants, coverage
+     - 10 of 10; 28 of 30 and 19 of 20; 99.34% and 98.40%
+     - 10 of 10; 28 of 30 and 20 of 20; 99.34% and 98.42%
+     - the same RTL
+     - 10 of 10 at 6.357 ns; 28 of 30 and 18 of 20; 99.26% and 98.18%
+     - 10 of 10 at 6.357 ns; 28 of 30 and 19 of 20; 99.26% and 98.21%
+   * - largest drift count (cycles)
+     - 16,733
+     - 16,733
+     - 16,733
+     - 16,733
+     - 16,733
+   * - DRC (kit's main rules, sign-off), LVS, antennas
+     - 0 markers, clean, 0 violations
+     - the same
+     - the same
+     - the same
+     - the same
+   * - ECO of revision B against A (``make eco-check-signoff``)
+     - \-
+     - \-
+     - 97 moved, 0 added, removed or resized; 0 of 1,462 clock cells and 0 of 1,463 clock nets changed; largest clock difference +8.3 ps
+     - \-
+     - \-
+
+The control mutants of A and B are 20 of 20 because the sign-off command now sets mutant 101 (the DSP input register's load condition, release 1.6's survivor) aside by its rule for a RAM's idle pins and redraws it; the redrawn mutant is caught. The grade keeps its survivor 105. The grade's setup margin, +0.038 ns on a correlator lane sum, is the smallest of the three, and its power rose by 0.19 mW, mostly in the clock tree. The mend does not touch that path or the correlator's clock branches: it adds one flop and turns ten flops with an asynchronous clear into plain ones, and the rest moved with the layout of the new netlist, which was not analysed further.
+
+Path classes
+~~~~~~~~~~~~
+
+``make paths``, ``make paths-revb`` and ``make paths-fast`` on the sign-off parasitics of the layouts that the release run rebuilt byte for byte (run r16.3): the worst setup path of each class at the slow corner and the worst hold path at the fast corner (ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - 1.6, A
+     - 1.7, A
+     - 1.7, B
+     - 1.6, grade
+     - 1.7, grade
+   * - register to register
+     - +0.141 / +0.092
+     - +0.449 / +0.060
+     - +0.416 / +0.060
+     - +0.106 / +0.094
+     - +0.038 / +0.096
+   * - register to clock gate
+     - +2.236 / +0.318
+     - +2.653 / +0.284
+     - +2.649 / +0.284
+     - +1.428 / +0.294
+     - +1.411 / +0.306
+   * - SRAM read
+     - +1.621 / +1.429
+     - +1.702 / +1.380
+     - +1.702 / +1.380
+     - +0.176 / +1.437
+     - +0.191 / +1.453
+   * - SRAM write
+     - +1.395 / +0.110
+     - +0.620 / +0.104
+     - +0.554 / +0.104
+     - +0.368 / +0.102
+     - +0.475 / +0.100
+   * - reset recovery and removal
+     - +1.175 / +0.339
+     - +0.989 / +0.280
+     - +0.989 / +0.281
+     - +1.045 / +0.308
+     - +0.335 / +0.303
+   * - sample bus inputs, outputs
+     - +1.995 / +0.118, +1.592 / +0.339
+     - +2.152 / +0.098, +2.925 / +0.202
+     - +2.152 / +0.097, +2.851 / +0.195
+     - +0.862 / +0.140, +1.229 / +0.197
+     - +1.139 / +0.121, +1.618 / +0.198
+   * - ``fa`` ports
+     - +1.209 / +0.135
+     - +1.109 / +0.171
+     - +1.097 / +0.171
+     - +1.050 / +0.189
+     - +1.064 / +0.125
+   * - DSP inputs, outputs
+     - +1.195 / +0.223, +2.910 / +0.291 (3.4 ns)
+     - +1.489 / +0.215, +3.345 / +0.343 (3.4 ns)
+     - +0.488 / +0.215, +2.545 / +0.343 (4.4 and 4.2 ns)
+     - +0.733 / +0.180, +2.009 / +0.355 (2.55 ns)
+     - +0.723 / +0.199, +1.933 / +0.322 (2.55 ns)
+   * - sleep-controller ports
+     - +2.268 / not timed
+     - +2.283 / not timed
+     - +2.279 / not timed
+     - +2.285 / not timed
+     - +2.296 / not timed
+   * - scan ports
+     - +1.836 / +0.202
+     - +2.091 / +0.178
+     - +2.082 / +0.177
+     - +1.328 / +0.158
+     - +1.231 / +0.170
+
+Revision B's DSP input margin (+0.488 ns, ``dsp_out_ready`` to the output word register at its 4.4 ns budget) is the smallest port figure; it was +0.194 ns in release 1.6's layout.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+At the slow corner (``make measure``, ``make measure-fast``, flow extraction) revision A's macros lead the registers' mean clock arrival by 0.671 to 0.741 ns, and the grade's 512-word macros by 1.292 to 1.335 ns and its other six by 0.615 to 0.646 ns.
+
+Bench
+~~~~~
+
+The ten runs of the locked testbench give the results and drift counts of release 1.6 (largest 16,733 cycles, 5,267 cycles inside the drift deadline of 22,000).
+
+What changed from release 1.6, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL: the fault above, in ``dsp_link``: ``entry_load`` is a register on the table reset, set by the take edge, and the table and entry address have no reset.
+- Tests: eight cases of entries cut by a reset in ``make dsp-link-faults`` (199 checks; 18 fail on release 1.6's RTL), with ``tests/dsp_link_faults/before_cut.patch`` in its bad-input test. The survivor proof of the DSP input register, the unit proofs' reference (release 1.3's DSP link with the same change) and the entry gate's unknown edge in the gate activity figures follow the RTL (Verification, DSP link and table writes across a reset).
+- Interface's rule is unchanged; Specification, Clocks and resets names the new register.
+
+Open or not run at this release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The metal-only change flow (``make change``, ``eco/finger_limit`` and the spare-cell ECO scripts) runs on release 1.4's bases, from commit 7b08102's layouts, and was not tried on release 1.5's, 1.6's or 1.7's.
+- The kit's full DRC and antenna decks did not run on release 1.7's layouts (they ran on release 1.5's revision B and grade, r14.9).
+- The open items of release 1.6 stand but the one mended here: the grade's 128-cycle branch outside sign-off's bench, the cell count above the requirements' estimate (``signoff/pending``), no fill, no partial metal areas in the abstract, and the spare flops on the free clock.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.7: a clean checkout of 2228af8 and ``make signoff SIGNOFF_FLAGS=--release`` (8 threads for the layouts), then ``make handoff-a handoff-b handoff-fast``. ``runs/release_sums/1.7.sha256`` records the sums of the final DEF, netlist and database of all three, and ``make rebuild-release RELEASE=1.7 COMMIT=2228af8 RELEASE_TARGETS="layout layout-revb layout-fast"`` rebuilds them from that commit.
+
 Release 1.6
 -----------
 
